@@ -1,0 +1,466 @@
+# Test case generator
+
+import argparse
+import cmath
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+import time
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ncm_model as model
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_FILES = ("stream.hex", "setup.hex", "table.hex")
+SUBCARRIER_SPACING = 15e3
+TIMING_STEP_US = 1e6 / (256 * SUBCARRIER_SPACING)
+SUBFRAMES_PER_FRAME = 10
+
+
+@dataclass
+class Cell:
+    identity: int
+    amplitude: float
+    shift: int = 0
+    tau_us: float = 0.0
+    phase: float = 0.0
+
+
+@dataclass
+class Case:
+    name: str
+    seed: int
+    cells: list
+    noise_rms: float
+    threshold: int = model.DEFAULT_THRESHOLD
+    tags: tuple = (9, 1, 4)
+    frames: int = 1
+    faults: dict = field(default_factory=dict)
+    quiet_nsss: set = field(default_factory=set)
+
+
+# Signal
+
+def gaussian(rng):
+    # Draw Box-Muller from uniforms only, so that every Python version gives the same stream
+    radius = math.sqrt(-2.0 * math.log(1.0 - rng.random()))
+    return radius * math.cos(2.0 * math.pi * rng.random())
+
+
+def qpsk(rng, amplitude):
+    scale = amplitude / math.sqrt(2.0)
+    return complex(scale if rng.random() < 0.5 else -scale, scale if rng.random() < 0.5 else -scale)
+
+
+def timing_rotation(cell, subcarrier):
+    return cmath.exp(-2j * math.pi * subcarrier * SUBCARRIER_SPACING * cell.tau_us * 1e-6)
+
+
+def nsss_sequence(cell):
+    """d(n) of 36.211 10.2.7.2 for the cell's identity and cyclic shift"""
+    u, q = model.nsss_indices(cell.identity)
+    theta = 33.0 / 132.0 * cell.shift
+    row = model.HADAMARD_ROWS[q]
+    sequence = []
+    for n in range(model.NSSS_LENGTH):
+        n1 = n % model.NSSS_ROOT_LENGTH
+        m = n % 128
+        sign = -1.0 if model.parity(m & row) else 1.0
+        sequence.append(sign * cmath.exp(-2j * math.pi * theta * n)
+                        * cmath.exp(-1j * math.pi * u * n1 * (n1 + 1) / model.NSSS_ROOT_LENGTH))
+    return sequence
+
+
+def nrs_value(identity, subframe, slot, symbol, t):
+    """r(m') of antenna port 0 at NRS t of the symbol"""
+    sr, sq = model.nrs_signs(identity, subframe, slot, symbol)[t]
+    return complex(sr, sq) / math.sqrt(2.0)
+
+
+def nrs_positions(cells):
+    positions = set()
+    for cell in cells:
+        for slot in (0, 1):
+            for symbol in model.NRS_SYMBOLS:
+                for t in range(2):
+                    positions.add(model.nrs_word(slot, symbol, model.nrs_subcarrier(cell.identity, symbol, t)))
+    return positions
+
+
+def subframe_signal(case, subframe, rng):
+    """168 complex REs of one subframe, noise included, before rounding"""
+    values = [0j] * model.SUBFRAME_WORDS
+    strongest = max(case.cells, key=lambda c: c.amplitude) if case.cells else None
+
+    # NSSS of every cell in the NSSS subframe
+    if subframe == case.tags[0]:
+        occupied = set(range(model.NSSS_FIRST_WORD, model.SUBFRAME_WORDS))
+        for cell in case.cells:
+            gain = cell.amplitude * cmath.exp(1j * cell.phase)
+            sequence = nsss_sequence(cell)
+            for n in range(model.NSSS_LENGTH):
+                k = n % model.SUBCARRIERS
+                values[model.NSSS_FIRST_WORD + n] += gain * sequence[n] * timing_rotation(cell, k)
+
+    # NRS of every cell elsewhere
+    else:
+        occupied = nrs_positions(case.cells)
+        for cell in case.cells:
+            gain = cell.amplitude * cmath.exp(1j * cell.phase)
+            for slot in (0, 1):
+                for symbol in model.NRS_SYMBOLS:
+                    for t in range(2):
+                        k = model.nrs_subcarrier(cell.identity, symbol, t)
+                        word = model.nrs_word(slot, symbol, k)
+                        reference = nrs_value(cell.identity, subframe, slot, symbol, t)
+                        values[word] += gain * reference * timing_rotation(cell, k)
+
+    # Data of the strongest cell on the free REs
+    if strongest is not None:
+        for word in range(model.SUBFRAME_WORDS):
+            if word not in occupied:
+                values[word] += qpsk(rng, strongest.amplitude)
+
+    # Noise
+    quiet = case.quiet_nsss if subframe == case.tags[0] else set()
+    for word in range(model.SUBFRAME_WORDS):
+        noise = complex(gaussian(rng), gaussian(rng)) * case.noise_rms / math.sqrt(2.0)
+        if word not in quiet:
+            values[word] += noise
+    return values
+
+
+def quantize(value):
+    return (model.saturate(model.round_half_away(value.real), 16),
+            model.saturate(model.round_half_away(value.imag), 16))
+
+
+# Stream
+
+def subframe_res(subframe, values):
+    """(subframe tag, subcarrier tag, re_i, re_q) in link order"""
+    res = []
+    for word, value in enumerate(values):
+        re_i, re_q = quantize(value)
+        res.append((subframe, word % model.SUBCARRIERS, re_i, re_q))
+    return res
+
+
+def apply_fault(res, fault):
+    """Corrupt one subframe's REs as the fault names it"""
+    kind, word = fault[0], fault[1]
+    res = list(res)
+    if kind == "tag":
+        tag, subcarrier, re_i, re_q = res[word]
+        res[word] = (tag, fault[2], re_i, re_q)
+    elif kind == "skip":
+        del res[word]
+    elif kind == "extra":
+        res.append(res[-1])
+    return res
+
+
+def build_stream(case):
+    rng = random.Random(case.seed)
+    stream = []
+    for frame in range(case.frames):
+        for subframe in range(SUBFRAMES_PER_FRAME):
+            res = subframe_res(subframe, subframe_signal(case, subframe, rng))
+            for fault in case.faults.get((frame, subframe), ()):
+                res = apply_fault(res, fault)
+            stream += res
+    return stream
+
+
+# Cases
+
+def spread_identities(rng, count):
+    # Give every cell its own root u: cells that share a root leak into each other's identities
+    roots = rng.sample(range(126), count)
+    return [u + 126 * rng.randrange(4) for u in roots]
+
+
+def case_no_cell():
+    return Case("no_cell", seed=11, cells=[], noise_rms=1500.0)
+
+
+def case_one_cell():
+    cell = Cell(identity=287, amplitude=3000.0, shift=2, tau_us=1.3, phase=0.7)
+    return Case("one_cell", seed=12, cells=[cell], noise_rms=300.0)
+
+
+def case_many_cells():
+    rng = random.Random(210)
+    cells = [Cell(identity, amplitude=1000.0, shift=rng.randrange(4), tau_us=rng.uniform(-2.0, 2.0),
+                  phase=rng.uniform(0.0, 2.0 * math.pi)) for identity in spread_identities(rng, 8)]
+    return Case("many_cells", seed=210, cells=cells, noise_rms=100.0, threshold=64, tags=(9, 2, 7))
+
+
+def case_offsets():
+    cells = [
+        Cell(identity=30, amplitude=2400.0, shift=0, tau_us=0.0, phase=0.3),
+        Cell(identity=175, amplitude=2000.0, shift=1, tau_us=2.0, phase=2.1),
+        Cell(identity=338, amplitude=1800.0, shift=3, tau_us=4.0, phase=4.0),
+        Cell(identity=461, amplitude=1600.0, shift=2, tau_us=4.7, phase=5.5),
+    ]
+    return Case("offsets", seed=14, cells=cells, noise_rms=150.0, threshold=192, tags=(9, 0, 4), frames=2)
+
+
+def case_bad_tags():
+    cell = Cell(identity=77, amplitude=2500.0, shift=1, tau_us=-0.8, phase=1.9)
+    faults = {
+        (0, 9): [("tag", 70, 13), ("tag", 100, 13)],
+        (1, 0): [("skip", 31)],
+        (1, 2): [("extra", 0)],
+        (1, 9): [("skip", 0)],
+    }
+    return Case("bad_tags", seed=15, cells=[cell], noise_rms=250.0, frames=3, faults=faults)
+
+
+def case_ties():
+    cells = []
+    for u, amplitude, shift, tau_us, phase in ((40, 1500.0, 1, 0.5, 0.4), (95, 1400.0, 3, -1.0, 2.0),
+                                               (12, 1300.0, 0, 2.0, 4.1)):
+        for q in (0, 1):
+            cells.append(Cell(u + 126 * q, amplitude, shift, tau_us, phase))
+
+    # Keep noise off the elements where each pair cancels, so that every identity u + 126 ties with u
+    quiet = {model.NSSS_FIRST_WORD + n for n in range(model.NSSS_LENGTH)
+             if model.parity((n % 128) & model.HADAMARD_ROWS[1])}
+    return Case("ties", seed=18, cells=cells, noise_rms=200.0, threshold=96, quiet_nsss=quiet)
+
+
+CASES = (case_no_cell, case_one_cell, case_many_cells, case_offsets, case_bad_tags, case_ties)
+
+
+# Expected results
+
+@dataclass
+class Result:
+    stream: list
+    capture: model.Capture
+    status_after_stream: int
+    table: list
+    rssi: int
+    status_after_occasion: int
+    detections: list
+
+
+def simulate(case):
+    stream = build_stream(case)
+    capture = model.Capture(tags=case.tags)
+    for re in stream:
+        capture.accept(*re)
+    status_after_stream = capture.status()
+    registers = {"THRESHOLD": case.threshold, "SUBFRAME_TAGS": tags_register(case.tags)}
+    table, rssi, error = model.run_occasion(capture, registers)
+    detections = [] if error else model.detect_all(capture.buffers[0], case.threshold)
+    return Result(stream, capture, status_after_stream, table, rssi if rssi is not None else 0,
+                  capture.status(error=error), detections)
+
+
+def tags_register(tags):
+    return tags[0] | (tags[1] << 8) | (tags[2] << 16)
+
+
+def write_case(folder, case, result):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "stream.hex"), "w") as out:
+        for tag, subcarrier, re_i, re_q in result.stream:
+            out.write("%010x\n" % ((tag << 36) | (subcarrier << 32) | model.pack_word(re_i, re_q)))
+    setup = [
+        len(result.stream),
+        tags_register(case.tags),
+        case.threshold,
+        len(result.table),
+        result.rssi,
+        result.capture.re_errors,
+        result.status_after_stream,
+        result.status_after_occasion,
+    ]
+    with open(os.path.join(folder, "setup.hex"), "w") as out:
+        out.writelines("%08x\n" % word for word in setup)
+    with open(os.path.join(folder, "table.hex"), "w") as out:
+        out.writelines("%08x\n" % word for word in model.table_words(result.table))
+
+
+# Case checks
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def true_power_half_db(cell):
+    return 2.0 * 20.0 * math.log10(cell.amplitude)
+
+
+def normalized_peak(detection):
+    return detection.peak * 65536 / detection.energy if detection.energy else 0.0
+
+
+def summarize(case, result):
+    """Print the case's statistics and check what it was built to show"""
+    true_ids = {cell.identity for cell in case.cells}
+    table_ids = [c.identity for c in result.table]
+    detected = [d for d in result.detections if d.detected]
+    print("  stream %d REs, RE_ERRORS %d, STATUS 0x%03x then 0x%03x, RSSI %d (%.1f dB)" % (
+        len(result.stream), result.capture.re_errors, result.status_after_stream,
+        result.status_after_occasion, result.rssi, result.rssi / 2.0))
+    print("  detected %d, CAND_COUNT %d, true cells in table %d of %d" % (
+        len(detected), len(result.table), len(true_ids & set(table_ids)), len(true_ids)))
+    cells = {cell.identity: cell for cell in case.cells}
+    for rank, c in enumerate(result.table[:6]):
+        note = "cell" if c.identity in cells else "no cell"
+        print("  #%-2d id %3d  peak %8d  bin %3d  frame %d  timing %3d  RSRP %3d  RSRQ %4d  (%s)" % (
+            rank, c.identity, c.peak, c.peak_bin, c.frame_position, c.timing, c.rsrp, c.rsrq, note))
+    if len(result.table) > 6:
+        print("  ... %d more" % (len(result.table) - 6))
+
+    # Separation between the cells and the best identity without a cell
+    if result.detections and true_ids:
+        true_peaks = [normalized_peak(d) for d in result.detections if d.identity in true_ids]
+        false_peaks = [normalized_peak(d) for d in result.detections if d.identity not in true_ids]
+        print("  normalized peak (65536*M/E): cells %.0f to %.0f, best identity without a cell %.0f, ratio %.2f" % (
+            min(true_peaks), max(true_peaks), max(false_peaks), min(true_peaks) / max(false_peaks)))
+    CHECKS[case.name](case, result, cells)
+
+
+def check_no_cell(case, result, cells):
+    require(len(result.table) == 0, "noise alone gave %d candidates" % len(result.table))
+
+
+def check_one_cell(case, result, cells):
+    require(len(result.table) == 1, "expected one candidate, got %d" % len(result.table))
+    check_cell_entry(result.table[0], cells[result.table[0].identity])
+
+
+def check_many_cells(case, result, cells):
+    detected = sum(d.detected for d in result.detections)
+    require(detected > model.TABLE_SIZE, "only %d detected" % detected)
+    leading = [c.identity for c in result.table[:len(cells)]]
+    require(set(leading) == set(cells), "the cells do not lead the table")
+    last_cell, first_other = result.table[len(cells) - 1], result.table[len(cells)]
+    print("  cells take places 0 to %d; last cell peak %d, next entry (id %d) peak %d, ratio %.2f" % (
+        len(cells) - 1, last_cell.peak, first_other.identity, first_other.peak, last_cell.peak / first_other.peak))
+    require(last_cell.peak >= 1.25 * first_other.peak, "cells not clearly above the other identities")
+
+
+def check_offsets(case, result, cells):
+    require(len({identity % 6 for identity in cells}) == len(cells), "two cells share their NRS subcarriers")
+    require({c.identity for c in result.table} == set(cells), "the table does not hold exactly the cells")
+    for c in result.table:
+        check_cell_entry(c, cells[c.identity])
+
+
+def check_bad_tags(case, result, cells):
+    require(result.capture.re_errors == 4, "RE_ERRORS %d, expected 4" % result.capture.re_errors)
+    require(result.table and result.table[0].identity in cells, "the cell does not lead the table")
+    check_cell_entry(result.table[0], cells[result.table[0].identity])
+
+
+def check_ties(case, result, cells):
+    ranked = sorted((d for d in result.detections if d.detected), key=lambda d: (-d.peak, d.identity))
+    ties = 0
+    for first, second in zip(ranked, ranked[1:]):
+        if first.peak == second.peak:
+            require(first.identity < second.identity, "tie not in rising identity order")
+            ties += 1
+    print("  equal-peak neighbours among the detected: %d" % ties)
+    for first, second in zip(result.table[:len(cells)], result.table[1:len(cells)]):
+        if first.identity + 126 == second.identity:
+            require(first.peak == second.peak, "pair %d, %d does not tie" % (first.identity, second.identity))
+    require({c.identity for c in result.table[:len(cells)]} == set(cells), "the cells do not lead the table")
+
+    # Tie across the last place of the table
+    require(len(ranked) > model.TABLE_SIZE, "table not full")
+    kept, dropped = ranked[model.TABLE_SIZE - 1], ranked[model.TABLE_SIZE]
+    require(kept.peak == dropped.peak, "no tie at the last place")
+    require(result.table[-1].identity == kept.identity, "last place not taken by the lower identity")
+    print("  last place: id %d kept, id %d dropped, both peak %d" % (kept.identity, dropped.identity, kept.peak))
+
+
+def check_cell_entry(entry, cell):
+    """Frame position, timing and RSRP of a detected cell against the truth"""
+    expected_timing = cell.tau_us / TIMING_STEP_US
+    rsrp_error = entry.rsrp / 2.0 - true_power_half_db(cell) / 2.0
+    print("  id %3d: frame %d (sent %d), timing %3d (sent %.1f), RSRP %.1f dB, true %.1f dB, error %+.2f dB" % (
+        entry.identity, entry.frame_position, cell.shift, entry.timing, expected_timing,
+        entry.rsrp / 2.0, true_power_half_db(cell) / 2.0, rsrp_error))
+    require(entry.frame_position == cell.shift, "id %d: frame position %d, sent %d" % (
+        entry.identity, entry.frame_position, cell.shift))
+    require(abs(entry.timing - expected_timing) <= 2.0, "id %d: timing %d, expected %.1f" % (
+        entry.identity, entry.timing, expected_timing))
+    require(abs(rsrp_error) <= 1.5, "id %d: RSRP error %.2f dB" % (entry.identity, rsrp_error))
+
+
+CHECKS = {
+    "no_cell": check_no_cell,
+    "one_cell": check_one_cell,
+    "many_cells": check_many_cells,
+    "offsets": check_offsets,
+    "bad_tags": check_bad_tags,
+    "ties": check_ties,
+}
+
+
+# Main
+
+def generate(folder):
+    failures = 0
+    for make_case in CASES:
+        case = make_case()
+        started = time.time()
+        print("%s: %d cells, THRESHOLD %d, tags %s" % (case.name, len(case.cells), case.threshold, case.tags))
+        result = simulate(case)
+        write_case(os.path.join(folder, case.name), case, result)
+        try:
+            summarize(case, result)
+            print("  written in %.1f s" % (time.time() - started))
+        except CaseError as error:
+            print("  FAILED: %s" % error)
+            failures += 1
+    return failures
+
+
+def compare(generated, committed):
+    differences = 0
+    for make_case in CASES:
+        name = make_case().name
+        for file_name in CASE_FILES:
+            new = os.path.join(generated, name, file_name)
+            old = os.path.join(committed, name, file_name)
+            if not os.path.exists(old) or not filecmp.cmp(new, old, shallow=False):
+                print("differs: %s/%s" % (name, file_name))
+                differences += 1
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
+    parser.add_argument("--check", action="store_true", help="regenerate and compare with tests/cases")
+    parser.add_argument("--output", default=CASES_FOLDER, help="folder for the cases")
+    arguments = parser.parse_args()
+    started = time.time()
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as folder:
+            failures = generate(folder)
+            differences = compare(folder, arguments.output)
+        print("%d case files differ, %d case checks failed (%.1f s)" % (differences, failures, time.time() - started))
+        return 1 if differences or failures else 0
+    failures = generate(arguments.output)
+    print("%d cases written, %d case checks failed (%.1f s)" % (len(CASES), failures, time.time() - started))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,301 @@
+# Reference model self-test
+
+import cmath
+import math
+import os
+import random
+import sys
+import traceback
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+import ncm_model as model
+
+
+# Helpers
+
+def float_dft(x_i, x_q, f):
+    return sum(complex(x_i[k], x_q[k]) * cmath.exp(-2j * math.pi * f * k / model.FFT_SIZE)
+               for k in range(model.FFT_SIZE) if x_i[k] or x_q[k])
+
+
+def random_fft_input(rng, length, limit):
+    x_i = [rng.randint(-limit, limit) for _ in range(length)] + [0] * (model.FFT_SIZE - length)
+    x_q = [rng.randint(-limit, limit) for _ in range(length)] + [0] * (model.FFT_SIZE - length)
+    return x_i, x_q
+
+
+def fft_error_bound(x_i, x_q):
+    """L2 bound of the fixed-point error: four passes of rounding plus twiddle error"""
+    norm = math.sqrt(sum(a * a for a in x_i) + sum(b * b for b in x_q))
+    return 4 * math.sqrt(model.FFT_SIZE) * math.sqrt(0.5) + 4 * 1.8e-4 * norm
+
+
+def subframe_words(values):
+    return [model.pack_word(*gen_cases.quantize(v)) for v in values]
+
+
+def feed_subframe(capture, tag, skip=None):
+    for word in range(model.SUBFRAME_WORDS):
+        if word != skip:
+            capture.accept(tag, word % 12, word, -word)
+
+
+# FFT
+
+def test_fft_matches_dft():
+    rng = random.Random(1)
+    for trial in range(20):
+        length, limit = (12, 2047) if trial % 2 else (256, 511)
+        x_i, x_q = random_fft_input(rng, length, limit)
+        out_i, out_q = model.fft256(x_i, x_q)
+        worst = 0.0
+        for f in range(model.FFT_SIZE):
+            position = model.DIGIT_REVERSE[f]
+            error = abs(complex(out_i[position], out_q[position]) - float_dft(x_i, x_q, f) / 16)
+            worst = max(worst, error)
+        # A rounding of at most half an LSB per part and pass, grown at most 2x per later pass
+        assert worst <= math.sqrt(0.5) * 15 + 0.5, "bin error %.2f" % worst
+
+
+def test_fft_parseval():
+    rng = random.Random(2)
+    for trial in range(20):
+        length, limit = (12, 2047) if trial % 2 else (256, 511)
+        x_i, x_q = random_fft_input(rng, length, limit)
+        power_in = sum(a * a for a in x_i) + sum(b * b for b in x_q)
+        power_out = sum(model.bin_magnitudes(*model.fft256(x_i, x_q)))
+        assert abs(math.sqrt(power_out) - math.sqrt(power_in)) <= fft_error_bound(x_i, x_q), \
+            "output power %d, input power %d" % (power_out, power_in)
+
+
+def test_fft_single_tone():
+    for tone in (0, 1, 37, 64, 200):
+        x_i = [round(200 * math.cos(2 * math.pi * tone * k / 256)) for k in range(256)]
+        x_q = [round(200 * math.sin(2 * math.pi * tone * k / 256)) for k in range(256)]
+        magnitudes = model.bin_magnitudes(*model.fft256(x_i, x_q))
+        assert model.find_peak(magnitudes)[1] == tone
+
+
+def test_digit_reverse():
+    assert model.digit_reverse4(1) == 64
+    assert model.digit_reverse4(0b00011011) == 0b11100100
+    assert sorted(model.DIGIT_REVERSE) == list(range(256))
+
+
+def test_twiddle_and_root_tables():
+    assert model.TWIDDLES[0] == (4096, 0)
+    assert model.TWIDDLES[64] == (0, -4096)
+    assert model.TWIDDLES[32] == (2896, -2896)
+    assert model.ROOT_TABLE[0] == (2047, 0)
+    assert model.round_half_away(2.5) == 3 and model.round_half_away(-2.5) == -3
+
+    # Keep every table value clear of a rounding tie, so that libm differences cannot move it
+    for t in range(256):
+        for value in (4096 * math.cos(2 * math.pi * t / 256), 4096 * math.sin(2 * math.pi * t / 256)):
+            assert abs(abs(value) % 1 - 0.5) > 1e-6
+    for phase in range(131):
+        for value in (2047 * math.cos(2 * math.pi * phase / 131), 2047 * math.sin(2 * math.pi * phase / 131)):
+            assert abs(abs(value) % 1 - 0.5) > 1e-6
+
+
+# NSSS detection
+
+def test_nsss_bin_follows_shift():
+    for identity in (0, 130, 300, 503):
+        for shift in range(4):
+            cell = gen_cases.Cell(identity, amplitude=3000.0, shift=shift)
+            sequence = gen_cases.nsss_sequence(cell)
+            y = [gen_cases.quantize(cell.amplitude * d) for d in sequence]
+            detection = model.detect([v[0] for v in y], [v[1] for v in y], identity, model.DEFAULT_THRESHOLD)
+            assert detection.detected
+            assert detection.peak_bin == (256 - 64 * shift) % 256, "id %d shift %d bin %d" % (
+                identity, shift, detection.peak_bin)
+            assert model.frame_timing(detection.peak_bin) == (shift, 0)
+
+
+def test_nsss_timing_offset():
+    cell = gen_cases.Cell(200, amplitude=3000.0, shift=1, tau_us=3.0)
+    sequence = gen_cases.nsss_sequence(cell)
+    y = [gen_cases.quantize(cell.amplitude * d * gen_cases.timing_rotation(cell, n % 12))
+         for n, d in enumerate(sequence)]
+    detection = model.detect([v[0] for v in y], [v[1] for v in y], 200, model.DEFAULT_THRESHOLD)
+    frame_position, timing = model.frame_timing(detection.peak_bin)
+    assert frame_position == 1
+    assert abs(timing - 3.0 / gen_cases.TIMING_STEP_US) <= 1
+
+
+def test_no_signal_not_detected():
+    zeros = [0] * model.NSSS_LENGTH
+    detection = model.detect(zeros, zeros, 5, model.DEFAULT_THRESHOLD)
+    assert detection.energy == 0 and not detection.detected
+
+
+def test_frame_timing():
+    assert model.frame_timing(0) == (0, 0)
+    assert model.frame_timing(32) == (0, -32)
+    assert model.frame_timing(33) == (3, 31)
+    assert model.frame_timing(192) == (1, 0)
+
+
+def test_candidate_order():
+    detections = [model.Detection(i, True, 1000 - (i % 40), 0, 1) for i in range(100)]
+    detections[3] = model.Detection(3, False, 5000, 0, 1)
+    table = model.select_candidates(detections)
+    assert len(table) == 32
+    assert [d.identity for d in table[:3]] == [0, 40, 80]
+    assert all(d.identity != 3 for d in table)
+    assert all((a.peak, -a.identity) > (b.peak, -b.identity) for a, b in zip(table, table[1:]))
+
+
+# Gold sequence and NRS
+
+def test_gold_jump_ahead():
+    rng = random.Random(3)
+    for _ in range(40):
+        identity = rng.randrange(504)
+        c_init = model.nrs_c_init(identity, rng.randrange(10), rng.randrange(2), rng.choice((5, 6)))
+        serial = model.gold_serial(c_init, model.NRS_FIRST_BIT + model.NRS_BITS)
+        assert serial[model.NRS_FIRST_BIT:] == model.nrs_gold_bits(c_init)
+
+
+def test_gold_serial_start():
+    # Check c_init 0, where x2 stays 0 and c follows x1 alone
+    x1 = [1] + [0] * 30
+    for k in range(model.GOLD_OFFSET + 222):
+        x1.append(x1[k + 3] ^ x1[k])
+    assert model.gold_serial(0, 4) == x1[model.GOLD_OFFSET:model.GOLD_OFFSET + 4]
+    assert model.nrs_gold_bits(0) == x1[model.GOLD_OFFSET + 218:model.GOLD_OFFSET + 222]
+
+
+def test_nrs_power_noise_free():
+    identity, amplitude = 333, 1500.0
+    tags = (9, 1, 4)
+    cell = gen_cases.Cell(identity, amplitude, tau_us=4.7, phase=1.0)
+    buffers = [[0] * model.SUBFRAME_WORDS for _ in range(3)]
+    for b in (1, 2):
+        values = [0j] * model.SUBFRAME_WORDS
+        for slot in (0, 1):
+            for symbol in model.NRS_SYMBOLS:
+                for t in range(2):
+                    k = model.nrs_subcarrier(identity, symbol, t)
+                    values[model.nrs_word(slot, symbol, k)] = (
+                        amplitude * cmath.exp(1j * cell.phase) * gen_cases.timing_rotation(cell, k)
+                        * gen_cases.nrs_value(identity, tags[b], slot, symbol, t))
+        buffers[b] = subframe_words(values)
+    rsrp = model.rsrp_linear(model.nrs_correlation(buffers, tags, identity))
+    assert abs(rsrp / amplitude ** 2 - 1) < 0.01, "RSRP_lin %d for %.0f" % (rsrp, amplitude ** 2)
+    assert model.rssi_linear(buffers) == sum(
+        model.unpack_word(w)[0] ** 2 + model.unpack_word(w)[1] ** 2 for b in (1, 2) for w in buffers[b]) >> 3
+
+
+def test_half_db():
+    assert model.half_db(0) == 0
+    assert model.half_db(1) == 0
+    assert model.half_db(2) == 6
+    assert model.half_db(1024) == 60
+
+    # Check the truncated mantissa and the rounding of the code together
+    rng = random.Random(4)
+    samples = list(range(1, 70000)) + [rng.randrange(1, 1 << 38) for _ in range(20000)]
+    errors = [model.half_db(x) - 20 * math.log10(x) for x in samples]
+    assert max(errors) <= 0.75 and min(errors) >= -1.25, "D(x) error %.2f to %.2f" % (min(errors), max(errors))
+    assert abs(sum(errors) / len(errors)) <= 0.4
+
+
+def test_rsrq_code():
+    assert model.rsrq_code(0, 1000) == -128
+    assert model.rsrq_code(1000, 0) == -128
+    assert model.rsrq_code(1000, 12000) == model.half_db(1000) - model.half_db(12000)
+    assert model.rsrq_code(1 << 33, 1) == 127
+
+
+def test_register_words():
+    entry = model.Candidate(identity=300, peak=(1 << 26) - 1, peak_bin=0, frame_position=3, timing=-32,
+                            rsrp_lin=0, rsrp=200, rsrq=-20)
+    words = model.table_words([entry])
+    assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00EC00C8]
+    assert len(words) == 96 and not any(words[3:])
+
+
+# Capture
+
+def test_capture_clean_frame():
+    capture = model.Capture()
+    for tag in range(10):
+        feed_subframe(capture, tag)
+    assert capture.complete == 0b111 and capture.arm == 0 and capture.re_errors == 0
+    assert capture.buffers[0][167] == model.pack_word(167, -167)
+
+
+def test_capture_first_subframe_only_sets_reference():
+    capture = model.Capture(tags=(1, 2, 3))
+    feed_subframe(capture, 1)
+    assert capture.complete == 0
+    feed_subframe(capture, 2)
+    assert capture.complete == 0b010
+
+
+def test_capture_errors():
+    capture = model.Capture()
+    feed_subframe(capture, 0)
+
+    # Skip a position: one error, the rest of the subframe dropped uncounted
+    feed_subframe(capture, 9, skip=50)
+    assert capture.re_errors == 1 and capture.complete == 0 and capture.arm == 0b111
+
+    # Start a subframe away from subcarrier 0
+    feed_subframe(capture, 1, skip=0)
+    assert capture.re_errors == 2 and capture.complete == 0
+
+    # Carry subcarrier tag 13
+    capture.accept(4, 0, 0, 0)
+    capture.accept(4, 13, 0, 0)
+    capture.accept(4, 14, 0, 0)
+    assert capture.re_errors == 3
+
+    # Send a 169th RE
+    feed_subframe(capture, 9)
+    capture.accept(9, 0, 0, 0)
+    assert capture.re_errors == 4 and capture.complete == 0b001
+
+
+def test_capture_busy_and_duplicates():
+    capture = model.Capture(tags=(5, 5, 6))
+    feed_subframe(capture, 0)
+    feed_subframe(capture, 5)
+    assert capture.complete == 0b001
+    feed_subframe(capture, 0)
+    feed_subframe(capture, 5)
+    assert capture.complete == 0b011
+
+    # Write nothing while an occasion runs
+    capture.accept(6, 0, 1, 1)
+    capture.start_occasion()
+    feed_subframe(capture, 0)
+    feed_subframe(capture, 6)
+    capture.end_occasion()
+    assert capture.complete == 0b011 and capture.buffers[2][0] == model.pack_word(1, 1)
+
+
+# Runner
+
+def main():
+    tests = [(name, value) for name, value in sorted(globals().items()) if name.startswith("test_")]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+            passed += 1
+            print("pass  %s" % name)
+        except Exception:
+            failed += 1
+            print("FAIL  %s" % name)
+            traceback.print_exc()
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
