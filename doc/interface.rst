@@ -329,8 +329,9 @@ Reported values are in half decibels, through the function ``D(x)``:
   *x*, ``f`` the four bits below it (bits that do not exist read 0), and
   ``L = 16*e + T(f)`` with ``T = {0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13,
   14, 15, 15}``, which is ``round(16*log2(1 + f/16))``.
-* ``D(x) = (L*1541 + 2048) >> 12``, which is ``20*log10(x)`` within
-  0.4, so one step is 0.5 dB.
+* ``D(x) = (L*1541 + 2048) >> 12``. One step is 0.5 dB, and ``D(x)`` lies
+  between ``20*log10(x) - 1.25`` and ``20*log10(x) + 0.75``, because the
+  mantissa is truncated to four bits before the code is rounded.
 
 The candidate reports ``RSRP = D(RSRP_lin)`` (8 bits) and
 ``RSRQ = D(RSRP_lin) - D(RSSI_lin)`` clamped to -128 to 127 (8 bits, two's

@@ -195,3 +195,116 @@ and no response is lost, whichever phase ``axi_clk`` has.
 
 While either side sees the other in reset, it holds its toggles at 0, so the
 two sides agree when both are out of reset.
+
+Search schedule
+---------------
+
+Every lane works on a different identity in the same cycle, so one read of
+buffer 0 serves all lanes. The sequencer gives identity ``round * LANES +
+lane`` to each lane. A round is the load of the 132 NSSS words (plus the
+distribution latency) and three FFT passes: the load of the next identity
+starts as soon as pass 3 has read its last word, and pass 4 feeds the peak
+search while that load runs. At about 360 cycles a round, the 126 rounds at
+four lanes take about 45,500 cycles, and the measurement of 32 candidates
+about 1,500 more, against the bound of 56,700. The final revision's second
+pass over the NRS fits in the difference.
+
+Identities of 504 and above, which occur in the last round at ``LANES`` = 5,
+are computed but give no result.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - Clock
+     - Port
+     - Period
+     - Source
+   * - ``clk``
+     - ``clk``
+     - 6.510 ns (153.6 MHz)
+     - modem clock controller, 80 times the 1.92 Msps sample rate
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 13.020 ns (76.8 MHz)
+     - the same controller, ``clk`` divided by 2, rising edges aligned
+   * - shift
+     - both pins
+     - 50 ns (20 MHz)
+     - tester
+
+The two functional clocks are synchronous and are timed together as related
+clocks. Every path between them is a single-cycle path of 6.51 ns, so no
+synchronizer and no exception is needed. The crossing between the AXI slave
+and the register file is a toggle handshake whose data are held between
+toggles, so each request is taken once and each response is seen, on either
+phase of the divider.
+
+Each reset is taken into its domain by ``ncm_reset_sync``, two flip-flops
+that assert and release on clock edges. Synchronous assertion lets each domain
+read the other's reset state as an ordinary timed signal: an asynchronous
+assertion would clear the AXI side's record of a transfer in the middle of a
+cycle, while the master still saw it accepted. The AXI side reads the core's
+reset and answers outstanding transfers with SLVERR, and the register file
+reads the AXI side's reset and holds its handshake state at rest.
+
+``test_mode`` bypasses both synchronizers, so that the tester drives every
+reset during scan shift. In mode ``shift`` both clock pins carry the 20 MHz
+shift clock, ``scan_en`` opens every clock gate, and ``test_mode`` is 1.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 20 12 15
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 17
+     - 0.858
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - 3
+     - 0.148
+
+The count is for ``LANES`` = 4: four working buffers a lane and the
+candidate table. The macros total 1.007 mm2. Every signal pin lies on the
+macro's bottom edge, and Metal1 to Metal4 are blocked over the macro, so the
+macros are never turned by 90 degrees and their pin edges face the logic.
+
+At the slow corner a macro gives read data 5.13 to 5.46 ns after its clock,
+so its data go straight into flip-flops at the pins. Its input hold is 0.85 ns
+(address) and 1.05 ns (data and mask) at the slow corner and 0.34 and 0.41 ns
+at the fast one, and is repaired with delay cells on the short paths from the
+neighboring flip-flops.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, in 16 chains stitched by placement. A
+chain never mixes the ``clk`` and ``axi_clk`` trees without a lockup latch and
+never ends on a synchronizer's first stage. Every lane and every memory has
+its own clock gate, which ``scan_en`` opens.
+
+Timing risks
+------------
+
+* The radix-4 butterfly has three complex twiddle multiplies on 16-bit data.
+  Each multiply is split over two register stages, and a result is written
+  at most 11 cycles after its read address.
+* The peak search compares a 26-bit squared magnitude against the running
+  peak and updates it in one cycle. The squares and the maximum of four bins
+  are computed in the stages before.
+* Capture read data travel the length of the strip. They are registered at
+  the macro, then in stages of 1 mm or less, with a last stage of its own
+  for each lane.
+* Hold on the scan chains and the short paths into the macros, at both
+  corners.

@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it,
+with only the requirements and the plan in hand. Each finding below has a
+failing case that they worked through, and the fix that the plan and the
+interface specification now carry. A second review of the plan added R1 to
+R4. The last column names the testbench run (``+test=NAME``) or the flow run
+that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - ``rst_n`` falls while a read address is being taken. The AXI side
+       learns of the core reset only through a synchronizer, keeps
+       ``arready`` high, and the accepted read never gets a response.
+     - serious
+     - The AXI side samples the core's reset state every cycle, keeps its
+       readies low while the core is in reset, and answers every accepted
+       transfer with SLVERR.
+     - ``core_reset``
+   * - DR2
+     - Identity 42 replaces identity 17 in a table slot while 17 is being
+       measured, and 17's RSRP lands in 42's entry. Serial Gold generation
+       needs about 58,000 cycles for 32 candidates.
+     - serious
+     - The table is measured only after the search has ended. The Gold
+       bits come from a jump-ahead on ``c_init`` (four parities).
+     - ``workload``
+   * - DR3
+     - With the serving cell and one neighbor, the 30 strongest noise peaks
+       fill the table. A start before capture fills it from stale data.
+     - serious
+     - Detection threshold against the product energy, a valid-entry count,
+       lower identity first on ties, capture complete flags and an error
+       status, lowest RSRQ code when RSSI is 0.
+     - ``no_cell``, ``one_cell``, ``workload``, ``ties``, ``registers``
+   * - DR4
+     - A neighbor 4 us late turns its NRS by 0.377 rad per subcarrier, and a
+       coherent sum across subcarriers reads 8.9 dB low.
+     - serious
+     - Each NRS pair is combined along time on its own subcarrier, and
+       powers are added across subcarriers. The pair product removes the
+       noise bias.
+     - ``offsets``, and the case generator's 1.5 dB check
+   * - DR5
+     - Four lane macros and three capture buffers in the north row take
+       4,388 um against a core of about 4,330 um.
+     - serious
+     - Two capture buffers in the north row, the third in the center column
+       beside the estimator.
+     - floorplan check in CI
+   * - DR6
+     - The center column holds a third of the cells in 30% of the free area,
+       84 to 95% dense once the SINR drop is added.
+     - serious
+     - The center column is held no denser than the wings at base, and the
+       averager and sequencer control move to the band ends if needed.
+     - floorplan check in CI (density by region)
+   * - DR7
+     - Subcarrier tag 13 in symbol 3 writes word 49 and corrupts every
+       correlation. A subframe arriving during an occasion overwrites a
+       buffer that is being read.
+     - moderate
+     - REs with a tag out of range or out of order are dropped and counted,
+       and capture is frozen while ``BUSY`` is 1.
+     - ``bad_tags``, ``late_re``
+   * - DR8
+     - A one-cycle core pulse launched between two ``axi_clk`` edges is never
+       seen on the AXI side, and a divider restarted by ``rst_n`` comes back
+       on either phase.
+     - moderate
+     - The crossing is a toggle handshake with held data, which works on
+       either phase. Both clocks are timed together.
+     - ``core_reset`` (release on both phases)
+   * - DR9
+     - The load of a candidate takes about 140 cycles, longer than pass 4,
+       so starting pass 1 when pass 4 ends finds only 78 of 132 points
+       loaded.
+     - moderate
+     - Pass 1 starts when the load has finished, and a round is the load
+       plus three passes.
+     - ``workload`` (``occasion_cycles``)
+   * - DR10
+     - At ``LANES`` = 5, round 100 gives lane 4 identity 504, whose
+       scrambling wraps, so cell 0 can appear twice.
+     - moderate
+     - Identities of 504 and above give no result, and the occasion bound
+       follows ``LANES``.
+     - ``workload`` built at ``LANES`` = 5 in CI
+   * - DR11
+     - The customer's link has no symbol tag, and a ``re_symbol`` pin tied
+       low would put every RE in words 0 to 11.
+     - moderate
+     - No symbol pin. The capture unit counts symbols from the subcarrier
+       tag and the subframe tag, and the link must deliver in order.
+     - ``bad_tags``, ``one_cell``
+   * - DR12
+     - Keep-outs along 14,600 um of macro pin edges take 0.3 to 0.6 mm2 that
+       the 59% counts as free, and a count before scan insertion misses
+       13% of the area.
+     - moderate
+     - The 59% is taken on the scan-inserted netlist, pin edges get soft
+       blockages, and the outline's derivation states the halo area.
+     - utilization script in CI
+   * - R1
+     - A neighbor 2 us late turns its phase by 0.03 cycle per subcarrier,
+       and the turn restarts in every symbol. Over the 132 elements in
+       order, its spectrum has lines only every 21.3 bins, so the peak stays
+       at bin 0 and no timing is reported.
+     - serious
+     - The 11 products of each subcarrier are summed first, and the 12 sums
+       go into the FFT (0.26 us a bin). The peak is normalized by the energy
+       of all 132 products.
+     - ``offsets`` (timing codes), model self-test
+   * - R2
+     - ``rst_n`` falls 2 ns before an ``axi_clk`` edge while ``arready`` is
+       high. An asynchronous reset clears the AXI side's record of the read,
+       but the master still samples ``arready`` high, and the bus hangs.
+     - serious
+     - Both domains enter reset on clock edges. The AXI side sees the core
+       reset as a registered signal, and answers every transfer that it has
+       taken with SLVERR.
+     - ``core_reset``
+   * - R3
+     - An occasion ends 0.2 ms into the subframe that buffer 1 captures.
+       Capture resumes in mid-subframe and marks a mixed buffer complete.
+     - moderate
+     - A subframe is written only if it started while no occasion was
+       running. ``COMPLETE`` is cleared on the first write and set after 168
+       in-order REs.
+     - ``late_re``
+   * - R4
+     - A write address is taken, and ``rst_n`` falls before its data. A
+       SLVERR now would precede the data handshake, and waiting hangs the
+       bus during the reset.
+     - moderate
+     - Write address and data are taken only together, in one cycle.
+     - ``core_reset``, ``registers``
