@@ -1,0 +1,12 @@
+# Tool commands
+
+# Synthesis
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Placement and routing: the stock flow's steps run on laypnr
+LAYOUT = /usr/local/bin/laypnr
+LAYOUT_SCRIPT = $(LAYOUT) -exit -no_init -threads $(THREADS)
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT)
+
+# Pictures: laypnr draws none, so openroad reads the DEF
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui
