@@ -1,0 +1,60 @@
+# Chaozhou-NCM constraints
+
+# Clock periods
+if {![info exists clk_period]} {
+  set clk_period 6.510
+}
+if {![info exists axi_clk_period]} {
+  set axi_clk_period 13.020
+}
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+# RE link
+set re_inputs [get_ports {re_valid re_i* re_q* re_subframe* re_subcarrier*}]
+set_input_delay {*}$core_outside -max 2.9 $re_inputs
+set_input_delay {*}$core_outside -min 0.0 $re_inputs
+set_output_delay {*}$core_outside -max 2.9 [get_ports re_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports re_ready]
+
+# AXI4-Lite slave and interrupt
+set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [concat [get_ports s_axi_* -filter "direction == output"] [get_ports irq_done]]
+set_input_delay {*}$axi_outside -max 5.2 $axi_inputs
+set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
+set_output_delay {*}$axi_outside -max 5.2 $axi_outputs
+set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+
+# Scan chains
+set scan_budget [expr {0.2 * $clk_period}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+
+# Resets
+# Both resets are asynchronous: in operation they reach only the first stage
+# of their two-flop synchronizers, and in test mode every register, while the
+# tester holds them for whole shift cycles. Bound their wires to two clk
+# periods instead of timing them against a clock, and check no hold on them.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
