@@ -1,0 +1,124 @@
+# Chaozhou-NCM implementation flow
+
+BUILD ?= build
+THREADS = 8
+include tools/tools.mk
+
+SOURCES ?= $(sort $(wildcard rtl/*.sv))
+SDC = constraints/ncm.sdc
+STAMPS = $(BUILD)/stamps
+NETLIST = $(BUILD)/synth/ncm.v
+OUTLINE = $(BUILD)/outline.mk
+WORK = $(abspath $(BUILD))/flow
+RESULTS = $(WORK)/results/ihp-sg13g2/ncm/base
+REPORTS = $(WORK)/reports/ihp-sg13g2/ncm/base
+LOGS = $(WORK)/logs/ihp-sg13g2/ncm/base
+DEFS = $(BUILD)/def
+PICTURE_FILE = runs/ncm_layout.png
+
+# The stock flow's stages, with the netlist in place of its synthesis
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NCM_BUILD=$(abspath $(BUILD)) WORK_HOME=$(WORK) $(FLOW_TOOLS) \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Stage inputs
+# A stage runs again when the content of its inputs changes, not their dates:
+# its stamp holds their hash and is rewritten only when that differs.
+STAMP = python3 scripts/stamp.py
+
+SYNTH_INPUTS = $(SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
+OUTLINE_INPUTS = $(NETLIST) scripts/utilization.py scripts/ncm_flow.py flow/config.mk
+FLOORPLAN_INPUTS = $(NETLIST) $(OUTLINE) $(SDC) flow/config.mk flow/layout.tcl flow/floorplan.tcl \
+	flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
+CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.sha
+FINAL_INPUTS = $(STAMPS)/route.sha
+
+.PHONY: all synth floorplan place cts route final flow def picture check-floorplan clean FORCE
+all: place
+
+# Synthesis
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sha: FORCE
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@echo "synth: $(words $(SOURCES)) sources, log in $(@D)/synth.log"
+	@mkdir -p $(@D)
+	@NUM_CORES=$(THREADS) $(SYNTHESIZE) $(@D) $(SDC) $(SOURCES) > $(@D)/synth.log 2>&1 \
+		|| (tail -30 $(@D)/synth.log; exit 1)
+	@grep -E "^(cells|registers|area|worst slack|total negative slack|cpu) " $(@D)/synth.log
+
+# Outline from the netlist's area
+$(STAMPS)/outline.sha: $(NETLIST) FORCE
+	@$(STAMP) $@ $(OUTLINE_INPUTS)
+
+$(OUTLINE): $(STAMPS)/outline.sha
+	python3 scripts/utilization.py $(NETLIST) $@ | tee $(BUILD)/outline.txt
+
+# Floorplan: macros, pins, keep-outs, power grid and scan flops
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(OUTLINE) FORCE
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	@echo "floorplan: log in $(LOGS)"
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+# Placement, with the scan chains stitched after a first global placement
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(PLACE_INPUTS)
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	@echo "place: log in $(LOGS)"
+	$(FLOW) do-place
+	@cat $(REPORTS)/3_place_timing.rpt
+
+# Clock tree, routing and the final layout
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+flow: final
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ $(CTS_INPUTS)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(FLOW) do-cts
+
+$(STAMPS)/route.sha: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(ROUTE_INPUTS)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(FLOW) do-route
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ $(FINAL_INPUTS)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha
+	$(FLOW) do-final do-gds
+
+# DEF of the placed layout, for the checks and the picture
+def: $(DEFS)/3_place.def
+
+$(DEFS)/3_place.def: $(RESULTS)/3_place.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	NCM_DB=$< NCM_DEF=$(abspath $@) $(LAYOUT_SCRIPT) flow/write_def.tcl
+
+check-floorplan: $(DEFS)/3_place.def
+	python3 scripts/check_floorplan.py $<
+
+picture: $(DEFS)/3_place.def
+	@mkdir -p $(dir $(PICTURE_FILE))
+	NCM_DEF=$(abspath $<) NCM_PICTURE=$(abspath $(PICTURE_FILE)) $(PICTURE) flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(OUTLINE) $(BUILD)/outline.txt

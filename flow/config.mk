@@ -1,0 +1,87 @@
+# Chaozhou-NCM block flow settings
+
+export DESIGN_NAME = ncm
+export DESIGN_NICKNAME = ncm
+export PLATFORM = ihp-sg13g2
+
+export NCM_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export NCM_BUILD ?= $(NCM_ROOT)/build
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(NCM_BUILD)/synth/ncm.v
+export SDC_FILE = $(NCM_ROOT)/constraints/ncm.sdc
+export NCM_SDC = $(NCM_ROOT)/constraints/ncm.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+                         $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# Cells barred from repair
+export DONT_USE_CELLS += sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
+
+# Floorplan
+# The outline comes from the scan-inserted netlist's area; see
+# scripts/utilization.py, which writes DIE_AREA and CORE_AREA.
+export NCM_UTILIZATION = 0.59
+export NCM_ASPECT_RATIO = 4.5
+export NCM_CORE_MARGIN = 10.08
+export NCM_HALO = 2
+export NCM_PIN_BAND = 20
+export NCM_PIN_BAND_DENSITY = 50
+export NCM_PAIR_GAP = 20
+export NCM_CENTER_GAP = 10
+export NCM_SIDE_CHANNEL = 40
+export NCM_CENTER_CHANNEL = 80
+export NCM_ROW_GAP = 4
+export NCM_BAND_B_SHARE = 0.5
+include $(NCM_BUILD)/outline.mk
+
+# Floorplan steps
+export MAKE_TRACKS = $(NCM_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(NCM_ROOT)/flow/fastroute.tcl
+export FOOTPRINT_TCL = $(NCM_ROOT)/flow/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export TAPCELL_TCL = $(NCM_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(NCM_ROOT)/flow/pdn.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Scan
+export POST_FLOORPLAN_TCL = $(NCM_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCM_ROOT)/flow/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.65
+export POST_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/place_report.tcl
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(NCM_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Fill without decap cells, which break Metal1 spacing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Run
+# The stock metric reports are left out: flow/place_report.tcl times the
+# placement, and the clock tree's repair reports its own slack.
+export SKIP_REPORT_METRICS = 1
+export NUM_CORES = 8

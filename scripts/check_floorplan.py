@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a placed layout"""
+
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ncm_flow  # noqa: E402
+
+# Utilization of the room outside the macros after placement. The outline is
+# set for 0.59 on the scan-inserted netlist; placement adds the buffers of
+# repair and of the scan enable tree, so the band reaches further up.
+UTILIZATION_BELOW = 0.02
+UTILIZATION_ABOVE = 0.10
+CENTER_DENSITY_MARGIN = 0.02
+CHAIN_COUNT = 16
+TURNED = {"E", "W", "FE", "FW"}
+SCAN_FLOPS = set(ncm_flow.SCAN_TWINS.values())
+LOCKUP = "sg13g2_dllrq_1"
+PASSING = {"X": re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$"), "Y": re.compile(r"sg13g2_inv_\d+$")}
+NEAR = 1.0
+
+
+class Checks:
+    def __init__(self):
+        self.failed = []
+        self.count = 0
+
+    def rule(self, name, ok, detail):
+        self.count += 1
+        print(f"  {'pass' if ok else 'FAIL'}  {name}: {detail}")
+        if not ok:
+            self.failed.append(name)
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def overlap(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def inside(inner, outer, slack=1e-3):
+    return (inner[0] >= outer[0] - slack and inner[1] >= outer[1] - slack
+            and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
+
+
+def macro_box(component):
+    width, height = ncm_flow.MACRO_SIZES[component["master"]]
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def cell_widths():
+    """Cell name to size, from the cells' LEF."""
+    sizes = {}
+    text = (ncm_flow.platform_dir() / "lef" / "sg13g2_stdcell.lef").read_text()
+    for match in re.finditer(r"MACRO\s+(\S+)(.*?)END\s+\1", text, re.S):
+        size = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", match.group(2))
+        if size:
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def macro_rows(macros, core):
+    """Row name for each macro, from its place in the core."""
+    rows = {}
+    middle = [m for m in macros if abs(macro_box(m)[3] - core[3]) > ncm_flow.ROW_HEIGHT + NEAR
+              and abs(macro_box(m)[1] - core[1]) > NEAR]
+    top_of_middle = max((macro_box(m)[3] for m in middle), default=None)
+    for m in macros:
+        box = macro_box(m)
+        if m not in middle and box[3] > (core[1] + core[3]) / 2:
+            rows[m["name"]] = "N"
+        elif m not in middle:
+            rows[m["name"]] = "S"
+        elif abs(box[3] - top_of_middle) <= NEAR:
+            rows[m["name"]] = "C1"
+        else:
+            rows[m["name"]] = "C2"
+    return rows
+
+
+def check_macros(checks, layout, core, macros):
+    print("macros")
+    checks.rule("count", len(macros) == 20, f"{len(macros)} macros, the plan has 20")
+    outside = [m["name"] for m in macros if not inside(macro_box(m), core)]
+    checks.rule("inside core", not outside, ", ".join(outside) or "all inside")
+    overlapping = []
+    for i, a in enumerate(macros):
+        for b in macros[i + 1:]:
+            if area(overlap(macro_box(a), macro_box(b))) > 0:
+                overlapping.append(f"{a['name']} and {b['name']}")
+    checks.rule("no overlap", not overlapping, "; ".join(overlapping) or "none overlap")
+    turned = [f"{m['name']} {m['orient']}" for m in macros if m["orient"] in TURNED]
+    checks.rule("not turned", not turned, ", ".join(turned) or "no macro turned by 90 degrees")
+    unfixed = [m["name"] for m in macros if m["status"] not in ("FIXED", "FIRM")]
+    checks.rule("fixed", not unfixed, ", ".join(unfixed) or "all fixed")
+
+    rows = macro_rows(macros, core)
+    wanted = {"N": "N", "C1": "FS", "C2": "N", "S": "FS"}
+    content = defaultdict(lambda: defaultdict(int))
+    wrong = []
+    for m in macros:
+        row = rows[m["name"]]
+        content[row][m["master"]] += 1
+        if m["orient"] != wanted[row]:
+            wrong.append(f"{m['name']} in row {row} is {m['orient']}")
+    checks.rule("orientation", not wrong, "; ".join(wrong) or "rows N and C2 pins south (R0), C1 and S pins north (MX)")
+    plan = {"N": (4, 2), "C1": (4, 1), "C2": (4, 0), "S": (5, 0)}
+    counts = {row: (content[row][ncm_flow.WIDE], content[row][ncm_flow.BUFFER]) for row in plan}
+    checks.rule("rows", counts == plan, " ".join(f"{row}:{w}+{b}" for row, (w, b) in counts.items())
+                + " (64x64 + 256x32)")
+    return rows
+
+
+def check_keepouts(checks, layout, macros, rows):
+    print("keep-outs")
+    hard = [b["box"] for b in layout.blockages if b["density"] is None and not b["soft"]]
+    partial = [b["box"] for b in layout.blockages if b["density"] is not None]
+    bare, open_pins = [], []
+    for m in macros:
+        box = macro_box(m)
+        if not any(inside(box, h) and area(h) > area(box) for h in hard):
+            bare.append(m["name"])
+        edge = box[1] if m["orient"] == "N" else box[3]
+        if not any(p[0] <= box[0] + NEAR and p[2] >= box[2] - NEAR and p[1] - NEAR <= edge + 10 and p[3] + NEAR >= edge - 10
+                   and (p[3] <= edge + 10 if m["orient"] == "N" else p[1] >= edge - 10) for p in partial):
+            open_pins.append(m["name"])
+    checks.rule("hard ring", not bare, ", ".join(bare) or f"{len(macros)} macros in hard placement blockages")
+    checks.rule("pin-edge band", not open_pins, ", ".join(open_pins) or "partial blockage along every pin edge")
+
+
+def check_pins(checks, layout):
+    print("pins")
+    die = layout.die
+    sides = defaultdict(list)
+    for pin in layout.pins:
+        if pin["use"] in ("POWER", "GROUND") or pin["x"] is None:
+            continue
+        x, y = pin["x"], pin["y"]
+        side = min((abs(x - die[0]), "west"), (abs(die[2] - x), "east"), (abs(y - die[1]), "south"), (abs(die[3] - y), "north"))[1]
+        sides[side].append(pin["name"])
+    rules = {
+        "north": lambda n: n.startswith("re_"),
+        "south": lambda n: n.startswith("s_axi_") or n == "irq_done",
+        "west": lambda n: n in ("clk", "axi_clk", "rst_n", "axi_rst_n", "test_mode", "scan_en") or n.startswith("scan_"),
+        "east": lambda n: False,
+    }
+    unplaced = [pin["name"] for pin in layout.pins if pin["use"] not in ("POWER", "GROUND") and pin["x"] is None]
+    checks.rule("placed", not unplaced, ", ".join(unplaced[:5]) or "all signal pins placed")
+    for side, belongs in rules.items():
+        stray = [n for n in sides[side] if not belongs(n)]
+        checks.rule(f"{side} edge", not stray, ", ".join(stray[:5]) or f"{len(sides[side])} pins, all of this edge")
+    missing = [n for n in ("re_valid", "re_ready", "s_axi_rdata[0]", "irq_done", "clk", "scan_in[0]", "scan_out[15]")
+               if not any(n in names for names in sides.values())]
+    checks.rule("ports", not missing, ", ".join(missing) or "the plan's ports are there")
+
+
+def check_density(checks, layout, core, macros):
+    print("utilization")
+    sizes = cell_widths()
+    cells = [c for c in layout.components if c["master"] in sizes and c["x"] is not None]
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in cells)
+    macro_area = sum(area(macro_box(m)) for m in macros)
+    hard = [b["box"] for b in layout.blockages if b["density"] is None and not b["soft"]]
+    keepout = sum(area(overlap(h, core)) for h in hard) - macro_area
+    room = area(core) - macro_area - keepout
+    utilization = cell_area / room
+    target = float(ncm_flow.settings()["NCM_UTILIZATION"])
+    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
+    print(f"  cells {len(cells)}, area {cell_area:.1f} um2; core {area(core):.1f}, macros {macro_area:.1f}, "
+          f"keep-out {keepout:.1f}, room {room:.1f} um2")
+    checks.rule("utilization", low <= utilization <= high,
+                f"{utilization:.3f} against {target} (from {low:.2f} to {high:.2f})")
+
+    # Centre column against the wings
+    # Density counts the room that blockages leave: none under a hard one,
+    # its share under a partial one.
+    lanes = [m for m in macros if "lane" in m["name"]]
+    middle = (core[0] + core[2]) / 2
+    west = max(macro_box(m)[2] for m in lanes if macro_box(m)[2] < middle)
+    east = min(macro_box(m)[0] for m in lanes if macro_box(m)[0] > middle)
+    regions = {"west wing": (core[0], core[1], west, core[3]), "centre": (west, core[1], east, core[3]),
+               "east wing": (east, core[1], core[2], core[3])}
+    density = {}
+    for name, region in regions.items():
+        used = 0.0
+        for c in cells:
+            width, height = sizes[c["master"]]
+            used += area(overlap((c["x"], c["y"], c["x"] + width, c["y"] + height), region))
+        blocked = sum(area(overlap(h, region)) for h in hard)
+        blocked += sum(area(overlap(b["box"], region)) * (1 - b["density"] / 100)
+                       for b in layout.blockages if b["density"] is not None)
+        density[name] = used / max(area(region) - blocked, 1.0)
+    wings = max(density["west wing"], density["east wing"])
+    checks.rule("centre density", density["centre"] <= wings + CENTER_DENSITY_MARGIN,
+                ", ".join(f"{name} {value:.3f}" for name, value in density.items()))
+
+
+def check_layers(checks, settings):
+    print("routing")
+    top = settings.get("MAX_ROUTING_LAYER")
+    checks.rule("top layer", top == "Metal5", f"MAX_ROUTING_LAYER = {top}")
+
+
+def check_chains(checks, layout):
+    print("scan")
+    masters = {c["name"]: c["master"] for c in layout.components}
+    by_pin = defaultdict(list)
+    output = {}
+    for net, pins in layout.nets.items():
+        for owner, pin in pins:
+            owner = owner.replace("\\", "")
+            pin = pin.replace("\\", "")
+            by_pin[net].append((owner, pin))
+            if owner != "PIN" and pin in ("Q", "X", "Y"):
+                output[(owner, pin)] = net
+    loads = {net: [(o, p) for o, p in pins] for net, pins in by_pin.items()}
+
+    def next_stop(net):
+        """The scan input or scan output that a net reaches through buffers."""
+        found, waiting, seen = [], [net], set()
+        while waiting:
+            current = waiting.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in loads.get(current, []):
+                if owner == "PIN" and pin.startswith("scan_out["):
+                    found.append(("port", pin))
+                elif owner != "PIN" and pin == "SCD" and masters.get(owner) in SCAN_FLOPS:
+                    found.append(("cell", owner))
+                elif owner != "PIN" and pin == "D" and masters.get(owner) == LOCKUP:
+                    found.append(("cell", owner))
+                elif owner != "PIN" and pin == "A":
+                    for out, kind in PASSING.items():
+                        if kind.match(masters.get(owner, "")) and (owner, out) in output:
+                            waiting.append(output[(owner, out)])
+        return found
+
+    flops = {name for name, master in masters.items() if master in SCAN_FLOPS}
+    ports = {owner_pin[1]: net for net, pins in by_pin.items() for owner_pin in pins if owner_pin[0] == "PIN"}
+    lengths, broken, visited = {}, [], set()
+    for index in range(CHAIN_COUNT):
+        port = f"scan_in[{index}]"
+        if port not in ports:
+            broken.append(f"{port} missing")
+            continue
+        net, length = ports[port], 0
+        while True:
+            stops = next_stop(net)
+            if len(stops) != 1:
+                broken.append(f"chain {index} forks or ends after {length} cells ({len(stops)} next)")
+                break
+            kind, name = stops[0]
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    broken.append(f"chain {index} ends at {name}")
+                lengths[index] = length
+                break
+            if name in visited:
+                broken.append(f"chain {index} meets {name} twice")
+                break
+            visited.add(name)
+            length += 1
+            net = output.get((name, "Q"))
+            if net is None:
+                broken.append(f"chain {index} stops at {name}, whose output is open")
+                break
+    checks.rule("chains", len(lengths) == CHAIN_COUNT and not broken,
+                "; ".join(broken[:4]) or f"{len(lengths)} chains from scan_in to scan_out")
+    left = flops - visited
+    checks.rule("every flop", not left, f"{len(left)} scan flops on no chain" if left else f"{len(flops)} scan flops, all on chains")
+    if lengths:
+        spread = max(lengths.values()) - min(lengths.values())
+        checks.rule("balance", spread <= 2, f"{min(lengths.values())} to {max(lengths.values())} cells a chain")
+
+
+def main(def_path, settings_path):
+    print(f"check_floorplan: {def_path}")
+    layout = ncm_flow.Def(def_path)
+    settings = ncm_flow.settings(settings_path)
+    core = layout.core()
+    print(f"  die {layout.die[2] - layout.die[0]:.2f} x {layout.die[3] - layout.die[1]:.2f} um, "
+          f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    macros = [c for c in layout.components if c["master"] in ncm_flow.MACRO_SIZES]
+    checks = Checks()
+    rows = check_macros(checks, layout, core, macros)
+    check_keepouts(checks, layout, macros, rows)
+    check_pins(checks, layout)
+    check_density(checks, layout, core, macros)
+    check_layers(checks, settings)
+    check_chains(checks, layout)
+    print(f"check_floorplan: {checks.count - len(checks.failed)} passed, {len(checks.failed)} failed")
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    if len(sys.argv) not in (2, 3):
+        sys.exit("usage: python3 scripts/check_floorplan.py PLACED.def [SETTINGS.mk]")
+    sys.exit(main(sys.argv[1], sys.argv[2] if len(sys.argv) == 3 else ncm_flow.SETTINGS))
