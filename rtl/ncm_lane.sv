@@ -146,10 +146,12 @@ module ncm_lane (
     narrow = {half[28:16], half[12:0]};
   endfunction
 
-  // gate the lane clock while it has no work
+  // Gate the lane clock while it has no work, and keep it running in reset.
+  // A reset that is low from power-up never falls, so simulation applies it
+  // to the lane registers only on a clock edge.
   ncm_clock_gate u_clock_gate (
     .clk      (clk),
-    .enable   (round_start | ~idle),
+    .enable   (round_start | ~idle | ~rst_n),
     .scan_en  (scan_en),
     .gated_clk(lane_clk)
   );
