@@ -122,3 +122,8 @@ picture: $(DEFS)/3_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(OUTLINE) $(BUILD)/outline.txt
+
+# Continuous integration checks
+.PHONY: check
+check:
+	BUILD=$(BUILD) scripts/ci_check.sh

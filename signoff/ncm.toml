@@ -19,11 +19,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The macros' timing views come from the kit's SRAM library. The flow
+# platform's copy of the 64x64 view sets a read-data capacitance limit a
+# thousand times lower, which no load meets.
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -42,3 +47,45 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "reset pins, taken into their domains by two flip-flops that assert and release on clock edges"
+
+# Scan ports take a fifth of the period on each side in both modes, which
+# leaves the tester and the chip's scan routing four fifths.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.302]
+output_ns = [0.0, 1.302]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# In shift mode the functional ports keep the budgets of mode func.
+[[timing.port]]
+name = "re_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "irq_done"
+modes = ["shift"]
+output_ns = [0.0, 5.2]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Project checks for continuous integration
+# Each step runs whatever the earlier ones gave, and the run fails at the end
+# if any step failed.
+set -uo pipefail
+
+build=${BUILD:-build}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    echo "=== $name: passed in $((SECONDS - start)) s"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Check that a sign-off run left no failure outside the pending list
+signoff_open() {
+  local out=$1
+  shift
+  signoff run signoff/ncm.toml --out "$out" "$@" > "$out.log" 2>&1
+  local status=$?
+  grep -E "^(PASS|FAIL|OPEN|N/A|SKIP|SIGNOFF|figures| +(fail|note))" "$out.log"
+  [ $status -eq 0 ] && ! grep -q "^SIGNOFF FAIL" "$out.log"
+}
+
+# Reference model and generated tables
+step model-selftest python3 model/test_model.py
+step model-cases python3 model/gen_cases.py --check
+step lane-tables python3 rtl/gen/ncm_lane_tables.py --check
+step gold-masks python3 tests/unit/est/gen_gold_masks.py --check
+
+# Testbench, coverage and mutants on the RTL
+mkdir -p "$build/ci"
+step signoff-function signoff_open "$build/ci/function" --only lock,design,bench,coverage,mutants
+step bench-lanes5 scripts/bench_lanes.sh 5 "$build/ci/lanes5"
+
+# Flow at full size through detailed routing
+step flow make BUILD="$build" flow
+step floorplan-check make BUILD="$build" check-floorplan
+step signoff-early signoff_open "$build/ci/early" --early "$build/def/3_place.def"
+step signoff-layout signoff_open "$build/ci/layout" --only macros,grid,routing,antenna,placement,slack,constrained,sdc,exceptions
+
+echo "ci_check: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
