@@ -59,6 +59,19 @@ export TAPCELL_TCL = $(NCM_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(NCM_ROOT)/flow/pdn.tcl
 export REMOVE_ABC_BUFFERS = 1
 
+# Power grid
+# Metal5 straps in the cell area sit midway between two rails: their offset
+# is half a row and their pitch an even number of rows.
+export NCM_PDN_M5_WIDTH = 2.0
+export NCM_PDN_M5_PITCH = 75.6
+export NCM_PDN_M5_OFFSET = 1.89
+export NCM_PDN_TM1_WIDTH = 2.2
+export NCM_PDN_TM1_PITCH = 75.6
+export NCM_PDN_TM1_OFFSET = 13.6
+export NCM_PDN_SRAM_WIDTH = 2.0
+export NCM_PDN_SRAM_PITCH = 16.0
+export NCM_PDN_SRAM_OFFSET = 3.0
+
 # Scan
 export POST_FLOORPLAN_TCL = $(NCM_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCM_ROOT)/flow/scan_stitch.tcl

@@ -10,20 +10,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard-cell grid
-# Rails on Metal1 and north-south straps on TopMetal1, which are the block's
-# supply pins. Metal5 straps between the rails and TopMetal1 would cut the
-# rails' via stacks, so Metal5 carries supply over the macros only.
+# Each rail reaches the TopMetal1 straps, the block's supply pins, by its own
+# via stack. The grid generator drops any stack that comes within spacing of a
+# Metal5 strap, of either net, and then stops on the rail left unconnected.
+# So the Metal5 straps lie midway between two rails and are no wider than
+# 2.8 um, which keeps them clear of both rails' stacks.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core_grid -layer Metal5 -width $::env(NCM_PDN_M5_WIDTH) \
+  -pitch $::env(NCM_PDN_M5_PITCH) -offset $::env(NCM_PDN_M5_OFFSET)
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(NCM_PDN_TM1_WIDTH) \
+  -pitch $::env(NCM_PDN_TM1_PITCH) -offset $::env(NCM_PDN_TM1_OFFSET)
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # The macros bring their supplies up on Metal4 columns; east-west Metal5
-# straps across each macro row meet them and the TopMetal1 straps above.
+# straps across each macro meet them and the TopMetal1 straps above.
 define_pdn_grid -name sram_grid -macro -voltage_domains CORE \
   -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
-  -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 16.0 -offset 3.0
+  -halo $::env(NCM_HALO) -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(NCM_PDN_SRAM_WIDTH) \
+  -pitch $::env(NCM_PDN_SRAM_PITCH) -offset $::env(NCM_PDN_SRAM_OFFSET)
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
