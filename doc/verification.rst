@@ -27,7 +27,9 @@ Case files
        expected ``CAND_COUNT``, 4 the expected ``RSSI``, 5 the expected
        ``RE_ERRORS`` after the stream, 6 the expected ``STATUS`` after the
        stream and before ``START``, 7 the expected ``STATUS`` after the
-       occasion with ``DONE`` cleared again (bit 2 is ``ERROR``).
+       occasion with ``DONE`` cleared again (bit 2 is ``ERROR``), 8 a
+       second ``THRESHOLD`` value (0 when the case has none), 9 the
+       expected ``CAND_COUNT`` of an occasion at that value.
    * - ``table.hex``
      - 96 words: ``CAND_ID[i]``, ``CAND_PEAK[i]`` and ``CAND_POWER[i]`` for
        *i* = 0 to 31, zero beyond ``CAND_COUNT``.
@@ -36,4 +38,5 @@ The testbench resets both domains, writes ``SUBFRAME_TAGS`` and
 ``THRESHOLD``, leaves ``ARM`` at its reset value, sends the stream, checks
 ``RE_ERRORS`` and ``STATUS``, writes ``START``, waits for ``irq_done`` with
 ``IRQ_ENABLE`` set, and compares ``CAND_COUNT``, ``RSSI``, ``STATUS`` and the
-whole table.
+whole table. When word 8 is not 0, it then writes that ``THRESHOLD``, starts
+the occasion again on the same buffers and compares ``CAND_COUNT``.

@@ -42,6 +42,9 @@ class Case:
     frames: int = 1
     faults: dict = field(default_factory=dict)
     quiet_nsss: set = field(default_factory=set)
+    nsss_elements: dict = None
+    nsss_energy: int = 0
+    second_threshold: int = 0
 
 
 # Signal
@@ -132,7 +135,30 @@ def subframe_signal(case, subframe, rng):
         noise = complex(gaussian(rng), gaussian(rng)) * case.noise_rms / math.sqrt(2.0)
         if word not in quiet:
             values[word] += noise
+
+    # Fixed NSSS elements, zero and noise-free elsewhere
+    if subframe == case.tags[0] and case.nsss_elements is not None:
+        for n in range(model.NSSS_LENGTH):
+            values[model.NSSS_FIRST_WORD + n] = case.nsss_elements.get(n, 0j)
     return values
+
+
+def nsss_energy(values):
+    """E of identity 0 for the quantized NSSS subframe"""
+    samples = [quantize(values[model.NSSS_FIRST_WORD + n]) for n in range(model.NSSS_LENGTH)]
+    p_i, p_q = model.strip([s[0] for s in samples], [s[1] for s in samples], 0)
+    return model.product_energy(p_i, p_q)
+
+
+def scale_to_energy(values, target):
+    """Scale a subframe until E of identity 0 lies between target and target + 8192"""
+    gain = 1.0
+    for _ in range(8):
+        energy = nsss_energy([v * gain for v in values])
+        if target <= energy < target + 8192:
+            break
+        gain *= math.sqrt((target + 4096) / energy)
+    return [v * gain for v in values]
 
 
 def quantize(value):
@@ -170,7 +196,10 @@ def build_stream(case):
     stream = []
     for frame in range(case.frames):
         for subframe in range(SUBFRAMES_PER_FRAME):
-            res = subframe_res(subframe, subframe_signal(case, subframe, rng))
+            values = subframe_signal(case, subframe, rng)
+            if subframe == case.tags[0] and case.nsss_energy:
+                values = scale_to_energy(values, case.nsss_energy)
+            res = subframe_res(subframe, values)
             for fault in case.faults.get((frame, subframe), ()):
                 res = apply_fault(res, fault)
             stream += res
@@ -235,7 +264,24 @@ def case_ties():
     return Case("ties", seed=18, cells=cells, noise_rms=200.0, threshold=96, quiet_nsss=quiet)
 
 
-CASES = (case_no_cell, case_one_cell, case_many_cells, case_offsets, case_bad_tags, case_ties)
+def case_equal_peaks():
+    # Elements 0 and 131 have P = 0 and a sign of +1 in every row, so every identity strips them alike
+    elements = {0: complex(-3235, 2585), 131: complex(3493, -3996)}
+    cell = Cell(identity=7, amplitude=2000.0, shift=0, tau_us=0.4, phase=1.2)
+    return Case("equal_peaks", seed=19, cells=[cell], noise_rms=200.0, threshold=32, nsss_elements=elements,
+                second_threshold=33)
+
+
+def case_full_scale():
+    # Bring 65535 * E just past 2^42, so that THRESHOLD * E >> 16 at THRESHOLD 65535 needs 27 bits while
+    # its low 26 bits fall below most identities' peaks
+    cell = Cell(identity=401, amplitude=9000.0, shift=1, tau_us=0.9, phase=2.6)
+    return Case("full_scale", seed=20, cells=[cell], noise_rms=2500.0, nsss_energy=(1 << 26) + 4096,
+                second_threshold=65535)
+
+
+CASES = (case_no_cell, case_one_cell, case_many_cells, case_offsets, case_bad_tags, case_ties, case_equal_peaks,
+         case_full_scale)
 
 
 # Expected results
@@ -249,6 +295,8 @@ class Result:
     rssi: int
     status_after_occasion: int
     detections: list
+    second_count: int = 0
+    second_detections: list = field(default_factory=list)
 
 
 def simulate(case):
@@ -260,8 +308,16 @@ def simulate(case):
     registers = {"THRESHOLD": case.threshold, "SUBFRAME_TAGS": tags_register(case.tags)}
     table, rssi, error = model.run_occasion(capture, registers)
     detections = [] if error else model.detect_all(capture.buffers[0], case.threshold)
-    return Result(stream, capture, status_after_stream, table, rssi if rssi is not None else 0,
-                  capture.status(error=error), detections)
+    result = Result(stream, capture, status_after_stream, table, rssi if rssi is not None else 0,
+                    capture.status(error=error), detections)
+
+    # Second occasion on the same buffers
+    if case.second_threshold and not error:
+        registers["THRESHOLD"] = case.second_threshold
+        second_table, _ = model.occasion(capture.buffers, registers)
+        result.second_count = len(second_table)
+        result.second_detections = model.detect_all(capture.buffers[0], case.second_threshold)
+    return result
 
 
 def tags_register(tags):
@@ -282,6 +338,8 @@ def write_case(folder, case, result):
         result.capture.re_errors,
         result.status_after_stream,
         result.status_after_occasion,
+        case.second_threshold,
+        result.second_count,
     ]
     with open(os.path.join(folder, "setup.hex"), "w") as out:
         out.writelines("%08x\n" % word for word in setup)
@@ -403,6 +461,34 @@ def check_cell_entry(entry, cell):
     require(abs(rsrp_error) <= 1.5, "id %d: RSRP error %.2f dB" % (entry.identity, rsrp_error))
 
 
+def check_equal_peaks(case, result, cells):
+    first = result.detections[0]
+    require(all(d.detected and (d.peak, d.energy, d.peak_bin) == (first.peak, first.energy, first.peak_bin)
+                for d in result.detections), "not every identity detected with the same peak")
+    require([c.identity for c in result.table] == list(range(model.TABLE_SIZE)), "table not identities 0 to 31")
+
+    # THRESHOLD * E within THRESHOLD above peak * 65536, so that any bit of E decides
+    margin = case.second_threshold * first.energy - first.peak * 65536
+    print("  every identity: peak %d, E %d; second THRESHOLD %d passes peak * 65536 by %d, CAND_COUNT %d" % (
+        first.peak, first.energy, case.second_threshold, margin, result.second_count))
+    require(0 <= margin < case.second_threshold, "second THRESHOLD not at the detection boundary")
+    require(result.second_count == 0, "detections left at the second THRESHOLD")
+
+
+def check_full_scale(case, result, cells):
+    check_one_cell(case, result, cells)
+
+    # Identities whose THRESHOLD * E >> 16 passes 2^26 by less than their peak
+    wide = [d for d in result.second_detections
+            if (case.second_threshold * d.energy) >> 16 >= 1 << 26
+            and ((case.second_threshold * d.energy) >> 16) % (1 << 26) < d.peak]
+    energies = [d.energy for d in result.second_detections]
+    print("  E from 2^26 %+d to 2^26 %+d; at THRESHOLD %d, %d identities pass 2^26 by less than their peak" % (
+        min(energies) - (1 << 26), max(energies) - (1 << 26), case.second_threshold, len(wide)))
+    require(len(wide) >= 400, "too few identities just past 2^26")
+    require(result.second_count == 0, "detections at the second THRESHOLD")
+
+
 CHECKS = {
     "no_cell": check_no_cell,
     "one_cell": check_one_cell,
@@ -410,6 +496,8 @@ CHECKS = {
     "offsets": check_offsets,
     "bad_tags": check_bad_tags,
     "ties": check_ties,
+    "equal_peaks": check_equal_peaks,
+    "full_scale": check_full_scale,
 }
 
 

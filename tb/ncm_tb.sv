@@ -37,10 +37,16 @@ module ncm_tb;
   localparam int AXI_TIMEOUT    = 2000;
   localparam int IDENTITIES     = 504;
   localparam int CYCLES_PER_ROUND = 450;
+  localparam int ERROR_COUNT_LIMIT = 65535;
+
+  // OCCASION_CYCLES may fall short of the bench's count from the START handshake to irq_done by the
+  // crossings: the START write into the core, and DONE back to the AXI side and its irq_done register
+  localparam int CROSSING_CYCLES = 16;
 
   // Run settings
   string       test_name;
   string       case_name;
+  string       extra_case_name;
   int unsigned seed;
   real         period_ns;
   real         half_period;
@@ -55,6 +61,7 @@ module ncm_tb;
   logic axi_clk;
   logic rst_n;
   logic axi_rst_n;
+  logic test_mode;
   bit   axi_phase_shift;
   longint clk_cycles;
 
@@ -101,7 +108,7 @@ module ncm_tb;
 
   // Case data
   logic [39:0] stream_words [0:STREAM_LIMIT-1];
-  logic [31:0] setup_words [0:7];
+  logic [31:0] setup_words [0:9];
   logic [31:0] table_words [0:3*TABLE_ENTRIES-1];
 
   // Monitor results
@@ -132,7 +139,7 @@ module ncm_tb;
     .axi_clk        (axi_clk),
     .rst_n          (rst_n),
     .axi_rst_n      (axi_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
@@ -837,6 +844,19 @@ module ncm_tb;
     idle_link();
   endtask
 
+  // Send bad REs, each starting a subframe (tags 4 and 3 in turn) on a subcarrier tag above 11, so that
+  // every one counts. Give an even count, after an RE with tag 3.
+  task automatic send_error_res(input int count);
+    clk_step();
+    for (int n = 0; n < count; n++) begin
+      send_re(n % 2 == 0 ? 4'd4 : 4'd3, 4'(12 + n % 4), 16'($urandom), 16'($urandom));
+      if (n % 16384 == 16383) begin
+        note($sformatf("sent %0d of %0d bad REs", n + 1, count));
+      end
+    end
+    idle_link();
+  endtask
+
   // Send one subframe, or its first length REs, with a fixed value
   task automatic send_subframe(input logic [3:0] tag, input logic [15:0] in_phase, input logic [15:0] quadrature,
                                input int length = SUBFRAME_RES);
@@ -951,10 +971,20 @@ module ncm_tb;
     note($sformatf("%s: table compared, %0d mismatches", label, error_count - mismatches));
   endtask
 
+  // Bound OCCASION_CYCLES by the cycles from the START handshake to the rise of irq_done
+  task automatic check_occasion_cycles(input string label, input longint cycles);
+    logic [31:0] occasion_cycles;
+    read_register(OCCASION_CYCLES_ADDRESS, occasion_cycles);
+    note($sformatf("%s OCCASION_CYCLES %0d, %0d cycles from START to irq_done", label, occasion_cycles, cycles));
+    if (longint'(occasion_cycles) > cycles || longint'(occasion_cycles) < cycles - CROSSING_CYCLES) begin
+      report_error($sformatf("%s OCCASION_CYCLES %0d, expected %0d to %0d", label, occasion_cycles,
+                             cycles - CROSSING_CYCLES, cycles));
+    end
+  endtask
+
   // Check the results of an occasion, then clear DONE and check STATUS again
   task automatic check_results(input string label, input longint cycles);
     logic [31:0] status;
-    logic [31:0] occasion_cycles;
     check_register({label, " CAND_COUNT"}, CAND_COUNT_ADDRESS, setup_words[3]);
     check_register({label, " RSSI"}, RSSI_ADDRESS, setup_words[4]);
     read_register(STATUS_ADDRESS, status);
@@ -962,9 +992,8 @@ module ncm_tb;
     if (irq_done !== 1'b1) begin
       report_error({label, " irq_done low with DONE and IRQ_ENABLE set"});
     end
-    read_register(OCCASION_CYCLES_ADDRESS, occasion_cycles);
-    if (setup_words[7][2] == 1'b0 && (occasion_cycles == 0 || longint'(occasion_cycles) > cycles)) begin
-      report_error($sformatf("%s OCCASION_CYCLES %0d, expected 1 to %0d", label, occasion_cycles, cycles));
+    if (setup_words[7][2] == 1'b0) begin
+      check_occasion_cycles(label, cycles);
     end
     compare_table(label);
 
@@ -999,6 +1028,24 @@ module ncm_tb;
     expect_value("ARM after the stream", arm, {29'h0, ~status[10:8]});
   endtask
 
+  // Run the occasion again at the case's second THRESHOLD and check the count
+  task automatic run_second_threshold(input string name);
+    longint cycles;
+    string  label;
+    label = $sformatf("%s at THRESHOLD %0d", name, setup_words[8]);
+    note($sformatf("second occasion at THRESHOLD %0d, %0d candidates expected", setup_words[8], setup_words[9]));
+    write_register(THRESHOLD_ADDRESS, setup_words[8]);
+    check_register({label, " THRESHOLD"}, THRESHOLD_ADDRESS, setup_words[8]);
+    run_occasion(cycles);
+    check_register({label, " CAND_COUNT"}, CAND_COUNT_ADDRESS, setup_words[9]);
+    check_register({label, " STATUS"}, STATUS_ADDRESS, setup_words[7] | STATUS_DONE);
+    check_occasion_cycles(label, cycles);
+    if (setup_words[9] == 0) begin
+      check_empty_table(label);
+    end
+    write_register(STATUS_ADDRESS, STATUS_DONE);
+  endtask
+
   // Standard case procedure
   task automatic run_case(input string name, output longint cycles);
     reset_both();
@@ -1007,6 +1054,9 @@ module ncm_tb;
     note("START");
     run_occasion(cycles);
     check_results(name, cycles);
+    if (setup_words[8] != 0) begin
+      run_second_threshold(name);
+    end
   endtask
 
   // ---------------------------------------------------------------------
@@ -1026,6 +1076,10 @@ module ncm_tb;
     run_case(case_name, cycles);
     if (cycles > occasion_bound()) begin
       report_error($sformatf("occasion took %0d cycles, bound %0d at %0d lanes", cycles, occasion_bound(), lanes));
+    end
+    if (extra_case_name != "") begin
+      note($sformatf("second case %s", extra_case_name));
+      run_case(extra_case_name, cycles);
     end
   endtask
 
@@ -1217,6 +1271,16 @@ module ncm_tb;
     write_register(RE_ERRORS_ADDRESS, 32'h0000_1234);
     check_register("RE_ERRORS after a write", RE_ERRORS_ADDRESS, 32'h0);
 
+    note("RE_ERRORS saturates");
+    send_error_res(ERROR_COUNT_LIMIT - 1);
+    clk_step(8);
+    check_register("RE_ERRORS one below saturation", RE_ERRORS_ADDRESS, ERROR_COUNT_LIMIT - 1);
+    send_error_res(6);
+    clk_step(8);
+    check_register("RE_ERRORS after 5 errors beyond the limit", RE_ERRORS_ADDRESS, ERROR_COUNT_LIMIT);
+    write_register(RE_ERRORS_ADDRESS, 32'h0);
+    check_register("RE_ERRORS cleared from saturation", RE_ERRORS_ADDRESS, 32'h0);
+
     note("equal tags: the lowest buffer takes the subframe");
     write_register(SUBFRAME_TAGS_ADDRESS, 32'h0005_0509);
     send_subframe(4'd5, 16'h0100, 16'h0000);
@@ -1312,10 +1376,7 @@ module ncm_tb;
     check_register("STATUS after the occasion", STATUS_ADDRESS, 32'h0000_0700 | STATUS_DONE);
     check_register("CAND_COUNT after the occasion", CAND_COUNT_ADDRESS, 32'h0);
     check_register("RSSI after the occasion", RSSI_ADDRESS, 32'd70);
-    read_register(OCCASION_CYCLES_ADDRESS, data);
-    if (data == 0 || longint'(data) > cycles) begin
-      report_error($sformatf("OCCASION_CYCLES %0d, expected 1 to %0d", data, cycles));
-    end
+    check_occasion_cycles("zero NSSS", cycles);
     check_empty_table("after the occasion");
     check_register("STATUS some time after the occasion", STATUS_ADDRESS, 32'h0000_0700 | STATUS_DONE);
     write_register(STATUS_ADDRESS, STATUS_DONE);
@@ -1392,12 +1453,75 @@ module ncm_tb;
     end
   endtask
 
+  // With test_mode 1 each domain's reset follows its pin, without the two-flop delay
+  task automatic test_mode_resets();
+    note("test_mode 1: resets bypass the synchronizers");
+    write_register(CTRL_ADDRESS, 32'h1);
+    write_register(COMMAND_ADDRESS, 32'h1);
+    check_irq(1'b1, "DONE before test_mode");
+    axi_step();
+    test_mode = 1'b1;
+    check_irq(1'b1, "irq_done with test_mode 1");
+    check_register("CTRL with test_mode 1", CTRL_ADDRESS, 32'h1);
+
+    // Check the AXI side half a cycle after its reset falls, before any clock edge
+    axi_step();
+    axi_rst_n = 1'b0;
+    #(half_period);
+    if (irq_done !== 1'b0) begin
+      report_error("irq_done not low half a cycle after axi_rst_n fell with test_mode 1");
+    end
+    if (re_ready !== 1'b1) begin
+      report_error("re_ready low after axi_rst_n alone fell with test_mode 1");
+    end
+    axi_step(4);
+    axi_rst_n = 1'b1;
+    axi_release_cycle = clk_cycles;
+    note("AXI reset with test_mode 1 released");
+    check_register("STATUS after the AXI reset with test_mode 1", STATUS_ADDRESS, STATUS_DONE | STATUS_ERROR);
+    if (read_handshake_cycle - axi_release_cycle > 16) begin
+      report_error($sformatf("read taken %0d clk cycles after the AXI release with test_mode 1",
+                             read_handshake_cycle - axi_release_cycle));
+    end
+    check_irq(1'b1, "irq_done after the AXI reset with test_mode 1");
+
+    // Check the core half a cycle after its reset falls, and one edge after it rises
+    clk_step();
+    rst_n = 1'b0;
+    #(half_period);
+    if (re_ready !== 1'b0) begin
+      report_error("re_ready not low half a cycle after rst_n fell with test_mode 1");
+    end
+    axi_step(4);
+    if (irq_done !== 1'b0) begin
+      report_error("irq_done high during the core reset with test_mode 1");
+    end
+    clk_step();
+    rst_n = 1'b1;
+    core_release_cycle = clk_cycles;
+    clk_step();
+    if (re_ready !== 1'b1) begin
+      report_error("re_ready not high one clk edge after rst_n rose with test_mode 1");
+    end
+    note("core reset with test_mode 1 released");
+    check_reset_values("after the core reset with test_mode 1");
+
+    // Return to operation through a normal reset
+    axi_step();
+    test_mode = 1'b0;
+    reset_both();
+    check_register("CTRL after test_mode", CTRL_ADDRESS, 32'h0);
+    write_register(CTRL_ADDRESS, 32'h1);
+    check_register("CTRL written after test_mode", CTRL_ADDRESS, 32'h1);
+  endtask
+
   task automatic test_core_reset();
     longint cycles;
     int     rises;
 
     reset_both();
     read_lanes();
+    test_mode_resets();
 
     note("core reset around reads");
     for (int offset = -8; offset < 14; offset++) begin
@@ -1681,7 +1805,13 @@ module ncm_tb;
       "core_reset", "axi_reset", "late_re": case_name = "one_cell";
       default: case_name = test_name;
     endcase
+    case (test_name)
+      "ties":     extra_case_name = "equal_peaks";
+      "one_cell": extra_case_name = "full_scale";
+      default:    extra_case_name = "";
+    endcase
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("extra_case=%s", extra_case_name));
     void'($urandom(seed));
 
     drive_delay = period_ns / 5.0;
@@ -1694,6 +1824,7 @@ module ncm_tb;
     axi_phase_shift = 1'b0;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
+    test_mode = 1'b0;
     idle_write_channels();
     idle_read_channels();
     idle_link();
