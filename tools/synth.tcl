@@ -47,9 +47,9 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# Build
+# Build, with the inner stages that guide the equivalence check
 puts "synth: building"
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt

@@ -10,3 +10,10 @@ FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT)
 
 # Pictures: laypnr draws none, so openroad reads the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui
+
+# Simulation: four states from unknown, without the cells' timing
+SIMULATE = poppy sim -nospecify --threads 2 --build-threads 2
+simulate = $(SIMULATE) -f $(1) --top $(2)
+
+# Equivalence of the final netlist with the RTL
+EQUIVALENCE = tools/equiv.sh
