@@ -127,3 +127,48 @@ clean:
 .PHONY: check
 check:
 	BUILD=$(BUILD) scripts/ci_check.sh
+
+# Scan shift, reset from unknown state, and equivalence with the RTL
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+GATE_MODELS = $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+RESET_NETLIST ?= $(NETLIST)
+SCAN_DIR = $(BUILD)/scan
+RESET_DIR = $(BUILD)/reset
+EQUIV_DIR = $(BUILD)/equiv
+
+.PHONY: scan-test reset-test equiv
+
+$(RESULTS)/6_final.v: $(RESULTS)/6_final.odb ;
+
+scan-test: $(FINAL_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_bench.py $< $(CELL_MODELS)/sg13g2_stdcell.v $(SCAN_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(GATE_MODELS) $(abspath $<) $(abspath $(SCAN_DIR))/ncm_scan_tb.sv \
+		> $(SCAN_DIR)/files.f
+	$(call simulate,$(SCAN_DIR)/files.f,ncm_scan_tb)
+
+reset-test: $(RESET_NETLIST)
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(GATE_MODELS) $(abspath $<) $(CURDIR)/tests/reset/ncm_reset_tb.sv \
+		> $(RESET_DIR)/files.f
+	@echo "reset-test: $<"
+	$(call simulate,$(RESET_DIR)/files.f,ncm_reset_tb)
+
+equiv: $(FINAL_NETLIST) $(NETLIST)
+	@$(EQUIVALENCE) $(EQUIV_DIR) $(FINAL_NETLIST) $(NETLIST) $(dir $(NETLIST))stages $(SOURCES)
+
+# Static IR drop of the final layout
+IR_CORNER = slow
+IR_SUPPLY = 1.08
+
+.PHONY: ir-report
+ir-report: $(RESULTS)/6_final.odb
+	@echo "ir-report: $(IR_CORNER) corner at $(IR_SUPPLY) V, log in $(LOGS)"
+	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ir_report.tcl RUN_LOG_NAME_STEM=ir_report \
+		NCM_IR_CORNER=$(IR_CORNER) NCM_IR_SUPPLY=$(IR_SUPPLY) \
+		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
+	@cat $(REPORTS)/ir_report.rpt
