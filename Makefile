@@ -8,7 +8,7 @@ SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SDC = constraints/ncm.sdc
 STAMPS = $(BUILD)/stamps
 NETLIST = $(BUILD)/synth/ncm.v
-OUTLINE = $(BUILD)/outline.mk
+OUTLINE = flow/outline.mk
 WORK = $(abspath $(BUILD))/flow
 RESULTS = $(WORK)/results/ihp-sg13g2/ncm/base
 REPORTS = $(WORK)/reports/ihp-sg13g2/ncm/base
@@ -27,7 +27,6 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 SYNTH_INPUTS = $(SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
-OUTLINE_INPUTS = $(NETLIST) scripts/utilization.py scripts/ncm_flow.py flow/config.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(OUTLINE) $(SDC) flow/config.mk flow/layout.tcl flow/floorplan.tcl \
 	flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
@@ -35,7 +34,7 @@ CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha
 FINAL_INPUTS = $(STAMPS)/route.sha
 
-.PHONY: all synth floorplan place cts route final flow def picture check-floorplan clean FORCE
+.PHONY: all outline synth floorplan place cts route final flow def picture check-floorplan clean FORCE
 all: place
 
 # Synthesis
@@ -51,17 +50,16 @@ $(NETLIST): $(STAMPS)/synth.sha
 		|| (tail -30 $(@D)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area|worst slack|total negative slack|cpu) " $(@D)/synth.log
 
-# Outline from the netlist's area
-$(STAMPS)/outline.sha: $(NETLIST) FORCE
-	@$(STAMP) $@ $(OUTLINE_INPUTS)
-
-$(OUTLINE): $(STAMPS)/outline.sha
-	python3 scripts/utilization.py $(NETLIST) $@ | tee $(BUILD)/outline.txt
+# Outline
+# The outline was frozen with the RTL and is committed in flow/outline.mk.
+# make outline derives it again from the current netlist, for comparison.
+outline: $(NETLIST)
+	python3 scripts/utilization.py $(NETLIST) $(BUILD)/outline.mk | tee $(BUILD)/outline.txt
 
 # Floorplan: macros, pins, keep-outs, power grid and scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(STAMPS)/floorplan.sha: $(OUTLINE) FORCE
+$(STAMPS)/floorplan.sha: FORCE
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -121,7 +119,8 @@ picture: $(DEFS)/3_place.def
 	NCM_DEF=$(abspath $<) NCM_PICTURE=$(abspath $(PICTURE_FILE)) $(PICTURE) flow/picture.tcl
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(OUTLINE) $(BUILD)/outline.txt
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(BUILD)/outline.mk $(BUILD)/outline.txt \
+		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv
 
 # Continuous integration checks
 .PHONY: check
@@ -172,3 +171,10 @@ ir-report: $(RESULTS)/6_final.odb
 		NCM_IR_CORNER=$(IR_CORNER) NCM_IR_SUPPLY=$(IR_SUPPLY) \
 		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
 	@cat $(REPORTS)/ir_report.rpt
+
+# Whole sign-off from a clean build, with the project's own checks
+.PHONY: signoff
+signoff: clean
+	$(MAKE) BUILD=$(BUILD) flow
+	$(MAKE) BUILD=$(BUILD) check-floorplan scan-test reset-test equiv ir-report
+	signoff run signoff/ncm.toml -j $(THREADS)

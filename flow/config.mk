@@ -34,8 +34,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export DONT_USE_CELLS += sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_*
 
 # Floorplan
-# The outline comes from the scan-inserted netlist's area; see
-# scripts/utilization.py, which writes DIE_AREA and CORE_AREA.
+# The outline was derived from the scan-inserted base netlist's area at RTL
+# freeze by scripts/utilization.py, and is held fixed from then on.
 export NCM_UTILIZATION = 0.59
 export NCM_ASPECT_RATIO = 4.5
 export NCM_CORE_MARGIN = 10.08
@@ -48,7 +48,7 @@ export NCM_SIDE_CHANNEL = 40
 export NCM_CENTER_CHANNEL = 80
 export NCM_ROW_GAP = 4
 export NCM_BAND_B_SHARE = 0.5
-include $(NCM_BUILD)/outline.mk
+include $(NCM_ROOT)/flow/outline.mk
 
 # Floorplan steps
 export MAKE_TRACKS = $(NCM_ROOT)/flow/make_tracks.tcl

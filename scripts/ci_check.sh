@@ -47,7 +47,11 @@ step bench-lanes5 scripts/bench_lanes.sh 5 "$build/ci/lanes5"
 
 # Flow at full size through detailed routing
 step flow make BUILD="$build" flow
+step outline make BUILD="$build" outline
 step floorplan-check make BUILD="$build" check-floorplan
+step scan-test make BUILD="$build" scan-test
+step reset-test make BUILD="$build" reset-test
+step equivalence make BUILD="$build" equiv
 step signoff-early signoff_open "$build/ci/early" --early "$build/def/3_place.def"
 step signoff-layout signoff_open "$build/ci/layout" --only macros,grid,routing,antenna,placement,slack,constrained,sdc,exceptions
 
