@@ -59,7 +59,7 @@ outline: $(NETLIST)
 # Floorplan: macros, pins, keep-outs, power grid and scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(STAMPS)/floorplan.sha: FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha

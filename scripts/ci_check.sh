@@ -38,7 +38,7 @@ signoff_open() {
 step model-selftest python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
 step lane-tables python3 rtl/gen/ncm_lane_tables.py --check
-step gold-masks python3 tests/unit/est/gen_gold_masks.py --check
+step gold-masks python3 tests/unit/est/gen_gold_masks.py --check rtl/ncm_gold_jump.sv
 
 # Testbench, coverage and mutants on the RTL
 mkdir -p "$build/ci"
