@@ -308,3 +308,145 @@ Timing risks
   for each lane.
 * Hold on the scan chains and the short paths into the macros, at both
   corners.
+
+Floorplan
+---------
+
+The block is a strip between the demodulator to the north and the protocol
+processor to the south. Metal5 is the only signal layer that crosses a macro,
+and only east to west, so a row of macros cuts the north-south routing under
+it. The macros therefore lie in four east-west rows, with their pins facing
+two logic bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 26 22
+
+   * - Row, north to south
+     - West wing
+     - Center column
+     - East wing
+   * - N, at the core edge, pins south (R0)
+     - lane 0 pair A
+     - capture buffers 0 and 1, either side of the RE pins
+     - lane 1 pair A
+   * - Band B
+     - lane 0 logic
+     - capture, distribution, estimator, averager, sequencer
+     - lane 1 logic
+   * - C1, pins north (MX)
+     - lane 0 pair B
+     - capture buffer 2, beside the estimator
+     - lane 1 pair B
+   * - C2, back to back with C1, pins south (R0)
+     - lane 2 pair A
+     -
+     - lane 3 pair A
+   * - Band D
+     - lane 2 logic
+     -
+     - lane 3 logic
+   * - S, at the core edge, pins north (MX)
+     - lane 2 pair B
+     - candidate table, beside the AXI pins
+     - lane 3 pair B
+
+Each wing is two macros wide, so a lane faces its four buffers from its own
+band. The center column keeps a channel free of macros from the RE pins on
+the north edge to the AXI pins on the south edge. Rows C1 and C2 stop 40 um
+short of the west and east core edges, which leaves channels for the clock,
+reset and scan nets between the bands. The floorplan script
+(``flow/layout.tcl``, ``flow/floorplan.tcl``) finds each macro by its master
+and its instance path and computes every position from the core box.
+
+Each macro has a 2 um hard keep-out ring. Its pin edge has a 20 um band of
+partial placement blockage at 50%, so that the read-data flip-flops and hold
+buffers can sit at the pins while the band does not fill up with other logic.
+
+Outline
+~~~~~~~
+
+The outline is derived from the scan-inserted netlist so that the standard
+cells fill 59% of the core area outside the macros and their keep-outs. The
+sign-off figure ``utilisation_pct`` counts the macros too, so it reads higher.
+``scripts/utilization.py`` writes the derivation for each netlist. For the
+base netlist at RTL freeze (run R02) it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 140,633 cells, 2,003,945 um2
+   * - Scan flip-flops replacing the plain ones (17,053)
+     - 250,061 um2 more
+   * - Scan-inserted standard-cell area
+     - 2,254,006 um2
+   * - Macros (17 x 64x64, 3 x 256x32)
+     - 1,006,781 um2
+   * - Hard keep-out, 2 um ring
+     - 64,466 um2
+   * - Pin-edge bands, 20 um deep (partial, counted as room)
+     - 293,322 um2
+   * - Channels (center and sides, counted as room)
+     - 93,760 um2
+   * - Room for cells at 59%
+     - 2,254,006 / 0.59 = 3,820,349 um2
+   * - Core, at 4.5 : 1
+     - 4,692.00 x 1,043.28 um
+   * - Die, with a 10 um margin
+     - 4,712.16 x 1,065.96 um (5.02 mm2)
+
+The least core width is 4,499 um: two wings of two 64x64 macros and their
+gaps, and in the center the candidate table beside a capture buffer and the
+channel. The first estimate of 4,400 um did not allow for the channel.
+
+After placement, with clock, hold and repair buffers, the standard cells fill
+about 61% of that room, and the center column is 0.647 dense against 0.632 in
+the wings. The SINR revision adds about 8,000 cells next to the estimator,
+which brings the whole to about 64%.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 12 16 28
+
+   * - Part
+     - Layer, direction
+     - Width
+     - Pitch, each net
+     - Placement
+   * - Rails
+     - Metal1, east-west
+     - 0.44 um
+     - 7.56 um
+     - under every row
+   * - Cell-band straps
+     - Metal5, east-west
+     - 2.0 um
+     - 75.6 um
+     - midway between two rails
+   * - SRAM straps
+     - Metal5, east-west
+     - 2.0 um
+     - 16.0 um
+     - over every macro, meeting ``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4
+   * - Supply pins
+     - TopMetal1, north-south
+     - 2.2 um
+     - 75.6 um
+     - the whole core height
+
+The rails reach TopMetal1 through via stacks, and the Metal5 straps join
+TopMetal1 where they cross it. A Metal5 strap must not lie on or beside a rail,
+because the grid step then drops that rail's via stacks. That is why the
+straps sit midway between rails and are no wider than 2.8 um. TopMetal2
+belongs to the chip, and signals use Metal1 to Metal5.
+
+The static drop is at most 3% on each rail. Sign-off feeds each net over its
+TopMetal1 pins. Its share of the chip's drop budget is the block's to state
+at integration.

@@ -89,3 +89,14 @@ modes = ["shift"]
 output_ns = [0.0, 5.2]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the axi_clk and the clk segment of scan chain 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb[3]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the register map ignores address bits 1 and 0, and no writable field lies above bit 19"
