@@ -81,14 +81,33 @@ export PLACE_DENSITY = 0.65
 export POST_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/place_report.tcl
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
+# CTS_ARGS replaces the stock flags, so the leaf fanout of 8 stands here too.
+# The macros' lead is asked 15% over the plan's 0.4 ns: built on the
+# placement's estimates, it comes out about that much smaller once routed.
+export NCM_MACRO_CLOCK_LEAD = 0.46
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
+export PRE_CTS_TCL = $(NCM_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCM_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+export NCM_CLOCK_CHAIN_CELL = sg13g2_buf_4
+export NCM_CLOCK_CHAIN_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
+# Wire parasitics for repair and extraction
+export LAYER_PARASITICS_FILE = $(NCM_ROOT)/flow/parasitics.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(NCM_ROOT)/flow/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(NCM_ROOT)/flow/post_detail_route.tcl
+export NCM_ROUTED_HOLD_MARGIN = 0.05
+
+# Antennas
+# The stock repair after global routing keeps no margin; the hook repairs
+# with one instead, and the router repairs what is left.
+export SKIP_ANTENNA_REPAIR = 1
+export NCM_ANTENNA_MARGIN = 30
 
 # Fill without decap cells, which break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,19 @@
+# After detailed routing
+
+source $::env(NCM_ROOT)/flow/clock_balance.tcl
+
+# Clock pins in step on extracted wires
+# Estimates of the core tree's wires, at placement and at global routing
+# alike, miss their extracted delay by up to a quarter of a nanosecond, so
+# the chain is trimmed once more here and its changes routed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+global_route -start_incremental
+ncm_balance_root clk axi_clk $::env(NCM_CLOCK_CHAIN_CELL) $::env(NCM_CLOCK_CHAIN_SIZES) {}
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$::all_args
+
+# Repair on extracted wires
+repair_routed_timing -hold_margin $::env(NCM_ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
