@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 SYNTH_INPUTS = $(SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(NETLIST) $(OUTLINE) $(SDC) flow/config.mk flow/layout.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(OUTLINE) $(SDC) flow/config.mk flow/parasitics.tcl flow/layout.tcl flow/floorplan.tcl \
 	flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
@@ -120,7 +120,7 @@ picture: $(DEFS)/3_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(BUILD)/outline.mk $(BUILD)/outline.txt \
-		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv
+		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv $(BUILD)/views
 
 # Continuous integration checks
 .PHONY: check
@@ -176,5 +176,62 @@ ir-report: $(RESULTS)/6_final.odb
 .PHONY: signoff
 signoff: clean
 	$(MAKE) BUILD=$(BUILD) flow
-	$(MAKE) BUILD=$(BUILD) check-floorplan scan-test reset-test equiv ir-report
+	$(MAKE) BUILD=$(BUILD) check-floorplan scan-test reset-test equiv ir-report clock-report views
 	signoff run signoff/ncm.toml -j $(THREADS)
+
+# Clock insertion report of the final layout, one corner at a time
+CLOCK_CORNERS = slow typ fast
+CTS_INPUTS += flow/pre_cts.tcl flow/clock_balance.tcl flow/parasitics.tcl
+ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/clock_balance.tcl
+
+.PHONY: clock-report
+clock-report: $(RESULTS)/6_final.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  echo "clock-report: $$corner corner, log in $(LOGS)/clock_report_$$corner.log"; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    NCM_CLOCK_CORNER=$$corner > /dev/null 2>&1 || status=1; \
+	  grep "^clock:" $(LOGS)/clock_report_$$corner.log || tail -5 $(LOGS)/clock_report_$$corner.log; \
+	done; exit $$status
+
+# Hand-off views for the chip
+# Each corner's timing view is written in a session of its own: with several
+# corners loaded, the fast view carries the slow corner's minimum period.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEW_FILES = $(VIEWS)/ncm.lef $(VIEW_CORNERS:%=$(VIEWS)/ncm_%.lib) $(VIEW_MODES:%=$(VIEWS)/ncm_%.sdc) \
+	$(VIEWS)/ncm.gds $(VIEWS)/ncm.v $(VIEWS)/ncm.spef
+VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+.PHONY: views
+.NOTPARALLEL: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
+
+$(VIEWS)/ncm.lef: $(RESULTS)/6_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "views: abstract, log in $(LOGS)/views_lef.log"
+	@$(VIEW_RUN) RUN_LOG_NAME_STEM=views_lef NCM_VIEW=lef NCM_VIEW_FILE=$(abspath $@) > /dev/null
+	@test -s $@ || (tail -20 $(LOGS)/views_lef.log; exit 1)
+
+$(VIEWS)/ncm_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
+	@$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) CORNERS=$* > /dev/null
+	@test -s $@ || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/ncm_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef constraints/%.sdc $(SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "views: $* mode constraints, log in $(LOGS)/views_$*.log"
+	@$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* NCM_VIEW=sdc NCM_VIEW_FILE=$(abspath $@) \
+		NCM_MODE_SDC=$(CURDIR)/constraints/$*.sdc > /dev/null
+	@test -s $@ || (tail -20 $(LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/ncm.%: $(RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@

@@ -21,7 +21,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The block's timing views leave the input drivers out (driving_cells 0):
+# the parent drives these pins with its own cells, and a timing model must
+# not count a driver into its arcs.
+if {![info exists driving_cells]} {
+  set driving_cells 1
+}
+if {$driving_cells} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets from the mean clock arrival

@@ -1,0 +1,55 @@
+# Hand-off views of the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set view $::env(NCM_VIEW)
+set output $::env(NCM_VIEW_FILE)
+
+# Abstract, with every layer in use blocked over the die
+if {$view eq "lef"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  write_abstract_lef -bloat_occupied_layers $output
+  puts "views: wrote $output"
+  exit
+}
+
+# Layout, Liberty and wires
+# The make call gives CORNERS one corner for a timing view, and the flow's
+# corners for a mode's constraints.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Constraints behind the built tree
+# Read the wires again after the constraints, whose output loads are timed
+# wrongly until then.
+set ::clock_tree_built 1
+if {$view eq "lib"} {
+  set ::driving_cells 0
+  read_sdc $::env(NCM_SDC)
+} else {
+  read_sdc $::env(NCM_MODE_SDC)
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Timing view of one corner
+if {$view eq "lib"} {
+  set corner $::env(CORNERS)
+  write_timing_model -scene $corner -library_name ncm_$corner $output
+  puts "views: wrote $output"
+  exit
+}
+
+# Constraints of one mode
+# Drop the library from the written driving cells, so that the cell is taken
+# from whichever corner the reader has loaded, not from the slow one.
+write_sdc -no_timestamp $output.tmp
+set in [open $output.tmp]
+set text [read $in]
+close $in
+set out [open $output w]
+puts -nonewline $out [regsub -all {(set_driving_cell) -library \S+} $text {\1}]
+close $out
+file delete $output.tmp
+puts "views: wrote $output"
