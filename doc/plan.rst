@@ -204,13 +204,18 @@ buffer 0 serves all lanes. The sequencer gives identity ``round * LANES +
 lane`` to each lane. A round is the load of the 132 NSSS words (plus the
 distribution latency) and three FFT passes: the load of the next identity
 starts as soon as pass 3 has read its last word, and pass 4 feeds the peak
-search while that load runs. At about 360 cycles a round, the 126 rounds at
-four lanes take about 45,500 cycles, and the measurement of 32 candidates
+search while that load runs. At no more than 360 cycles a round, the 126
+rounds at four lanes take at most about 45,500 cycles, and the measurement of 32 candidates
 about 1,500 more, against the bound of 56,700. The final revision's second
 pass over the NRS fits in the difference.
 
 Identities of 504 and above, which occur in the last round at ``LANES`` = 5,
 are computed but give no result.
+
+The lanes as built take about 300 cycles a round, because pass 1 reads the
+12 subcarrier sums straight from registers and the next load starts once
+pass 1 has read them. The workload case takes 38,606 cycles from ``START``
+to ``irq_done`` at four lanes.
 
 Clocks and resets
 -----------------
@@ -450,3 +455,12 @@ belongs to the chip, and signals use Metal1 to Metal5.
 The static drop is at most 3% on each rail. Sign-off feeds each net over its
 TopMetal1 pins. Its share of the chip's drop budget is the block's to state
 at integration.
+
+RTL freeze
+----------
+
+The RTL was frozen as it stands at commit 4e5037d (base revision,
+``LANES`` = 4), with the outline above. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The final revision's SINR drop is implemented again on this outline,
+pins, macro placement and grid.
