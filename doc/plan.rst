@@ -136,6 +136,11 @@ Lane (``ncm_lane``)
 NRS estimator and averager (``ncm_nrs_est``, ``ncm_averager``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The averager is instantiated inside the estimator (``u_est.u_averager``), so
+the signals below are the estimator's ports. The estimator holds a
+candidate's Gold bits and index until its result is out, so the sequencer
+gives the next ``measure_start`` only after ``measure_valid``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 10 60
