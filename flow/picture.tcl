@@ -15,5 +15,5 @@ gui::set_display_controls "Nets/Ground" visible false
 set box [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
   [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-save_image -area $area -width 2000 $::env(NCM_PICTURE)
+save_image -area $area -width 1400 $::env(NCM_PICTURE)
 puts "picture: wrote $::env(NCM_PICTURE)"
