@@ -1,0 +1,57 @@
+Runs
+====
+
+Each row is one run of the flow, from the commit named. Slack is the worst
+over both modes at the corner named, in ns. Overflow is the global router's
+at its last pass, DRC the detailed router's violation count, and area the
+standard-cell area after routing. The records beside this file give the
+cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 9 7 9 8 6 10 19
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (slow)
+     - TNS
+     - Hold (fast)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - R01
+     - 99b3d7c
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2.004 synthesized
+     - r01_trial_synthesis.rst
+   * - R02
+     - 99b3d7c
+     - GDS, whole sign-off (ended by lack of memory in DRC)
+     - +0.183
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - n/a
+     - r02_first_full_pass.rst
+   * - R03
+     - 6f9b9bf
+     - GDS, whole sign-off from a clean build
+     - +0.358
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.414
+     - r03_base_signoff.rst
+
+Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
+uncertainty, ideal clocks): worst setup slack +0.27 ns in R02 and +0.37 ns in
+R03, with no negative slack (TNS 0), against the limit of -0.33 ns.
