@@ -49,9 +49,10 @@ Sign-off
 Every other check that had ended by then passed as well (lock, design,
 size, bench, placement, grid, antenna, crossings, parasitics, electrical,
 corners, macros, exceptions, constrained, sdc). The kit's DRC
-deck was still running its last extra rule sets, single-threaded, when the
-revision was handed over: the front-end, back-end and the finished extra
-sets reported no violation, and the record check had not been reached.
+deck was still running the first of its six extra rule sets, flat and on one
+thread (over 95 minutes of CPU), when the revision was handed over. The
+front-end, back-end and well sets and the other five extra sets reported no
+violation. The record check had not been reached.
 
 .. list-table:: Worst slack in ns
    :header-rows: 1

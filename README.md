@@ -24,7 +24,7 @@ passed: function (bench, coverage, mutants, gate-level simulation), logic
 crossings), timing in both modes at the slow, typical and fast corners,
 layout (placement, macros, grid, routing, antennas, power, IR drop) and LVS.
 The kit's DRC deck had not finished its extra rule sets when this revision
-was handed over (the front-end, back-end and four of six extra sets had
+was handed over (the front-end, back-end and well sets and five of the six extra sets had
 reported no violation), so the run has no verdict yet. `signoff/pending`
 lists what is open.
 
