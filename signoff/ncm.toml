@@ -1,6 +1,11 @@
 include = "signoff/ncm.limits.toml"
 design = "design.json"
 
+# The kit's extra DRC rule sets run flat on one thread; on this 5 mm2 die
+# the first of them ran for over 134 minutes in run R03, close to the
+# deck's own time-out, so every time-out is tripled.
+patience = 3
+
 # The AXI clock is the core clock divided by two at the modem's clock
 # controller, with rising edges aligned at the pins, so every path between
 # them is timed as a single-cycle path.
