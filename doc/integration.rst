@@ -96,3 +96,10 @@ Power
 The block's static drop is well under its 3% limit per rail when each net is
 fed over all of its TopMetal1 pins. The chip's grid adds its own drop above
 the block, so the chip's budget must leave the block's share.
+
+Fill
+----
+
+The block holds filler cells in every free row site but no metal, active or
+poly fill, and its DRC was run without the kit's density rules. Fill the
+block's area with the rest of the chip, and run the density rules there.
