@@ -51,6 +51,16 @@ cause and fix of each run that decided something.
      - 0
      - 2.414
      - r03_base_signoff.rst
+   * - R04
+     - ae29c39
+     - whole sign-off on the R03 layout: SIGNOFF PASS
+     - +0.358
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.414
+     - r04_base_verdict.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02 and +0.37 ns in

@@ -14,25 +14,25 @@ single-port SRAM macros.
 ## Status
 
 This is the base revision. The RTL is frozen (commit 4e5037d), and the
-outline is fixed at 4,712.16 x 1,065.96 um. The figures below come from
-run R03 (commit 6f9b9bf), a `make signoff` from a clean build: the flow to GDS,
-the project's own checks and a whole run of the `signoff` command.
+outline is fixed at 4,712.16 x 1,065.96 um. The layout and the project's own
+checks come from run R03 (commit 6f9b9bf), a `make signoff` from a clean
+build: the flow to GDS, the own checks (scan shift, four-state reset,
+equivalence, utilization, floorplan, clock and IR reports) and the hand-off
+views. The kit's DRC deck did not finish in that run.
 
-The block is **not signed off** yet. In R03 every sign-off check that ended
-passed: function (bench, coverage, mutants, gate-level simulation), logic
-(equivalence with the synthesized netlist and with the RTL, structure,
-crossings), timing in both modes at the slow, typical and fast corners,
-layout (placement, macros, grid, routing, antennas, power, IR drop) and LVS.
-The kit's DRC deck had not finished its extra rule sets when this revision
-was handed over (the front-end, back-end and well sets and five of the six extra sets had
-reported no violation), so the run has no verdict yet. `signoff/pending`
-lists what is open.
+**The base revision is signed off.** Run R04 (commit ae29c39) ran the whole
+`signoff` command on the R03 layout and ended in `SIGNOFF PASS`: all 30
+checks passed, including the kit's DRC deck with its extra rule sets (862
+rules, no marker) and LVS, and four were not applicable. The commits between
+6f9b9bf and ae29c39 changed only documents, run records, the sign-off
+time-outs and the pending list, so R04 judged the layout that `make signoff`
+built from the same design files. `signoff/pending` is empty.
 
 The final revision with the NRS SINR measurement is not built yet.
 
 ## Targets and results
 
-| Target | Specification | Result (run R03) |
+| Target | Specification | Result (runs R03 and R04) |
 |---|---|---|
 | Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.358 ns worst setup slack, TNS 0 (func, slow corner, extracted) |
 | AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met in the same run (single-cycle paths of 6.51 ns) |
@@ -48,7 +48,7 @@ The final revision with the NRS SINR measurement is not built yet.
 | Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) |
 | Size | about 100,000 placed cells | 140,653 cells synthesized, 160,305 placed (see runs/r01) |
 | Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops in 16 chains of 1,065 or 1,066, shift simulation passes |
-| DRC and LVS | kit decks, no waiver | LVS passes; DRC not finished in R03 (the finished rule sets report none) |
+| DRC and LVS | kit decks, no waiver | both pass in R04: DRC 0 markers over 862 rules with the extra sets, LVS 0 opens, shorts and port faults |
 
 ## Using the repository
 
@@ -84,8 +84,6 @@ what it uses and calls `make check`.
 
 ## Open items
 
-* DRC of R03 had not finished (see Status), so the base revision has no
-  SIGNOFF PASS yet. The next `make signoff` must run to its end.
 * The block is 140,653 cells synthesized and 160,305 placed, against the
   planned 100,000, because a lane is 28,800 cells against the 16,000
   estimated. `LANES` stays at 4 for the 20 macros and the specification's
@@ -94,7 +92,14 @@ what it uses and calls `make check`.
 * The `axi_clk` delay chain balances the two clock trees to within 0.09 ns
   at the fast corner, against the clock report's tolerance of 0.1 ns; a
   different tree can exceed it.
-* The testbench cannot see two mutants at the ports (runs/r03_base_signoff.rst).
+* Four drawn mutants survive the testbench (28 of 30 and 18 of 20 caught,
+  above the bars). Each changes only a value that nothing reads, so no test
+  at the ports can catch it; the reasons are in runs/r04_base_verdict.rst.
+* The sign-off's RTL comparison rests on 20,000 random cycles for 2,945 of
+  its 56,410 compare points; the project's own equivalence check proves the
+  final netlist equal to the RTL with `scan_en` at 0.
+* The DRC ran without the kit's density rules: the block has no metal or
+  active fill, which the chip adds (doc/integration.rst).
 * The `many_cells` workload case holds 8 real cells and fills the rest of the
   table with detections of identities that carry no cell, because with more
   cells each one's share of the NSSS energy drops below the noise floor of
