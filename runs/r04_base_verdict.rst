@@ -117,7 +117,7 @@ the ports can catch them, for these reasons:
 * 95, ``rtl/ncm_lane_threshold.sv:51`` (the threshold multiplicand loads
   in every cycle but the start): the energy is final before the strip
   reports done and cannot change until the next load, which waits for the
-  lane's ready flag; that stays low for at least the 64 issue cycles of
+  lane's ready flag; that stays low for at least the 64 read cycles of
   pass 1, well after the 32-cycle multiply.
 * 102, ``rtl/ncm_lane.sv:350`` (the pending butterfly index loads in every
   cycle but the high butterfly's): each high butterfly enters one cycle
