@@ -5,7 +5,9 @@ R04 base revision: whole sign-off to a verdict
 R03 built from commit 6f9b9bf. Every commit between the two changed only
 documents, the run records, the layout picture's width, the sign-off
 time-outs and the pending list, so the RTL, constraints, flow scripts and
-GDS are those of R03. The run was alone on the machine apart from one CI
+GDS are those of R03. A fresh ``make signoff`` at commit 5470bf7, in an
+empty build folder, then rebuilt ``6_final.v`` and ``6_final.def`` with the
+same checksums as R03's, so the flow repeats exactly. The run was alone on the machine apart from one CI
 run (``.ci/run`` on a clean clone of ae29c39: 14 passed, 0 failed, 23
 minutes).
 

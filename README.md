@@ -25,8 +25,9 @@ views. The kit's DRC deck did not finish in that run.
 checks passed, including the kit's DRC deck with its extra rule sets (862
 rules, no marker) and LVS, and four were not applicable. The commits between
 6f9b9bf and ae29c39 changed only documents, run records, the sign-off
-time-outs and the pending list, so R04 judged the layout that `make signoff`
-built from the same design files. `signoff/pending` is empty.
+time-outs and the pending list, and a fresh `make signoff` at 5470bf7
+rebuilt the final netlist and DEF byte for byte, so R04 judged the layout
+that `make signoff` builds. `signoff/pending` is empty.
 
 The final revision with the NRS SINR measurement is not built yet.
 
