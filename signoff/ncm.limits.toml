@@ -5,6 +5,9 @@ cells = 200000
 [limits]
 ir_drop_pct = 3.0
 
+[power]
+corner = "slow_1p08V_125C"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
@@ -62,3 +65,7 @@ max = 56700
 [[goal]]
 figure = "macro_area_um2"
 min = 1000000
+
+[[goal]]
+figure = "die_area_um2"
+max = 5022975
