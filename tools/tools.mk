@@ -6,7 +6,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # Placement and routing: the stock flow's steps run on laypnr
 LAYOUT = /usr/local/bin/laypnr
 LAYOUT_SCRIPT = $(LAYOUT) -exit -no_init -threads $(THREADS)
-FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT)
+FLOW_TOOLS = OPENROAD_EXE=$(LAYOUT) NCM_ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
 
 # Pictures: laypnr draws none, so openroad reads the DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui
@@ -17,3 +17,6 @@ simulate = $(SIMULATE) -f $(1) --top $(2)
 
 # Equivalence of the final netlist with the RTL
 EQUIVALENCE = tools/equiv.sh
+
+# Programs that the make targets call, for the check before a run
+TOOL_PROGRAMS = gatesyn $(LAYOUT) poppy eqcheck
