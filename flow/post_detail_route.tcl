@@ -15,5 +15,16 @@ global_route -end_incremental
 detailed_route {*}$::all_args
 
 # Repair on extracted wires
-repair_routed_timing -hold_margin $::env(NCM_ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $::all_args
+# A tool layer may give its own round of repair and routing in
+# NCM_ROUTED_REPAIR_TCL; without one, one round of repair on the extracted
+# wires is routed incrementally.
+if {[info exists ::env(NCM_ROUTED_REPAIR_TCL)] && $::env(NCM_ROUTED_REPAIR_TCL) ne ""} {
+  source $::env(NCM_ROUTED_REPAIR_TCL)
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin $::env(NCM_ROUTED_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}

@@ -2,6 +2,7 @@
 
 import os
 import re
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -36,12 +37,19 @@ def settings(path=SETTINGS):
     return found
 
 
+def environment(name):
+    value = os.environ.get(name, "")
+    if not value:
+        sys.exit(f"ncm_flow: {name} is not set")
+    return Path(value)
+
+
 def platform_dir():
-    return Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+    return environment("FLOW_HOME") / "platforms" / "ihp-sg13g2"
 
 
 def sram_dir():
-    return Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
+    return environment("PDK_ROOT") / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
 
 
 def liberty_areas(paths):
