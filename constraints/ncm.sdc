@@ -14,6 +14,16 @@ create_clock -name axi_clk -period $axi_clk_period [get_ports axi_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Skew between the clock pins
+# The chip makes axi_clk from clk and may deliver its rising edge up to
+# 0.2 ns before or after clk's at the pins, so every path between the two
+# clocks takes that on top of the uncertainty within one clock.
+set pin_skew 0.2
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -setup [expr {0.2 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+  set_clock_uncertainty -hold [expr {0.05 + $pin_skew}] -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
