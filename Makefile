@@ -29,7 +29,8 @@ STAMP = python3 scripts/stamp.py
 SYNTH_INPUTS = $(SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(NETLIST) $(OUTLINE) $(SDC) flow/config.mk flow/parasitics.tcl flow/layout.tcl flow/floorplan.tcl \
 	flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl flow/place_guidance.tcl \
+	flow/pre_detail_place.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha
 FINAL_INPUTS = $(STAMPS)/route.sha

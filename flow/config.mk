@@ -40,8 +40,6 @@ export NCM_UTILIZATION = 0.59
 export NCM_ASPECT_RATIO = 4.5
 export NCM_CORE_MARGIN = 10.08
 export NCM_HALO = 2
-export NCM_PIN_BAND = 20
-export NCM_PIN_BAND_DENSITY = 50
 export NCM_PAIR_GAP = 20
 export NCM_CENTER_GAP = 10
 export NCM_SIDE_CHANNEL = 40
@@ -78,6 +76,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCM_ROOT)/flow/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.65
+export NCM_CENTER_DENSITY = 90
+export PRE_GLOBAL_PLACE_TCL = $(NCM_ROOT)/flow/place_guidance.tcl
+export PRE_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/place_report.tcl
 
 # Clock tree

@@ -22,24 +22,16 @@ dict for {role inst} $macros {
 }
 
 # Keep cells off the macro edges
-# A narrow hard ring keeps cells from abutting the macro. Along the pin edge
-# a deeper partial blockage leaves room for the read-data flops at the pins
-# while holding the density down where all the pin wires leave.
+# A narrow hard ring keeps cells from abutting the macro, and nothing more:
+# the read-data flops and hold cells sit in the rows at the pin edge.
 set halo [dict get $layout halo]
-set band [dict get $layout pin_band]
-set density [dict get $layout pin_band_density]
 dict for {role inst} $macros {
   set box [$inst getBBox]
   set x0 [expr {[ord::dbu_to_microns [$box xMin]] - $halo}]
   set y0 [expr {[ord::dbu_to_microns [$box yMin]] - $halo}]
   set x1 [expr {[ord::dbu_to_microns [$box xMax]] + $halo}]
   set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $halo}]
-  ncm_blockage $block $x0 $y0 $x1 $y1 0
-  if {[$inst getOrient] eq "R0"} {
-    ncm_blockage $block $x0 [expr {$y0 - $band}] $x1 $y0 $density
-  } else {
-    ncm_blockage $block $x0 $y1 $x1 [expr {$y1 + $band}] $density
-  }
+  ncm_blockage $block $x0 $y0 $x1 $y1
 }
 
 # Place the pins

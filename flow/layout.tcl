@@ -161,24 +161,18 @@ proc ncm_layout {lx ly ux uy} {
     channel [list $channel_lx $channel_ux] \
     axi [list $channel_lx [expr {$center_ux + $center_gap}]] \
     west [list [expr {$row_s + $wide_height}] $row_n] \
-    halo [ncm_setting HALO] \
-    pin_band [ncm_setting PIN_BAND] \
-    pin_band_density [ncm_setting PIN_BAND_DENSITY]]
+    halo [ncm_setting HALO]]
 }
 
-proc ncm_blockage {block x0 y0 x1 y1 density} {
+proc ncm_blockage {block x0 y0 x1 y1} {
   set die [$block getDieArea]
   set x0 [expr {max($x0, [ord::dbu_to_microns [$die xMin]])}]
   set y0 [expr {max($y0, [ord::dbu_to_microns [$die yMin]])}]
   set x1 [expr {min($x1, [ord::dbu_to_microns [$die xMax]])}]
   set y1 [expr {min($y1, [ord::dbu_to_microns [$die yMax]])}]
-  set blockage [odb::dbBlockage_create $block \
+  odb::dbBlockage_create $block \
     [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-  if {$density > 0} {
-    $blockage setMaxDensity $density
-  }
-  return $blockage
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
 }
 
 # Pins by edge

@@ -15,13 +15,15 @@ import ncm_flow  # noqa: E402
 # repair and of the scan enable tree, so the band reaches further up.
 UTILIZATION_BELOW = 0.02
 UTILIZATION_ABOVE = 0.10
-CENTER_DENSITY_MARGIN = 0.02
+CENTER_DENSITY_MARGIN = 0.0
 CHAIN_COUNT = 16
 TURNED = {"E", "W", "FE", "FW"}
 SCAN_FLOPS = set(ncm_flow.SCAN_TWINS.values())
 LOCKUP = "sg13g2_dllrq_1"
 PASSING = {"X": re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$"), "Y": re.compile(r"sg13g2_inv_\d+$")}
 NEAR = 1.0
+HALO = 2.0
+PIN_STRIP = 20.0
 
 
 class Checks:
@@ -117,21 +119,39 @@ def check_macros(checks, layout, core, macros):
     return rows
 
 
+def pin_strip(m):
+    """Strip of rows along a macro's pin edge, outside its hard ring."""
+    box = macro_box(m)
+    if m["orient"] == "N":
+        return (box[0] - HALO, box[1] - HALO - PIN_STRIP, box[2] + HALO, box[1] - HALO)
+    return (box[0] - HALO, box[3] + HALO, box[2] + HALO, box[3] + HALO + PIN_STRIP)
+
+
 def check_keepouts(checks, layout, macros, rows):
     print("keep-outs")
     hard = [b["box"] for b in layout.blockages if b["density"] is None and not b["soft"]]
-    partial = [b["box"] for b in layout.blockages if b["density"] is not None]
-    bare, open_pins = [], []
+    sizes = cell_widths()
+    cells = [c for c in layout.components if c["master"] in sizes and c["x"] is not None]
+    bare, closed, empty = [], [], []
+    fill = []
     for m in macros:
         box = macro_box(m)
         if not any(inside(box, h) and area(h) > area(box) for h in hard):
             bare.append(m["name"])
-        edge = box[1] if m["orient"] == "N" else box[3]
-        if not any(p[0] <= box[0] + NEAR and p[2] >= box[2] - NEAR and p[1] - NEAR <= edge + 10 and p[3] + NEAR >= edge - 10
-                   and (p[3] <= edge + 10 if m["orient"] == "N" else p[1] >= edge - 10) for p in partial):
-            open_pins.append(m["name"])
+        strip = pin_strip(m)
+        ring = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
+        if any(area(overlap(b["box"], strip)) > 0 for b in layout.blockages if not inside(b["box"], ring, NEAR)):
+            closed.append(m["name"])
+        used = sum(area(overlap((c["x"], c["y"], c["x"] + sizes[c["master"]][0], c["y"] + sizes[c["master"]][1]),
+                                strip)) for c in cells)
+        fill.append(used / area(strip))
+        if used == 0:
+            empty.append(m["name"])
     checks.rule("hard ring", not bare, ", ".join(bare) or f"{len(macros)} macros in hard placement blockages")
-    checks.rule("pin-edge band", not open_pins, ", ".join(open_pins) or "partial blockage along every pin edge")
+    checks.rule("pin-edge rows", not closed and not empty,
+                "; ".join(closed + empty) or
+                f"no blockage in the {PIN_STRIP:g} um along each pin edge, cells fill "
+                f"{min(fill):.2f} to {max(fill):.2f} of it")
 
 
 def check_pins(checks, layout):
@@ -176,6 +196,9 @@ def check_density(checks, layout, core, macros):
           f"keep-out {keepout:.1f}, room {room:.1f} um2")
     checks.rule("utilization", low <= utilization <= high,
                 f"{utilization:.3f} against {target} (from {low:.2f} to {high:.2f})")
+    strips = sum(area(overlap(pin_strip(m), core)) for m in macros)
+    print(f"  without the {PIN_STRIP:g} um pin-edge strips ({strips:.1f} um2): "
+          f"{cell_area / (room - strips):.3f}")
 
     # Centre column against the wings
     # Density counts the room that blockages leave: none under a hard one,

@@ -17,7 +17,7 @@ def snap_up(value, pitch):
 def main(netlist, outline):
     settings = ncm_flow.settings()
     number = {name: float(settings[f"NCM_{name}"]) for name in (
-        "UTILIZATION", "ASPECT_RATIO", "CORE_MARGIN", "HALO", "PIN_BAND", "PAIR_GAP",
+        "UTILIZATION", "ASPECT_RATIO", "CORE_MARGIN", "HALO", "PAIR_GAP",
         "CENTER_GAP", "SIDE_CHANNEL", "CENTER_CHANNEL", "ROW_GAP")}
     areas = ncm_flow.slow_areas()
     counts = ncm_flow.netlist_cells(netlist)
@@ -41,16 +41,14 @@ def main(netlist, outline):
 
     # Macros and their keep-outs
     halo = number["HALO"]
-    macro_area = keepout = band = 0.0
+    macro_area = keepout = 0.0
     for name, (width, height) in ncm_flow.MACRO_SIZES.items():
         count = macros[name]
         macro_area += count * width * height
         keepout += count * ((width + 2 * halo) * (height + 2 * halo) - width * height)
-        band += count * (width + 2 * halo) * number["PIN_BAND"]
         print(f"  {name}  {count:3d} x {width} x {height} um")
     print(f"  macros                             {macro_area:12.1f} um2")
     print(f"  hard keep-out     {halo:g} um ring        {keepout:12.1f} um2")
-    print(f"  pin-edge bands    {number['PIN_BAND']:g} um deep       {band:12.1f} um2  (partial, counted as room)")
 
     # Core area at the utilization
     utilization = number["UTILIZATION"]

@@ -1,0 +1,12 @@
+# Before detailed placement
+
+# Lift the partial blockages of global placement
+set block [ord::get_db_block]
+set count 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr count
+  }
+}
+puts "guidance: lifted $count partial blockages"
