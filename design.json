@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=late_re",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=many_cells_default"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,7 +9,11 @@ Verilator, which sign-off uses, and in the four-state simulator.
 Case files
 ----------
 
-``python3 model/gen_cases.py`` writes each case into ``tests/cases/NAME/``:
+``python3 model/gen_cases.py`` writes each case of the base revision into
+``tests/cases/NAME/`` and each case of the final revision, ``ncm_sinr``, into
+``tests/cases_sinr/NAME/``. ``--revision base`` or ``--revision ncm_sinr``
+writes one of the two, and ``--check`` regenerates the cases and compares
+them with both folders byte for byte. A case folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -40,3 +44,53 @@ The testbench resets both domains, writes ``SUBFRAME_TAGS`` and
 ``IRQ_ENABLE`` set, and compares ``CAND_COUNT``, ``RSSI``, ``STATUS`` and the
 whole table. When word 8 is not 0, it then writes that ``THRESHOLD``, starts
 the occasion again on the same buffers and compares ``CAND_COUNT``.
+
+Final revision cases
+--------------------
+
+``tests/cases_sinr/`` holds every base case again under the same name, with
+the same ``stream.hex`` and ``setup.hex``; its ``table.hex`` differs only in
+``CAND_POWER[i]`` bits [15:8], which hold the SINR code. Four cases exist
+only there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Contents
+   * - ``sinr_snr``
+     - Six cells, each on its own NRS subcarriers, with NRS at 0, 5, 10, 15,
+       20 and 30 dB above the noise.
+   * - ``sinr_offsets``
+     - Five cells at 15 dB with timing offsets from -4.7 to +4.7 us and all
+       four frame positions.
+   * - ``sinr_cells``
+     - Twelve cells on the six NRS shifts, so that most share their NRS
+       subcarriers, at ``THRESHOLD`` 96: a full table of cells and identities
+       without a cell, one cell with ``RSRP_lin`` 0.
+   * - ``sinr_limits``
+     - Two cells without noise, one without NRS: the codes 127 and -128.
+
+The base case ``many_cells_default`` holds twelve cells spread over 13 dB at
+the default ``THRESHOLD``, which keeps the strongest three and no identity
+without a cell; its second ``THRESHOLD``, 192, keeps four cells.
+
+The generator prints each case's table and checks what the case was built to
+show. In ``sinr_snr``, ``sinr_offsets`` and ``sinr_cells`` each cell with its
+own NRS subcarriers reads within 4 dB of its true SINR, and ``sinr_limits``
+gives exactly 127 and -128.
+
+Model self-test
+---------------
+
+``python3 model/test_model.py`` checks the model's parts against floating
+point and against each other. For the SINR it checks that
+``(E - corr) >> 4`` equals ``resid >> 5`` on random words, on full-scale
+words and for every identity of every case in ``tests/cases_sinr/``; that the
+SINR byte of each table entry there matches the model and every other bit
+matches ``tests/cases/``; the forced codes and the rounding; the error
+against ``10*log10(RSRP_lin / NOISE_lin)`` over every value in range; and the
+accuracy against the true SINR over 4,000 random draws per SINR, with and
+without an interfering cell, within the figures that doc/interface.rst
+gives.

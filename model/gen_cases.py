@@ -15,7 +15,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ncm_model as model
 
-CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+TESTS_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
+CASE_FOLDERS = {
+    model.BASE_REVISION: os.path.join(TESTS_FOLDER, "cases"),
+    model.SINR_REVISION: os.path.join(TESTS_FOLDER, "cases_sinr"),
+}
 CASE_FILES = ("stream.hex", "setup.hex", "table.hex")
 SUBCARRIER_SPACING = 15e3
 TIMING_STEP_US = 1e6 / (256 * SUBCARRIER_SPACING)
@@ -29,6 +33,7 @@ class Cell:
     shift: int = 0
     tau_us: float = 0.0
     phase: float = 0.0
+    nrs_amplitude: float = None
 
 
 @dataclass
@@ -85,6 +90,10 @@ def nrs_value(identity, subframe, slot, symbol, t):
     return complex(sr, sq) / math.sqrt(2.0)
 
 
+def nrs_amplitude(cell):
+    return cell.amplitude if cell.nrs_amplitude is None else cell.nrs_amplitude
+
+
 def nrs_positions(cells):
     positions = set()
     for cell in cells:
@@ -114,7 +123,7 @@ def subframe_signal(case, subframe, rng):
     else:
         occupied = nrs_positions(case.cells)
         for cell in case.cells:
-            gain = cell.amplitude * cmath.exp(1j * cell.phase)
+            gain = nrs_amplitude(cell) * cmath.exp(1j * cell.phase)
             for slot in (0, 1):
                 for symbol in model.NRS_SYMBOLS:
                     for t in range(2):
@@ -280,8 +289,63 @@ def case_full_scale():
                 second_threshold=65535)
 
 
+def case_many_cells_default():
+    # Spread twelve cells over 13 dB, so that at the default THRESHOLD only the strongest pass
+    rng = random.Random(222)
+    cells = [Cell(identity, amplitude=round(3000.0 * 10 ** (-1.2 * rank / 20)), shift=rng.randrange(4),
+                  tau_us=rng.uniform(-2.0, 2.0), phase=rng.uniform(0.0, 2.0 * math.pi))
+             for rank, identity in enumerate(spread_identities(rng, 12))]
+    return Case("many_cells_default", seed=222, cells=cells, noise_rms=150.0, tags=(9, 3, 6), second_threshold=192)
+
+
 CASES = (case_no_cell, case_one_cell, case_many_cells, case_offsets, case_bad_tags, case_ties, case_equal_peaks,
-         case_full_scale)
+         case_full_scale, case_many_cells_default)
+
+
+def case_sinr_snr():
+    # Give each cell its own NRS subcarriers and its own NRS power, as after fading between the subframes
+    noise_rms = 200.0
+    cells = []
+    for identity, snr_db, shift, tau_us in ((402, 0.0, 0, 0.6), (31, 5.0, 1, -1.1), (188, 10.0, 2, 1.8),
+                                            (75, 15.0, 3, -0.4), (268, 20.0, 0, 1.2), (395, 30.0, 1, -1.6)):
+        cells.append(Cell(identity, amplitude=2500.0, shift=shift, tau_us=tau_us, phase=0.2 + 1.3 * len(cells),
+                          nrs_amplitude=noise_rms * 10 ** (snr_db / 20)))
+    return Case("sinr_snr", seed=31, cells=cells, noise_rms=noise_rms, threshold=192, tags=(9, 3, 7))
+
+
+def case_sinr_offsets():
+    cells = [
+        Cell(identity=42, amplitude=2000.0, shift=0, tau_us=-4.7, phase=0.9),
+        Cell(identity=139, amplitude=2000.0, shift=1, tau_us=-2.5, phase=2.6),
+        Cell(identity=230, amplitude=2000.0, shift=2, tau_us=0.0, phase=4.4),
+        Cell(identity=363, amplitude=2000.0, shift=3, tau_us=2.5, phase=5.8),
+        Cell(identity=472, amplitude=2000.0, shift=1, tau_us=4.7, phase=1.7),
+    ]
+    return Case("sinr_offsets", seed=33, cells=cells, noise_rms=2000.0 / 10 ** 0.75, threshold=256, tags=(9, 2, 5))
+
+
+def case_sinr_cells():
+    # Put twelve cells on the six NRS shifts, so that most share their NRS subcarriers
+    rng = random.Random(243)
+    cells = [Cell(identity, amplitude=1500.0, shift=rng.randrange(4), tau_us=rng.uniform(-2.0, 2.0),
+                  phase=rng.uniform(0.0, 2.0 * math.pi)) for identity in spread_identities(rng, 12)]
+    return Case("sinr_cells", seed=243, cells=cells, noise_rms=150.0, threshold=96, tags=(9, 5, 8))
+
+
+def case_sinr_limits():
+    # Send no noise, and no NRS for the second cell, so that both forced codes appear
+    cells = [
+        Cell(identity=101, amplitude=3000.0, shift=2, tau_us=1.1, phase=0.4),
+        Cell(identity=416, amplitude=2500.0, shift=0, tau_us=-3.0, phase=3.3, nrs_amplitude=0.0),
+    ]
+    return Case("sinr_limits", seed=34, cells=cells, noise_rms=0.0)
+
+
+SINR_CASES = (case_sinr_snr, case_sinr_offsets, case_sinr_cells, case_sinr_limits)
+
+
+def revision_cases(revision):
+    return CASES if revision == model.BASE_REVISION else CASES + SINR_CASES
 
 
 # Expected results
@@ -324,7 +388,7 @@ def tags_register(tags):
     return tags[0] | (tags[1] << 8) | (tags[2] << 16)
 
 
-def write_case(folder, case, result):
+def write_case(folder, case, result, revision):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "stream.hex"), "w") as out:
         for tag, subcarrier, re_i, re_q in result.stream:
@@ -344,7 +408,7 @@ def write_case(folder, case, result):
     with open(os.path.join(folder, "setup.hex"), "w") as out:
         out.writelines("%08x\n" % word for word in setup)
     with open(os.path.join(folder, "table.hex"), "w") as out:
-        out.writelines("%08x\n" % word for word in model.table_words(result.table))
+        out.writelines("%08x\n" % word for word in model.table_words(result.table, revision))
 
 
 # Case checks
@@ -359,7 +423,14 @@ def require(condition, message):
 
 
 def true_power_half_db(cell):
-    return 2.0 * 20.0 * math.log10(cell.amplitude)
+    return 2.0 * 20.0 * math.log10(nrs_amplitude(cell))
+
+
+def true_sinr_db(case, cell):
+    """NRS power over noise plus the NRS of the other cells on the same subcarriers"""
+    interference = sum(nrs_amplitude(other) ** 2 for other in case.cells
+                       if other is not cell and other.identity % 6 == cell.identity % 6)
+    return 10.0 * math.log10(nrs_amplitude(cell) ** 2 / (case.noise_rms ** 2 + interference))
 
 
 def normalized_peak(detection):
@@ -379,8 +450,8 @@ def summarize(case, result):
     cells = {cell.identity: cell for cell in case.cells}
     for rank, c in enumerate(result.table[:6]):
         note = "cell" if c.identity in cells else "no cell"
-        print("  #%-2d id %3d  peak %8d  bin %3d  frame %d  timing %3d  RSRP %3d  RSRQ %4d  (%s)" % (
-            rank, c.identity, c.peak, c.peak_bin, c.frame_position, c.timing, c.rsrp, c.rsrq, note))
+        print("  #%-2d id %3d  peak %8d  bin %3d  frame %d  timing %3d  RSRP %3d  RSRQ %4d  SINR %4d  (%s)" % (
+            rank, c.identity, c.peak, c.peak_bin, c.frame_position, c.timing, c.rsrp, c.rsrq, c.sinr, note))
     if len(result.table) > 6:
         print("  ... %d more" % (len(result.table) - 6))
 
@@ -489,6 +560,75 @@ def check_full_scale(case, result, cells):
     require(result.second_count == 0, "detections at the second THRESHOLD")
 
 
+def check_many_cells_default(case, result, cells):
+    require(result.table, "no candidate at the default THRESHOLD")
+    require(all(c.identity in cells for c in result.table), "an identity without a cell passes the default THRESHOLD")
+    second = [d.identity for d in result.second_detections if d.detected]
+    print("  THRESHOLD %d keeps %d of %d cells and no other identity; THRESHOLD %d keeps %d cells, %d others" % (
+        case.threshold, len(result.table), len(cells), case.second_threshold,
+        sum(identity in cells for identity in second), sum(identity not in cells for identity in second)))
+    require(all(identity in cells for identity in second), "an identity without a cell passes the second THRESHOLD")
+    require(result.second_count > len(result.table), "the second THRESHOLD adds no cell")
+
+
+# SINR checks
+
+SINR_TOLERANCE_DB = 4
+
+
+def check_sinr_entry(case, entry, cell):
+    true_sinr = true_sinr_db(case, cell)
+    print("  id %3d: SINR %4d dB, true %5.1f dB, error %+5.1f dB (RSRP_lin %d, NOISE_lin %d)" % (
+        entry.identity, entry.sinr, true_sinr, entry.sinr - true_sinr, entry.rsrp_lin, entry.noise_lin))
+    require(abs(entry.sinr - true_sinr) <= SINR_TOLERANCE_DB, "id %d: SINR error %.1f dB" % (
+        entry.identity, entry.sinr - true_sinr))
+
+
+def require_own_subcarriers(cells):
+    require(len({identity % 6 for identity in cells}) == len(cells), "two cells share their NRS subcarriers")
+
+
+def check_sinr_snr(case, result, cells):
+    require_own_subcarriers(cells)
+    require({c.identity for c in result.table} == set(cells), "the table does not hold exactly the cells")
+    for c in sorted(result.table, key=lambda c: true_sinr_db(case, cells[c.identity])):
+        check_sinr_entry(case, c, cells[c.identity])
+
+
+def check_sinr_offsets(case, result, cells):
+    require_own_subcarriers(cells)
+    require({c.identity for c in result.table} == set(cells), "the table does not hold exactly the cells")
+    for c in sorted(result.table, key=lambda c: cells[c.identity].tau_us):
+        check_cell_entry(c, cells[c.identity])
+        check_sinr_entry(case, c, cells[c.identity])
+
+
+def check_sinr_cells(case, result, cells):
+    require(len(result.table) == model.TABLE_SIZE, "table not full")
+    shifts = [identity % 6 for identity in cells]
+    measured = [c for c in result.table if c.identity in cells]
+    print("  %d of %d cells in the table; SINR of the others %s" % (
+        len(measured), len(cells), sorted(c.sinr for c in result.table if c.identity not in cells)))
+    for c in measured:
+        if shifts.count(c.identity % 6) == 1:
+            check_sinr_entry(case, c, cells[c.identity])
+        else:
+            print("  id %3d: SINR %4d dB, true %5.1f dB with %d cells on its NRS subcarriers" % (
+                c.identity, c.sinr, true_sinr_db(case, cells[c.identity]), shifts.count(c.identity % 6)))
+    require(any(shifts.count(c.identity % 6) == 1 for c in measured), "no cell with its own NRS subcarriers")
+    require(any(c.rsrp_lin == 0 and c.sinr == -128 for c in measured), "no cell with RSRP_lin 0")
+
+
+def check_sinr_limits(case, result, cells):
+    require({c.identity for c in result.table} == set(cells), "the table does not hold exactly the cells")
+    for c in result.table:
+        print("  id %3d: RSRP_lin %d, NOISE_lin %d, SINR %d" % (c.identity, c.rsrp_lin, c.noise_lin, c.sinr))
+        if nrs_amplitude(cells[c.identity]):
+            require(c.rsrp_lin > 0 and c.noise_lin == 0 and c.sinr == 127, "id %d: not 127" % c.identity)
+        else:
+            require(c.rsrp_lin == 0 and c.noise_lin == 0 and c.sinr == -128, "id %d: not -128" % c.identity)
+
+
 CHECKS = {
     "no_cell": check_no_cell,
     "one_cell": check_one_cell,
@@ -498,19 +638,72 @@ CHECKS = {
     "ties": check_ties,
     "equal_peaks": check_equal_peaks,
     "full_scale": check_full_scale,
+    "many_cells_default": check_many_cells_default,
+    "sinr_snr": check_sinr_snr,
+    "sinr_offsets": check_sinr_offsets,
+    "sinr_cells": check_sinr_cells,
+    "sinr_limits": check_sinr_limits,
 }
+
+
+# Threshold study
+
+STUDY_SEED = 500
+STUDY_DRAWS = 20
+STUDY_ROWS = ((1, 20.0), (1, 0.0), (4, 20.0), (8, 20.0), (16, 20.0), (40, 20.0))
+
+
+def study_draw(rng, count, snr_db):
+    """Normalized peaks of the cells, and the largest of the other identities, for one NSSS subframe"""
+    cells = [Cell(identity, amplitude=1000.0, shift=rng.randrange(4), tau_us=rng.uniform(-2.0, 2.0),
+                  phase=rng.uniform(0.0, 2.0 * math.pi)) for identity in spread_identities(rng, count)]
+    noise_rms = 1000.0 * math.sqrt(count / 10 ** (snr_db / 10))
+    case = Case("study", seed=rng.randrange(1 << 30), cells=cells, noise_rms=noise_rms)
+    values = subframe_signal(case, case.tags[0], random.Random(case.seed))
+    buffer0 = [model.pack_word(*quantize(v)) for v in values]
+    identities = {cell.identity for cell in cells}
+    detections = model.detect_all(buffer0, model.DEFAULT_THRESHOLD)
+    return ([normalized_peak(d) for d in detections if d.identity in identities],
+            max(normalized_peak(d) for d in detections if d.identity not in identities))
+
+
+def threshold_study(seed, draws):
+    """Print the range of THRESHOLD that keeps every cell and no other identity, by number of cells"""
+    rng = random.Random(seed)
+    print("cells  SNR dB  lowest cell  median cell  highest other  draws separated  THRESHOLD      "
+          "cells above %d" % model.DEFAULT_THRESHOLD)
+    for count, snr_db in STUDY_ROWS:
+        started = time.time()
+        draws_peaks = [study_draw(rng, count, snr_db) for _ in range(draws)]
+        cell_peaks = sorted(peak for cells, other in draws_peaks for peak in cells)
+        highest_other = max(other for cells, other in draws_peaks)
+        separated = sum(min(cells) > other for cells, other in draws_peaks)
+        above_default = sum(peak > model.DEFAULT_THRESHOLD for peak in cell_peaks)
+        if cell_peaks[0] > highest_other:
+            span = "%d to %d" % (math.ceil(highest_other), math.ceil(cell_peaks[0]) - 1)
+        else:
+            span = "none"
+        print("%5d  %6.0f  %11.0f  %11.0f  %13.0f  %9d of %-3d  %-13s  %d of %d   (%.1f s)" % (
+            count, snr_db, cell_peaks[0], cell_peaks[len(cell_peaks) // 2], highest_other, separated, draws, span,
+            above_default, len(cell_peaks), time.time() - started))
 
 
 # Main
 
-def generate(folder):
+def generate(folders):
+    """Write every case of the revisions in folders, a map from revision to folder"""
+    makers = []
+    for revision in folders:
+        makers += [make_case for make_case in revision_cases(revision) if make_case not in makers]
     failures = 0
-    for make_case in CASES:
+    for make_case in makers:
         case = make_case()
         started = time.time()
         print("%s: %d cells, THRESHOLD %d, tags %s" % (case.name, len(case.cells), case.threshold, case.tags))
         result = simulate(case)
-        write_case(os.path.join(folder, case.name), case, result)
+        for revision, folder in folders.items():
+            if make_case in revision_cases(revision):
+                write_case(os.path.join(folder, case.name), case, result, revision)
         try:
             summarize(case, result)
             print("  written in %.1f s" % (time.time() - started))
@@ -521,32 +714,55 @@ def generate(folder):
 
 
 def compare(generated, committed):
+    """Count the case files of generated that differ from those of committed, both maps from revision to folder"""
     differences = 0
-    for make_case in CASES:
-        name = make_case().name
-        for file_name in CASE_FILES:
-            new = os.path.join(generated, name, file_name)
-            old = os.path.join(committed, name, file_name)
-            if not os.path.exists(old) or not filecmp.cmp(new, old, shallow=False):
-                print("differs: %s/%s" % (name, file_name))
-                differences += 1
+    for revision in generated:
+        for make_case in revision_cases(revision):
+            name = make_case().name
+            for file_name in CASE_FILES:
+                new = os.path.join(generated[revision], name, file_name)
+                old = os.path.join(committed[revision], name, file_name)
+                if not os.path.exists(old) or not filecmp.cmp(new, old, shallow=False):
+                    print("differs: %s" % os.path.relpath(old, TESTS_FOLDER))
+                    differences += 1
     return differences
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
-    parser.add_argument("--check", action="store_true", help="regenerate and compare with tests/cases")
-    parser.add_argument("--output", default=CASES_FOLDER, help="folder for the cases")
+    parser.add_argument("--revision", choices=model.REVISIONS + ("all",), default="all",
+                        help="base writes tests/cases, ncm_sinr tests/cases_sinr, all both (default)")
+    parser.add_argument("--check", action="store_true", help="regenerate and compare with the case folders")
+    parser.add_argument("--output", help="folder for the cases of a single revision")
+    parser.add_argument("--threshold-study", action="store_true",
+                        help="print the THRESHOLD that separates cells from other identities")
+    parser.add_argument("--seed", type=int, default=STUDY_SEED, help="seed of the threshold study")
+    parser.add_argument("--draws", type=int, default=STUDY_DRAWS, help="draws per row of the threshold study")
     arguments = parser.parse_args()
     started = time.time()
+    if arguments.threshold_study:
+        threshold_study(arguments.seed, arguments.draws)
+        return 0
+
+    # Pick the folders
+    revisions = model.REVISIONS if arguments.revision == "all" else (arguments.revision,)
+    if arguments.output and len(revisions) > 1:
+        parser.error("--output needs --revision base or --revision ncm_sinr")
+    folders = {revision: arguments.output or CASE_FOLDERS[revision] for revision in revisions}
+    count = len({make_case for revision in revisions for make_case in revision_cases(revision)})
+
+    # Compare with the committed cases
     if arguments.check:
-        with tempfile.TemporaryDirectory() as folder:
-            failures = generate(folder)
-            differences = compare(folder, arguments.output)
-        print("%d case files differ, %d case checks failed (%.1f s)" % (differences, failures, time.time() - started))
+        with tempfile.TemporaryDirectory() as scratch:
+            generated = {revision: os.path.join(scratch, revision) for revision in revisions}
+            failures = generate(generated)
+            differences = compare(generated, folders)
+        print("%d cases, %d case files differ, %d case checks failed (%.1f s)" % (
+            count, differences, failures, time.time() - started))
         return 1 if differences or failures else 0
-    failures = generate(arguments.output)
-    print("%d cases written, %d case checks failed (%.1f s)" % (len(CASES), failures, time.time() - started))
+
+    failures = generate(folders)
+    print("%d cases written, %d case checks failed (%.1f s)" % (count, failures, time.time() - started))
     return 1 if failures else 0
 
 

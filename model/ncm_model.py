@@ -26,6 +26,10 @@ D_FRACTION = (0, 1, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 15)
 DEFAULT_THRESHOLD = 384
 DEFAULT_SUBFRAME_TAGS = 0x040109
 
+BASE_REVISION = "base"
+SINR_REVISION = "ncm_sinr"
+REVISIONS = (BASE_REVISION, SINR_REVISION)
+
 
 # Integer helpers
 
@@ -389,17 +393,27 @@ def descramble(word, signs):
     return y_i * sr + y_q * sq, y_q * sr - y_i * sq
 
 
-def nrs_correlation(buffers, tags, identity):
-    corr = 0
+def nrs_pairs(buffers, tags, identity):
+    """Descrambled (h_a, h_b) of the eight pairs, slot 0 first"""
+    pairs = []
     for b in (1, 2):
         for symbol in NRS_SYMBOLS:
             signs = [nrs_signs(identity, tags[b], slot, symbol) for slot in (0, 1)]
             for t in range(2):
                 k = nrs_subcarrier(identity, symbol, t)
-                a_i, a_q = descramble(buffers[b][nrs_word(0, symbol, k)], signs[0][t])
-                b_i, b_q = descramble(buffers[b][nrs_word(1, symbol, k)], signs[1][t])
-                corr += a_i * b_i + a_q * b_q
-    return corr
+                h_a = descramble(buffers[b][nrs_word(0, symbol, k)], signs[0][t])
+                h_b = descramble(buffers[b][nrs_word(1, symbol, k)], signs[1][t])
+                pairs.append((h_a, h_b))
+    return pairs
+
+
+def nrs_correlation(buffers, tags, identity):
+    return sum(a_i * b_i + a_q * b_q for (a_i, a_q), (b_i, b_q) in nrs_pairs(buffers, tags, identity))
+
+
+def nrs_residual(buffers, tags, identity):
+    """resid: the power of h_a - h_b over the eight pairs"""
+    return sum((a_i - b_i) ** 2 + (a_q - b_q) ** 2 for (a_i, a_q), (b_i, b_q) in nrs_pairs(buffers, tags, identity))
 
 
 def rsrp_linear(corr):
@@ -433,6 +447,18 @@ def rsrq_code(rsrp_lin, rssi_lin):
     return saturate(half_db(rsrp_lin) - half_db(rssi_lin), 8)
 
 
+def noise_linear(resid):
+    return resid >> 5
+
+
+def sinr_code(rsrp_lin, noise_lin):
+    if rsrp_lin == 0:
+        return -128
+    if noise_lin == 0:
+        return 127
+    return saturate((half_db(rsrp_lin) - half_db(noise_lin) + 1) >> 1, 8)
+
+
 # Occasion
 
 @dataclass
@@ -445,6 +471,8 @@ class Candidate:
     rsrp_lin: int
     rsrp: int
     rsrq: int
+    noise_lin: int
+    sinr: int
 
 
 def occasion(buffers, registers):
@@ -456,8 +484,10 @@ def occasion(buffers, registers):
     for d in select_candidates(detect_all(buffers[0], threshold)):
         frame_position, timing = frame_timing(d.peak_bin)
         rsrp_lin = rsrp_linear(nrs_correlation(buffers, tags, d.identity))
+        noise_lin = noise_linear(nrs_residual(buffers, tags, d.identity))
         table.append(Candidate(d.identity, d.peak, d.peak_bin, frame_position, timing,
-                               rsrp_lin, half_db(rsrp_lin), rsrq_code(rsrp_lin, rssi_lin)))
+                               rsrp_lin, half_db(rsrp_lin), rsrq_code(rsrp_lin, rssi_lin),
+                               noise_lin, sinr_code(rsrp_lin, noise_lin)))
     return table, half_db(rssi_lin)
 
 
@@ -481,17 +511,18 @@ def cand_peak_word(c):
     return c.peak & ((1 << 26) - 1)
 
 
-def cand_power_word(c):
-    return (c.rsrp & 0xFF) | ((c.rsrq & 0xFF) << 16)
+def cand_power_word(c, revision=BASE_REVISION):
+    sinr = c.sinr & 0xFF if revision == SINR_REVISION else 0
+    return (c.rsrp & 0xFF) | (sinr << 8) | ((c.rsrq & 0xFF) << 16)
 
 
-def table_words(table):
+def table_words(table, revision=BASE_REVISION):
     """CAND_ID, CAND_PEAK and CAND_POWER of all 32 entries"""
     words = []
     for i in range(TABLE_SIZE):
         if i < len(table):
             c = table[i]
-            words += [cand_id_word(c), cand_peak_word(c), cand_power_word(c)]
+            words += [cand_id_word(c), cand_peak_word(c), cand_power_word(c, revision)]
         else:
             words += [0, 0, 0]
     return words

@@ -213,10 +213,231 @@ def test_rsrq_code():
 
 def test_register_words():
     entry = model.Candidate(identity=300, peak=(1 << 26) - 1, peak_bin=0, frame_position=3, timing=-32,
-                            rsrp_lin=0, rsrp=200, rsrq=-20)
+                            rsrp_lin=0, rsrp=200, rsrq=-20, noise_lin=0, sinr=-7)
     words = model.table_words([entry])
     assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00EC00C8]
     assert len(words) == 96 and not any(words[3:])
+    words = model.table_words([entry], model.SINR_REVISION)
+    assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00ECF9C8]
+    assert len(words) == 96 and not any(words[3:])
+
+
+# NRS SINR
+
+def nrs_energy(buffers, tags, identity):
+    """E: the energy of the sixteen NRS words of the pairs"""
+    energy = 0
+    for b in (1, 2):
+        for slot in (0, 1):
+            for symbol in model.NRS_SYMBOLS:
+                for t in range(2):
+                    word = buffers[b][model.nrs_word(slot, symbol, model.nrs_subcarrier(identity, symbol, t))]
+                    y_i, y_q = model.unpack_word(word)
+                    energy += y_i * y_i + y_q * y_q
+    return energy
+
+
+def check_noise_identity(buffers, tags, identity):
+    corr = model.nrs_correlation(buffers, tags, identity)
+    resid = model.nrs_residual(buffers, tags, identity)
+    energy = nrs_energy(buffers, tags, identity)
+    assert resid == 2 * energy - 2 * corr, "id %d: resid %d, E %d, corr %d" % (identity, resid, energy, corr)
+    assert (energy - corr) >> 4 == resid >> 5 == model.noise_linear(resid)
+    assert 0 <= resid < 1 << 39 and -(1 << 37) <= corr < 1 << 37
+
+
+def random_word(rng):
+    extremes = (-32768, -32767, -1, 0, 1, 32767)
+    if rng.random() < 0.3:
+        return model.pack_word(rng.choice(extremes), rng.choice(extremes))
+    return model.pack_word(rng.randint(-32768, 32767), rng.randint(-32768, 32767))
+
+
+def test_noise_identity_random():
+    rng = random.Random(7)
+    for _ in range(300):
+        tags = (9, rng.randrange(10), rng.randrange(10))
+        buffers = [None] + [[random_word(rng) for _ in range(model.SUBFRAME_WORDS)] for _ in range(2)]
+        for identity in rng.sample(range(model.IDENTITIES), 6):
+            check_noise_identity(buffers, tags, identity)
+
+    # Drive every NRS word to full scale, where the residual is largest
+    for identity in range(6):
+        for word in (model.pack_word(-32768, -32768), model.pack_word(-32768, 32767)):
+            buffers = [None, [word] * model.SUBFRAME_WORDS, [word] * model.SUBFRAME_WORDS]
+            check_noise_identity(buffers, (9, 1, 4), identity)
+
+
+def read_hex(path):
+    with open(path) as lines:
+        return [int(line, 16) for line in lines]
+
+
+def case_buffers(folder):
+    """Buffers, tags and setup words after a case's stream"""
+    setup = read_hex(os.path.join(folder, "setup.hex"))
+    tags = model.subframe_tags(setup[1])
+    capture = model.Capture(tags=tags)
+    for word in read_hex(os.path.join(folder, "stream.hex")):
+        capture.accept(word >> 36, (word >> 32) & 15, model.sign_extend(word, 16), model.sign_extend(word >> 16, 16))
+    return capture.buffers, tags, setup
+
+
+def test_sinr_cases():
+    names = sorted(os.listdir(gen_cases.CASE_FOLDERS[model.SINR_REVISION]))
+    assert names == sorted(make_case().name for make_case in gen_cases.revision_cases(model.SINR_REVISION))
+    for name in names:
+        folder = os.path.join(gen_cases.CASE_FOLDERS[model.SINR_REVISION], name)
+        buffers, tags, setup = case_buffers(folder)
+        for identity in range(model.IDENTITIES):
+            check_noise_identity(buffers, tags, identity)
+
+        # Compare the SINR byte with the model, and every other bit with the base revision's case
+        table = read_hex(os.path.join(folder, "table.hex"))
+        base_folder = os.path.join(gen_cases.CASE_FOLDERS[model.BASE_REVISION], name)
+        if os.path.isdir(base_folder):
+            base_table = read_hex(os.path.join(base_folder, "table.hex"))
+            assert [w & ~0xFF00 if i % 3 == 2 else w for i, w in enumerate(table)] == base_table, name
+            assert read_hex(os.path.join(base_folder, "setup.hex")) == setup, name
+        for i in range(setup[3]):
+            identity = table[3 * i] & 0x1FF
+            rsrp_lin = model.rsrp_linear(model.nrs_correlation(buffers, tags, identity))
+            noise_lin = model.noise_linear(model.nrs_residual(buffers, tags, identity))
+            assert model.sign_extend(table[3 * i + 2] >> 8, 8) == model.sinr_code(rsrp_lin, noise_lin), name
+        assert not any(table[3 * setup[3]:]), name
+
+
+def test_sinr_code_special_values():
+    assert model.sinr_code(0, 0) == -128
+    assert model.sinr_code(0, 12345) == -128
+    assert model.sinr_code(1, 0) == 127
+    assert model.sinr_code((1 << 33) - 1, 0) == 127
+    assert model.noise_linear(31) == 0 and model.noise_linear(32) == 1
+
+    # Round halves up, odd differences of either sign included
+    pairs = [(r, n) for r in range(1, 40) for n in range(1, 40)]
+    for r, n in pairs:
+        s = model.half_db(r) - model.half_db(n)
+        assert model.sinr_code(r, n) == math.floor(s / 2 + 0.5)
+    assert {model.half_db(r) - model.half_db(n) for r, n in pairs} >= {3, -3, -1, 1}
+
+    # Stay inside the stated range for the largest values
+    assert model.half_db((1 << 33) - 1) == 198 and model.half_db((1 << 34) - 1) == 204
+    assert model.sinr_code((1 << 33) - 1, 1) == 99
+    assert model.sinr_code(1, (1 << 34) - 1) == -102
+
+
+def half_db_classes(bits):
+    """(D, lowest dB, highest dB) of every set of values below 2^bits that share their D input"""
+    classes = [(model.half_db(x), 10 * math.log10(x), 10 * math.log10(x)) for x in range(1, 32)]
+    for e in range(5, bits):
+        for f in range(16):
+            low = (16 + f) << (e - 4)
+            high = ((17 + f) << (e - 4)) - 1
+            classes.append((model.half_db(low), 10 * math.log10(low), 10 * math.log10(high)))
+    return classes
+
+
+def test_sinr_code_bound():
+    # Take each pair of value sets at its worst ends: that covers every RSRP_lin below 2^33 and NOISE_lin below 2^34
+    noise_classes = half_db_classes(34)
+    lowest = highest = 0.0
+    for d_rsrp, rsrp_low, rsrp_high in half_db_classes(33):
+        for d_noise, noise_low, noise_high in noise_classes:
+            code = (d_rsrp - d_noise + 1) >> 1
+            lowest = min(lowest, code - (rsrp_high - noise_low))
+            highest = max(highest, code - (rsrp_low - noise_high))
+    print("      SINR code - 10*log10(RSRP_lin/NOISE_lin): %.3f to %+.3f dB" % (lowest, highest))
+    assert -0.82 <= lowest <= -0.81 and 1.31 <= highest <= 1.32
+
+    # Check random values directly
+    rng = random.Random(8)
+    for _ in range(20000):
+        rsrp_lin = rng.randrange(1, 1 << rng.randint(1, 33))
+        noise_lin = rng.randrange(1, 1 << rng.randint(1, 34))
+        error = model.sinr_code(rsrp_lin, noise_lin) - 10 * math.log10(rsrp_lin / noise_lin)
+        assert -0.82 <= error <= 1.32
+
+
+def nrs_draw(rng, cells, noise_rms, tags):
+    """Buffers 1 and 2 holding the NRS of the cells and noise, and nothing else"""
+    buffers = [None]
+    for b in (1, 2):
+        values = [0j] * model.SUBFRAME_WORDS
+        for cell in cells:
+            gain = cell.amplitude * cmath.exp(1j * cell.phase)
+            for slot in (0, 1):
+                for symbol in model.NRS_SYMBOLS:
+                    for t in range(2):
+                        k = model.nrs_subcarrier(cell.identity, symbol, t)
+                        values[model.nrs_word(slot, symbol, k)] += (
+                            gain * gen_cases.timing_rotation(cell, k)
+                            * gen_cases.nrs_value(cell.identity, tags[b], slot, symbol, t))
+        for word in gen_cases.nrs_positions(cells):
+            values[word] += complex(gen_cases.gaussian(rng), gen_cases.gaussian(rng)) * noise_rms / math.sqrt(2.0)
+        buffers.append(subframe_words(values))
+    return buffers
+
+
+def sinr_errors(rng, draws, snr_db, interferer):
+    """SINR code minus the true SINR over random draws, and the number of draws that gave -128"""
+    errors = []
+    forced = 0
+    for _ in range(draws):
+        identity = rng.randrange(model.IDENTITIES)
+        tags = (9, rng.randrange(10), rng.randrange(10))
+        cells = [gen_cases.Cell(identity, 1000.0, tau_us=rng.uniform(-4.7, 4.7), phase=rng.uniform(0, 2 * math.pi))]
+        if interferer:
+            other = (identity + 6 * rng.randrange(1, 84)) % model.IDENTITIES
+            cells.append(gen_cases.Cell(other, 1000.0, tau_us=rng.uniform(-4.7, 4.7),
+                                        phase=rng.uniform(0, 2 * math.pi)))
+        noise_rms = 1000.0 / 10 ** (snr_db / 20)
+        buffers = nrs_draw(rng, cells, noise_rms, tags)
+        rsrp_lin = model.rsrp_linear(model.nrs_correlation(buffers, tags, identity))
+        noise_lin = model.noise_linear(model.nrs_residual(buffers, tags, identity))
+        code = model.sinr_code(rsrp_lin, noise_lin)
+        if code == -128:
+            forced += 1
+        else:
+            true_sinr = -10 * math.log10(1 + 10 ** (-snr_db / 10)) if interferer else snr_db
+            errors.append(code - true_sinr)
+    return errors, forced
+
+
+# SNR in dB: largest mean error, lowest and highest error, and draws at -128, over SINR_DRAWS draws
+SINR_DRAWS = 4000
+SINR_ACCURACY = {
+    0.0: (0.6, -28.0, 10.0, 40),
+    5.0: (0.6, -9.0, 9.0, 0),
+    10.0: (0.6, -5.0, 8.0, 0),
+    20.0: (0.6, -4.0, 8.0, 0),
+}
+
+
+def test_sinr_accuracy():
+    rng = random.Random(9)
+    for snr_db, (mean_limit, low, high, forced_limit) in sorted(SINR_ACCURACY.items()):
+        errors, forced = sinr_errors(rng, SINR_DRAWS, snr_db, interferer=False)
+        mean = sum(errors) / len(errors)
+        spread = math.sqrt(sum((e - mean) ** 2 for e in errors) / len(errors))
+        within = sum(abs(e) <= gen_cases.SINR_TOLERANCE_DB for e in errors) / SINR_DRAWS
+        print("      %4.0f dB: mean %+.2f dB, deviation %.2f dB, error %+.0f to %+.0f dB, %.1f%% within %d dB, "
+              "%d at -128" % (snr_db, mean, spread, min(errors), max(errors), 100 * within,
+                              gen_cases.SINR_TOLERANCE_DB, forced))
+        assert abs(mean) <= mean_limit and low <= min(errors) and max(errors) <= high and forced <= forced_limit
+
+
+def test_sinr_interference():
+    # Put a second cell of the same power on the same subcarriers, with noise 30 dB down
+    rng = random.Random(10)
+    errors, forced = sinr_errors(rng, SINR_DRAWS, 30.0, interferer=True)
+    errors.sort()
+    mean = sum(errors) / len(errors)
+    low, high = errors[len(errors) // 20], errors[len(errors) * 19 // 20]
+    print("      one interferer: mean %+.2f dB, 90%% of draws %+.0f to %+.0f dB, worst %+.0f to %+.0f dB, "
+          "%d at -128" % (mean, low, high, errors[0], errors[-1], forced))
+    assert abs(mean) <= 0.5 and -6.01 <= low and high <= 5.01 and -26.01 <= errors[0] and errors[-1] <= 33.01
+    assert forced <= SINR_DRAWS // 100
 
 
 # Capture

@@ -1850,7 +1850,7 @@ module ncm_tb;
       "core_reset": test_core_reset();
       "axi_reset":  test_axi_reset();
       "late_re":    test_late_re();
-      "one_cell", "no_cell", "offsets", "bad_tags", "ties": test_case();
+      "one_cell", "no_cell", "offsets", "bad_tags", "ties", "many_cells_default": test_case();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end
