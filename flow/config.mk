@@ -8,8 +8,15 @@ export NCM_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
 export NCM_BUILD ?= $(NCM_ROOT)/build
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# Revision
+# The final revision starts from the base revision's floorplan: outline,
+# rows, macros, pins, keep-outs and power grid come from its DEF, and only
+# the supply connections of the new cells are made.
+export NCM_REVISION ?= base
+export NCM_NETLIST ?= $(NCM_BUILD)/synth/ncm.v
+
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(NCM_BUILD)/synth/ncm.v
+export SYNTH_NETLIST_FILES = $(NCM_NETLIST)
 export SDC_FILE = $(NCM_ROOT)/constraints/ncm.sdc
 export NCM_SDC = $(NCM_ROOT)/constraints/ncm.sdc
 
@@ -46,15 +53,22 @@ export NCM_SIDE_CHANNEL = 40
 export NCM_CENTER_CHANNEL = 80
 export NCM_ROW_GAP = 4
 export NCM_BAND_B_SHARE = 0.5
-include $(NCM_ROOT)/flow/outline.mk
 
 # Floorplan steps
 export MAKE_TRACKS = $(NCM_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(NCM_ROOT)/flow/fastroute.tcl
-export FOOTPRINT_TCL = $(NCM_ROOT)/flow/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
+ifeq ($(NCM_REVISION),base)
+include $(NCM_ROOT)/flow/outline.mk
+export FOOTPRINT_TCL = $(NCM_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL = $(NCM_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(NCM_ROOT)/flow/pdn.tcl
+else
+export FLOORPLAN_DEF = $(NCM_BUILD)/$(NCM_REVISION)/frozen/2_floorplan.def
+export PRE_FLOORPLAN_TCL = $(NCM_ROOT)/flow/frozen_supply.tcl
+export TAPCELL_TCL = $(NCM_ROOT)/flow/frozen_rows.tcl
+export PDN_TCL = $(NCM_ROOT)/flow/supply.tcl
+endif
 export REMOVE_ABC_BUFFERS = 1
 
 # Power grid

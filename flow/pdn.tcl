@@ -1,13 +1,6 @@
 # Power grid of ncm
 
-# Supply connections
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source $::env(NCM_ROOT)/flow/supply.tcl
 
 # Standard-cell grid
 # Each rail reaches the TopMetal1 straps, the block's supply pins, by its own

@@ -7,8 +7,9 @@ design = "design.json"
 patience = 3
 
 # The AXI clock is the core clock divided by two at the modem's clock
-# controller, with rising edges aligned at the pins, so every path between
-# them is timed as a single-cycle path.
+# controller, with rising edges within 0.2 ns of each other at the pins, so
+# every path between them is timed as a single-cycle path with that skew as
+# inter-clock uncertainty.
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
