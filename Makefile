@@ -4,21 +4,36 @@ BUILD ?= build
 THREADS = 8
 include tools/tools.mk
 
+# Revision
+# The base revision builds from rtl/ into build/. The final revision,
+# ncm_sinr, builds from a copy of rtl/ and tb/ with the patches in eco/,
+# into build/ncm_sinr/, on the base revision's floorplan.
+REVISION ?= base
+FINAL_REVISION = ncm_sinr
+ifeq ($(REVISION),base)
+REVISION_BUILD = $(BUILD)
 SOURCES ?= $(sort $(wildcard rtl/*.sv))
+else
+REVISION_BUILD = $(BUILD)/$(REVISION)
+SOURCES ?= $(sort $(wildcard $(REVISION_BUILD)/rtl/*.sv))
+endif
+
 SDC = constraints/ncm.sdc
-STAMPS = $(BUILD)/stamps
-NETLIST = $(BUILD)/synth/ncm.v
+STAMPS = $(REVISION_BUILD)/stamps
+NETLIST = $(REVISION_BUILD)/synth/ncm.v
 OUTLINE = flow/outline.mk
 WORK = $(abspath $(BUILD))/flow
-RESULTS = $(WORK)/results/ihp-sg13g2/ncm/base
-REPORTS = $(WORK)/reports/ihp-sg13g2/ncm/base
-LOGS = $(WORK)/logs/ihp-sg13g2/ncm/base
-DEFS = $(BUILD)/def
-PICTURE_FILE = runs/ncm_layout.png
+RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(REVISION)
+REPORTS = $(WORK)/reports/ihp-sg13g2/ncm/$(REVISION)
+LOGS = $(WORK)/logs/ihp-sg13g2/ncm/$(REVISION)
+BASE_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/base
+DEFS = $(REVISION_BUILD)/def
+PICTURE_FILE = runs/$(subst base,ncm,$(REVISION))_layout.png
 
 # The stock flow's stages, with the netlist in place of its synthesis
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NCM_BUILD=$(abspath $(BUILD)) WORK_HOME=$(WORK) $(FLOW_TOOLS) \
+	FLOW_VARIANT=$(REVISION) NCM_REVISION=$(REVISION) NCM_NETLIST=$(abspath $(NETLIST)) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Stage inputs
@@ -27,8 +42,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAMP = python3 scripts/stamp.py
 
 SYNTH_INPUTS = $(SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS = $(NETLIST) $(OUTLINE) $(SDC) flow/config.mk flow/parasitics.tcl flow/layout.tcl flow/floorplan.tcl \
-	flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_COMMON = $(NETLIST) $(SDC) flow/config.mk flow/parasitics.tcl flow/make_tracks.tcl flow/fastroute.tcl \
+	flow/supply.tcl flow/scan_swap.tcl
+ifeq ($(REVISION),base)
+FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) $(OUTLINE) flow/layout.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl
+else
+FROZEN = $(REVISION_BUILD)/frozen/2_floorplan.def
+FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) $(FROZEN) flow/frozen_supply.tcl flow/frozen_rows.tcl
+endif
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl flow/place_guidance.tcl \
 	flow/pre_detail_place.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
@@ -37,6 +58,30 @@ FINAL_INPUTS = $(STAMPS)/route.sha
 
 .PHONY: all outline synth floorplan place cts route final flow def picture check-floorplan clean FORCE
 all: place
+
+# Final revision sources
+# A copy of rtl/ and tb/ with the patches in eco/, made again whenever they
+# change.
+FINAL_SOURCES = $(BUILD)/$(FINAL_REVISION)
+FINAL_PATCHES = eco/rtl.patch eco/tb.patch
+
+.PHONY: final-sources
+final-sources: $(FINAL_SOURCES)/patched
+
+$(BUILD)/stamps/final_sources.sha: FORCE
+	@$(STAMP) $@ rtl/*.sv tb/*.sv $(FINAL_PATCHES)
+
+$(FINAL_SOURCES)/patched: $(BUILD)/stamps/final_sources.sha
+	@echo "final-sources: rtl/ and tb/ with $(FINAL_PATCHES) into $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb
+	@mkdir -p $(@D)
+	@cp -r rtl tb $(@D)/
+	@for patch in $(FINAL_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+# Any target of the final revision: final-TARGET, such as final-flow
+final-%: final-sources
+	@$(MAKE) --no-print-directory REVISION=$(FINAL_REVISION) $*
 
 # Synthesis
 synth: $(NETLIST)
@@ -60,7 +105,7 @@ outline: $(NETLIST)
 # Floorplan: macros, pins, keep-outs, power grid and scan flops
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) $(FROZEN) FORCE
 	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
@@ -69,6 +114,17 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
+
+# The final revision's floorplan: the base's, without its cells and nets
+ifneq ($(REVISION),base)
+$(BASE_RESULTS)/2_floorplan.odb: FORCE
+	@$(MAKE) --no-print-directory REVISION=base floorplan
+
+$(FROZEN): $(BASE_RESULTS)/2_floorplan.odb scripts/frozen_floorplan.py flow/write_def.tcl
+	@mkdir -p $(@D)
+	@NCM_DB=$< NCM_DEF=$(abspath $(@D))/base_2_floorplan.def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+	python3 scripts/frozen_floorplan.py $(@D)/base_2_floorplan.def $@
+endif
 
 # Placement, with the scan chains stitched after a first global placement
 place: $(RESULTS)/3_place.odb
@@ -123,6 +179,16 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(BUILD)/outline.mk $(BUILD)/outline.txt \
 		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv $(BUILD)/views
 
+# Programs that the targets run
+PROGRAMS = $(TOOL_PROGRAMS) signoff verilator klayout python3 patch
+
+.PHONY: programs
+programs:
+	@for program in $(PROGRAMS); do \
+	  command -v $$program > /dev/null || { echo "programs: $$program is missing"; exit 1; }; \
+	done
+	@echo "programs: $(PROGRAMS)"
+
 # Continuous integration checks
 .PHONY: check
 check:
@@ -136,9 +202,9 @@ GATE_MODELS = $(CELL_MODELS)/sg13g2_stdcell.v $(CELL_MODELS)/sg13g2_udp.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 RESET_NETLIST ?= $(NETLIST)
-SCAN_DIR = $(BUILD)/scan
-RESET_DIR = $(BUILD)/reset
-EQUIV_DIR = $(BUILD)/equiv
+SCAN_DIR = $(REVISION_BUILD)/scan
+RESET_DIR = $(REVISION_BUILD)/reset
+EQUIV_DIR = $(REVISION_BUILD)/equiv
 
 .PHONY: scan-test reset-test equiv
 
@@ -173,17 +239,48 @@ ir-report: $(RESULTS)/6_final.odb
 		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
 	@cat $(REPORTS)/ir_report.rpt
 
-# Whole sign-off from a clean build, with the project's own checks
-.PHONY: signoff
-signoff: clean
+# Floorplan identity of the two revisions
+FINAL_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(FINAL_REVISION)
+
+.PHONY: identity
+identity:
+	@$(MAKE) --no-print-directory REVISION=base final
+	@$(MAKE) --no-print-directory final-final
+	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.def
+
+# Whole sign-off of both revisions from a clean build, with the project's
+# own checks
+# The two sign-off runs overlap, four threads each: the kit's first extra
+# DRC rule set runs on one thread for over two hours in each, and a run
+# needs up to about 15 GB in its first half hour and 17 GB in its DRC, so
+# the second starts once the first is past its busiest part.
+OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
+SIGNOFF_THREADS = 4
+SIGNOFF_STAGGER_S = 900
+
+.PHONY: signoff clean-all
+clean-all: clean
+	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/stamps/final_sources.sha
+
+signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) flow
-	$(MAKE) BUILD=$(BUILD) check-floorplan scan-test reset-test equiv ir-report clock-report views
-	signoff run signoff/ncm.toml -j $(THREADS)
+	$(MAKE) BUILD=$(BUILD) final-flow
+	$(MAKE) BUILD=$(BUILD) $(OWN_CHECKS)
+	$(MAKE) BUILD=$(BUILD) $(addprefix final-,$(OWN_CHECKS))
+	$(MAKE) BUILD=$(BUILD) identity
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff: both revisions, logs in $(BUILD)/signoff/ncm.log and $(BUILD)/signoff/ncm_sinr.log"
+	@signoff run signoff/ncm.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
+	  sleep $(SIGNOFF_STAGGER_S); \
+	  signoff run signoff/$(FINAL_REVISION).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1; \
+	  final=$$?; wait $$base; base=$$?; \
+	  tail -1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log; \
+	  [ $$base -eq 0 ] && [ $$final -eq 0 ]
 
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast
 CTS_INPUTS += flow/pre_cts.tcl flow/clock_balance.tcl flow/parasitics.tcl
-ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/clock_balance.tcl
+ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/clock_balance.tcl tools/routed_repair.tcl tools/tools.mk
 
 .PHONY: clock-report
 clock-report: $(RESULTS)/6_final.odb
@@ -197,42 +294,67 @@ clock-report: $(RESULTS)/6_final.odb
 # Hand-off views for the chip
 # Each corner's timing view is written in a session of its own: with several
 # corners loaded, the fast view carries the slow corner's minimum period.
-VIEWS = $(BUILD)/views
+# VIEW_RESULTS, VIEWS and VIEW_LOGS name the revision: they follow REVISION,
+# and another layout's views come from the same rules given its results and
+# folders of its own.
+VIEW_RESULTS ?= $(RESULTS)
+VIEWS ?= $(REVISION_BUILD)/views
+VIEW_LOGS ?= $(LOGS)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
-VIEW_FILES = $(VIEWS)/ncm.lef $(VIEW_CORNERS:%=$(VIEWS)/ncm_%.lib) $(VIEW_MODES:%=$(VIEWS)/ncm_%.sdc) \
-	$(VIEWS)/ncm.gds $(VIEWS)/ncm.v $(VIEWS)/ncm.spef
-VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+VIEW_MODE_CORNERS = slow fast
+VIEW_FILES = $(VIEWS)/ncm.gds $(VIEWS)/ncm.lef $(VIEWS)/ncm.v $(VIEW_CORNERS:%=$(VIEWS)/ncm_%.spef) \
+	$(VIEW_CORNERS:%=$(VIEWS)/ncm_%.lib) $(VIEW_MODES:%=$(VIEWS)/ncm_%.sdc) $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst
+VIEW_RUN = $(FLOW) run NUM_CORES=$(THREADS) LOG_DIR=$(VIEW_LOGS) NCM_VIEW_RESULTS=$(abspath $(VIEW_RESULTS))
+VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/ncm_$(corner).spef))
 
 .PHONY: views
 .NOTPARALLEL: views
 views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
-$(RESULTS)/6_final.gds $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb ;
+$(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.def: $(VIEW_RESULTS)/6_final.odb ;
 
-$(VIEWS)/ncm.lef: $(RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/ncm.lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@echo "views: abstract, log in $(LOGS)/views_lef.log"
-	@$(VIEW_RUN) RUN_LOG_NAME_STEM=views_lef NCM_VIEW=lef NCM_VIEW_FILE=$(abspath $@) > /dev/null
-	@test -s $@ || (tail -20 $(LOGS)/views_lef.log; exit 1)
+	@echo "views: abstract, log in $(VIEW_LOGS)/views_lef.log"
+	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_lef \
+		NCM_VIEW=lef NCM_VIEW_FILE=$(abspath $@) > /dev/null \
+		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_lef.log; exit 1)
 
-$(VIEWS)/ncm_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(SDC) flow/views.tcl
+$(VIEWS)/ncm_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@echo "views: $* corner, log in $(LOGS)/views_$*.log"
-	@$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) CORNERS=$* > /dev/null
-	@test -s $@ || (tail -20 $(LOGS)/views_$*.log; exit 1)
+	@echo "views: $* corner parasitics, log in $(VIEW_LOGS)/views_$*_spef.log"
+	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=views_$*_spef \
+		NCM_VIEW_CORNER=$* NCM_VIEW_FILE=$(abspath $@) > /dev/null \
+		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*_spef.log; exit 1)
 
-$(VIEWS)/ncm_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef constraints/%.sdc $(SDC) flow/views.tcl
+$(VIEWS)/ncm_%.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/ncm_%.spef $(SDC) flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@echo "views: $* mode constraints, log in $(LOGS)/views_$*.log"
-	@$(VIEW_RUN) RUN_LOG_NAME_STEM=views_$* NCM_VIEW=sdc NCM_VIEW_FILE=$(abspath $@) \
-		NCM_MODE_SDC=$(CURDIR)/constraints/$*.sdc > /dev/null
-	@test -s $@ || (tail -20 $(LOGS)/views_$*.log; exit 1)
+	@echo "views: $* corner, log in $(VIEW_LOGS)/views_$*.log"
+	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
+		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
 
-$(VIEWS)/ncm.%: $(RESULTS)/6_final.%
+# A mode's constraints are written with the flow's corners loaded, each with
+# its own parasitics.
+$(VIEWS)/ncm_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_MODE_CORNERS:%=$(VIEWS)/ncm_%.spef) constraints/%.sdc $(SDC) \
+		flow/views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "views: $* mode constraints, log in $(VIEW_LOGS)/views_$*.log"
+	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
+		NCM_VIEW=sdc NCM_VIEW_FILE=$(abspath $@) NCM_MODE_SDC=$(CURDIR)/constraints/$*.sdc \
+		NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$(VIEW_MODE_CORNERS))" > /dev/null \
+		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst &: $(VIEW_RESULTS)/6_final.def scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $< $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst
+
+$(VIEWS)/ncm.%: $(VIEW_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@

@@ -4,10 +4,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set view $::env(NCM_VIEW)
 set output $::env(NCM_VIEW_FILE)
+set database $::env(NCM_VIEW_RESULTS)/6_final.odb
 
 # Abstract, with every layer in use blocked over the die
 if {$view eq "lef"} {
-  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_db $database
   write_abstract_lef -bloat_occupied_layers $output
   puts "views: wrote $output"
   exit
@@ -15,10 +16,17 @@ if {$view eq "lef"} {
 
 # Layout, Liberty and wires
 # The make call gives CORNERS one corner for a timing view, and the flow's
-# corners for a mode's constraints.
+# corners for a mode's constraints; NCM_VIEW_PARASITICS pairs each of these
+# corners with its own parasitics.
+proc ncm_read_parasitics {} {
+  dict for {corner spef} $::env(NCM_VIEW_PARASITICS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_db $database
+ncm_read_parasitics
 
 # Constraints behind the built tree
 # Read the wires again after the constraints, whose output loads are timed
@@ -31,7 +39,7 @@ if {$view eq "lib"} {
   read_sdc $::env(NCM_MODE_SDC)
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+ncm_read_parasitics
 
 # Timing view of one corner
 if {$view eq "lib"} {

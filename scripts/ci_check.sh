@@ -26,9 +26,10 @@ step() {
 
 # Check that a sign-off run left no failure outside the pending list
 signoff_open() {
-  local out=$1
-  shift
-  signoff run signoff/ncm.toml --out "$out" "$@" > "$out.log" 2>&1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" --out "$out" "$@" > "$out.log" 2>&1
   local status=$?
   grep -E "^(PASS|FAIL|OPEN|N/A|SKIP|SIGNOFF|figures| +(fail|note))" "$out.log"
   [ $status -eq 0 ] && ! grep -q "^SIGNOFF FAIL" "$out.log"
@@ -42,7 +43,7 @@ step gold-masks python3 tests/unit/est/gen_gold_masks.py --check rtl/ncm_gold_ju
 
 # Testbench, coverage and mutants on the RTL
 mkdir -p "$build/ci"
-step signoff-function signoff_open "$build/ci/function" --only lock,design,bench,coverage,mutants
+step signoff-function signoff_open signoff/ncm.toml "$build/ci/function" --only lock,design,bench,coverage,mutants
 step bench-lanes5 scripts/bench_lanes.sh 5 "$build/ci/lanes5"
 
 # Flow at full size through detailed routing
@@ -52,8 +53,16 @@ step floorplan-check make BUILD="$build" check-floorplan
 step scan-test make BUILD="$build" scan-test
 step reset-test make BUILD="$build" reset-test
 step equivalence make BUILD="$build" equiv
-step signoff-early signoff_open "$build/ci/early" --early "$build/def/3_place.def"
-step signoff-layout signoff_open "$build/ci/layout" --only macros,grid,routing,antenna,placement,slack,constrained,sdc,exceptions
+step signoff-early signoff_open signoff/ncm.toml "$build/ci/early" --early "$build/def/3_place.def"
+step signoff-layout signoff_open signoff/ncm.toml "$build/ci/layout" --only macros,grid,routing,antenna,placement,slack,constrained,sdc,exceptions
+
+# Final revision: patched sources, bench, flow on the base floorplan
+step final-sources make BUILD="$build" final-sources
+step final-function signoff_open signoff/ncm_sinr.toml "$build/ci/final_function" --only lock,design,bench
+step final-flow make BUILD="$build" final-flow
+step final-floorplan-check make BUILD="$build" final-check-floorplan
+step identity make BUILD="$build" identity
+step identity-faults tests/identity/run.sh "$build/flow/results/ihp-sg13g2/ncm/base/6_final.def" "$build/ci/identity"
 
 echo "ci_check: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
