@@ -82,7 +82,7 @@ def lockups_as_buffers(text):
                     sys.exit(f"equiv: latch {name} drives {reader}/{pin}, not only scan data pins")
         pattern = re.compile(re.escape(master) + r"\s+\\?" + re.escape(name) + r"\s*\(.*?\);", re.S)
         buffer = f"sg13g2_buf_1 {name} (.A({pins['D']} ), .X({pins['Q']} ));"
-        text, count = pattern.subn(buffer, text, count=1)
+        text, count = pattern.subn(lambda match: buffer, text, count=1)
         if count != 1:
             sys.exit(f"equiv: latch {name} not found")
         print(f"equiv: lockup latch {name} taken as a buffer")
