@@ -50,7 +50,7 @@ Final revision cases
 
 ``tests/cases_sinr/`` holds every base case again under the same name, with
 the same ``stream.hex`` and ``setup.hex``; its ``table.hex`` differs only in
-``CAND_POWER[i]`` bits [15:8], which hold the SINR code. Four cases exist
+``CAND_POWER[i]`` bits [15:8], which hold the SINR code. Five cases exist
 only there:
 
 .. list-table::
@@ -71,6 +71,10 @@ only there:
        without a cell, one cell with ``RSRP_lin`` 0.
    * - ``sinr_limits``
      - Two cells without noise, one without NRS: the codes 127 and -128.
+   * - ``sinr_full_scale``
+     - One cell whose NRS words sit at full scale: a descrambled element
+       reaches +65536, and three pairs with opposite slots give the largest
+       residual, 2^34; SINR -5.
 
 The base case ``many_cells_default`` holds twelve cells spread over 13 dB at
 the default ``THRESHOLD``, which keeps the strongest three and no identity

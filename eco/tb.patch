@@ -174,7 +174,7 @@
 +      "ties":     extra_case_names = '{"equal_peaks"};
 +      "one_cell": extra_case_names = '{"full_scale"};
 +      "no_cell":  extra_case_names = '{"many_cells_default"};
-+      "sinr":     extra_case_names = '{"sinr_limits", "sinr_offsets", "sinr_snr"};
++      "sinr":     extra_case_names = '{"sinr_limits", "sinr_offsets", "sinr_snr", "sinr_full_scale"};
 +      default:    extra_case_names = '{};
      endcase
      void'($value$plusargs("case=%s", case_name));

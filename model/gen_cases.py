@@ -50,6 +50,7 @@ class Case:
     nsss_elements: dict = None
     nsss_energy: int = 0
     second_threshold: int = 0
+    fixed_words: dict = field(default_factory=dict)
 
 
 # Signal
@@ -149,6 +150,10 @@ def subframe_signal(case, subframe, rng):
     if subframe == case.tags[0] and case.nsss_elements is not None:
         for n in range(model.NSSS_LENGTH):
             values[model.NSSS_FIRST_WORD + n] = case.nsss_elements.get(n, 0j)
+
+    # Fixed words, over signal and noise
+    for word, value in case.fixed_words.get(subframe, {}).items():
+        values[word] = value
     return values
 
 
@@ -341,7 +346,32 @@ def case_sinr_limits():
     return Case("sinr_limits", seed=34, cells=cells, noise_rms=0.0)
 
 
-SINR_CASES = (case_sinr_snr, case_sinr_offsets, case_sinr_cells, case_sinr_limits)
+# Slot 0 word of an NRS pair, by the turn r = conj(s_a) * s_b / 2 between its slots' signs. Slot 1 takes r times
+# the word where r is +-j, which fits 16 bits, and the word itself where r is +-1, since -32768 has no negative
+FULL_SCALE_WORDS = {1: complex(-32768, -32768), -1: complex(-32768, -32768), 1j: complex(-32768, 32767),
+                    -1j: complex(32767, -32768)}
+
+
+def case_sinr_full_scale():
+    # Give the pairs whose slots have opposite signs -32768 in every part, so that h_b = -h_a at |h| = 65536,
+    # and the others h_b = h_a, which keeps corr above 0
+    cell = Cell(identity=9, amplitude=3000.0, shift=1, tau_us=0.6, phase=2.2)
+    tags = (9, 1, 4)
+    words = {}
+    for subframe in tags[1:]:
+        words[subframe] = {}
+        for symbol in model.NRS_SYMBOLS:
+            signs = [model.nrs_signs(cell.identity, subframe, slot, symbol) for slot in (0, 1)]
+            for t in range(2):
+                k = model.nrs_subcarrier(cell.identity, symbol, t)
+                turn = complex(*signs[0][t]).conjugate() * complex(*signs[1][t]) / 2
+                first = FULL_SCALE_WORDS[turn]
+                words[subframe][model.nrs_word(0, symbol, k)] = first
+                words[subframe][model.nrs_word(1, symbol, k)] = first * turn if turn.imag else first
+    return Case("sinr_full_scale", seed=35, cells=[cell], noise_rms=300.0, tags=tags, fixed_words=words)
+
+
+SINR_CASES = (case_sinr_snr, case_sinr_offsets, case_sinr_cells, case_sinr_limits, case_sinr_full_scale)
 
 
 def revision_cases(revision):
@@ -629,6 +659,26 @@ def check_sinr_limits(case, result, cells):
             require(c.rsrp_lin == 0 and c.noise_lin == 0 and c.sinr == -128, "id %d: not -128" % c.identity)
 
 
+def check_sinr_full_scale(case, result, cells):
+    require({c.identity for c in result.table} == set(cells), "the table does not hold exactly the cell")
+    entry = result.table[0]
+    pairs = model.nrs_pairs(result.capture.buffers, case.tags, entry.identity)
+    largest = max(part for pair in pairs for element in pair for part in element)
+    residuals = [(a_i - b_i) ** 2 + (a_q - b_q) ** 2 for (a_i, a_q), (b_i, b_q) in pairs]
+    largest_e = max(max(abs(a_i - b_i), abs(a_q - b_q)) for (a_i, a_q), (b_i, b_q) in pairs)
+    corr = model.nrs_correlation(result.capture.buffers, case.tags, entry.identity)
+    print("  id %3d: largest h part %d, largest e part %d, |e|^2 of the pairs %s" % (
+        entry.identity, largest, largest_e, ["2^34" if r == 1 << 34 else r for r in residuals]))
+    print("  corr %d, resid %d, RSRP_lin %d (code %d), NOISE_lin %d (code %d), SINR %d, RSRQ %d" % (
+        corr, sum(residuals), entry.rsrp_lin, entry.rsrp, entry.noise_lin, model.half_db(entry.noise_lin),
+        entry.sinr, entry.rsrq))
+    require(largest == 1 << 16, "no descrambled part at +65536")
+    require(largest_e == 1 << 17 and max(residuals) == 1 << 34, "no pair residual at full scale")
+    require(any(residuals[n] == residuals[n + 4] == 1 << 34 for n in range(4)),
+            "no pair at full scale in both buffers")
+    require(entry.rsrp_lin > 0 and entry.noise_lin > 0, "SINR %d is a forced code" % entry.sinr)
+
+
 CHECKS = {
     "no_cell": check_no_cell,
     "one_cell": check_one_cell,
@@ -643,6 +693,7 @@ CHECKS = {
     "sinr_offsets": check_sinr_offsets,
     "sinr_cells": check_sinr_cells,
     "sinr_limits": check_sinr_limits,
+    "sinr_full_scale": check_sinr_full_scale,
 }
 
 
