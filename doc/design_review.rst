@@ -144,3 +144,86 @@ that covers the finding.
      - moderate
      - Write address and data are taken only together, in one cycle.
      - ``core_reset``, ``registers``
+
+Review of the final revision
+----------------------------
+
+The SINR change (doc/plan.rst, Final revision) was reviewed in the same way
+before its RTL was built, by an engineer who had no part in it, with only
+the requirements and the change's plan and interface text in hand. The
+reviewer worked the cases below with small computations of the interface's
+arithmetic; the claims that held (the noise on the scale of ``RSRP_lin``,
+the residual identity, the accumulator widths, the code's range and error
+bound, a candidate replaced while measured, the occasion time) are not
+listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The base column is already denser than the wings (0.647 against
+       0.632), and 8,000 more cells in it would bring it to 0.75 to 0.79,
+       while the floorplan is frozen before the final revision is placed.
+     - serious
+     - Global placement holds the column below the wings by a partial
+       blockage that is lifted before detailed placement; the floorplan
+       check holds the column no denser than the wings in both revisions.
+       The change came out at 3,623 cells.
+     - runs R06 and F01, ``check-floorplan`` and ``final-check-floorplan``
+   * - S2
+     - Both parts of an NRS word at -32768 give ``h_i`` = +65536 and
+       ``e_i`` = +131072, which do not fit the stated 17 and 18 bits;
+       wrapped, pure noise reads as a noiseless cell.
+     - minor
+     - The interface states 18 and 19 bits. The block forms neither value:
+       it multiplies the raw words and takes ``E - corr``, which are exact
+       at full scale.
+     - model self-test (the identity on words at -32768), ``sinr_full_scale``
+   * - S3
+     - Cell 305 at the same power as the measured cell 455, on the same
+       NRS subcarriers, no noise: the code reads 11 to 13 dB against a true
+       0 dB, since part of the interferer is the same in both slots.
+     - minor
+     - Stated in the interface with the model's figures (mean -0.11 dB,
+       90% of draws from -6 to +5 dB); eight pairs allow no cheaper fix.
+     - model self-test, ``sinr_cells``
+   * - S4
+     - A noiseless cell 90 Hz off the demodulator reads 14 dB, because the
+       pair turns between the slots.
+     - minor
+     - The ceiling for a frequency offset is stated in the interface.
+     - not tested: the cases carry no frequency offset
+   * - S5
+     - ``RSRP_lin`` = 100 and a residual of 63 read 20 dB against 17.06 dB:
+       ``NOISE_lin`` is truncated to whole units.
+     - minor
+     - Stated in the interface (up to 3 dB with ``NOISE_lin`` below about
+       4); the code stays within 1.5 dB of ``10*log10(RSRP_lin / NOISE_lin)``.
+     - model self-test (whole range)
+   * - S6
+     - At 10 dB SNR one occasion gives codes from 8 to 14 dB, so a test of
+       each case against its true SINR within 1.5 dB fails on 40% of
+       occasions.
+     - minor
+     - The 1.5 dB bound is checked against ``10*log10(RSRP_lin / NOISE_lin)``
+       of the same case, and the true SINR only as a mean over 4,000 draws
+       with the spread stated.
+     - model self-test
+   * - S7
+     - Software cannot tell the revisions apart: a 0 dB SINR reads like the
+       base revision's reserved byte.
+     - minor
+     - ``INFO`` bit 16 reads 1 in the final revision and 0 in the base.
+     - final bench, every run (``INFO`` check)
+   * - S8
+     - The base schedule speaks of a second pass over the NRS, and the
+       change of none.
+     - minor
+     - The schedule now states that the SINR adds no cycle.
+     - ``workload`` on the final revision (38,606 cycles)

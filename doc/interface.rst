@@ -284,6 +284,100 @@ The peak's bin *f* gives the NSSS cyclic shift and the timing offset. Let
   positive when the cell's frame starts later than the serving cell's, range
   -32 to 31.
 
+Choosing the threshold
+^^^^^^^^^^^^^^^^^^^^^^
+
+``peak * 65536 / E`` is normalized to the energy of all the NSSS REs, so it
+measures a cell's share of that energy, not its power. A lone cell without
+noise gives about 2,110, and a cell that holds a share *a* of the energy
+(cells and noise) gives roughly 2,110 * *a*, moved up or down by the other
+cells' leakage into its bin. An identity that carries no cell collects that
+leakage and the noise. Next to a lone cell, the identity with the same root
+*u* whose Hadamard row is 127 where the cell's is 0, or the reverse (the
+identity 378 above or below the cell's), gets a sixth of the cell's value, up
+to about 350; every other identity stays below about 270.
+
+The table gives the model's values for cells of equal power on distinct roots
+*u*, with random cyclic shifts, phases and timing offsets up to 2 us, over 20
+draws per row (``python3 model/gen_cases.py --threshold-study``, seed 500).
+SNR is the cells' total power over the noise per RE. The last column is the
+range of ``THRESHOLD`` that keeps every cell and no other identity in all
+draws of the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 12 14 16 16 14
+
+   * - Cells
+     - SNR (dB)
+     - Lowest cell
+     - Median cell
+     - Highest other identity
+     - Draws that a threshold separates
+     - Cells above 384
+     - Separating ``THRESHOLD``
+   * - 1
+     - 20
+     - 2066
+     - 2101
+     - 353
+     - 20 of 20
+     - 20 of 20
+     - 353 to 2066
+   * - 1
+     - 0
+     - 986
+     - 1091
+     - 264
+     - 20 of 20
+     - 20 of 20
+     - 264 to 986
+   * - 4
+     - 20
+     - 344
+     - 539
+     - 262
+     - 20 of 20
+     - 79 of 80
+     - 262 to 343
+   * - 8
+     - 20
+     - 85
+     - 280
+     - 231
+     - 9 of 20
+     - 14 of 160
+     - none
+   * - 16
+     - 20
+     - 37
+     - 146
+     - 180
+     - 0 of 20
+     - 0 of 320
+     - none
+   * - 40
+     - 20
+     - 17
+     - 81
+     - 207
+     - 0 of 20
+     - 0 of 800
+     - none
+
+* The default, 384, kept every identity without a cell out of all draws,
+  the same-root identity of a lone cell included, and detects a cell that
+  holds more than about a fifth of the NSSS energy: it suits up to three or
+  four cells of similar power.
+* While no cell holds more than about three quarters of the NSSS energy, a
+  value from about 270 up keeps the other identities out and detects cells
+  down to about an eighth of the energy.
+* From about eight cells of equal power on, no value separates the two: the
+  leakage pushes the weakest cells below identities that carry no cell.
+  Keep the default to report the strongest cells without false entries, or
+  lower ``THRESHOLD`` to fill the table, knowing that its later entries mix
+  cells with identities that carry no cell.
+
 NRS measurement
 ~~~~~~~~~~~~~~~
 
@@ -308,7 +402,8 @@ The NRS at *t* uses ``c(2*t')`` and ``c(2*t' + 1)`` with ``t' = t + 109``, so
 only ``c(218)`` to ``c(221)`` are needed. With ``sr = 1 - 2*c(2t')`` and
 ``sq = 1 - 2*c(2t'+1)``, the descrambled element is
 
-* ``h_i = y_i*sr + y_q*sq``, ``h_q = y_q*sr - y_i*sq`` (17 bits).
+* ``h_i = y_i*sr + y_q*sq``, ``h_q = y_q*sr - y_i*sq`` (18 bits: 17 hold every
+  value but +65536, which both parts at -32768 give).
 
 That is the channel times the square root of 2. The two symbols with the same
 *l* in slots 0 and 1 of a subframe share their subcarriers, so each buffer
@@ -500,5 +595,100 @@ Requests that meet
 Final revision
 --------------
 
-The final revision fills ``CAND_POWER[i]`` bits [15:8] with the candidate's
-NRS SINR in 1 dB steps. Nothing else at the ports or registers changes.
+The final revision, ``ncm_sinr``, fills ``CAND_POWER[i]`` bits [15:8] with
+the candidate's NRS SINR in 1 dB steps. Nothing else at the ports or
+registers changes, and every other field keeps the arithmetic above.
+
+NRS SINR
+~~~~~~~~
+
+The SINR is measured on the same eight NRS pairs and in the same read pass
+as ``corr``. Each pair's channel estimate is the mean of its two descrambled
+elements, ``(h_a + h_b) / 2``; rebuilding both elements from it leaves the
+residuals ``+-(h_a - h_b) / 2``, whose power over the pair is
+``|h_a - h_b|^2 / 2``. The block therefore forms, for each pair,
+
+* ``e_i = h_a_i - h_b_i`` and ``e_q = h_a_q - h_b_q`` (19 bits each),
+
+and accumulates ``resid`` = sum of ``e_i^2 + e_q^2`` over the eight pairs
+(unsigned, 39 bits, no overflow). The noise of one element is
+``n * conj(s)`` with ``|s|^2 = 2``, so ``e`` carries four times the noise
+power of one received RE, and
+
+* ``NOISE_lin = resid >> 5``, the mean noise and interference power of one
+  NRS RE, on the same scale as ``RSRP_lin``.
+
+The field is ``SINR`` (8 bits, two's complement, dB):
+
+* ``SINR = -128`` when ``RSRP_lin`` is 0 (no usable NRS power),
+* otherwise ``SINR = 127`` when ``NOISE_lin`` is 0 (a residual below 32,
+  such as a noiseless case),
+* otherwise, with ``s = D(RSRP_lin) - D(NOISE_lin)`` in half decibels,
+  ``SINR = (s + 1) >> 1`` (arithmetic shift: halves round up), clamped to
+  -128 to 127. ``RSRP_lin`` is below 2^33 and ``NOISE_lin`` below 2^34, so
+  ``D`` is at most 198 and 204 for them, the code lies between -102 and 99,
+  and the clamp is never reached.
+
+Every candidate in the table is measured, so every entry below
+``CAND_COUNT`` carries a SINR; entries at *i* >= ``CAND_COUNT`` read 0, as
+in the base revision. An interfering cell's NRS on the same subcarriers is
+descrambled with the wrong sequence, differs between the two slots, and so
+counts as interference in ``NOISE_lin``.
+
+Against ``10*log10(RSRP_lin / NOISE_lin)`` the code errs by at most 1.5 dB:
+each ``D`` lies within -1.25 and +0.75 half decibels of ``20*log10``, which
+gives at most 1 dB on the difference, and the rounding to whole decibels adds
+0.5 dB. Over all values in range the error in fact lies between -0.82 dB
+and +1.32 dB. Against a cell's true SINR the estimate itself dominates: the
+eight pairs give sixteen real noise samples, so even at high SINR the code
+has a standard deviation of about 1.6 dB, and it reads about 0.5 dB high on
+average, 0.28 dB because the logarithm of a noise power averaged over sixteen
+samples falls short of the logarithm of its mean, and 0.25 dB from rounding
+halves up. Over 4,000 draws per row of one cell in white noise, with any
+identity and timing offsets up to 4.7 us, the model measured the following;
+the errors leave out the draws that give -128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - True SINR
+     - Mean error
+     - Standard deviation
+     - Lowest and highest error
+     - Draws giving -128
+   * - 0 dB
+     - +0.15 dB
+     - 3.3 dB
+     - -28 and +10 dB
+     - 23 (0.6%)
+   * - 5 dB
+     - +0.43 dB
+     - 2.1 dB
+     - -9 and +9 dB
+     - 0
+   * - 10 dB
+     - +0.55 dB
+     - 1.8 dB
+     - -5 and +8 dB
+     - 0
+   * - 20 dB
+     - +0.55 dB
+     - 1.6 dB
+     - -4 and +8 dB
+     - 0
+
+A second cell of the same power on the same NRS subcarriers, with noise
+30 dB down, reads -0.11 dB on average against the true 0 dB, with 90% of
+draws between -6 and +5 dB, the worst at -26 and +33 dB, and 0.75% at -128.
+Its descrambled NRS differ between the two slots only in some pairs, so in
+rare draws it leaves almost no residual; without noise the code can then
+read 127.
+
+Two effects read as noise by design, since the residual is what changes
+between the two slots of a pair: a frequency offset ``f`` between the cell
+and the demodulator turns each pair by ``phi = 2*pi*f*0.5 ms``, which caps the
+code near ``10*log10(cos(phi) / (2*sin(phi/2)^2))`` (about 33 dB at 10 Hz,
+20 dB at 50 Hz and 14 dB at 90 Hz); and ``NOISE_lin`` is truncated to whole
+units, so with ``NOISE_lin`` below about 4 the code reads up to 3 dB above
+``10*log10(32*RSRP_lin / resid)``.

@@ -211,8 +211,9 @@ distribution latency) and three FFT passes: the load of the next identity
 starts as soon as pass 3 has read its last word, and pass 4 feeds the peak
 search while that load runs. At no more than 360 cycles a round, the 126
 rounds at four lanes take at most about 45,500 cycles, and the measurement of 32 candidates
-about 1,500 more, against the bound of 56,700. The final revision's second
-pass over the NRS fits in the difference.
+about 1,500 more, against the bound of 56,700. The final revision's SINR
+needs no second pass over the NRS: it is taken in the same reads as RSRP and
+adds no cycle.
 
 Identities of 504 and above, which occur in the last round at ``LANES`` = 5,
 are computed but give no result.
@@ -240,7 +241,8 @@ Clocks and resets
    * - ``axi_clk``
      - ``axi_clk``
      - 13.020 ns (76.8 MHz)
-     - the same controller, ``clk`` divided by 2, rising edges aligned
+     - the same controller, ``clk`` divided by 2, rising edges within
+       0.2 ns of ``clk``'s at the pins
    * - shift
      - both pins
      - 50 ns (20 MHz)
@@ -248,7 +250,26 @@ Clocks and resets
 
 The two functional clocks are synchronous and are timed together as related
 clocks. Every path between them is a single-cycle path of 6.51 ns, so no
-synchronizer and no exception is needed. The crossing between the AXI slave
+synchronizer and no exception is needed.
+
+The block accepts ``axi_clk``'s rising edge up to 0.2 ns before or after
+``clk``'s at its pins, at every corner, and the SDC holds that skew as
+inter-clock uncertainty in both directions, on top of the 0.2 ns (setup) and
+50 ps (hold) within one clock. The figure follows from a divider that the
+chip's clock controller builds from one flip-flop on ``clk``: the kit's
+``sg13g2_dfrbpq_1`` takes about 0.39 ns from clock to output at the slow
+corner, 0.26 ns at the typical and 0.18 ns at the fast one (0.1 ns input
+slew, 20 fF), so a chip tree that balances the two pins at the typical corner
+leaves up to +0.13 and -0.08 ns across corners, and 0.2 ns also covers 70 ps
+of the chip tree's own skew between the two pins. The crossing paths are few
+(the handshake toggles, held data and the resets' states); before the budget
+their worst hold slack was +0.16 ns at the fast corner and their worst setup
+slack +1.5 ns at the slow one (run R03), so the budget costs hold buffers on
+some of them and no setup. Inside the block the two trees are balanced to
+0.1 ns by the ``axi_clk`` delay chain, which the clock report checks; a
+clock-tree target for ``axi_clk`` would not widen the margin, since the
+budget at the pins, not the balance inside, sets what the crossing paths
+must meet. The crossing between the AXI slave
 and the register file is a toggle handshake whose data are held between
 toggles, so each request is taken once and each response is seen, on either
 phase of the divider.
@@ -369,9 +390,65 @@ reset and scan nets between the bands. The floorplan script
 (``flow/layout.tcl``, ``flow/floorplan.tcl``) finds each macro by its master
 and its instance path and computes every position from the core box.
 
-Each macro has a 2 um hard keep-out ring. Its pin edge has a 20 um band of
-partial placement blockage at 50%, so that the read-data flip-flops and hold
-buffers can sit at the pins while the band does not fill up with other logic.
+Each macro has a 2 um hard keep-out ring and no other blockage. The first
+plan put a 20 um band of 50% partial blockage along each pin edge, to keep
+room for the read-data flip-flops and hold buffers at the pins. The detailed
+placer takes a partial blockage as a full one, so in runs R02 to R05 those
+bands were empty strips and the read-data flip-flops sat beyond them. The
+bands were dropped: in run R06 the rows in the 20 um along each pin edge are
+39 to 45% filled, below the block's mean, and the worst macro read-data path
+has +0.42 ns of setup slack after placement (+0.40 ns with the bands).
+
+Placement settings
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Setting
+     - Value
+     - Derivation
+   * - ``PLACE_DENSITY``
+     - 0.65
+     - The scan-inserted netlist fills 0.59 of the room; repair and the scan
+       enable tree bring it to 0.61 after placement, and the clock trees and
+       hold buffers to about 0.63 after routing. The global placer's target
+       must stay above the routed mean so that no bin is asked to hold less
+       than the cells that will stand there, and at most 0.02 above it, so
+       that it spreads the cells over the whole room rather than packing the
+       wings. The placer raises a lower target itself (GPL-0302 in the tool
+       notes).
+   * - Centre channel
+     - 80 um
+     - It carries the RE link (42 nets) from the north edge and the AXI and
+       interrupt nets (107) from the south edge to the centre logic, with
+       the clock, reset and scan enable trees that cross the rows. At the
+       vertical pitch of 0.48 um an 80 um channel has 166 tracks on each of
+       Metal2 and Metal4; with the global router's 0.65 adjustment on Metal2
+       and 0.15 on Metal4, about 200 are left for 149 pin nets and the
+       trees.
+   * - Side channels
+     - 40 um
+     - Rows C1 and C2 stop short of the west and east edges, so that the
+       clock, reset, test and scan nets (38 pins on the west edge: two
+       clocks, two resets, ``test_mode``, ``scan_en`` and 16 chains in and
+       out) reach both bands without crossing a macro. 40 um gives 83 tracks
+       on each vertical layer, about 100 after the adjustments, for about 40
+       nets and their buffers.
+   * - Centre column density in global placement
+     - 90%
+     - A partial blockage over the column (``flow/place_guidance.tcl``),
+       lifted before detailed placement. Without it the column came out
+       0.624 dense against 0.605 in the wings; at 92% it was 0.592, and at
+       90% it is 0.584 against 0.625, which leaves the final revision's
+       SINR datapath room beside the estimator (0.597 against 0.640 in run
+       F01).
+
+Global placement and every later stage run on eight threads
+(``THREADS`` in the Makefile, ``NUM_CORES`` in the flow settings). At that
+count a fresh build repeats exactly: run R05 rebuilt the final netlist and
+DEF of R03 byte for byte, and run R06 those of its own first build.
 
 Outline
 ~~~~~~~
@@ -398,7 +475,7 @@ base netlist at RTL freeze (run R02) it gives:
      - 1,006,781 um2
    * - Hard keep-out, 2 um ring
      - 64,466 um2
-   * - Pin-edge bands, 20 um deep (partial, counted as room)
+   * - Rows along the macro pin edges, 20 um deep (counted as room)
      - 293,322 um2
    * - Channels (center and sides, counted as room)
      - 93,760 um2
@@ -413,10 +490,12 @@ The least core width is 4,499 um: two wings of two 64x64 macros and their
 gaps, and in the center the candidate table beside a capture buffer and the
 channel. The first estimate of 4,400 um did not allow for the channel.
 
-After placement, with clock, hold and repair buffers, the standard cells fill
-about 61% of that room, and the center column is 0.647 dense against 0.632 in
-the wings. The SINR revision adds about 8,000 cells next to the estimator,
-which brings the whole to about 64%.
+After placement, with repair and scan enable buffers, the standard cells fill
+61.1% of that room (66.2% of it without the 293,174 um2 of rows along the
+pin edges), and the center column is 0.584 dense against 0.625 in the wings
+(run R06). The SINR revision adds 3,623 cells next to the estimator, which
+brings the placed utilization to 62.6% (67.7% without the pin-edge rows) and
+the center column to 0.597 against 0.640 (run F01).
 
 Power grid
 ----------
@@ -460,6 +539,69 @@ belongs to the chip, and signals use Metal1 to Metal5.
 The static drop is at most 3% on each rail. Sign-off feeds each net over its
 TopMetal1 pins. Its share of the chip's drop budget is the block's to state
 at integration.
+
+Final revision: NRS SINR (``ncm_sinr``)
+---------------------------------------
+
+The final revision adds the NRS SINR of each candidate (doc/interface.rst,
+NRS SINR) and changes nothing at the pins. Its RTL and testbench are a patch
+in ``eco/``, which make applies to a copy of ``rtl/`` and ``tb/`` in the
+build folder, so that the base revision still builds from ``rtl/`` unchanged.
+
+Where it sits
+~~~~~~~~~~~~~
+
+The change lies inside the averager (``u_est.u_averager``), beside the pair
+products, and in the sequencer's table write. The estimator's schedule,
+addresses and Gold bits do not change: the residual is taken in the same
+read pass as ``corr``, from the same sixteen NRS words.
+
+The residual of a pair rebuilt from its estimate reuses that estimate. With
+``h = y * conj(s)`` and ``|s|^2 = 2``,
+
+``|h_a - h_b|^2 = |h_a|^2 + |h_b|^2 - 2*Re(h_a*conj(h_b)) = 2*|y_a|^2 + 2*|y_b|^2 - 2*Re(h_a*conj(h_b))``,
+
+and the last term summed over the pairs is ``2*corr``, which the pair
+products already form. So ``resid = 2*E - 2*corr``, where ``E`` is the
+energy of the sixteen NRS words, and ``NOISE_lin = (E - corr) >> 4``
+exactly. The datapath (``ncm_averager_energy``, two instances, and the
+averager) adds:
+
+* a square of each NRS word's two parts in each buffer (four 16 x 16
+  squares), taking every word of the pass, slot 0 and slot 1 alike;
+* for each pair, its two words' energy less twice its pair products, which
+  is that pair's ``|h_a - h_b|^2 / 2`` and never negative, in step with the
+  pair products;
+* a 37-bit accumulator of those values beside ``total``, with the same
+  enable and first flag, which ends holding ``E - corr``;
+* a second ``D`` code, for ``NOISE_lin``, in step with the RSRP code;
+* the SINR code, ``(D(RSRP_lin) - D(NOISE_lin) + 1) >> 1`` with the two
+  forced codes, registered with ``rsrp_code`` and ``rsrq_code`` as a
+  ``sinr_code[7:0]`` output beside them;
+* the sequencer's table word ``{rsrq, sinr, rsrp}`` in bits [23:0], laid
+  out as ``CAND_POWER``, and ``INFO`` bit 16 at 1, so that software can tell
+  the final revision from the base, where that bit reads 0.
+
+Each square takes one stage, and each add of up to 37 bits one more, like
+the pair products beside them. The residual of a pair is ready when its
+pair product is, so the result leaves with ``measure_valid`` in the same
+cycle as in the base revision, and the occasion time is unchanged (38,606
+cycles in the workload run).
+
+The measurements start after the last round, when the table is complete, so
+a candidate cannot be replaced while it is measured; the measured entry is
+the one that the table holds at the end.
+
+Size and room
+~~~~~~~~~~~~~
+
+The change was first planned at about 8,000 cells. Its first synthesis gave
+3,623 cells more than the base (144,235 against 140,612, +1.7% of the
+area): the two energy units about 2,090, the second ``D`` code about 230,
+and the adders, accumulator and code about 1,100. The plan now counts the
+change at about 3,600 cells. It lands in the center column, next to the
+estimator. The outline, pins, macro placement and power grid of the base
+stay as they are; placement, placement blockages and regions may differ.
 
 RTL freeze
 ----------
