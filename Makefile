@@ -254,9 +254,11 @@ identity:
 # DRC rule set runs on one thread for over two hours in each, and a run
 # needs up to about 15 GB in its first half hour and 17 GB in its DRC, so
 # the second starts once the first is past its busiest part.
+# SIGNOFF_FLAGS=--release runs both against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff clean-all
 clean-all: clean
@@ -270,9 +272,10 @@ signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) identity
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: both revisions, logs in $(BUILD)/signoff/ncm.log and $(BUILD)/signoff/ncm_sinr.log"
-	@signoff run signoff/ncm.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
+	@signoff run signoff/ncm.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
 	  sleep $(SIGNOFF_STAGGER_S); \
-	  signoff run signoff/$(FINAL_REVISION).toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1; \
+	  signoff run signoff/$(FINAL_REVISION).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1; \
 	  final=$$?; wait $$base; base=$$?; \
 	  tail -1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log; \
 	  [ $$base -eq 0 ] && [ $$final -eq 0 ]
