@@ -5,12 +5,35 @@ This page is for you if you place ``ncm`` in the modem. It covers what the
 block expects from the chip around it. The behaviour at the ports is in the
 interface specification, and the floorplan, clocking and grid in the plan.
 
+Revisions
+---------
+
+The block comes in two revisions with the same pins, outline, macros and
+power grid:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - What differs
+   * - base
+     - ``CAND_POWER[i]`` bits [15:8] and ``INFO`` bit 16 read 0.
+   * - ``ncm_sinr``
+     - ``CAND_POWER[i]`` bits [15:8] hold the candidate's NRS SINR in dB
+       (interface specification, NRS SINR), and ``INFO`` bit 16 reads 1.
+       Its netlist, placement and routing are its own; its die, rows, pins
+       (name, layer, shape, position), macros (instance, master, place,
+       orientation) and supply wires on Metal5 and TopMetal1 are the base
+       revision's, which ``make identity`` checks on the two final DEFs.
+
 Views
 -----
 
-``make flow`` builds the block from its RTL to GDS, and ``make signoff``
-rebuilds it from a clean build and runs the whole sign-off. The results lie
-under ``build/flow/results/ihp-sg13g2/ncm/base/``:
+``make views`` writes the base revision's hand-off views into
+``build/views/``, and ``make final-views`` the final revision's into
+``build/ncm_sinr/views/``. ``make signoff`` rebuilds both revisions from a
+clean build, runs the project's own checks on both and the sign-off of each.
 
 .. list-table::
    :header-rows: 1
@@ -18,19 +41,34 @@ under ``build/flow/results/ihp-sg13g2/ncm/base/``:
 
    * - File
      - Contents
-   * - ``6_final.gds``
+   * - ``ncm.gds``
      - layout, with the kit's SRAM and cell layouts merged in
-   * - ``6_final.def``
-     - placed and routed design
-   * - ``6_final.v``
-     - netlist, with scan chains and the clock trees
-   * - ``6_final.spef``
-     - parasitics extracted by the flow
-   * - ``6_final.sdc``
-     - constraints as the flow last read them
+   * - ``ncm.lef``
+     - abstract: pins, and every layer in use blocked over the die
+   * - ``ncm.v``
+     - netlist, with scan chains and clock trees
+   * - ``ncm_slow.spef``, ``ncm_typ.spef``, ``ncm_fast.spef``
+     - parasitics of each corner, extracted from the final layout: the
+       typical with the flow's extraction rules, the slow and fast with
+       their capacitance times 1.12 and 0.88 and nominal resistance, as the
+       block's sign-off takes them
+   * - ``ncm_slow.lib``, ``ncm_typ.lib``, ``ncm_fast.lib``
+     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
+       -40 C, each written in a session of its own from its own corner's
+       parasitics, without input driving cells
+   * - ``ncm_func.sdc``, ``ncm_shift.sdc``
+     - the constraints of each mode as the block's timing read them, with
+       the driving cells named without a library
+   * - ``ncm_pins.csv``, ``ncm_pins.rst``
+     - pin table generated from the final DEF by ``scripts/pin_table.py``:
+       name, direction, edge, layer, centre and size in um, one row for
+       each pin shape
 
-The constraints by mode are ``constraints/func.sdc`` and
-``constraints/shift.sdc``, which both read ``constraints/ncm.sdc``.
+The modes' source constraints are ``constraints/func.sdc`` (operation:
+``test_mode`` and ``scan_en`` at 0) and ``constraints/shift.sdc`` (scan
+shift at 20 MHz on both clock pins), which both read
+``constraints/ncm.sdc``. The flow's merged ``6_final.sdc`` sets no mode and
+is not a hand-off view.
 
 Outline and pins
 ----------------
@@ -45,12 +83,16 @@ TopMetal2 is free for the chip.
 Clocks
 ------
 
-Drive ``clk`` and ``axi_clk`` from one balanced point of the modem's clock
-controller, with ``axi_clk`` divided by 2 from ``clk`` and their rising edges
-aligned at the pins. The block times every path between the two clocks as a
-single-cycle path of 6.51 ns, so a skew between the pins eats directly into
-that margin. The two trees inside the block are built to the same insertion
-delay.
+Drive ``clk`` and ``axi_clk`` from the modem's clock controller, with
+``axi_clk`` divided by 2 from ``clk``. The block accepts ``axi_clk``'s
+rising edge up to 0.2 ns before or after ``clk``'s at its pins, at every
+corner: its SDC holds that skew as inter-clock uncertainty in both
+directions, for setup and hold, on top of the 0.2 ns and 50 ps within each
+clock, and every path between the two clocks is timed as a single-cycle path
+of 6.51 ns with it. Deliver the two pins within that budget, with your
+divider's clock-to-output and your tree's skew between the pins counted in
+(the plan's clocking section gives the derivation). Inside the block the two
+trees are balanced to within 0.1 ns of each other.
 
 In scan shift, drive both clock pins with the same 20 MHz test clock and set
 ``test_mode`` and ``scan_en`` to 1. Chain *k* runs from ``scan_in[k]`` to
@@ -93,9 +135,15 @@ every output to drive 20 fF.
 Power
 -----
 
-The block's static drop is well under its 3% limit per rail when each net is
-fed over all of its TopMetal1 pins. The chip's grid adds its own drop above
-the block, so the chip's budget must leave the block's share.
+The block's supply pins are its TopMetal1 straps, ``VDD`` and ``VSS``, 2.2 um
+wide, north to south over the whole core, 75.6 um apart for each net. Feed
+each strap from TopMetal2 along its length. TopMetal2 is free of the block.
+
+The requirements allow 3% of static drop per rail, shared between the
+levels. Fed over all its TopMetal1 pins, the block itself drops the figures
+of the README's targets table (sign-off, slow corner, workload activity),
+under 0.2% per rail, so it claims 0.2% and leaves 2.8% for the chip's grid
+down to the TopMetal1 pins.
 
 Fill
 ----
