@@ -80,6 +80,13 @@ use Metal1 to Metal5, the block's supply pins are its TopMetal1 straps
 (``VDD`` and ``VSS``, north to south, 75.6 um apart for each net), and
 TopMetal2 is free for the chip.
 
+The table below lists every pin shape of the final DEF, with its centre and
+size. It was generated from the base revision's DEF by
+``scripts/pin_table.py``; the final revision's table is identical, which
+``make identity`` checks. Supply shapes have no edge.
+
+.. include:: ncm_pins.rst
+
 Clocks
 ------
 
