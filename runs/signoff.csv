@@ -1,15 +1,29 @@
 name,figure,value
 ncm,bench_occasion_cycles,38606
-ncm,cell_area_um2,2.41406e+06
+ncm,cell_area_um2,2.40779e+06
 ncm,core_area_um2,4.89507e+06
 ncm,die_area_um2,5.02297e+06
 ncm,excepted_endpoints,3180
 ncm,exceptions,6
-ncm,hold_slack_ns,0.066523
+ncm,hold_slack_ns,0.069366
 ncm,max_delays_ns,113.02
 ncm,period_ns,6.51
-ncm,power_mw,230.066
-ncm,setup_slack_ns,0.357985
-ncm,synth_cells,140633
+ncm,power_mw,216.27
+ncm,setup_slack_ns,0.386514
+ncm,synth_cells,140592
 ncm,timed_endpoints,73710
-ncm,wire_length_um,6.86725e+06
+ncm,wire_length_um,6.72189e+06
+ncm_sinr,bench_occasion_cycles,38606
+ncm_sinr,cell_area_um2,2.4615e+06
+ncm_sinr,core_area_um2,4.89507e+06
+ncm_sinr,die_area_um2,5.02297e+06
+ncm_sinr,excepted_endpoints,3196
+ncm_sinr,exceptions,6
+ncm_sinr,hold_slack_ns,0.045137
+ncm_sinr,max_delays_ns,113.02
+ncm_sinr,period_ns,6.51
+ncm_sinr,power_mw,211.583
+ncm_sinr,setup_slack_ns,0.523278
+ncm_sinr,synth_cells,144304
+ncm_sinr,timed_endpoints,75194
+ncm_sinr,wire_length_um,6.91967e+06
