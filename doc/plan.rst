@@ -442,7 +442,7 @@ Placement settings
        lifted before detailed placement. Without it the column came out
        0.624 dense against 0.605 in the wings; at 92% it was 0.592, and at
        90% it is 0.584 against 0.625, which leaves the final revision's
-       SINR datapath room beside the estimator (0.597 against 0.640 in run
+       SINR datapath room beside the estimator (0.597 against 0.641 in run
        F01).
 
 Global placement and every later stage run on eight threads
@@ -494,8 +494,8 @@ After placement, with repair and scan enable buffers, the standard cells fill
 61.1% of that room (66.2% of it without the 293,174 um2 of rows along the
 pin edges), and the center column is 0.584 dense against 0.625 in the wings
 (run R06). The SINR revision adds 3,623 cells next to the estimator, which
-brings the placed utilization to 62.6% (67.7% without the pin-edge rows) and
-the center column to 0.597 against 0.640 (run F01).
+brings the placed utilization to 62.6% (67.8% without the pin-edge rows) and
+the center column to 0.597 against 0.641 (run F01).
 
 Power grid
 ----------
@@ -537,8 +537,9 @@ straps sit midway between rails and are no wider than 2.8 um. TopMetal2
 belongs to the chip, and signals use Metal1 to Metal5.
 
 The static drop is at most 3% on each rail. Sign-off feeds each net over its
-TopMetal1 pins. Its share of the chip's drop budget is the block's to state
-at integration.
+TopMetal1 pins, at the slow corner with the workload's activity. The block
+claims 0.2% of each rail and leaves 2.8% to the chip's grid above its pins
+(integration notes, Power).
 
 Final revision: NRS SINR (``ncm_sinr``)
 ---------------------------------------
