@@ -227,6 +227,19 @@ reset-test: $(RESET_NETLIST)
 equiv: $(FINAL_NETLIST) $(NETLIST)
 	@$(EQUIVALENCE) $(EQUIV_DIR) $(FINAL_NETLIST) $(NETLIST) $(dir $(NETLIST))stages $(SOURCES)
 
+# Unit checks for the mutants that the top-level bench cannot see
+# Each bench runs on the revision's RTL and on a copy with its mutant.
+MUTANT_DIR = $(REVISION_BUILD)/mutants
+MUTANT_RTL = $(dir $(firstword $(SOURCES)))
+
+.PHONY: mutant-tests unit-sim
+mutant-tests:
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/unit/mutants/run.sh $(MUTANT_DIR) $(MUTANT_RTL)
+
+# One unit bench: UNIT_FILES names its file list, UNIT_TOP its top
+unit-sim:
+	$(call simulate,$(UNIT_FILES),$(UNIT_TOP))
+
 # Static IR drop of the final layout
 IR_CORNER = slow
 IR_SUPPLY = 1.08
