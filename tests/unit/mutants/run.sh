@@ -84,5 +84,54 @@ for entry in "${benches[@]}"; do
   fi
 done
 
-echo "mutant-tests: $failures of ${#benches[@]} benches missed their mutant or failed on the RTL"
+# Mutant 102 changes when pending_k loads, and no lane input sequence makes
+# the lane read a different value from it. Prove that instead of a bench,
+# and check that the same proof fails on a load that does differ.
+lane_files=(ncm_lane.sv ncm_lane_threshold.sv ncm_strip.sv ncm_zc_rom.sv ncm_butterfly.sv
+            ncm_butterfly_multiply.sv ncm_twiddle.sv ncm_twiddle_rom.sv ncm_peak_search.sv
+            ncm_clock_gate.sv ncm_sram_64x64.sv)
+proof=$build/lane_pending
+rm -rf "$proof"
+mkdir -p "$proof/files"
+
+# gather the lane, the cell models and the check
+for file in "${lane_files[@]}"; do
+  cp "$rtl/$file" "$proof/files/"
+done
+cp "$root/tests/models/sg13g2_slgcp_1.v" "$here/lane_pending.sv" "$proof/files/"
+for model in $MODELS; do
+  case $(basename "$model") in
+    RM_IHPSG13_1P_64x64_c2_bm_bist.v | RM_IHPSG13_1P_core_behavioral_bm_bist.v) cp "$model" "$proof/files/" ;;
+  esac
+done
+printf '%s\n' "${lane_files[@]}" sg13g2_slgcp_1.v lane_pending.sv > "$proof/files/lane.f"
+
+# confirm that the lane still holds the text of the mutant
+if ! place=$(python3 "$here/mutate.py" 102 "$rtl" "$proof/mutant"); then
+  echo "mutant-tests: lane_pending proof of mutant 102: not applied"
+  failures=$((failures + 1))
+fi
+
+# run the proof and its control
+sby -f -d "$proof/proof" "$here/lane_pending.sby" proof > "$proof/proof.log" 2>&1
+status=$(grep -o "DONE ([A-Z]*" "$proof/proof.log" | tail -1)
+if [ "$status" = "DONE (PASS" ]; then
+  echo "mutant-tests: lane_pending proof of mutant 102: proved, the lane reads the same pending index with it (${place#*: })"
+else
+  echo "mutant-tests: lane_pending proof of mutant 102: not proved (${status#DONE (}), log in $proof/proof.log"
+  failures=$((failures + 1))
+fi
+grep -E "Property proved|failed assertion" "$proof/proof.log" | sed 's/^.*engine_0: /    /'
+
+sby -f -d "$proof/control" "$here/lane_pending.sby" control > "$proof/control.log" 2>&1
+status=$(grep -o "DONE ([A-Z]*" "$proof/control.log" | tail -1)
+if [ "$status" = "DONE (FAIL" ]; then
+  echo "mutant-tests: lane_pending control: failed as it must"
+else
+  echo "mutant-tests: lane_pending control: did not fail (${status#DONE (}), log in $proof/control.log"
+  failures=$((failures + 1))
+fi
+grep -E "failed assertion" "$proof/control.log" | sed 's/^.*summary: */    /'
+
+echo "mutant-tests: $failures failures"
 [ "$failures" -eq 0 ]
