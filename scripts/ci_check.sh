@@ -41,10 +41,12 @@ step model-cases python3 model/gen_cases.py --check
 step lane-tables python3 rtl/gen/ncm_lane_tables.py --check
 step gold-masks python3 tests/unit/est/gen_gold_masks.py --check rtl/ncm_gold_jump.sv
 
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants on the RTL, and unit checks for the
+# mutants that the testbench cannot see
 mkdir -p "$build/ci"
 step signoff-function signoff_open signoff/ncm.toml "$build/ci/function" --only lock,design,bench,coverage,mutants
 step bench-lanes5 scripts/bench_lanes.sh 5 "$build/ci/lanes5"
+step mutant-tests make BUILD="$build" mutant-tests
 
 # Flow at full size through detailed routing
 step flow make BUILD="$build" flow
