@@ -98,3 +98,101 @@ against ``10*log10(RSRP_lin / NOISE_lin)`` over every value in range; and the
 accuracy against the true SINR over 4,000 random draws per SINR, with and
 without an interfering cell, within the figures that doc/interface.rst
 gives.
+
+Unit checks for mutants
+-----------------------
+
+The sign-off's mutant check draws a few mutants whose effect never reaches
+the block's ports, so the top-level testbench cannot catch them. The unit
+checks in ``tests/unit/mutants/`` hold the behaviour that each of them
+breaks, at the unit's boundary or at the macro's pins inside the unit.
+``make mutant-tests`` runs each bench in the simulator on the revision's
+RTL, where it must pass, and on a copy of the RTL with its mutant, where it
+must fail. ``tests/unit/mutants/mutate.py`` makes that copy in the build
+folder by an exact text change of one RTL file, and ``rtl/`` stays as it is.
+``make final-mutant-tests`` runs the same checks on the final revision's
+sources. Continuous integration runs ``make mutant-tests``, which takes
+under a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Behaviour it holds
+     - Mutant it catches
+   * - ``sram_64x64_tb``
+     - At each clock edge of the macro with ``A_MEN`` and ``A_WEN`` high,
+       ``A_REN`` is low, so a write never reads the macro. Two cycles after
+       each read, ``read_data`` holds the word last written there. The bench
+       runs 3,000 reads, writes and idle cycles at random.
+     - 8, ``rtl/ncm_sram_64x64.sv`` line 27. ``write`` is stuck at 0 in
+       ``~write`` at ``A_REN``, so every write also reads.
+   * - ``clock_gate_tb``
+     - ``gated_clk`` has no rising edge while ``enable`` and ``scan_en`` are
+       low, and one in each cycle where either is high at the end of the low
+       phase of ``clk``. A change of either while ``clk`` is high gives no
+       edge.
+     - 18, ``rtl/ncm_clock_gate.sv`` line 9. ``scan_en`` is inverted at pin
+       ``SCE`` of the cell, so the gate stays open.
+   * - ``lane_threshold_tb``
+     - ``detected`` compares ``peak`` with bits 47:16 of ``threshold`` times
+       ``energy`` as they were at ``start``, while both inputs change in every
+       cycle of the multiply. The bench runs 400 multiplies and probes
+       ``peak`` on both sides of each limit.
+     - 95, ``rtl/ncm_lane_threshold.sv`` line 51. ``start`` is inverted as
+       the condition of the multiplicand's load, so it loads ``energy``
+       again while the multiply runs.
+   * - ``lane_pending.sby``
+     - ``ncm_lane`` reads the same ``pending_k`` with the mutant as without
+       it, so the mutant is equivalent in the lane. A proof stands in for a
+       bench, as the paragraph below describes.
+     - 102, ``rtl/ncm_lane.sv`` line 350. The condition of ``pending_k``'s
+       load is inverted, so it loads in every cycle without a high butterfly
+       output.
+
+The lane reads ``pending_k`` only while ``write_pending`` is high, in the
+cycle after a high butterfly output. The high butterfly leaves the butterfly
+one cycle after its low twin, whose tag carries the same pair index, so a
+``pending_k`` that loads in every cycle without a high output already holds
+that index. No input of ``ncm_lane`` can therefore show mutant 102. ``lane_pending.sby``
+proves this with sby and the ``abc pdr`` engine, without a bound, from reset
+and for every input sequence. It binds a copy of ``pending_k`` that loads as
+the mutant does into the lane's RTL and proves that the copy equals
+``pending_k`` whenever ``write_pending`` is high. Its control task loads the
+copy only while no butterfly output is valid, and the same proof must fail
+there, which shows that the state where the lane reads ``pending_k`` is
+reached. The proof reads the clock gate from
+``tests/models/sg13g2_slgcp_1.v``, since the kit's model of the cell uses a
+primitive that the formal tools do not read. The simulations use the kit's
+models.
+
+``make mutant-tests`` on the base revision's RTL gives these results. The
+last column shows the first error that each run with a mutant printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Check
+     - RTL
+     - Mutant
+     - First error with the mutant
+   * - ``sram_64x64_tb``
+     - passes
+     - 8 fails
+     - ``error in cycle 1, write to address 0 with A_REN 1``
+   * - ``clock_gate_tb``
+     - passes
+     - 18 fails
+     - ``error in cycle 2 (closed), enable 0 scan_en 0, 1 gated edges,
+       expected 0``
+   * - ``lane_threshold_tb``
+     - passes
+     - 95 fails
+     - ``error in trial 1, peak 1, limit 0, detected 0, expected 1``
+   * - ``lane_pending.sby``
+     - proved in about 1 s
+     - 102 equivalent
+     - The control fails at step 455 of its trace, as it must, in about
+       35 s.
