@@ -196,3 +196,10 @@ last column shows the first error that each run with a mutant printed.
      - 102 equivalent
      - The control fails at step 455 of its trace, as it must, in about
        35 s.
+
+The sign-off's mutant check on the final revision (``signoff/ncm_sinr.toml``,
+after ``make final-sources``) leaves four survivors at the same places with
+the same changes. It numbers the first two 7 and 19 where the base revision
+has 8 and 18, and 95 and 102 keep their numbers. None of the four files
+differs between the revisions, and ``make final-mutant-tests`` gives the
+results above on the final revision's sources.

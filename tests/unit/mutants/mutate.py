@@ -7,7 +7,8 @@ import sys
 
 # Each mutant of the sign-off's draw that the top-level bench misses, as an
 # exact text change of one RTL file. The line is where the sign-off places
-# it, which for a pin is the instance's first line.
+# it, which for a pin is the instance's first line. The final revision's draw
+# numbers 8 and 18 as 7 and 19, with the same places and changes.
 MUTANTS = {
     8: {
         "file": "ncm_sram_64x64.sv",

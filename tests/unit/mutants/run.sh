@@ -18,14 +18,14 @@ failures=0
 
 # Each bench runs on the RTL, where it must pass, and on a copy with its
 # mutant, where it must fail.
-# bench, its mutant, and the RTL files it needs
+# list each bench, its mutant and the RTL files it needs
 benches=(
   "sram_64x64_tb 8 ncm_clock_gate.sv ncm_sram_64x64.sv"
   "clock_gate_tb 18 ncm_clock_gate.sv"
   "lane_threshold_tb 95 ncm_lane_threshold.sv"
 )
 
-# Simulate one bench: the bench first, so that the RTL takes its time scale
+# Simulate one bench, listed first so that the RTL takes its time scale
 simulate() {
   local bench=$1
   local folder=$2
