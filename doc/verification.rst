@@ -120,7 +120,7 @@ under a minute.
 
    * - Check
      - Behaviour it holds
-     - Mutant it catches
+     - Mutant it answers
    * - ``sram_64x64_tb``
      - At each clock edge of the macro with ``A_MEN`` and ``A_WEN`` high,
        ``A_REN`` is low, so a write never reads the macro. Two cycles after
@@ -155,17 +155,16 @@ The lane reads ``pending_k`` only while ``write_pending`` is high, in the
 cycle after a high butterfly output. The high butterfly leaves the butterfly
 one cycle after its low twin, whose tag carries the same pair index, so a
 ``pending_k`` that loads in every cycle without a high output already holds
-that index. No input of ``ncm_lane`` can therefore show mutant 102. ``lane_pending.sby``
-proves this with sby and the ``abc pdr`` engine, without a bound, from reset
-and for every input sequence. It binds a copy of ``pending_k`` that loads as
+that index. No input of ``ncm_lane`` can therefore show mutant 102.
+``lane_pending.sby`` proves this with sby and the ``abc pdr`` engine,
+without a bound, from reset and for every input sequence. It binds a copy of ``pending_k`` that loads as
 the mutant does into the lane's RTL and proves that the copy equals
 ``pending_k`` whenever ``write_pending`` is high. Its control task loads the
 copy only while no butterfly output is valid, and the same proof must fail
 there, which shows that the state where the lane reads ``pending_k`` is
 reached. The proof reads the clock gate from
-``tests/models/sg13g2_slgcp_1.v``, since the kit's model of the cell uses a
-primitive that the formal tools do not read. The simulations use the kit's
-models.
+``tests/models/sg13g2_slgcp_1.v``, since the formal tools do not read the
+kit's cell models. The simulations use the kit's models.
 
 ``make mutant-tests`` on the base revision's RTL gives these results. The
 last column shows the first error that each run with a mutant printed.
