@@ -374,3 +374,12 @@ $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst &: $(VIEW_RESULTS)/6_final.def scrip
 $(VIEWS)/ncm.%: $(VIEW_RESULTS)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Mutant proofs
+# Property proofs on one lane that mutants 95 and 102 change no value that
+# the design reads, with a control each that has to fail (doc/verification.rst).
+PROGRAMS += sby
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	tests/formal/run.sh $(BUILD)

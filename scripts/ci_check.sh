@@ -47,6 +47,7 @@ mkdir -p "$build/ci"
 step signoff-function signoff_open signoff/ncm.toml "$build/ci/function" --only lock,design,bench,coverage,mutants
 step bench-lanes5 scripts/bench_lanes.sh 5 "$build/ci/lanes5"
 step mutant-tests make BUILD="$build" mutant-tests
+step mutant-proofs make BUILD="$build" mutant-proofs
 
 # Flow at full size through detailed routing
 step flow make BUILD="$build" flow
