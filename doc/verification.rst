@@ -202,3 +202,108 @@ the same changes. It numbers the first two 7 and 19 where the base revision
 has 8 and 18, and 95 and 102 keep their numbers. None of the four files
 differs between the revisions, and ``make final-mutant-tests`` gives the
 results above on the final revision's sources.
+
+Mutant proofs
+-------------
+
+Sign-off's mutant check leaves four mutants that the testbench cannot see
+at the ports. Two of them, 95 and 102, are proved equivalent in context by
+property proofs on one correlator lane (``ncm_lane``). You run them with
+``make mutant-proofs``, which calls ``tests/formal/run.sh``. The script
+copies the lane's sources into ``build/formal``, applies the proof edits in
+``tests/formal/proof.patch`` to the copies and runs the four tasks of
+``tests/formal/lane.sby``. The sources in ``rtl/`` stay as they are. CI runs
+the target after the five-lane bench, and it takes under a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - Mutant
+     - Place
+     - Change
+   * - 95
+     - ``rtl/ncm_lane_threshold.sv`` line 51, ``multiplicand``
+     - The threshold multiplicand loads the energy in every cycle but the
+       start, instead of in the start cycle alone.
+   * - 102
+     - ``rtl/ncm_lane.sv`` line 350, ``pending_k``
+     - The pending butterfly index loads the output tag in every cycle but
+       the high butterfly's, instead of in that cycle alone.
+
+Each proof adds a shadow of the mutated register that loads as the mutant
+loads it, and asserts that the shadow equals the real register in every
+cycle in which the design reads that register. Where the two agree at every
+read, the mutated lane behaves as the original one.
+
+The proofs assume one lane whose inputs and macro read data are free, with
+its clock gates open (``tests/formal/stubs.v``), and a start from reset,
+with ``rst_n`` low in the first cycle. A closed gate only holds the lane's
+registers, so it adds no state that the open gate does not reach. Free
+inputs cover every lane of ``ncm``, and the mutants sit in lanes 1 and 3.
+
+For mutant 95 the proof asserts that the shadow equals ``multiplicand``
+whenever the test is active and not starting, which are the cycles in which
+its adders read the multiplicand. Fifteen lemma assertions let the engine
+close the proof. Without them it gave no answer after nine minutes. The
+lemmas state the following.
+
+* Outside a load the strip takes no elements, and its pipeline is empty.
+* In a load the lane is not ready.
+* With the front full the lane is not ready, the energy adder holds no
+  carry and the shadow equals the energy.
+* Once the last element has entered the pipeline, the strip takes no more,
+  and no element is left behind it (ten assertions, one for each stage).
+* When the last element leaves the pipeline, the energy adder holds no
+  carry.
+* While the test runs, the lane is in pass 1 with the issue count equal to
+  the test's step, the front is idle, the lane is not ready, the energy
+  adder holds no carry, and the multiplicand and the shadow both equal the
+  energy.
+
+For mutant 102 the proof asserts that the shadow equals ``pending_k``
+whenever a write of digits 2 and 3 is pending in passes 2 to 4, which are
+the only cycles in which the design reads it. It needs no lemmas.
+
+Each proof has a control in which the shadow loads a wrong value, the
+energy or the index with bit 0 inverted, and the control has to fail. The
+control of 95 leaves out the lemmas, so that only the comparison can fail.
+Its first test starts after a full load, so a bounded check from step 144
+to step 150 finds the failure sooner than the proof's engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - ``m95``
+     - ``abc pdr``
+     - PASS, 16 assertions
+     - 3 s
+   * - ``m102``
+     - ``abc pdr``
+     - PASS
+     - 1 s
+   * - ``m95_control``
+     - ``smtbmc yices``, steps 144 to 150
+     - FAIL at step 146, on the comparison
+     - 42 s to 51 s
+   * - ``m102_control``
+     - ``abc pdr``
+     - FAIL, a trace of 230 steps
+     - 1 s
+
+The script prints one line for each task and fails if a proof does not
+pass or a control does not fail. An undecided proof counts as a failure.
+
+These proofs do not cover the other two survivors, 8 (the result table's
+read enable on during writes) and 18 (lane 1's clock-gate test input
+inverted), which change behaviour inside a unit and are caught by the unit
+checks above. Mutant 95 is both caught at the unit's boundary by
+``lane_threshold_tb``, whose inputs change while the multiply runs, and
+proved harmless in the lane, whose energy holds while it runs. Mutant 102
+is proved twice, by ``lane_pending.sby`` in the unit checks and by ``m102``
+here, with different shadows and assumptions.
