@@ -24,6 +24,7 @@ ncm_sinr,max_delays_ns,113.02
 ncm_sinr,period_ns,6.51
 ncm_sinr,power_mw,211.583
 ncm_sinr,setup_slack_ns,0.523278
+ncm_sinr,sinr_change_cells,3692
 ncm_sinr,synth_cells,144304
 ncm_sinr,timed_endpoints,75194
 ncm_sinr,wire_length_um,6.91967e+06
