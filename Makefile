@@ -290,7 +290,7 @@ signoff: clean-all
 	  signoff run signoff/$(FINAL_REVISION).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
 	    > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1; \
 	  final=$$?; wait $$base; base=$$?; \
-	  tail -1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log; \
+	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log; \
 	  [ $$base -eq 0 ] && [ $$final -eq 0 ]
 
 # Clock insertion report of the final layout, one corner at a time
