@@ -61,7 +61,79 @@ cause and fix of each run that decided something.
      - 0
      - 2.414
      - r04_base_verdict.rst
+   * - R05
+     - 5470bf7
+     - ``make signoff`` from a clean build to GDS and the own checks; netlist and DEF equal R03's byte for byte, sign-off not run again (R04 judged that layout)
+     - +0.358
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.414
+     - r04_base_verdict.rst
+   * - R06
+     - 962135f
+     - GDS and own checks under the slow-corner limits; recorded sign-off figures (partial run)
+     - +0.387
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2.408
+     - r06_base_closure.rst
+   * - F01
+     - 962135f
+     - final revision ``ncm_sinr`` on the frozen floorplan: GDS, own checks, identity; recorded sign-off figures (partial run)
+     - +0.523
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 2.462
+     - f01_final_revision.rst
+   * - R07
+     - 8416dcc
+     - ``make signoff SIGNOFF_FLAGS=--release``, base revision: SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2.408
+     - r06_base_closure.rst
+   * - F02
+     - 8416dcc
+     - the same run, final revision: SIGNOFF FAIL on ``record`` alone (a goal's figure not recorded)
+     - +0.523
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 2.462
+     - f01_final_revision.rst
+   * - R08
+     - 38e7187
+     - ``make signoff SIGNOFF_FLAGS=--release``, base revision: SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2.408
+     - r06_base_closure.rst
+   * - F03
+     - 38e7187
+     - the same run, final revision: SIGNOFF PASS
+     - +0.523
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 2.462
+     - f01_final_revision.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
-uncertainty, ideal clocks): worst setup slack +0.27 ns in R02 and +0.37 ns in
-R03, with no negative slack (TNS 0), against the limit of -0.33 ns.
+uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in
+R03 and +0.40 ns in R06, with no negative slack (TNS 0), against the limit
+of -0.33 ns. Runs R06 to R08 share one layout, as do F01 to F03, since
+the flow repeats exactly.

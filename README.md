@@ -9,99 +9,143 @@ the protocol processor to read over AXI4-Lite, with a done interrupt. It is
 built flat, as the level `ncm`, in IHP SG13G2 at 153.6 MHz, with 20
 single-port SRAM macros.
 
-![Placed layout of ncm: four rows of SRAMs with two logic bands between them](runs/ncm_layout.png)
+It comes in two revisions with the same pins, outline, macros and power
+grid. The base revision is the block as first planned. The final revision,
+`ncm_sinr`, adds each candidate's NRS SINR in 1 dB steps to the spare field
+of its power register (doc/interface.rst, NRS SINR) and sets `INFO` bit 16.
+
+![Placed layout of ncm_sinr: four rows of SRAMs with two logic bands between them](runs/ncm_sinr_layout.png)
 
 ## Status
 
-This is the base revision. The RTL is frozen (commit 4e5037d), and the
-outline is fixed at 4,712.16 x 1,065.96 um. The layout and the project's own
-checks come from run R03 (commit 6f9b9bf), a `make signoff` from a clean
-build: the flow to GDS, the own checks (scan shift, four-state reset,
-equivalence, utilization, floorplan, clock and IR reports) and the hand-off
-views. The kit's DRC deck did not finish in that run.
+**Both revisions are signed off.** Run R08 and F03, `make signoff
+SIGNOFF_FLAGS=--release` from a clean build at commit 38e7187, built both
+revisions to GDS, passed the project's own checks on both (scan shift,
+four-state reset, equivalence, utilization and floorplan, identity, clock
+and IR reports, hand-off views), and ended in `SIGNOFF PASS` for `ncm` (30
+checks passed) and for `ncm_sinr` (31 passed, the frozen floorplan
+included) against the release bars. `signoff/pending` is empty. Release 1.0
+is tagged `v1.0`. The commits after 38e7187 change documents, run records
+and the line that prints the two verdicts at the end of `make signoff`, and
+no input of the build or of the sign-off.
 
-**The base revision is signed off.** Run R04 (commit ae29c39) ran the whole
-`signoff` command on the R03 layout and ended in `SIGNOFF PASS`: all 30
-checks passed, including the kit's DRC deck with its extra rule sets (862
-rules, no marker) and LVS, and four were not applicable. The commits between
-6f9b9bf and ae29c39 changed only documents, run records, the sign-off
-time-outs and the pending list, and a fresh `make signoff` at 5470bf7
-rebuilt the final netlist and DEF byte for byte, so R04 judged the layout
-that `make signoff` builds. `signoff/pending` is empty.
-
-The final revision with the NRS SINR measurement is not built yet.
+The RTL of the base revision is frozen (commit 4e5037d), and so are its
+outline, pins, macro placement and power grid. The final revision's RTL and
+testbench changes are patches in `eco/`, and it is placed and routed again
+on the base floorplan.
 
 ## Targets and results
 
-| Target | Specification | Result (runs R03 and R04) |
-|---|---|---|
-| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.358 ns worst setup slack, TNS 0 (func, slow corner, extracted) |
-| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met in the same run (single-cycle paths of 6.51 ns) |
-| Scan shift | 20 MHz, both clock pins | +23.1 ns worst setup slack (shift, slow corner) |
-| Hold | 50 ps uncertainty, slow and fast corners | +0.067 ns worst hold slack (fast corner), +0.141 ns at the slow corner |
-| RE link budget, north | 2.9 ns in and out | held in the SDC, sign-off `sdc` passes |
-| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, sign-off `sdc` passes |
-| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes |
-| Utilization | 59% of the room outside the macros on the scan-inserted netlist | 59% at the frozen outline, 61.2% placed |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, sign-off `routing` passes |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.12% on VSS at 230 mW (typical corner, workload activity) |
-| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) |
-| Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) |
-| Size | about 100,000 placed cells | 140,653 cells synthesized, 160,305 placed (see runs/r01) |
-| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops in 16 chains of 1,065 or 1,066, shift simulation passes |
-| DRC and LVS | kit decks, no waiver | both pass in R04: DRC 0 markers over 862 rules with the extra sets, LVS 0 opens, shorts and port faults |
+Every figure below comes from run R08 (base) and F03 (`ncm_sinr`), one
+`make signoff SIGNOFF_FLAGS=--release` from a clean build at commit 38e7187.
+Runs R06 and F01 built the same layouts (same netlist and DEF checksums) and
+recorded the sign-off figures that the release compares with, and runs R07
+and F02 at 8416dcc gave the same figures (runs/index.rst).
+
+| Target | Specification | Base revision (R08) | `ncm_sinr` (F03) |
+|---|---|---|---|
+| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.523 ns, TNS 0 |
+| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base |
+| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +22.15 ns |
+| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.149 / +0.091 / +0.045 ns |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.050 / +0.026 / +0.055 ns mean insertion apart (slow / typical / fast) | -0.057 / +0.034 / +0.067 ns |
+| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base |
+| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base |
+| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) |
+| Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base |
+| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) |
+| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base |
+| Power | slow corner, workload activity | 216.3 mW | 211.6 mW |
+| Static IR drop | 3% per rail, slow corner | 0.109% / 0.142% (VDD / VSS) | 0.094% / 0.128% |
+| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles |
+| Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base |
+| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,612 cells synthesized, 158,343 placed | 144,235 synthesized (3,623 more), 163,555 placed |
+| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits) |
+| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs of 20,000 cycles, not on a proof; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,067 of 57,517 on random runs; `make equiv` passes |
+| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules (extra rule sets and density rules not run, see Open items), LVS 0 opens, shorts and port faults | as base |
+
+The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
+125 C) unless a corner is named. Placed cells count the macros and leave out
+fill and decap cells. Power takes its activity from the testbench's workload
+run, a simulation without cell delays, so glitch power is left out.
 
 ## Using the repository
 
 You need the installed design tools (see [tools/README.rst](tools/README.rst)
 for the programs, their versions and which runs each step) and the installed
 `signoff` command, which is the project's sign-off and which this project
-needs. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
+`$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: everything that CI runs (model, testbench, coverage and mutants through `signoff`, a five-lane testbench build, the flow through detailed routing, floorplan, scan, reset and equivalence checks, and the sign-off's early, layout and timing checks), ending with `N passed, N failed` |
-| `make flow` | synthesis to GDS, in `build/` |
-| `make signoff` | the whole sign-off from a clean build, with the project's own checks and the hand-off views |
-| `make views` | abstract LEF, Liberty for each corner, netlist, SPEF, GDS and SDCs in `build/views` |
+| `make check` | the test command: everything that CI runs, for both revisions, ending with `N passed, N failed` |
+| `make flow`, `make final-flow` | synthesis to GDS of the base and the final revision, in `build/` |
+| `make views`, `make final-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner, SDC of each mode and the pin table, in `build/views/` and `build/ncm_sinr/views/` |
+| `make identity` | checks that both revisions' final DEFs have the same die, pins, macros and supply wires |
+| `make signoff` | both revisions from a clean build to GDS, the project's own checks on both, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
-what it uses and calls `make check`.
+what it uses and calls `make check`. `make signoff` takes about three hours
+on 15 cores: the two sign-off runs overlap, four threads each, because the
+kit's first extra DRC rule set runs on one thread for over two hours in
+each.
 
 ## Where things are
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (units, clocking, floorplan, grid), the interface specification, the design review, the verification plan and integration notes |
-| `rtl/` | the SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | the top-level testbench, the cases that the model writes, unit testbenches, and the scan and reset tests |
+| `doc/` | the plan (units, clocking, floorplan, grid, final revision), the interface specification, the design review, the verification plan and the integration notes with the pin table |
+| `rtl/` | the base revision's SystemVerilog RTL, one module per file |
+| `eco/` | the final revision's RTL and testbench changes as patches, and its design description |
+| `tb/`, `tests/` | the top-level testbench, the cases that the model writes for each revision, unit testbenches, and the scan, reset and identity tests |
 | `model/` | the bit-accurate reference model and the case generator |
 | `constraints/` | the SDC by mode |
-| `flow/` | floorplan, power grid, scan, clock tree, routing and view scripts and the flow settings |
-| `tools/` | the tool layer: make include, synthesis script and notes |
+| `flow/` | floorplan, frozen floorplan, power grid, scan, clock tree, routing and view scripts and the flow settings |
+| `tools/` | the tool layer: make include, synthesis script, hooks and notes |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, its locked limits and the pending list |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | the sign-off configuration of each revision, its locked limits and the pending list |
+| `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures and the layout pictures |
 
 ## Open items
 
-* The block is 140,653 cells synthesized and 160,305 placed, against the
+* The block is 140,612 cells synthesized and 158,343 placed, against the
   planned 100,000, because a lane is 28,800 cells against the 16,000
   estimated. `LANES` stays at 4 for the 20 macros and the specification's
-  macro-area goal (runs/r01_trial_synthesis.rst).
-* The final revision with the NRS SINR measurement is not built.
-* The `axi_clk` delay chain balances the two clock trees to within 0.09 ns
-  at the fast corner, against the clock report's tolerance of 0.1 ns; a
-  different tree can exceed it.
-* Four drawn mutants survive the testbench (28 of 30 and 18 of 20 caught,
-  above the bars). Each changes only a value that nothing reads, so no test
-  at the ports can catch it; the reasons are in runs/r04_base_verdict.rst.
-* The sign-off's RTL comparison rests on 20,000 random cycles for 2,945 of
-  its 56,410 compare points; the project's own equivalence check proves the
-  final netlist equal to the RTL with `scan_en` at 0.
-* The DRC ran without the kit's density rules: the block has no metal or
-  active fill, which the chip adds (doc/integration.rst).
-* The `many_cells` workload case holds 8 real cells and fills the rest of the
-  table with detections of identities that carry no cell, because with more
-  cells each one's share of the NSSS energy drops below the noise floor of
-  the other identities.
+  macro-area goal (runs/r01_trial_synthesis.rst). The SINR change came out
+  at 3,623 cells against the 8,000 planned, and the plan counts it at that.
+* Four drawn mutants survive the top-level testbench in each revision (28 of
+  30 and 18 of 20 caught, above the bars), because their effect never
+  reaches the ports. Unit testbenches catch three of them (the result
+  table's read enable during writes, lane 1's clock-gate test input, the
+  threshold multiply's operand reload), and a proof shows that the fourth
+  (the lane's pending butterfly index) changes nothing that the lane reads
+  (doc/verification.rst, Unit checks for mutants and Mutant proofs; `make
+  mutant-tests` and `make mutant-proofs`, both in CI). Mutants 95 and 102
+  are also proved equivalent inside one lane. The sign-off's own count still
+  lists all four as survivors, since it runs only the top-level bench.
+* The sign-off's RTL comparison rests on 20,000 random cycles for 2,936 of
+  its 56,410 compare points in the base revision (the low bits of the
+  butterfly multipliers' partial products) and on 3,067 of 57,517 in `ncm_sinr`. The project's own
+  equivalence check proves each final netlist equal to its RTL with
+  `scan_en` at 0.
+* The DRC ran the kit's 590 main rules, with no marker. A release of over
+  10,000 cells leaves out the kit's extra rule sets, and they were not run
+  on these layouts (they last ran, clean, on run R04's layout). The density
+  rules were not run: the block has no metal or active fill, which the chip
+  adds (doc/integration.rst, Fill).
+* Power takes its activity from a simulation without cell delays, so glitch
+  power is left out. `make ir-report` takes the timer's default activity
+  (781 mW at the slow corner, 916 mW for `ncm_sinr`) and gives 1.03% and
+  1.04% (1.16% and 1.22%), a bound far above the workload. The block's IR
+  figures are the sign-off's in the table above.
+* The `many_cells` workload case sets `THRESHOLD` to 64 against the default
+  384, so that the table fills. Its extra entries are identities that carry
+  no cell: the detection metric is normalized to the total NSSS energy, and
+  the other cells' cross-correlation leaks into their bins. From about eight
+  cells of equal power on, no threshold separates the weakest cells from
+  those entries (doc/interface.rst, Choosing the threshold). The case
+  `many_cells_default` holds twelve cells over 13 dB at the default
+  threshold, which keeps the strongest three and no identity without a
+  cell, and the testbench checks its table against the model.
