@@ -87,7 +87,10 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make signoff` | both revisions from a clean build to GDS, the project's own checks on both, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
-what it uses and calls `make check`. `make signoff` takes about three hours
+what it uses and calls `make check`. On a clean clone of 4270b74, with an
+empty home folder, it passed 22 steps and failed none in about 25 minutes,
+and its flow built both revisions with the same netlist and DEF checksums
+as run R08. `make signoff` takes about three hours
 on 15 cores: the two sign-off runs overlap, four threads each, because the
 kit's first extra DRC rule set runs on one thread for over two hours in
 each.
