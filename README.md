@@ -90,10 +90,10 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 what it uses and calls `make check`. On a clean clone of 4270b74, with an
 empty home folder, it passed 22 steps and failed none in about 25 minutes,
 and its flow built both revisions with the same netlist and DEF checksums
-as run R08. `make signoff` takes about three hours
-on 15 cores: the two sign-off runs overlap, four threads each, because the
-kit's first extra DRC rule set runs on one thread for over two hours in
-each.
+as run R08. `make signoff` runs the two sign-offs side by side, four threads each. With
+`SIGNOFF_FLAGS=--release`, which leaves out the kit's extra DRC rule sets,
+it took about 70 minutes on 15 cores in run R08; without it, the first
+extra rule set runs on one thread for over two hours in each.
 
 ## Where things are
 
