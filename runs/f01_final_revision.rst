@@ -112,7 +112,10 @@ passed``, with ``1 figures are not in runs/signoff.csv (--record writes
 them): sinr_change_cells``. The notes are those of the base revision (R08), with
 3,067 of 57,517 compare points of ``rtl`` resting on random cycles, and
 ``frozen`` found no change to ports, pins, pin order or outline against the
-base revision's final DEF.
+base revision's final DEF. ``signoff run signoff/ncm_sinr.toml --only drc
+-j 4`` on F03's build then ran the kit's 862 rules with the extra sets,
+which a release leaves out: ``PASS drc 3 of 3 items passed, 6626 s``, no
+marker.
 
 Figures
 -------
@@ -166,9 +169,9 @@ Figures
      - 0.597 / 0.641
      - same layout
    * - DRC (kit deck, extra rule sets)
-     - 0 markers, main rules
+     - 0 markers, 862 rules
      - not run
-     - 0 markers, main rules
+     - 0 markers, 862 rules
    * - LVS
      - clean
      - not run

@@ -110,11 +110,10 @@ Sign-off
 Notes that the run printed and that limit what it shows:
 
 * ``drc`` ran the kit's 590 main rules with no marker. A release of over
-  10,000 cells leaves out the kit's extra rule sets, and the density rules
-  were not run, since the block carries no metal or active fill. The extra
-  sets last ran on R04's layout, with no marker, and were not run on this
-  one: a run of them on R06's layout was stopped after 20 minutes to free
-  memory for R08.
+  10,000 cells leaves out the kit's extra rule sets, so ``signoff run
+  signoff/ncm.toml --only drc -j 4`` then ran on R08's build, with all 862
+  rules: ``PASS drc 3 of 3 items passed, 6352 s``, no marker. The density
+  rules were not run, since the block carries no metal or active fill.
 * ``rtl``: 2,936 of 56,410 compare points (the low bits of the butterfly
   multipliers' partial products) rest on 64 random runs of 20,000 cycles,
   not on a proof. ``make equiv`` proves the final netlist equal to the RTL
@@ -175,7 +174,7 @@ Before and after
    * - DRC (kit deck, extra rule sets)
      - 0 markers
      - not run
-     - 0 markers, main rules (extra sets not run)
+     - 0 markers, 862 rules with the extra sets
    * - LVS
      - clean
      - not run

@@ -63,7 +63,7 @@ and F02 at 8416dcc gave the same figures (runs/index.rst).
 | Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,612 cells synthesized, 158,343 placed | 144,235 synthesized (3,623 more), 163,555 placed |
 | Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits) |
 | RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs of 20,000 cycles, not on a proof; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,067 of 57,517 on random runs; `make equiv` passes |
-| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules (extra rule sets and density rules not run, see Open items), LVS 0 opens, shorts and port faults | as base |
+| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS 0 opens, shorts and port faults | as base |
 
 The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
 125 C) unless a corner is named. Placed cells count the macros and leave out
@@ -133,11 +133,12 @@ extra rule set runs on one thread for over two hours in each.
   butterfly multipliers' partial products) and on 3,067 of 57,517 in `ncm_sinr`. The project's own
   equivalence check proves each final netlist equal to its RTL with
   `scan_en` at 0.
-* The DRC ran the kit's 590 main rules, with no marker. A release of over
-  10,000 cells leaves out the kit's extra rule sets, and they were not run
-  on these layouts (they last ran, clean, on run R04's layout). The density
-  rules were not run: the block has no metal or active fill, which the chip
-  adds (doc/integration.rst, Fill).
+* A release of over 10,000 cells leaves the kit's extra DRC rule sets out
+  of the sign-off, so R08 and F03 ran its 590 main rules. `signoff run
+  CONFIG --only drc` on the same layouts then ran all 862 rules with the
+  extra sets, with no marker in either revision (1 h 46 min and 1 h 50
+  min). The density rules were not run: the block has no metal or active
+  fill, which the chip adds (doc/integration.rst, Fill).
 * Power takes its activity from a simulation without cell delays, so glitch
   power is left out. `make ir-report` takes the timer's default activity
   (781 mW at the slow corner, 916 mW for `ncm_sinr`) and gives 1.03% and
