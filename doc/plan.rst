@@ -493,7 +493,7 @@ channel. The first estimate of 4,400 um did not allow for the channel.
 After placement, with repair and scan enable buffers, the standard cells fill
 61.1% of that room (66.2% of it without the 293,174 um2 of rows along the
 pin edges), and the center column is 0.584 dense against 0.625 in the wings
-(run R06). The SINR revision adds 3,623 cells next to the estimator, which
+(run R06). The SINR revision adds 3,712 cells next to the estimator, which
 brings the placed utilization to 62.6% (67.8% without the pin-edge rows) and
 the center column to 0.597 against 0.641 (run F01).
 
@@ -596,12 +596,13 @@ the one that the table holds at the end.
 Size and room
 ~~~~~~~~~~~~~
 
-The change was first planned at about 8,000 cells. Its first synthesis gave
-3,623 cells more than the base (144,235 against 140,612, +1.7% of the
-area): the two energy units about 2,090, the second ``D`` code about 230,
-and the adders, accumulator and code about 1,100. The plan now counts the
-change at about 3,600 cells. It lands in the center column, next to the
-estimator. The outline, pins, macro placement and power grid of the base
+The change is planned at about 8,000 cells. It measures 3,712 cells, 144,304
+against the base's 140,592, both counted by sign-off on the synthesized
+netlists of runs R08 and F03 (+1.7% of the area). The synthesis log counts
+cells another way (144,235 and 140,612), so these figures are not mixed with
+it. By that log the two energy units take about 2,090 cells, the second ``D``
+code about 230, and the adders, accumulator and code about 1,100. The change
+lands in the center column, next to the estimator. The outline, pins, macro placement and power grid of the base
 stay as they are; placement, placement blockages and regions may differ.
 
 RTL freeze

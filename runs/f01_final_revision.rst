@@ -29,11 +29,13 @@ the centre column's partial blockage included. Placement, scan stitching,
 clock trees, routing and repair then run on the final netlist.
 
 The change came out at 3,623 cells at its first synthesis (144,235 against
-140,612), against the 8,000 first planned. The plan now counts it at about
-3,600 cells, and nothing was padded or cut. Sign-off's own synthesis counts
+140,612, by the synthesis log), against the 8,000 planned. Nothing was
+padded or cut. Sign-off's own synthesis counts
 144,304 cells for the final revision and 140,592 for the base (3,712 more).
-The goal ``sinr_change_cells`` subtracts the flow's base count, 140,612, from
-sign-off's count and reads 3,692, at most 8,000.
+In these runs the goal ``sinr_change_cells`` subtracted the synthesis log's
+base count, 140,612, from sign-off's count and read 3,692, at most 8,000.
+From release 1.1 it subtracts sign-off's own base count, 140,592, and reads
+3,712.
 
 The trial placement showed no need to move logic out of the centre column:
 with the base's 90% partial blockage the column came out 0.597 dense

@@ -24,11 +24,11 @@ start = "build/flow/results/ihp-sg13g2/ncm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the outline, pins, macro placement and power grid are frozen at the base revision's sign-off"
 
-# The SINR change was planned at about 8,000 cells over the base revision's
-# 140,612 synthesized cells.
+# The SINR change was planned at about 8,000 cells. Both counts come from
+# sign-off: 140,592 is the base revision's synth_cells in run R08.
 [[goal]]
 figure = "sinr_change_cells"
-value = "synth_cells - 140612"
+value = "synth_cells - 140592"
 max = 8000
 
 [[mode]]
