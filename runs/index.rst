@@ -7,6 +7,9 @@ at its last pass, DRC the detailed router's violation count, and area the
 standard-cell area after routing. The records beside this file give the
 cause and fix of each run that decided something.
 
+A release is named by the commit that its ``make signoff`` ran at. Release
+1.0 is commit 38e7187 (runs R08 and F03).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 10 16 9 7 9 8 6 10 19

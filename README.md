@@ -25,9 +25,10 @@ four-state reset, equivalence, utilization and floorplan, identity, clock
 and IR reports, hand-off views), and ended in `SIGNOFF PASS` for `ncm` (30
 checks passed) and for `ncm_sinr` (31 passed, the frozen floorplan
 included) against the release bars. `signoff/pending` is empty. Release 1.0
-is tagged `v1.0`. The commits after 38e7187 change documents, run records
-and the line that prints the two verdicts at the end of `make signoff`, and
-no input of the build or of the sign-off.
+is commit 38e7187, the commit that this `make signoff` ran at. The commits
+after it change documents, run records and the line that prints the two
+verdicts at the end of `make signoff`, and no input of the build or of the
+sign-off.
 
 The RTL of the base revision is frozen (commit 4e5037d), and so are its
 outline, pins, macro placement and power grid. The final revision's RTL and
