@@ -596,7 +596,8 @@ Final revision
 --------------
 
 The final revision, ``ncm_sinr``, fills ``CAND_POWER[i]`` bits [15:8] with
-the candidate's NRS SINR in 1 dB steps. Nothing else at the ports or
+the candidate's NRS SINR in 1 dB steps, and ``INFO`` bit 16 (``SINR``)
+reads 1, where the base revision reads 0. Nothing else at the ports or
 registers changes, and every other field keeps the arithmetic above.
 
 NRS SINR
@@ -692,3 +693,56 @@ code near ``10*log10(cos(phi) / (2*sin(phi/2)^2))`` (about 33 dB at 10 Hz,
 20 dB at 50 Hz and 14 dB at 90 Hz); and ``NOISE_lin`` is truncated to whole
 units, so with ``NOISE_lin`` below about 4 the code reads up to 3 dB above
 ``10*log10(32*RSRP_lin / resid)``.
+
+Metal revision
+--------------
+
+The first metal revision, ``ncm_sinr_m1``, clamps the SINR field of
+``CAND_POWER[i]`` to -23 to +40 dB, the range of the LTE RS-SINR report, so
+that you need no range check before mapping it to that report. The code is
+formed as in the final revision (NRS SINR) and then limited. Nothing else at
+the ports or registers changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Final revision's code
+     - Meaning
+     - ``ncm_sinr_m1`` reads
+   * - -128
+     - no usable NRS power (``RSRP_lin`` is 0)
+     - -128
+   * - -102 to -24
+     - measured SINR
+     - -23
+   * - -23 to +40
+     - measured SINR
+     - the same code
+   * - +41 to +99
+     - measured SINR
+     - +40
+   * - +127
+     - no measurable noise (``NOISE_lin`` is 0)
+     - +40
+
+A noiseless cell therefore reads +40, and -128 keeps its meaning. The clamp
+acts on the SINR byte alone. ``CAND_ID[i]``, ``CAND_PEAK[i]`` and the RSRP and
+RSRQ bytes read exactly as in the final revision, whatever their bits [15:8]
+hold, and entries at *i* >= ``CAND_COUNT`` still read 0 in every word.
+
+The field saves you the range check, not the mapping. The RS-SINR report
+has 0.5 dB steps and a code of its own for a SINR below -23 dB, while the
+field has 1 dB steps, and its -23 stands for -23 dB and every lower value,
+as +40 does for +40 dB and above. You still map each code onto the report's
+steps, and choose whether -23 reports as the lowest step or as below -23 dB.
+A -128 has no counterpart in the report and means that the cell gave no
+measurement.
+
+``INFO`` reads as in the final revision, with bit 16 at 1, and no register
+tells ``ncm_sinr_m1`` from ``ncm_sinr``. The revision changes metal and vias
+only, and only around the SINR register's inputs, so ``INFO`` could change
+only through a second metal change in the register read path, outside the
+clamp. None is needed, because the clamped range lies inside the final
+revision's, so software that clamps the field itself reads both revisions
+alike.
