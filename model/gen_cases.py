@@ -19,6 +19,7 @@ TESTS_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "t
 CASE_FOLDERS = {
     model.BASE_REVISION: os.path.join(TESTS_FOLDER, "cases"),
     model.SINR_REVISION: os.path.join(TESTS_FOLDER, "cases_sinr"),
+    model.CLAMP_REVISION: os.path.join(TESTS_FOLDER, "cases_m1"),
 }
 CASE_FILES = ("stream.hex", "setup.hex", "table.hex")
 SUBCARRIER_SPACING = 15e3
@@ -51,6 +52,7 @@ class Case:
     nsss_energy: int = 0
     second_threshold: int = 0
     fixed_words: dict = field(default_factory=dict)
+    sinr_targets: dict = field(default_factory=dict)
 
 
 # Signal
@@ -374,8 +376,72 @@ def case_sinr_full_scale():
 SINR_CASES = (case_sinr_snr, case_sinr_offsets, case_sinr_cells, case_sinr_limits, case_sinr_full_scale)
 
 
+def pair_words(identity, tags, level, residual):
+    """NRS words that give each of the cell's eight pairs h_a = 2*level and h_b = 2*(level + j*residual)"""
+    words = {}
+    for subframe in tags[1:]:
+        words[subframe] = {}
+        for symbol in model.NRS_SYMBOLS:
+            signs = [model.nrs_signs(identity, subframe, slot, symbol) for slot in (0, 1)]
+            for t in range(2):
+                k = model.nrs_subcarrier(identity, symbol, t)
+                words[subframe][model.nrs_word(0, symbol, k)] = level * complex(*signs[0][t])
+                words[subframe][model.nrs_word(1, symbol, k)] = complex(level, residual) * complex(*signs[1][t])
+    return words
+
+
+def clamp_case(name, seed, tags, rows):
+    # Build each cell's NRS pairs from a level and a residual, which gives RSRP_lin = 2 * level^2 and
+    # NOISE_lin = residual^2 exactly. A row without a level keeps the cell's own NRS, noiseless.
+    cells = []
+    words = {subframe: {} for subframe in tags[1:]}
+    targets = {}
+    for identity, amplitude, shift, tau_us, pair, code in rows:
+        cells.append(Cell(identity, amplitude, shift=shift, tau_us=tau_us, phase=0.5 + 0.9 * len(cells),
+                          nrs_amplitude=0.0 if code == model.SINR_NO_POWER else None))
+        if pair is not None:
+            for subframe, values in pair_words(identity, tags, *pair).items():
+                words[subframe].update(values)
+        targets[identity] = code
+    return Case(name, seed=seed, cells=cells, noise_rms=0.0, threshold=96, tags=tags, fixed_words=words,
+                sinr_targets=targets)
+
+
+def case_clamp_low():
+    # Place codes below, at and just inside the lower bound, and a cell without NRS for -128
+    rows = (
+        (293, 3000.0, 3, 2.08, None, -128),
+        (54, 2800.0, 0, -2.08, (4, 5515), -60),
+        (121, 2600.0, 1, 0.5, (10, 1379), -40),
+        (380, 2400.0, 3, -1.2, (30, 666), -24),
+        (207, 2200.0, 2, 1.6, (30, 587), -23),
+        (460, 2000.0, 3, -0.7, (30, 528), -22),
+    )
+    return clamp_case("clamp_low", seed=41, tags=(9, 2, 6), rows=rows)
+
+
+def case_clamp_high():
+    # Place codes just inside, at and above the upper bound, a mid-range code and the noiseless code
+    rows = (
+        (445, 3000.0, 3, -2.08, None, model.SINR_NO_NOISE),
+        (12, 2800.0, 1, 2.08, (2000, 31), 39),
+        (104, 2600.0, 3, 0.9, (2000, 28), 40),
+        (315, 2400.0, 0, -1.5, (2000, 25), 41),
+        (484, 2200.0, 2, 0.3, (3000, 8), 55),
+        (263, 2000.0, 3, 1.2, (1000, 1379), 0),
+    )
+    return clamp_case("clamp_high", seed=42, tags=(9, 4, 7), rows=rows)
+
+
+CLAMP_CASES = (case_clamp_low, case_clamp_high)
+
+
 def revision_cases(revision):
-    return CASES if revision == model.BASE_REVISION else CASES + SINR_CASES
+    if revision == model.BASE_REVISION:
+        return CASES
+    if revision == model.SINR_REVISION:
+        return CASES + SINR_CASES
+    return CASES + SINR_CASES + CLAMP_CASES
 
 
 # Expected results
@@ -679,6 +745,41 @@ def check_sinr_full_scale(case, result, cells):
     require(entry.rsrp_lin > 0 and entry.noise_lin > 0, "SINR %d is a forced code" % entry.sinr)
 
 
+# Clamp checks
+
+def signed_byte(value):
+    return model.sign_extend(value, 8)
+
+
+def table_id_bytes(entry):
+    """Bits [15:8] of CAND_ID as read, and of the table word that the sequencer writes"""
+    read = signed_byte(model.cand_id_word(entry) >> 8)
+    stored = signed_byte(((entry.timing & 31) << 3) | (entry.frame_position << 1) | (entry.identity >> 8))
+    return read, stored
+
+
+def outside_clamp(code):
+    return not model.SINR_LOWEST <= code <= model.SINR_HIGHEST
+
+
+def check_clamp(case, result, cells):
+    measured = {c.identity: c for c in result.table if c.identity in cells}
+    require(set(measured) == set(cells), "a cell is missing from the table")
+    for identity, target in case.sinr_targets.items():
+        c = measured[identity]
+        field = model.sinr_field(c.sinr, model.CLAMP_REVISION)
+        read, stored = table_id_bytes(c)
+        print("  id %3d: RSRP_lin %d, NOISE_lin %d, SINR %4d, clamped %4d; CAND_ID bits 15:8 %4d read, %4d stored" % (
+            identity, c.rsrp_lin, c.noise_lin, c.sinr, field, read, stored))
+        require(c.sinr == target, "id %d: SINR %d, built for %d" % (identity, c.sinr, target))
+
+    # Give the bench identity words that a clamp on the table or the read path would change
+    require(any(outside_clamp(table_id_bytes(c)[0]) for c in measured.values()),
+            "no CAND_ID read with bits 15:8 outside the clamp's range")
+    require(any(outside_clamp(table_id_bytes(c)[1]) and table_id_bytes(c)[1] != model.SINR_NO_POWER
+                for c in measured.values()), "no table word with bits 15:8 outside the clamp's range")
+
+
 CHECKS = {
     "no_cell": check_no_cell,
     "one_cell": check_one_cell,
@@ -694,6 +795,8 @@ CHECKS = {
     "sinr_cells": check_sinr_cells,
     "sinr_limits": check_sinr_limits,
     "sinr_full_scale": check_sinr_full_scale,
+    "clamp_low": check_clamp,
+    "clamp_high": check_clamp,
 }
 
 
@@ -782,7 +885,8 @@ def compare(generated, committed):
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
     parser.add_argument("--revision", choices=model.REVISIONS + ("all",), default="all",
-                        help="base writes tests/cases, ncm_sinr tests/cases_sinr, all both (default)")
+                        help="base writes tests/cases, ncm_sinr tests/cases_sinr, ncm_sinr_m1 tests/cases_m1, "
+                             "all every one (default)")
     parser.add_argument("--check", action="store_true", help="regenerate and compare with the case folders")
     parser.add_argument("--output", help="folder for the cases of a single revision")
     parser.add_argument("--threshold-study", action="store_true",
@@ -798,7 +902,7 @@ def main():
     # Pick the folders
     revisions = model.REVISIONS if arguments.revision == "all" else (arguments.revision,)
     if arguments.output and len(revisions) > 1:
-        parser.error("--output needs --revision base or --revision ncm_sinr")
+        parser.error("--output needs a single --revision")
     folders = {revision: arguments.output or CASE_FOLDERS[revision] for revision in revisions}
     count = len({make_case for revision in revisions for make_case in revision_cases(revision)})
 

@@ -28,7 +28,13 @@ DEFAULT_SUBFRAME_TAGS = 0x040109
 
 BASE_REVISION = "base"
 SINR_REVISION = "ncm_sinr"
-REVISIONS = (BASE_REVISION, SINR_REVISION)
+CLAMP_REVISION = "ncm_sinr_m1"
+REVISIONS = (BASE_REVISION, SINR_REVISION, CLAMP_REVISION)
+
+SINR_NO_POWER = -128
+SINR_NO_NOISE = 127
+SINR_LOWEST = -23
+SINR_HIGHEST = 40
 
 
 # Integer helpers
@@ -453,10 +459,25 @@ def noise_linear(resid):
 
 def sinr_code(rsrp_lin, noise_lin):
     if rsrp_lin == 0:
-        return -128
+        return SINR_NO_POWER
     if noise_lin == 0:
-        return 127
+        return SINR_NO_NOISE
     return saturate((half_db(rsrp_lin) - half_db(noise_lin) + 1) >> 1, 8)
+
+
+def clamp_sinr(code):
+    """The metal revision's field: every code but -128 held to the RS-SINR report's range"""
+    if code == SINR_NO_POWER:
+        return code
+    return min(max(code, SINR_LOWEST), SINR_HIGHEST)
+
+
+def sinr_field(code, revision):
+    if revision == BASE_REVISION:
+        return 0
+    if revision == CLAMP_REVISION:
+        return clamp_sinr(code)
+    return code
 
 
 # Occasion
@@ -512,7 +533,7 @@ def cand_peak_word(c):
 
 
 def cand_power_word(c, revision=BASE_REVISION):
-    sinr = c.sinr & 0xFF if revision == SINR_REVISION else 0
+    sinr = sinr_field(c.sinr, revision) & 0xFF
     return (c.rsrp & 0xFF) | (sinr << 8) | ((c.rsrq & 0xFF) << 16)
 
 

@@ -220,6 +220,14 @@ def test_register_words():
     words = model.table_words([entry], model.SINR_REVISION)
     assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00ECF9C8]
     assert len(words) == 96 and not any(words[3:])
+    words = model.table_words([entry], model.CLAMP_REVISION)
+    assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00ECF9C8]
+    assert len(words) == 96 and not any(words[3:])
+
+    # Clamp the SINR byte alone, never the identity word's bits 15:8
+    for sinr, byte in ((127, 0x28), (41, 0x28), (-24, 0xE9), (-102, 0xE9), (-128, 0x80)):
+        entry.sinr = sinr
+        assert model.table_words([entry], model.CLAMP_REVISION)[:3] == [0x0020312C, 0x03FFFFFF, 0x00EC00C8 | byte << 8]
 
 
 # NRS SINR
@@ -305,6 +313,57 @@ def test_sinr_cases():
             noise_lin = model.noise_linear(model.nrs_residual(buffers, tags, identity))
             assert model.sign_extend(table[3 * i + 2] >> 8, 8) == model.sinr_code(rsrp_lin, noise_lin), name
         assert not any(table[3 * setup[3]:]), name
+
+
+def test_clamp_code():
+    assert model.clamp_sinr(model.SINR_NO_POWER) == -128
+    assert model.clamp_sinr(model.SINR_NO_NOISE) == 40
+    for code in range(-127, 128):
+        expected = -23 if code < -23 else 40 if code > 40 else code
+        assert model.clamp_sinr(code) == expected, code
+    for code in range(-128, 128):
+        assert model.sinr_field(code, model.BASE_REVISION) == 0
+        assert model.sinr_field(code, model.SINR_REVISION) == code
+
+
+def test_clamp_cases():
+    folders = gen_cases.CASE_FOLDERS
+    names = sorted(os.listdir(folders[model.CLAMP_REVISION]))
+    assert names == sorted(make_case().name for make_case in gen_cases.revision_cases(model.CLAMP_REVISION))
+    fields = set()
+    for name in names:
+        folder = os.path.join(folders[model.CLAMP_REVISION], name)
+        buffers, tags, setup = case_buffers(folder)
+        table = read_hex(os.path.join(folder, "table.hex"))
+
+        # Match the final revision's case in every bit but a clamped SINR byte
+        final_folder = os.path.join(folders[model.SINR_REVISION], name)
+        if os.path.isdir(final_folder):
+            final_table = read_hex(os.path.join(final_folder, "table.hex"))
+            for i, (word, final_word) in enumerate(zip(table, final_table)):
+                if i % 3 == 2:
+                    code = model.sign_extend(final_word >> 8, 8)
+                    assert word == final_word & ~0xFF00 | (model.clamp_sinr(code) & 0xFF) << 8, name
+                else:
+                    assert word == final_word, name
+            assert read_hex(os.path.join(final_folder, "setup.hex")) == setup, name
+            assert read_hex(os.path.join(final_folder, "stream.hex")) == read_hex(os.path.join(folder, "stream.hex"))
+
+        # Compare each SINR byte with the model, clamped
+        for i in range(setup[3]):
+            identity = table[3 * i] & 0x1FF
+            rsrp_lin = model.rsrp_linear(model.nrs_correlation(buffers, tags, identity))
+            noise_lin = model.noise_linear(model.nrs_residual(buffers, tags, identity))
+            code = model.sinr_code(rsrp_lin, noise_lin)
+            field = model.sign_extend(table[3 * i + 2] >> 8, 8)
+            assert field == model.clamp_sinr(code), name
+            fields.add((code, field))
+        assert not any(table[3 * setup[3]:]), name
+
+    # Reach both bounds from either side, the noiseless code and -128
+    for code, field in ((-128, -128), (-60, -23), (-24, -23), (-23, -23), (-22, -22), (39, 39), (40, 40), (41, 40),
+                        (127, 40)):
+        assert (code, field) in fields, "no SINR %d in the cases" % code
 
 
 def test_sinr_code_special_values():
