@@ -83,6 +83,27 @@ $(FINAL_SOURCES)/patched: $(BUILD)/stamps/final_sources.sha
 final-%: final-sources
 	@$(MAKE) --no-print-directory REVISION=$(FINAL_REVISION) $*
 
+# Metal revision sources
+# The final revision's copy with the patches in eco/m1/, made again whenever
+# any of the three patch sets or the sources change.
+M1_REVISION = ncm_sinr_m1
+M1_SOURCES = $(BUILD)/$(M1_REVISION)
+M1_PATCHES = eco/m1/rtl.patch eco/m1/tb.patch
+
+.PHONY: m1-sources
+m1-sources: $(M1_SOURCES)/patched
+
+$(BUILD)/stamps/m1_sources.sha: FORCE
+	@$(STAMP) $@ rtl/*.sv tb/*.sv $(FINAL_PATCHES) $(M1_PATCHES)
+
+$(M1_SOURCES)/patched: $(BUILD)/stamps/m1_sources.sha | $(FINAL_SOURCES)/patched
+	@echo "m1-sources: $(FINAL_SOURCES) with $(M1_PATCHES) into $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb
+	@mkdir -p $(@D)
+	@cp -r $(FINAL_SOURCES)/rtl $(FINAL_SOURCES)/tb $(@D)/
+	@for patch in $(M1_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
 # Synthesis
 synth: $(NETLIST)
 
