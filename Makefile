@@ -104,11 +104,12 @@ $(M1_SOURCES)/patched: $(BUILD)/stamps/m1_sources.sha | $(FINAL_SOURCES)/patched
 	@for patch in $(M1_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
 	@touch $@
 
-# The metal revision's clamp cases must pass with its RTL and fail with no
-# clamp or with a clamp on the table word or the read path.
+# The clamp module must pass its unit bench and fail it with each of a few
+# mutants, and the metal revision's clamp cases must pass with its RTL and
+# fail with no clamp or with a clamp on the table word or the read path.
 .PHONY: m1-clamp-tests
 m1-clamp-tests: m1-sources
-	tests/clamp/run.sh $(M1_SOURCES)/clamp $(FINAL_SOURCES) $(M1_SOURCES)
+	@MAKE="$(MAKE)" tests/clamp/run.sh $(M1_SOURCES)/clamp $(FINAL_SOURCES) $(M1_SOURCES)
 
 # Synthesis
 synth: $(NETLIST)

@@ -11,6 +11,62 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 failures=0
 
+make=${MAKE:-make}
+
+# Each text change of the clamp module that its unit bench must catch
+unit_mutants=(
+  "-8'sd23;|-8'sd24;|lower bound one below -23"
+  "8'sd40;|8'sd41;|upper bound one above +40"
+  "code == NO_POWER;|1'b0;|-128 no longer kept"
+  "logic signed [7:0] value;|logic [7:0] value;|codes compared as unsigned"
+)
+
+# Run the unit bench on one copy of the clamp module
+run_unit() {
+  local folder=$1
+  mkdir -p "$folder"
+  printf '%s\n' "$here/../unit/clamp/clamp_tb.sv" "$folder/ncm_averager_clamp.sv" > "$folder/files.f"
+  "$make" --no-print-directory unit-sim UNIT_FILES="$folder/files.f" UNIT_TOP=clamp_tb > "$folder/sim.log" 2>&1 \
+    && grep -q "^clamp_tb: PASS" "$folder/sim.log"
+}
+
+# The clamp module must pass its unit bench over all 256 codes
+mkdir -p "$build/unit/rtl"
+cp "$m1/rtl/ncm_averager_clamp.sv" "$build/unit/rtl/"
+if run_unit "$build/unit/rtl"; then
+  echo "clamp-tests: unit bench on the clamp: passed"
+else
+  echo "clamp-tests: unit bench on the clamp: FAILED, log in $build/unit/rtl/sim.log"
+  failures=$((failures + 1))
+fi
+
+# Each mutated copy must fail it
+number=0
+for entry in "${unit_mutants[@]}"; do
+  IFS='|' read -r old new change <<< "$entry"
+  number=$((number + 1))
+  folder=$build/unit/mutant$number
+  mkdir -p "$folder"
+  OLD=$old NEW=$new python3 -c '
+import os, sys
+text = open(sys.argv[1]).read()
+if text.count(os.environ["OLD"]) != 1:
+    sys.exit("not once")
+open(sys.argv[2], "w").write(text.replace(os.environ["OLD"], os.environ["NEW"]))
+' "$m1/rtl/ncm_averager_clamp.sv" "$folder/ncm_averager_clamp.sv" || {
+    echo "clamp-tests: unit mutant $number ($change): not applied"
+    failures=$((failures + 1))
+    continue
+  }
+  if run_unit "$folder"; then
+    echo "clamp-tests: unit mutant $number ($change): PASSED, the bench misses it"
+    failures=$((failures + 1))
+  else
+    echo "clamp-tests: unit mutant $number ($change): failed, caught"
+    grep -m 1 "error at code" "$folder/sim.log" | sed "s/^/    /"
+  fi
+done
+
 # Build the metal revision's testbench on one RTL folder and run its SINR
 # run, which holds the clamp cases
 run_bench() {
