@@ -227,3 +227,70 @@ listed.
      - minor
      - The schedule now states that the SINR adds no cycle.
      - ``workload`` on the final revision (38,606 cycles)
+
+Review of the metal revision
+----------------------------
+
+The plan for spare cells and the metal revision ``ncm_sinr_m1`` was read by
+one reviewer against the released design, and five findings were taken into
+the plan. The ECO stage's report and the metal revision's sign-off cover the
+layout findings, and the clamp cases cover the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 34 26
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - No record gives the slack of a SINR path, and every place for the
+       clamp (averager, table word, register read) is a single 6.51 ns
+       ``clk`` cycle, where 25 to 30 minimum spare gates in several
+       clusters may not fit.
+     - The routed slow-corner setup and fast-corner hold of the chosen
+       register pair, with its nearest spares, are reported before the
+       patch is written, and the RTL clamp sits between the same two
+       registers as the layout change.
+     - the ECO stage's report and the metal revision's sign-off
+   * - L2
+     - Bits [15:8] of the table's even word hold identity, frame position
+       and timing. A clamp on the table data or the read path turns
+       identity 10 with timing +8 into timing +5, and timing -8 into
+       identity 266.
+     - The clamp acts on the averager's SINR register input alone
+       (``ncm_averager_clamp``).
+     - ``clamp_low`` and ``clamp_high`` in ``+test=sinr``, ``make
+       m1-clamp-tests``
+   * - L3
+     - A metal-only change can neither resize nor add cells, the final
+       revision has +0.045 ns of hold at the fast corner, and the routed
+       repair trims the ``axi_clk`` tree by resizing. The router also moves
+       neighbouring wires and clock trunks.
+     - Only the ECO nets are routed, with every other net held, and their
+       wiring is spliced into the database. The routed repair step is left
+       out, and each cluster holds a delay cell.
+     - the ECO stage's report and the metal revision's sign-off
+   * - L4
+     - An ECO net into a minimum spare input can break an antenna ratio,
+       and the diode that repair then inserts is an added cell, which fails
+       the base-layer check.
+     - Each cluster holds an unconnected antenna diode that the change can
+       connect in metal.
+     - the ECO stage's report and the metal revision's sign-off
+   * - L5
+     - Spare scan flip-flops on no chain fail the scan check, and a spare
+       flip-flop kept through repair stops the clock-tree builder.
+     - The spare flip-flops are the one exception to full scan, excluded
+       by name from the scan and floorplan checks, with their clock pins
+       tied and left free. The spare gates are kept.
+     - the scan and floorplan checks on the final revision with spares
+
+The reviewer also handed on lesser points. Equivalence against a new
+synthesis can be undecided on logic outside the clamp, so the comparison
+netlist is the final revision's netlist with the new cone. The noiseless
+code +127 becomes +40, and the RS-SINR report has 0.5 dB steps and its own
+code below -23 dB, so the clamp saves the protocol processor a range check
+but not its mapping. The interface specification (Metal revision) states
+both, and the model self-test and ``clamp_high`` check the +40.

@@ -10,10 +10,11 @@ Case files
 ----------
 
 ``python3 model/gen_cases.py`` writes each case of the base revision into
-``tests/cases/NAME/`` and each case of the final revision, ``ncm_sinr``, into
-``tests/cases_sinr/NAME/``. ``--revision base`` or ``--revision ncm_sinr``
-writes one of the two, and ``--check`` regenerates the cases and compares
-them with both folders byte for byte. A case folder holds:
+``tests/cases/NAME/``, each case of the final revision, ``ncm_sinr``, into
+``tests/cases_sinr/NAME/`` and each case of the metal revision,
+``ncm_sinr_m1``, into ``tests/cases_m1/NAME/``. ``--revision`` with one of
+these names writes one folder, and ``--check`` regenerates the cases and
+compares them with all three folders byte for byte. A case folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +86,93 @@ show. In ``sinr_snr``, ``sinr_offsets`` and ``sinr_cells`` each cell with its
 own NRS subcarriers reads within 4 dB of its true SINR, and ``sinr_limits``
 gives exactly 127 and -128.
 
+Metal revision cases
+--------------------
+
+``tests/cases_m1/`` holds every case of the final revision again under the
+same name, with the same ``stream.hex`` and ``setup.hex``. Its ``table.hex``
+differs only in SINR bytes outside -23 to +40 dB, one entry each in
+``many_cells``, ``sinr_cells`` and ``sinr_limits``. Two cases exist only
+there. Their cells have no noise, and each cell's NRS words are set so that
+every pair gives ``h_a = 2a`` and ``h_b = 2(a + jr)``, which makes
+``RSRP_lin = 2a^2`` and ``NOISE_lin = r^2`` exactly and places each code
+where the case needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - Contents
+   * - ``clamp_low``
+     - Six cells with the codes -128 (no NRS), -60, -40, -24, -23 and -22,
+       which read -128, -23, -23, -23, -23 and -22.
+   * - ``clamp_high``
+     - Six cells with the codes 127 (no noise), 55, 41, 40, 39 and 0, which
+       read 40, 40, 40, 40, 39 and 0.
+
+Both run at ``THRESHOLD`` 96, so 26 identities without a cell fill the table
+beside the six cells, and the testbench compares all of it. Bits [15:8] of
+``CAND_ID`` lie outside -23 to +40 in both cases: frame position 3 reads 48
+or 49 there, and in the table word, which holds timing bits [4:0], the frame
+position and identity bit 8 in those bits, most entries lie outside. A clamp
+on the table word or on the read path therefore changes an identity, a
+frame position or a timing, and the comparison fails. The generator checks
+each cell's code and these bits.
+
+The metal revision's testbench reads ``tests/cases_m1/``, runs ``clamp_low``
+and ``clamp_high`` after the final revision's SINR cases in ``+test=sinr``,
+and fails any SINR byte other than -128 outside -23 to +40.
+
+``make m1-clamp-tests`` first runs the unit bench
+``tests/unit/clamp/clamp_tb.sv``, which drives all 256 codes into
+``ncm_averager_clamp`` and checks each result against the interface
+specification (Metal revision), on the module and on four mutated copies of
+it. It then runs ``+test=sinr`` on the
+metal revision's RTL and on three copies of the final revision's RTL: one
+without the clamp, one with the clamp on bits [15:8] of every table word and
+one with it on bits [15:8] of every table read. The RTL must pass and every
+copy must fail. It takes about five minutes in an empty build folder,
+mostly to build the four testbenches, and under a minute after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Run
+     - Result
+     - Mismatches or first error
+   * - unit bench, clamp module
+     - passes
+     - 256 codes
+   * - unit bench, lower bound -24
+     - fails
+     - code -127 reads -24
+   * - unit bench, upper bound +41
+     - fails
+     - code 41 reads 41
+   * - unit bench, -128 not kept
+     - fails
+     - code -128 reads -23
+   * - unit bench, unsigned compare
+     - fails
+     - code 0 reads -23
+   * - ``+test=sinr``, ``ncm_sinr_m1``
+     - passes
+     - 0 in every case
+   * - ``+test=sinr``, no clamp
+     - fails
+     - 10 in ``clamp_low``, 8 in ``clamp_high``
+   * - ``+test=sinr``, clamp on the table word
+     - fails
+     - 21 and 18
+   * - ``+test=sinr``, clamp on the table read
+     - fails
+     - 38 and 37
+
+The other final revision cases catch both misplaced clamps as well, since
+bits [15:8] of ``CAND_ID`` and ``CAND_PEAK`` often lie outside the range.
+
 Model self-test
 ---------------
 
@@ -93,7 +181,10 @@ point and against each other. For the SINR it checks that
 ``(E - corr) >> 4`` equals ``resid >> 5`` on random words, on full-scale
 words and for every identity of every case in ``tests/cases_sinr/``; that the
 SINR byte of each table entry there matches the model and every other bit
-matches ``tests/cases/``; the forced codes and the rounding; the error
+matches ``tests/cases/``; that the SINR byte of every entry in
+``tests/cases_m1/`` is the model's code clamped, that every other bit
+matches ``tests/cases_sinr/`` and that the cases reach both bounds from
+either side, -128 and 127; the forced codes and the rounding; the error
 against ``10*log10(RSRP_lin / NOISE_lin)`` over every value in range; and the
 accuracy against the true SINR over 4,000 random draws per SINR, with and
 without an interfering cell, within the figures that doc/interface.rst
@@ -202,6 +293,14 @@ the same changes. It numbers the first two 7 and 19 where the base revision
 has 8 and 18, and 95 and 102 keep their numbers. None of the four files
 differs between the revisions, and ``make final-mutant-tests`` gives the
 results above on the final revision's sources.
+
+On the metal revision (``signoff/ncm_sinr_m1.toml``, after ``make
+m1-sources``) the check draws mutant 15 in the clamp, bit 2 of a constant in
+its output select (``ncm_averager_clamp.sv`` line 23), which ``+test=workload``
+catches. It leaves the same four survivors, numbered 7, 20, 95 and 102, and
+``make REVISION=ncm_sinr_m1 mutant-tests`` gives the results above on the
+metal revision's sources. Every line of the clamp and of the SINR register's
+next state is covered.
 
 Mutant proofs
 -------------
