@@ -233,8 +233,9 @@ Review of the metal revision
 
 The plan for spare cells and the metal revision ``ncm_sinr_m1`` was read by
 one reviewer against the released design, and five findings were taken into
-the plan. The ECO stage's report and the metal revision's sign-off cover the
-layout findings, and the clamp cases cover the RTL.
+the plan. The ECO stage's report and the metal revision's sign-off cover
+L1, L3 and L4, the clamp cases cover L2, and the scan and floorplan checks
+of the final revision with spares cover L5.
 
 .. list-table::
    :header-rows: 1
@@ -293,4 +294,6 @@ netlist is the final revision's netlist with the new cone. The noiseless
 code +127 becomes +40, and the RS-SINR report has 0.5 dB steps and its own
 code below -23 dB, so the clamp saves the protocol processor a range check
 but not its mapping. The interface specification (Metal revision) states
-both, and the model self-test and ``clamp_high`` check the +40.
+the last two, and the model self-test and ``clamp_high`` check the +40. The
+comparison netlist is the ECO stage's, and the metal revision's sign-off
+compares it.
