@@ -727,9 +727,10 @@ the ports or registers changes.
      - +40
 
 A noiseless cell therefore reads +40, and -128 keeps its meaning. The clamp
-acts on the SINR byte alone. ``CAND_ID[i]``, ``CAND_PEAK[i]`` and the RSRP and
-RSRQ bytes read exactly as in the final revision, whatever their bits [15:8]
-hold, and entries at *i* >= ``CAND_COUNT`` still read 0 in every word.
+acts on the SINR byte alone. ``CAND_ID[i]`` and ``CAND_PEAK[i]`` read exactly
+as in the final revision, also where their bits [15:8] lie outside -23 to
++40, and so do the RSRP and RSRQ bytes. Entries at *i* >= ``CAND_COUNT``
+still read 0 in every word.
 
 The field saves you the range check, not the mapping. The RS-SINR report
 has 0.5 dB steps and a code of its own for a SINR below -23 dB, while the
