@@ -83,6 +83,34 @@ $(FINAL_SOURCES)/patched: $(BUILD)/stamps/final_sources.sha
 final-%: final-sources
 	@$(MAKE) --no-print-directory REVISION=$(FINAL_REVISION) $*
 
+# Metal revision sources
+# The final revision's copy with the patches in eco/m1/, made again whenever
+# any of the three patch sets or the sources change.
+M1_REVISION = ncm_sinr_m1
+M1_SOURCES = $(BUILD)/$(M1_REVISION)
+M1_PATCHES = eco/m1/rtl.patch eco/m1/tb.patch
+
+.PHONY: m1-sources
+m1-sources: $(M1_SOURCES)/patched
+
+$(BUILD)/stamps/m1_sources.sha: FORCE
+	@$(STAMP) $@ rtl/*.sv tb/*.sv $(FINAL_PATCHES) $(M1_PATCHES)
+
+$(M1_SOURCES)/patched: $(BUILD)/stamps/m1_sources.sha | $(FINAL_SOURCES)/patched
+	@echo "m1-sources: $(FINAL_SOURCES) with $(M1_PATCHES) into $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb
+	@mkdir -p $(@D)
+	@cp -r $(FINAL_SOURCES)/rtl $(FINAL_SOURCES)/tb $(@D)/
+	@for patch in $(M1_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+# The clamp module must pass its unit bench and fail it with each of a few
+# mutants, and the metal revision's clamp cases must pass with its RTL and
+# fail with no clamp or with a clamp on the table word or the read path.
+.PHONY: m1-clamp-tests
+m1-clamp-tests: m1-sources
+	@MAKE="$(MAKE)" tests/clamp/run.sh $(M1_SOURCES)/clamp $(FINAL_SOURCES) $(M1_SOURCES)
+
 # Synthesis
 synth: $(NETLIST)
 
