@@ -67,6 +67,11 @@ step final-floorplan-check make BUILD="$build" final-check-floorplan
 step identity make BUILD="$build" identity
 step identity-faults tests/identity/run.sh "$build/flow/results/ihp-sg13g2/ncm/base/6_final.def" "$build/ci/identity"
 
+# Metal revision: patched sources, bench and clamp checks
+step m1-sources make BUILD="$build" m1-sources
+step m1-function signoff_open signoff/ncm_sinr_m1.toml "$build/ci/m1_function" --only lock,design,bench
+step m1-clamp-tests make BUILD="$build" m1-clamp-tests
+
 echo "ci_check: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
