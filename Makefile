@@ -320,7 +320,8 @@ VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_MODE_CORNERS = slow fast
 VIEW_FILES = $(VIEWS)/ncm.gds $(VIEWS)/ncm.lef $(VIEWS)/ncm.v $(VIEW_CORNERS:%=$(VIEWS)/ncm_%.spef) \
-	$(VIEW_CORNERS:%=$(VIEWS)/ncm_%.lib) $(VIEW_MODES:%=$(VIEWS)/ncm_%.sdc) $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst
+	$(VIEW_CORNERS:%=$(VIEWS)/ncm_%.lib) $(VIEW_MODE_CORNERS:%=$(VIEWS)/ncm_shift_%.lib) \
+	$(VIEW_MODES:%=$(VIEWS)/ncm_%.sdc) $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst
 VIEW_RUN = $(FLOW) run NUM_CORES=$(THREADS) LOG_DIR=$(VIEW_LOGS) NCM_VIEW_RESULTS=$(abspath $(VIEW_RESULTS))
 VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/ncm_$(corner).spef))
 
@@ -347,13 +348,26 @@ $(VIEWS)/ncm_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/parasitic
 		NCM_VIEW_CORNER=$* NCM_VIEW_FILE=$(abspath $@) > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*_spef.log; exit 1)
 
-$(VIEWS)/ncm_%.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/ncm_%.spef $(SDC) flow/views.tcl
+# The functional views, ncm_CORNER.lib, are the chip's timing models. The
+# shift views, ncm_shift_CORNER.lib, time the chip's scan connections at the
+# tester's clock, with test_mode and scan_en at 1.
+$(VIEWS)/ncm_%.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/ncm_%.spef constraints/func.sdc $(SDC) flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
-	@echo "views: $* corner, log in $(VIEW_LOGS)/views_$*.log"
+	@echo "views: $* corner, func mode, log in $(VIEW_LOGS)/views_$*.log"
 	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
+		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) NCM_VIEW_LIBRARY=ncm_$* NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc \
+		CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/ncm_shift_%.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/ncm_%.spef constraints/shift.sdc $(SDC) flow/views.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "views: $* corner, shift mode, log in $(VIEW_LOGS)/views_shift_$*.log"
+	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$* \
+		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) NCM_VIEW_LIBRARY=ncm_shift_$* NCM_MODE_SDC=$(CURDIR)/constraints/shift.sdc \
+		CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
+		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_shift_$*.log; exit 1)
 
 # A mode's constraints are written with the flow's corners loaded, each with
 # its own parasitics.

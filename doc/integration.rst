@@ -53,9 +53,13 @@ clean build, runs the project's own checks on both and the sign-off of each.
        their capacitance times 1.12 and 0.88 and nominal resistance, as the
        block's sign-off takes them
    * - ``ncm_slow.lib``, ``ncm_typ.lib``, ``ncm_fast.lib``
-     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
-       -40 C, each written in a session of its own from its own corner's
-       parasitics, without input driving cells
+     - timing models of operation (mode ``func``) at 1.08 V and 125 C,
+       1.20 V and 25 C, and 1.32 V and -40 C, each written in a session of
+       its own from its own corner's parasitics, without input driving
+       cells
+   * - ``ncm_shift_slow.lib``, ``ncm_shift_fast.lib``
+     - timing models of scan shift (mode ``shift``) at the slow and fast
+       corners, written the same way
    * - ``ncm_func.sdc``, ``ncm_shift.sdc``
      - the constraints of each mode as the block's timing read them, with
        the driving cells named without a library
@@ -66,9 +70,32 @@ clean build, runs the project's own checks on both and the sign-off of each.
 
 The modes' source constraints are ``constraints/func.sdc`` (operation:
 ``test_mode`` and ``scan_en`` at 0) and ``constraints/shift.sdc`` (scan
-shift at 20 MHz on both clock pins), which both read
-``constraints/ncm.sdc``. The flow's merged ``6_final.sdc`` sets no mode and
-is not a hand-off view.
+shift at 20 MHz on both clock pins, ``test_mode`` and ``scan_en`` at 1),
+which both read ``constraints/ncm.sdc``. The flow's merged ``6_final.sdc``
+sets no mode and is not a hand-off view.
+
+Time the chip in operation with ``ncm_slow.lib``, ``ncm_typ.lib`` and
+``ncm_fast.lib``. They are written under ``func.sdc``, so ``scan_en`` and
+``test_mode`` are constants there and have no arcs, and the resets reach
+only their synchronizers' first stages. ``scan_in`` has no arcs in them
+either: with ``scan_en`` at 0 it reaches only the scan data pins of the
+chains' first flip-flops, whose setup and hold the cells check whatever the
+enable. ``scan_out`` keeps its clock-to-output arc, because the last
+flip-flop of each chain also works in operation.
+
+Time the chip's scan shift with ``ncm_shift_slow.lib`` for setup and
+``ncm_shift_fast.lib`` for hold. Your scan connections to ``scan_in`` and
+from ``scan_out`` must meet hold whatever the shift clock's period, and only
+these views carry the block's side of them. In shift each reset pin reaches
+every register of its domain through the synchronizer's bypass, which the
+shift views show as setup arcs of ``rst_n`` and ``axi_rst_n``. No mode times
+capture (``scan_en`` switching at the tester's clock), so neither set of
+views gives ``scan_en`` an arc.
+
+The kit has no SRAM views at -40 C. The block's fast corner reads the SRAMs
+at 1.32 V and -55 C beside the cells at 1.32 V and -40 C, in its flow, its
+sign-off and its fast views alike, so load the same pair at the chip's fast
+corner.
 
 Outline and pins
 ----------------

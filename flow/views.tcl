@@ -28,23 +28,35 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
 ncm_read_parasitics
 
-# Constraints behind the built tree
-# Read the wires again after the constraints, whose output loads are timed
-# wrongly until then.
+# Constraints of the mode, behind the built tree
+# A timing view takes its mode's case analysis with it, so that scan_en and
+# test_mode are constants there and no shift arc reaches the functional
+# model. Read the wires again after the constraints, whose output loads are
+# timed wrongly until then.
 set ::clock_tree_built 1
 if {$view eq "lib"} {
   set ::driving_cells 0
-  read_sdc $::env(NCM_SDC)
-} else {
-  read_sdc $::env(NCM_MODE_SDC)
 }
+read_sdc $::env(NCM_MODE_SDC)
 set_propagated_clock [all_clocks]
 ncm_read_parasitics
 
 # Timing view of one corner
+# With scan_en at 0 the scan inputs reach only the flip-flops' scan data
+# pins, whose setup and hold the cells check whatever the enable, so they
+# are cut from the functional view. The shift view times them.
 if {$view eq "lib"} {
+  if {[file rootname [file tail $::env(NCM_MODE_SDC)]] eq "func"} {
+    foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] ne "SCD"} {
+        continue
+      }
+      puts "views: no check on [get_full_name $pin] in the functional view"
+      set_disable_timing -from CLK -to SCD [get_cells -of_objects $pin]
+    }
+  }
   set corner $::env(CORNERS)
-  write_timing_model -scene $corner -library_name ncm_$corner $output
+  write_timing_model -scene $corner -library_name $::env(NCM_VIEW_LIBRARY) $output
   puts "views: wrote $output"
   exit
 }
