@@ -174,10 +174,61 @@ wide, north to south over the whole core, 75.6 um apart for each net. Feed
 each strap from TopMetal2 along its length. TopMetal2 is free of the block.
 
 The requirements allow 3% of static drop per rail, shared between the
-levels. Fed over all its TopMetal1 pins, the block itself drops the figures
-of the README's targets table (sign-off, slow corner, workload activity),
-under 0.2% per rail, so it claims 0.2% and leaves 2.8% for the chip's grid
-down to the TopMetal1 pins.
+levels. The block claims 1.25% of each rail and leaves 1.75% for your grid
+down to its TopMetal1 pins. The claim is a bound from ``make ir-report``
+and ``make final-ir-report``, not a workload figure. It is taken at the
+slow corner (1.08 V, 125 C) with the technology LEF's resistances, and each
+net is held at its ideal voltage at points every 10 um along its 72
+TopMetal1 pin shapes (6,602 points on ``VDD``, 6,599 on ``VSS``), as a
+TopMetal2 feed along every strap would hold it. The grid is solved at two
+activities, and the block's figure is the larger drop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 13 13
+
+   * - Revision
+     - Activity
+     - Power
+     - ``VDD``
+     - ``VSS``
+   * - base
+     - propagated from the inputs
+     - 781 mW
+     - 1.03%
+     - 1.04%
+   * - base
+     - every signal net once a ``clk`` period
+     - 982 mW
+     - 0.48%
+     - 0.38%
+   * - ``ncm_sinr``
+     - propagated from the inputs
+     - 916 mW
+     - 1.16%
+     - 1.22%
+   * - ``ncm_sinr``
+     - every signal net once a ``clk`` period
+     - 990 mW
+     - 0.48%
+     - 0.35%
+
+The uniform activity switches every signal net once a ``clk`` period, the
+most that a net can without glitches, and the clocks as their trees carry
+them. Compared in tiles of 75.6 um (the pin pitch) with the testbench
+workload's cell powers, it exceeds the workload in every tile by at least
+1.5 times the tile's power outside the clock tree (``scripts/ir_bound.py``).
+Glitches, which the workload run leaves out, would have to raise that power
+more than two and a half times before they reached the bound. The timer's
+propagated activity (inputs at 0.1 a period) gives less power in total but
+more in the multiplier trees, where its transition densities rise above
+one a period as glitches would, and it sets the claim. The sign-off's own
+figures (0.109% and 0.142% for the base revision) take the workload's
+activity without glitches and are no bound.
+
+The claim holds only for a feed along every strap. A sparser feed adds
+drop inside the block that these figures do not contain, so count it in
+your share.
 
 Fill
 ----

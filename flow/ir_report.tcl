@@ -44,13 +44,11 @@ dict for {name ohms} [ncm_lef_resistances $::env(TECH_LEF)] {
 # Read the extracted wires
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Power at the default activity
-# The inputs toggle at the timer's default rate and the logic carries it on;
-# no workload stands behind these figures.
+# Report header
 set out [open $report w]
-puts $out "Static IR drop, $corner corner, default activity\n"
+puts $out "Static IR drop, $corner corner, $supply V"
+puts $out "Resistances of the technology LEF, each net fed on its TopMetal1 pins every $spacing um"
 close $out
-report_power -corner $corner >> $report
 
 # Feed points on the block pins
 # Each net is fed on its pins, the TopMetal1 straps, as the parent's grid
@@ -86,14 +84,54 @@ proc ncm_write_sources {net file spacing volts} {
   return $count
 }
 
-# Drop on each net
+# Feed points of each net
 set block [ord::get_db_block]
 foreach name {VDD VSS} volts [list $supply 0.0] {
-  set sources $::env(OBJECTS_DIR)/ir_$name.vsrc
-  set count [ncm_write_sources [$block findNet $name] $sources $spacing $volts]
-  puts "ir: $name fed at $count points"
+  set net [$block findNet $name]
+  set count [ncm_write_sources $net $::env(OBJECTS_DIR)/ir_$name.vsrc $spacing $volts]
+  set shapes 0
+  foreach bterm [$net getBTerms] { foreach bpin [$bterm getBPins] { incr shapes [llength [$bpin getBoxes]] } }
+  puts "ir: $name fed at $count points on $shapes pin shapes"
+  set out [open $report a]
+  puts $out "$name fed at $count points on $shapes TopMetal1 pin shapes"
+  close $out
   set_pdnsim_net_voltage -net $name -voltage $volts -corner $corner
-  tee -append -file $report [list analyze_power_grid -net $name -corner $corner -vsrc $sources \
-    -voltage_file $::env(REPORTS_DIR)/ir_$name.csv]
 }
+
+# Drop at two activities
+# The timer's own activity toggles the inputs 0.1 times a clk period and
+# carries it through the logic, where transition densities in the multiplier
+# trees rise above one a period, much as glitches do. The uniform activity
+# switches every signal net once a period, the most a net can without
+# glitches, and scripts/ir_bound.py checks it against a workload's instance
+# powers tile by tile. The block's figure is the larger drop.
+set instances [get_cells *]
+set powers {}
+foreach activity {propagated uniform} {
+  if {$activity eq "uniform"} {
+    set_power_activity -global -activity 1.0
+  }
+  set out [open $report a]
+  puts $out "\n=== $activity activity"
+  close $out
+  report_power -corner $corner >> $report
+  dict set powers $activity [lmap instance $instances {
+    lindex [sta::instance_power $instance [sta::cmd_scene]] 3
+  }]
+  foreach name {VDD VSS} {
+    tee -append -file $report [list analyze_power_grid -net $name -corner $corner \
+      -vsrc $::env(OBJECTS_DIR)/ir_$name.vsrc -voltage_file $::env(REPORTS_DIR)/ir_${activity}_$name.csv]
+  }
+}
+
+# Power and place of every instance
+set out [open $::env(REPORTS_DIR)/ir_instances.tsv w]
+puts $out "instance\tx_um\ty_um\tpropagated_w\tuniform_w"
+foreach instance $instances propagated [dict get $powers propagated] uniform [dict get $powers uniform] {
+  set box [[sta::sta_to_db_inst $instance] getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  puts $out [format "%s\t%.2f\t%.2f\t%.6g\t%.6g" [get_full_name $instance] $x $y $propagated $uniform]
+}
+close $out
 puts "ir: wrote $report"
