@@ -70,9 +70,13 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
 # Resets
-# Both resets are asynchronous: in operation they reach only the first stage
-# of their two-flop synchronizers, and in test mode every register, while the
-# tester holds them for whole shift cycles. Bound their wires to two clk
-# periods instead of timing them against a clock, and check no hold on them.
+# In operation (test_mode 0) each reset pin drives only the first flip-flop
+# of its domain's two-flop synchronizer, which samples it on that domain's
+# clock. The synchronizer's output asserts and releases on clock edges, and
+# its recovery and removal at the registers are timed. In shift (test_mode 1)
+# the synchronizer's bypass passes the pin straight to the reset of every
+# register in its domain, and the tester holds it for whole shift cycles.
+# The pin itself keeps no clock in either mode, so bound its wires to two
+# clk periods instead of timing them against a clock, and check no hold.
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -140,7 +140,9 @@ Both resets are taken by the block's own two-flop synchronizers, and they
 assert and release on clock edges. Keep both clocks running while a reset is
 asserted, and hold each reset low for at least four ``axi_clk`` cycles. The
 reset wires are bounded to two ``clk`` periods from the pin to the first
-synchronizer stage.
+synchronizer stage. In scan shift ``test_mode`` passes each reset pin
+straight to every register of its domain, so hold it steady for whole shift
+cycles there.
 
 Port timing
 -----------
