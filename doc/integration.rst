@@ -53,9 +53,13 @@ clean build, runs the project's own checks on both and the sign-off of each.
        their capacitance times 1.12 and 0.88 and nominal resistance, as the
        block's sign-off takes them
    * - ``ncm_slow.lib``, ``ncm_typ.lib``, ``ncm_fast.lib``
-     - timing models at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and
-       -40 C, each written in a session of its own from its own corner's
-       parasitics, without input driving cells
+     - timing models of operation (mode ``func``) at 1.08 V and 125 C,
+       1.20 V and 25 C, and 1.32 V and -40 C, each written in a session of
+       its own from its own corner's parasitics, without input driving
+       cells
+   * - ``ncm_shift_slow.lib``, ``ncm_shift_fast.lib``
+     - timing models of scan shift (mode ``shift``) at the slow and fast
+       corners, written the same way
    * - ``ncm_func.sdc``, ``ncm_shift.sdc``
      - the constraints of each mode as the block's timing read them, with
        the driving cells named without a library
@@ -66,9 +70,32 @@ clean build, runs the project's own checks on both and the sign-off of each.
 
 The modes' source constraints are ``constraints/func.sdc`` (operation:
 ``test_mode`` and ``scan_en`` at 0) and ``constraints/shift.sdc`` (scan
-shift at 20 MHz on both clock pins), which both read
-``constraints/ncm.sdc``. The flow's merged ``6_final.sdc`` sets no mode and
-is not a hand-off view.
+shift at 20 MHz on both clock pins, ``test_mode`` and ``scan_en`` at 1),
+which both read ``constraints/ncm.sdc``. The flow's merged ``6_final.sdc``
+sets no mode and is not a hand-off view.
+
+Time the chip in operation with ``ncm_slow.lib``, ``ncm_typ.lib`` and
+``ncm_fast.lib``. They are written under ``func.sdc``, so ``scan_en`` and
+``test_mode`` are constants there and have no arcs, and the resets reach
+only their synchronizers' first stages. ``scan_in`` has no arcs in them
+either: with ``scan_en`` at 0 it reaches only the scan data pins of the
+chains' first flip-flops, whose setup and hold the cells check whatever the
+enable. ``scan_out`` keeps its clock-to-output arc, because the last
+flip-flop of each chain also works in operation.
+
+Time the chip's scan shift with ``ncm_shift_slow.lib`` for setup and
+``ncm_shift_fast.lib`` for hold. Your scan connections to ``scan_in`` and
+from ``scan_out`` must meet hold whatever the shift clock's period, and only
+these views carry the block's side of them. In shift each reset pin reaches
+every register of its domain through the synchronizer's bypass, which the
+shift views show as setup arcs of ``rst_n`` and ``axi_rst_n``. No mode times
+capture (``scan_en`` switching at the tester's clock), so neither set of
+views gives ``scan_en`` an arc.
+
+The kit has no SRAM views at -40 C. The block's fast corner reads the SRAMs
+at 1.32 V and -55 C beside the cells at 1.32 V and -40 C, in its flow, its
+sign-off and its fast views alike, so load the same pair at the chip's fast
+corner.
 
 Outline and pins
 ----------------
@@ -113,7 +140,9 @@ Both resets are taken by the block's own two-flop synchronizers, and they
 assert and release on clock edges. Keep both clocks running while a reset is
 asserted, and hold each reset low for at least four ``axi_clk`` cycles. The
 reset wires are bounded to two ``clk`` periods from the pin to the first
-synchronizer stage.
+synchronizer stage. In scan shift ``test_mode`` passes each reset pin
+straight to every register of its domain, so hold it steady for whole shift
+cycles there.
 
 Port timing
 -----------
@@ -147,10 +176,61 @@ wide, north to south over the whole core, 75.6 um apart for each net. Feed
 each strap from TopMetal2 along its length. TopMetal2 is free of the block.
 
 The requirements allow 3% of static drop per rail, shared between the
-levels. Fed over all its TopMetal1 pins, the block itself drops the figures
-of the README's targets table (sign-off, slow corner, workload activity),
-under 0.2% per rail, so it claims 0.2% and leaves 2.8% for the chip's grid
-down to the TopMetal1 pins.
+levels. The block claims 1.25% of each rail and leaves 1.75% for your grid
+down to its TopMetal1 pins. The claim is a bound from ``make ir-report``
+and ``make final-ir-report``, not a workload figure. It is taken at the
+slow corner (1.08 V, 125 C) with the technology LEF's resistances, and each
+net is held at its ideal voltage at points every 10 um along its 72
+TopMetal1 pin shapes (6,602 points on ``VDD``, 6,599 on ``VSS``), as a
+TopMetal2 feed along every strap would hold it. The grid is solved at two
+activities, and the block's figure is the larger drop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 14 13 13
+
+   * - Revision
+     - Activity
+     - Power
+     - ``VDD``
+     - ``VSS``
+   * - base
+     - propagated from the inputs
+     - 781 mW
+     - 1.03%
+     - 1.04%
+   * - base
+     - every signal net once a ``clk`` period
+     - 982 mW
+     - 0.48%
+     - 0.38%
+   * - ``ncm_sinr``
+     - propagated from the inputs
+     - 916 mW
+     - 1.16%
+     - 1.22%
+   * - ``ncm_sinr``
+     - every signal net once a ``clk`` period
+     - 990 mW
+     - 0.48%
+     - 0.35%
+
+The uniform activity switches every signal net once a ``clk`` period, the
+most that a net can without glitches, and the clocks as their trees carry
+them. Compared in tiles of 75.6 um (the pin pitch) with the testbench
+workload's cell powers, it exceeds the workload in every tile by at least
+1.5 times the tile's power outside the clock tree (``scripts/ir_bound.py``).
+Glitches, which the workload run leaves out, would have to raise that power
+more than two and a half times before they reached the bound. The timer's
+propagated activity (inputs at 0.1 a period) gives less power in total but
+more in the multiplier trees, where its transition densities rise above
+one a period as glitches would, and it sets the claim. The sign-off's own
+figures (0.109% and 0.142% for the base revision) take the workload's
+activity without glitches and are no bound.
+
+The claim holds only for a feed along every strap. A sparser feed adds
+drop inside the block that these figures do not contain, so count it in
+your share.
 
 Fill
 ----
