@@ -51,7 +51,7 @@ FROZEN = $(REVISION_BUILD)/frozen/2_floorplan.def
 FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) $(FROZEN) flow/frozen_supply.tcl flow/frozen_rows.tcl
 endif
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl flow/place_guidance.tcl \
-	flow/pre_detail_place.tcl
+	flow/pre_detail_place.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha
 FINAL_INPUTS = $(STAMPS)/route.sha

@@ -95,6 +95,17 @@ export PRE_GLOBAL_PLACE_TCL = $(NCM_ROOT)/flow/place_guidance.tcl
 export PRE_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/place_report.tcl
 
+# Spare cells
+# The final revision carries clusters of spare gates for metal-only changes,
+# built after global placement; the base revision keeps its 1.0 layout.
+ifneq ($(NCM_REVISION),base)
+export NCM_SPARES = 1
+export NCM_SPARE_COLUMNS = 14
+export NCM_SPARE_LINES = 2
+export NCM_SPARE_EXTRA = 4
+export NCM_SPARE_EXTRA_OFFSET = 40
+endif
+
 # Clock tree
 # CTS_ARGS replaces the stock flags, so the leaf fanout of 8 stands here too.
 # The macros' lead is asked 15% over the plan's 0.4 ns: built on the
