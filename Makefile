@@ -169,7 +169,7 @@ $(DEFS)/3_place.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 	NCM_DB=$< NCM_DEF=$(abspath $@) $(LAYOUT_SCRIPT) flow/write_def.tcl
 
 check-floorplan: $(DEFS)/3_place.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< $(REVISION)
 
 picture: $(DEFS)/3_place.def
 	@mkdir -p $(dir $(PICTURE_FILE))

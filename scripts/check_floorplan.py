@@ -10,11 +10,13 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ncm_flow  # noqa: E402
 
-# Utilization of the room outside the macros after placement. The outline is
-# set for 0.59 on the scan-inserted netlist; placement adds the buffers of
-# repair and of the scan enable tree, so the band reaches further up.
-UTILIZATION_BELOW = 0.02
-UTILIZATION_ABOVE = 0.10
+# Placed utilization of the room outside the macros, by revision: the
+# scan-inserted netlist's share of the fixed room, the growth from repair and
+# the scan enable tree, and the final revision's spare cells
+# (implementation plan, Outline).
+UTILIZATION = {"base": 0.611, "ncm_sinr": 0.632}
+UTILIZATION_TOLERANCE = 0.010
+SPARE_PREFIX = "spare_"
 CENTER_DENSITY_MARGIN = 0.0
 CHAIN_COUNT = 16
 TURNED = {"E", "W", "FE", "FW"}
@@ -180,7 +182,7 @@ def check_pins(checks, layout):
     checks.rule("ports", not missing, ", ".join(missing) or "the plan's ports are there")
 
 
-def check_density(checks, layout, core, macros):
+def check_density(checks, layout, core, macros, revision):
     print("utilization")
     sizes = cell_widths()
     cells = [c for c in layout.components if c["master"] in sizes and c["x"] is not None]
@@ -190,12 +192,15 @@ def check_density(checks, layout, core, macros):
     keepout = sum(area(overlap(h, core)) for h in hard) - macro_area
     room = area(core) - macro_area - keepout
     utilization = cell_area / room
-    target = float(ncm_flow.settings()["NCM_UTILIZATION"])
-    low, high = target - UTILIZATION_BELOW, target + UTILIZATION_ABOVE
+    target = UTILIZATION[revision]
+    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
+    spares = [c for c in cells if c["name"].startswith(SPARE_PREFIX)]
+    spare_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in spares)
     print(f"  cells {len(cells)}, area {cell_area:.1f} um2; core {area(core):.1f}, macros {macro_area:.1f}, "
           f"keep-out {keepout:.1f}, room {room:.1f} um2")
+    print(f"  spare cells {len(spares)}, area {spare_area:.1f} um2 ({spare_area / room:.4f} of the room)")
     checks.rule("utilization", low <= utilization <= high,
-                f"{utilization:.3f} against {target} (from {low:.2f} to {high:.2f})")
+                f"{utilization:.3f} against {target} for {revision} (from {low:.3f} to {high:.3f})")
     strips = sum(area(overlap(pin_strip(m), core)) for m in macros)
     print(f"  without the {PIN_STRIP:g} um pin-edge strips ({strips:.1f} um2): "
           f"{cell_area / (room - strips):.3f}")
@@ -265,7 +270,9 @@ def check_chains(checks, layout):
                             waiting.append(output[(owner, out)])
         return found
 
-    flops = {name for name, master in masters.items() if master in SCAN_FLOPS}
+    # Spare flip-flops lie on no chain until a metal change uses them
+    flops = {name for name, master in masters.items()
+             if master in SCAN_FLOPS and not name.startswith(SPARE_PREFIX)}
     ports = {owner_pin[1]: net for net, pins in by_pin.items() for owner_pin in pins if owner_pin[0] == "PIN"}
     lengths, broken, visited = {}, [], set()
     for index in range(CHAIN_COUNT):
@@ -297,14 +304,17 @@ def check_chains(checks, layout):
     checks.rule("chains", len(lengths) == CHAIN_COUNT and not broken,
                 "; ".join(broken[:4]) or f"{len(lengths)} chains from scan_in to scan_out")
     left = flops - visited
-    checks.rule("every flop", not left, f"{len(left)} scan flops on no chain" if left else f"{len(flops)} scan flops, all on chains")
+    spare_flops = sum(1 for name, master in masters.items() if master in SCAN_FLOPS and name.startswith(SPARE_PREFIX))
+    checks.rule("every flop", not left,
+                f"{len(left)} scan flops on no chain, such as {min(left)}" if left
+                else f"{len(flops)} scan flops, all on chains, and {spare_flops} spare flops")
     if lengths:
         spread = max(lengths.values()) - min(lengths.values())
         checks.rule("balance", spread <= 2, f"{min(lengths.values())} to {max(lengths.values())} cells a chain")
 
 
-def main(def_path, settings_path):
-    print(f"check_floorplan: {def_path}")
+def main(def_path, revision, settings_path):
+    print(f"check_floorplan: {def_path}, revision {revision}")
     layout = ncm_flow.Def(def_path)
     settings = ncm_flow.settings(settings_path)
     core = layout.core()
@@ -315,7 +325,7 @@ def main(def_path, settings_path):
     rows = check_macros(checks, layout, core, macros)
     check_keepouts(checks, layout, macros, rows)
     check_pins(checks, layout)
-    check_density(checks, layout, core, macros)
+    check_density(checks, layout, core, macros, revision)
     check_layers(checks, settings)
     check_chains(checks, layout)
     print(f"check_floorplan: {checks.count - len(checks.failed)} passed, {len(checks.failed)} failed")
@@ -323,6 +333,6 @@ def main(def_path, settings_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: python3 scripts/check_floorplan.py PLACED.def [SETTINGS.mk]")
-    sys.exit(main(sys.argv[1], sys.argv[2] if len(sys.argv) == 3 else ncm_flow.SETTINGS))
+    if len(sys.argv) not in (3, 4) or sys.argv[2] not in UTILIZATION:
+        sys.exit(f"usage: python3 scripts/check_floorplan.py PLACED.def {'|'.join(UTILIZATION)} [SETTINGS.mk]")
+    sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[3] if len(sys.argv) == 4 else ncm_flow.SETTINGS))

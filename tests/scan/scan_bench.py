@@ -7,6 +7,7 @@ from pathlib import Path
 
 CHAINS = 16
 PATTERN_TAIL = 64
+SPARE_PREFIX = "spare_"
 
 
 def net_name(text):
@@ -62,8 +63,8 @@ def read_netlist(path):
             continue
         pins = {}
         for pin, net in re.findall(r"\.(\w+)\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", match.group(3)):
-            if net:
-                pins[pin] = net_name(net)
+            # An open pin is kept, so that a scan flip-flop with an open scan input still counts as one
+            pins[pin] = net_name(net) if net else None
         cells.append((match.group(1), net_name(match.group(2)), pins))
     return ports, cells
 
@@ -81,7 +82,7 @@ class Netlist:
                 unknown.add(master)
                 continue
             for pin, net in pins.items():
-                if pin in outputs[master]:
+                if pin in outputs[master] and net is not None:
                     self.driver[net] = (master, name, pin)
         self.masters = {name: master for master, name, _ in self.cells}
         self.pins = {name: pins for _, name, pins in self.cells}
@@ -91,6 +92,8 @@ class Netlist:
         # Walk back over buffers, inverters and delay cells to the first other driver
         inverted = False
         for _ in range(256):
+            if net is None:
+                return None, None, inverted
             if re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
                 return "constant", net, inverted
             if net not in self.driver:
@@ -112,6 +115,11 @@ def is_scan_flop(pins):
     return "SCD" in pins and "SCE" in pins
 
 
+def is_spare(name):
+    # Spare flip-flops lie on no chain until a metal change uses them
+    return name.startswith(SPARE_PREFIX)
+
+
 def is_latch(pins):
     return "GATE_N" in pins or ("GATE" in pins and "CLK" not in pins)
 
@@ -119,7 +127,7 @@ def is_latch(pins):
 def trace(netlist):
     # Follow each scan output back to its scan input
     errors = []
-    flops = [name for _, name, pins in netlist.cells if is_scan_flop(pins)]
+    flops = [name for _, name, pins in netlist.cells if is_scan_flop(pins) and not is_spare(name)]
     chains = []
     seen = {}
     for chain in range(CHAINS):
@@ -174,7 +182,7 @@ def check_enables(netlist):
     # Every scan flip-flop shifts under scan_en
     errors = []
     for _, name, pins in netlist.cells:
-        if not is_scan_flop(pins):
+        if not is_scan_flop(pins) or is_spare(name):
             continue
         source, pin, inverted = netlist.source(pins["SCE"])
         if source != "port" or pin != "scan_en" or inverted:
@@ -353,7 +361,9 @@ def main():
     print(f"scan: reading {args.netlist}")
     netlist = Netlist(args.netlist, read_directions(args.models))
     macros = ", ".join(sorted(netlist.unknown)) or "none"
+    spares = sum(1 for _, name, pins in netlist.cells if is_scan_flop(pins) and is_spare(name))
     print(f"scan: {len(netlist.cells)} cells, without a model: {macros}")
+    print(f"scan: {spares} spare flip-flops left off the chains by name")
 
     chains, errors = trace(netlist)
     errors += check_enables(netlist)
