@@ -171,6 +171,12 @@ $(DEFS)/3_place.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 check-floorplan: $(DEFS)/3_place.def
 	python3 scripts/check_floorplan.py $< $(REVISION)
 
+# Spare cells of the final layout, and the scan and floorplan checks on
+# copies with faults
+.PHONY: spares-test
+spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares
+
 picture: $(DEFS)/3_place.def
 	@mkdir -p $(dir $(PICTURE_FILE))
 	NCM_DEF=$(abspath $<) NCM_PICTURE=$(abspath $(PICTURE_FILE)) $(PICTURE) flow/picture.tcl

@@ -64,6 +64,7 @@ step final-sources make BUILD="$build" final-sources
 step final-function signoff_open signoff/ncm_sinr.toml "$build/ci/final_function" --only lock,design,bench
 step final-flow make BUILD="$build" final-flow
 step final-floorplan-check make BUILD="$build" final-check-floorplan
+step final-spares make BUILD="$build" final-spares-test
 step identity make BUILD="$build" identity
 step identity-faults tests/identity/run.sh "$build/flow/results/ihp-sg13g2/ncm/base/6_final.def" "$build/ci/identity"
 
