@@ -497,6 +497,44 @@ pin edges), and the center column is 0.584 dense against 0.625 in the wings
 brings the placed utilization to 62.6% (67.8% without the pin-edge rows) and
 the center column to 0.597 against 0.641 (run F01).
 
+The floorplan check holds each revision to its own placed utilization, so
+that a wrong outline or a lost change fails. The figure is the
+scan-inserted netlist's share of the fixed room (3,832,203 um2, the core
+less the macros and their hard rings, as the check measures it), plus the
+growth from repair, port buffers and the scan enable tree that placement
+showed in release 1.0, plus the final revision's spare cells (Spare cells
+below). The band is 0.010 either side of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Item
+     - Base revision
+     - ``ncm_sinr``
+   * - Scan-inserted cell area
+     - 2,246,948 um2
+     - 2,307,857 um2
+   * - Share of the room
+     - 0.586
+     - 0.602
+   * - Growth in placement (R08 and F03)
+     - 0.025
+     - 0.024
+   * - Spare cells
+     -
+     - 0.006 (23,936 um2)
+   * - Placed utilization
+     - 0.611
+     - 0.632
+   * - Band
+     - 0.601 to 0.621
+     - 0.622 to 0.642
+
+Half a band, 0.010 or about 38,000 um2, is less than the 0.016 of the SINR
+change and the 0.02 that an outline at 57% in place of 59% would take off,
+so each revision fails the other's band.
+
 Power grid
 ----------
 
@@ -603,6 +641,202 @@ and the adders, accumulator and code about 1,100. The plan now counts the
 change at about 3,600 cells. It lands in the center column, next to the
 estimator. The outline, pins, macro placement and power grid of the base
 stay as they are; placement, placement blockages and regions may differ.
+
+Spare cells
+-----------
+
+From release 1.1 on, the final revision carries spare cells, so that a late
+change can be made in metal alone, and the base revision keeps its 1.0
+layout. The spares are clusters of library gates, each input tied off by a
+tie cell of its cluster and each output open, named
+``spare_<cluster>_<kind>`` (``spare_avg3_nand2_0``). The flow builds them
+whenever ``NCM_SPARES`` is set, which ``flow/config.mk`` does for every
+revision but base.
+
+Cluster
+~~~~~~~
+
+The first change that the spares must carry clamps the averager's SINR
+register input (``u_est.u_averager.sinr_code[7:0]``) to -23 to +40 dB and
+keeps code -128. With ``s`` the signed code, ``gt`` is ``s > 40`` and ``lt``
+is ``s < -23`` with ``s`` not -128, and the constants 0010_1000 and
+1110_1001 give each bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - Part
+     - Logic
+     - Gates
+   * - ``gt``
+     - ``s[7]`` low and ``s[6:0]`` above 0101000
+     - 8
+   * - ``lt``
+     - ``s[7]`` high, ``s[6:0]`` below 1101001 and not 0
+     - 11
+   * - Bits 3 and 5
+     - ``s | gt | lt``
+     - 3
+   * - Bits 1, 2 and 4
+     - ``s & ~(gt | lt)``
+     - 4
+   * - Bits 0 and 6
+     - ``(s & ~gt) | lt``
+     - 4
+   * - Bit 7
+     - unchanged
+     - 0
+
+That is about 30 gates, nearly all AND and OR of two inputs, which NAND and
+NOR gates with inverters can also form, and no flip-flop. A cluster holds
+26 logic gates, two buffers and the cells that review items L3 to L5 ask
+for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 10 14 30
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs on
+     - Use
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 4 each
+     - high, low, low
+     - any function of two inputs
+   * - ``and2``, ``or2``
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 3 each
+     - high, low
+     - masks such as the clamp's
+   * - ``xor2``, ``xnor2``
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - low
+     - compares and parity
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 2
+     - low
+     - field selects
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - high, low
+     - carry and compare terms
+   * - ``buf1``, ``buf2``
+     - ``sg13g2_buf_1``, ``sg13g2_buf_2``
+     - 1 each
+     - low
+     - a long ECO net
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - low
+     - hold on a new short path (L3)
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - open
+     - an antenna on an ECO net (L4)
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - low
+     - a new register (L5)
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     -
+     - the ties, and constants for a change
+
+A cluster is 33 cells and 352 um2, laid in three rows of 32.16 um. A metal
+change can neither resize nor add a cell, so the delay cell is there for
+hold, and the diode for an ECO net that breaks an antenna ratio at a minimum
+input: a diode that the router's repair inserts is an added cell and fails
+the base-layer comparison. The diode stays unconnected until a change
+connects it.
+
+The flip-flop's clock, data, scan input, scan enable and reset are all on
+the low tie. Held in reset, it reads 0 from power-up, draws no clock power
+and needs no scan shift, and a change that uses it moves its reset to the
+domain's reset with its clock. It is the one exception to full scan: it lies
+on no chain, and the scan and floorplan checks leave ``spare_*`` flip-flops
+out by name.
+
+The clamp fits into two clusters where NAND, NOR and inverters stand in for
+the AND and OR gates that run short, and into three in its plain form.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+One percent of the final revision's placed cell area (2.40 mm2) is about
+24,000 um2, or 68 clusters:
+
+* 56 on a grid over both logic bands, 14 columns 335 um apart and two lines
+  in each band, a quarter and three quarters of the way across it (about
+  195 um apart), clear of the rows along the macro pin edges.
+* 12 more, four beside each of the estimator (its cells outside the
+  averager), the averager's output code registers (``rsrp_code``,
+  ``rsrq_code``, ``sinr_code``) and the register file (the flip-flops of
+  ``ncm_seq`` outside its control and the table), where changes to the
+  report format land. Each four stand 40 um either way of the unit's centre
+  as global placement leaves it (``NCM_SPARE_EXTRA_OFFSET``).
+
+All three units lie in the south half of the centre column, so 28 of the 68
+clusters are in the column. Its density stays below the wings' (0.605
+against 0.646 after placement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region
+     - Clusters
+     - Logic gates and flip-flops
+     - Changes of the clamp's size
+   * - Within 200 um (x + y) of the ``sinr_code`` registers
+     - 11
+     - 286 and 11
+     - four
+   * - A lane's half band (five columns by two lines)
+     - 10
+     - 260 and 10
+     - three
+   * - Any point of a band
+     - the nearest within 261 um, the second within 414 um
+     - 52 and 2
+     - one
+
+Flow
+~~~~
+
+``flow/spares.tcl`` runs in the hook before detailed placement
+(``flow/pre_detail_place.tcl``), after global placement and after the
+resizer's repair of stage 3_4, so no spare is sized or buffered there. Each
+cluster takes the stack of three rows nearest its target that has a free
+span, on the site grid, 10 um clear of the other clusters, the fixed cells
+and the hard blockages. Its cells are placed FIXED, its tie nets are new,
+and ``global_connect`` joins the supplies. The gates, the ties and the tie
+nets are dont-touch, so no later repair, buffering or antenna repair
+touches them. The flip-flops are left free, because the clock tree builder
+stops at a dont-touch flip-flop; with the clock pin tied, a spare flip-flop
+is no sink of the tree. Detailed placement moves the design's cells off the
+clusters. The clusters and their places are listed in ``spares.rpt`` among
+the revision's reports.
+
+``scripts/check_spares.py`` compares the final DEF with the placed DEF. It
+checks that every cluster has the same cells, with a delay cell, a diode, a
+flip-flop and both ties, that every spare is kept, unmoved and FIXED, that
+every input is on a tie of its own cluster and that outputs and diodes are
+open. With ``--near PREFIX`` it lists the clusters nearest the named cells.
+``make final-spares-test`` runs it, the scan trace and the floorplan check
+on the final revision as built and on copies with a design flip-flop left
+off its chain, with the other revision's utilization band, with cells
+removed, and with a spare moved, removed, used or untied.
 
 RTL freeze
 ----------
