@@ -164,7 +164,7 @@ proc spare_find {target_x target_y} {
 
 # Build one cluster in a box
 proc spare_build {name box} {
-  foreach shared {block db cluster_cells rows_at row_width row_height obstacles} {
+  foreach shared {block db cluster_cells rows_at row_width row_height cluster_height obstacles} {
     upvar 1 $shared $shared
   }
   lassign $box x0 y0
@@ -178,6 +178,9 @@ proc spare_build {name box} {
     if {$x + $width > $x0 + $row_width} {
       set x $x0
       set y [expr {$y + $row_height}]
+      if {$y >= $y0 + $cluster_height} {
+        error "spares: cluster $name overflows its box"
+      }
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${name}_$kind]
     $inst setOrient [lindex [dict get $rows_at $y] 0 2]
