@@ -320,7 +320,8 @@ neighboring flip-flops.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, in 16 chains stitched by placement. A
+Every flip-flop is a scan flip-flop, in 16 chains stitched by placement,
+but for the final revision's spare flip-flops (Spare cells below). A
 chain never mixes the ``clk`` and ``axi_clk`` trees without a lockup latch and
 never ends on a synchronizer's first stage. Every lane and every memory has
 its own clock gate, which ``scan_en`` opens.
@@ -690,8 +691,8 @@ is ``s < -23`` with ``s`` not -128, and the constants 0010_1000 and
 
 That is about 30 gates, nearly all AND and OR of two inputs, which NAND and
 NOR gates with inverters can also form, and no flip-flop. A cluster holds
-26 logic gates, two buffers and the cells that review items L3 to L5 ask
-for:
+26 logic gates, two buffers and the cells that a metal-only change needs
+besides gates:
 
 .. list-table::
    :header-rows: 1
@@ -736,17 +737,17 @@ for:
      - ``sg13g2_dlygate4sd3_1``
      - 1
      - low
-     - hold on a new short path (L3)
+     - hold on a new short path
    * - ``diode``
      - ``sg13g2_antennanp``
      - 1
      - open
-     - an antenna on an ECO net (L4)
+     - an antenna on an ECO net
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
      - 1
      - low
-     - a new register (L5)
+     - a new register
    * - ``tiehi``, ``tielo``
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
      - 1 each
