@@ -51,7 +51,7 @@ FROZEN = $(REVISION_BUILD)/frozen/2_floorplan.def
 FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) $(FROZEN) flow/frozen_supply.tcl flow/frozen_rows.tcl
 endif
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl flow/place_guidance.tcl \
-	flow/pre_detail_place.tcl
+	flow/pre_detail_place.tcl flow/spares.tcl
 CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha
 FINAL_INPUTS = $(STAMPS)/route.sha
@@ -197,7 +197,13 @@ $(DEFS)/3_place.def: $(RESULTS)/3_place.odb flow/write_def.tcl
 	NCM_DB=$< NCM_DEF=$(abspath $@) $(LAYOUT_SCRIPT) flow/write_def.tcl
 
 check-floorplan: $(DEFS)/3_place.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< $(REVISION)
+
+# Spare cells of the final layout, and the scan and floorplan checks on
+# copies with faults
+.PHONY: spares-test
+spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares
 
 picture: $(DEFS)/3_place.def
 	@mkdir -p $(dir $(PICTURE_FILE))
