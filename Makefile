@@ -383,3 +383,152 @@ PROGRAMS += sby
 .PHONY: mutant-proofs
 mutant-proofs:
 	tests/formal/run.sh $(BUILD)
+
+# Metal revision ncm_sinr_m1
+# A change in metal alone on the final revision's routed layout: the change's
+# RTL is synthesized onto the spare cells' types, its gates are mapped onto
+# the nearest free spares, and only its nets are routed while every other net
+# keeps its wires. No cell is added, removed, moved or resized.
+M1_REVISION = ncm_sinr_m1
+M1_STAGES = before synth map route splice final netlist after flow
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: $(M1_STAGES:%=m1-%)
+$(M1_STAGES:%=m1-%): m1-%:
+	@$(MAKE) --no-print-directory REVISION=$(M1_REVISION) eco-$*
+
+# The change: a module with a bus in and a bus out, put in front of a
+# register's D pins
+ECO_RTL ?= $(BUILD)/$(M1_REVISION)/rtl/ncm_averager_clamp.sv
+ECO_TOP ?= ncm_averager_clamp
+ECO_IN_PORT = code
+ECO_OUT_PORT = clamped
+ECO_REGISTER ?= u_est.u_averager.sinr_code
+ECO_START ?= $(FINAL_RESULTS)/6_final.def
+ECO_START_DB ?= $(FINAL_RESULTS)/6_final.odb
+ECO_START_NETLIST ?= $(BUILD)/$(FINAL_REVISION)/synth/ncm.v
+ECO_SPARES = spare_*
+ECO_REGION_UM = 200
+ECO_NOT_LOGIC = sg13g2_tie* sg13g2_antenna* sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
+ECO_CORNERS = slow typ fast
+ECO_DIR = $(REVISION_BUILD)/eco
+ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
+
+.PHONY: eco-before eco-synth eco-map eco-route eco-splice eco-final eco-netlist eco-after eco-flow
+
+# Slack, clock balance and the nearest spares before the change
+eco-before:
+	@mkdir -p $(ECO_DIR)/before
+	python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
+		| tee $(ECO_DIR)/before/spares.txt
+	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=before ECO_RESULTS=$(FINAL_RESULTS)
+
+eco-after:
+	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=after ECO_RESULTS=$(RESULTS)
+
+# Each corner in a session of its own, on its own parasitics
+.PHONY: eco-timing
+eco-timing:
+	@mkdir -p $(ECO_DIR)/$(ECO_STAGE)
+	@status=0; for corner in $(ECO_CORNERS); do \
+	  spef=$(abspath $(ECO_DIR)/$(ECO_STAGE))/ncm_$$corner.spef; \
+	  echo "eco-$(ECO_STAGE): $$corner corner parasitics, log in $(LOGS)/eco_$(ECO_STAGE)_$${corner}_spef.log"; \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_spef \
+	    NCM_VIEW_RESULTS=$(ECO_RESULTS) NCM_VIEW_CORNER=$$corner NCM_VIEW_FILE=$$spef > /dev/null \
+	    && test -s $$spef || { tail -20 $(LOGS)/eco_$(ECO_STAGE)_$${corner}_spef.log; exit 1; }; \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_timing \
+	    NCM_ECO_CORNER=$$corner NCM_ECO_REGISTER=$(ECO_REGISTER) NCM_ECO_DB=$(ECO_RESULTS)/6_final.odb \
+	    NCM_ECO_SPEF=$$spef > /dev/null 2>&1 || status=1; \
+	  grep "^eco timing:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_timing.log \
+	    | tee $(ECO_DIR)/$(ECO_STAGE)/timing_$$corner.txt || status=1; \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_clock \
+	    NCM_CLOCK_CORNER=$$corner NCM_CLOCK_DB=$(ECO_RESULTS)/6_final.odb NCM_CLOCK_SPEF=$$spef \
+	    NCM_CLOCK_REGISTER=$(ECO_REGISTER) > /dev/null 2>&1 || status=1; \
+	  grep "^clock:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_clock.log \
+	    | tee $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt || status=1; \
+	  rm -f $$spef; \
+	done; exit $$status
+
+# Synthesis of the change onto the free spares' gate types
+eco-synth: $(ECO_DIR)/change.v
+
+$(ECO_DIR)/change.v: $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
+	@mkdir -p $(@D)
+	@types="$$(python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
+	  --types --except $(ECO_NOT_LOGIC))" || exit 1; \
+	echo "eco-synth: $(ECO_TOP) onto $$types, log in $(@D)/synth.log"; \
+	$(SYNTHESIZE_SPARES) $(abspath $@) $(ECO_TOP) "$$types" $(abspath $(ECO_RTL)) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^ +[0-9]+ .*(cells|sg13g2_)" $(@D)/synth.log
+
+# Gates onto spares, the register's D pins onto the change
+ECO_MAP = python3 scripts/eco_map.py $(ECO_START) $(CELL_LEF) $(ECO_DIR)/change.v $(ECO_REGISTER) \
+	--input $(ECO_IN_PORT) --output $(ECO_OUT_PORT) --spares '$(ECO_SPARES)' --region $(ECO_REGION_UM) \
+	--patched $(ECO_DIR)/patched.def --scratch $(ECO_DIR)/scratch.def --record $(ECO_DIR)/change.json \
+	--avoid $(ECO_DIR)/avoid.txt
+
+eco-map: $(ECO_DIR)/change.v
+	@touch $(ECO_DIR)/avoid.txt
+	$(ECO_MAP)
+
+# The change's nets routed, every other net held
+# A spare's open output may lie under another net's wires, which the router
+# must not move. Such a spare is left out and the change mapped again.
+ECO_ROUTE_TRIES = 4
+
+eco-route: $(ECO_DIR)/routed.def
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) scripts/eco_map.py scripts/eco_def.py flow/eco_route.tcl
+	@rm -f $@ $(ECO_DIR)/avoid.txt
+	@touch $(ECO_DIR)/avoid.txt
+	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  echo "eco-route: mapping, try $$try, log in $(ECO_DIR)/map.txt"; \
+	  $(ECO_MAP) > $(ECO_DIR)/map.txt || { cat $(ECO_DIR)/map.txt; exit 1; }; \
+	  echo "eco-route: routing, log in $(LOGS)/eco_route.log"; \
+	  if $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	      NCM_ECO_SCRATCH_DEF=$(abspath $(ECO_DIR)/scratch.def) NCM_ECO_ROUTED_DEF=$(abspath $@) \
+	      NCM_ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" > /dev/null 2>&1 && test -s $@; then \
+	    cat $(ECO_DIR)/map.txt; \
+	    grep -E "^eco route:|Number of violations|ANT-000" $(LOGS)/eco_route.log | tail -8; \
+	    exit 0; \
+	  fi; \
+	  $(ECO_BLOCKED_PINS) $(LOGS)/eco_route.log > $(ECO_DIR)/blocked.txt; \
+	  test -s $(ECO_DIR)/blocked.txt || { tail -30 $(LOGS)/eco_route.log; exit 1; }; \
+	  sed 's/^/eco-route: shut in: /' $(ECO_DIR)/blocked.txt; \
+	  cat $(ECO_DIR)/blocked.txt >> $(ECO_DIR)/avoid.txt; \
+	done; echo "eco-route: FAIL  no route after $(ECO_ROUTE_TRIES) tries"; exit 1
+
+# Wiring of the change into the patched layout
+eco-splice: $(ECO_DIR)/spliced.def
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/routed.def scripts/eco_splice.py
+	python3 scripts/eco_splice.py $(ECO_START) $(ECO_DIR)/patched.def $< $(ECO_DIR)/change.json $@ \
+		> $(ECO_DIR)/splice.txt || { cat $(ECO_DIR)/splice.txt; rm -f $@; exit 1; }
+	@cat $(ECO_DIR)/splice.txt
+
+# The spliced layout as the fill stage of its own flow variant, then the
+# flow's final report and GDS merge
+eco-final: $(ECO_DIR)/final.done
+
+$(ECO_DIR)/final.done: $(ECO_DIR)/spliced.def flow/eco_load.tcl
+	@mkdir -p $(RESULTS)
+	cp $(FINAL_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	@$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=eco_load \
+		NCM_ECO_DEF=$(abspath $<) NCM_ECO_DB=$(RESULTS)/6_1_fill.odb > /dev/null \
+		|| { tail -20 $(LOGS)/eco_load.log; exit 1; }
+	$(FLOW) do-6_report do-gds
+	python3 scripts/eco_same_def.py $< $(RESULTS)/6_final.def
+	@touch $@
+
+# Comparison netlist: the final revision's synthesized netlist with the change
+# The file is the revision's synthesized netlist, so it is written here
+# without a rule of its own.
+eco-netlist: $(ECO_DIR)/change.v
+	@mkdir -p $(dir $(NETLIST))
+	python3 scripts/eco_netlist.py $(ECO_START_NETLIST) $< $(ECO_REGISTER) $(NETLIST) --input $(ECO_IN_PORT) \
+		--output-port $(ECO_OUT_PORT)
+
+eco-flow:
+	@$(MAKE) --no-print-directory eco-before
+	@$(MAKE) --no-print-directory eco-final eco-netlist
+	@$(MAKE) --no-print-directory eco-after

@@ -120,6 +120,19 @@ foreach clock [lsort $names] {
   dict set clocks $clock flop_pins $flops
 }
 
+# One register's flip-flops, where asked
+set register [ncm_limit NCM_CLOCK_REGISTER ""]
+if {$register ne ""} {
+  set figures [ncm_figures [get_pins -quiet "$register\\\[*\\\]\$*/CLK"]]
+  if {$figures eq {}} {
+    ncm_check 0 "$register has no clock pins"
+  } else {
+    puts [format "clock: %-8s %-7s %6d %7.3f %7.3f %7.3f %7.3f %7.3f" [lindex [split $register .] end] flops \
+      [dict get $figures count] [dict get $figures min] [dict get $figures mean] \
+      [dict get $figures max] [dict get $figures skew] [dict get $figures slew]]
+  }
+}
+
 # Macros against their read registers
 # A macro's neighbours are the registers at its read data pins, in the same
 # wrapper: the ones whose paths the lead serves.
