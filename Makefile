@@ -409,6 +409,9 @@ ECO_START_DB ?= $(FINAL_RESULTS)/6_final.odb
 ECO_START_NETLIST ?= $(BUILD)/$(FINAL_REVISION)/synth/ncm.v
 ECO_SPARES = spare_*
 ECO_REGION_UM = 200
+# Nets of the change that the antenna check finds over a ratio get a spare
+# diode each
+ECO_DIODE_NETS ?=
 ECO_NOT_LOGIC = sg13g2_tie* sg13g2_antenna* sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
 ECO_CORNERS = slow typ fast
 ECO_DIR = $(REVISION_BUILD)/eco
@@ -465,7 +468,7 @@ $(ECO_DIR)/change.v: $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spa
 ECO_MAP = python3 scripts/eco_map.py $(ECO_START) $(CELL_LEF) $(ECO_DIR)/change.v $(ECO_REGISTER) \
 	--input $(ECO_IN_PORT) --output $(ECO_OUT_PORT) --spares '$(ECO_SPARES)' --region $(ECO_REGION_UM) \
 	--patched $(ECO_DIR)/patched.def --scratch $(ECO_DIR)/scratch.def --record $(ECO_DIR)/change.json \
-	--avoid $(ECO_DIR)/avoid.txt
+	--avoid $(ECO_DIR)/avoid.txt $(if $(ECO_DIODE_NETS),--diode-nets $(ECO_DIODE_NETS))
 
 eco-map: $(ECO_DIR)/change.v
 	@touch $(ECO_DIR)/avoid.txt

@@ -29,11 +29,21 @@ puts "eco route: [llength $open_nets] nets without wiring: [join $open_nets { }]
 # Route them
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1]
 if {[info exists ::env(NCM_ECO_ROUTE_ARGS)]} {
   lappend route_args {*}$::env(NCM_ECO_ROUTE_ARGS)
 }
 detailed_route {*}$route_args
+
+# Stop on violations or opens
+if {[file size $drc_report] > 0} {
+  error "eco route: violations left, see $drc_report"
+}
+if {![design_is_routed]} {
+  error "eco route: nets left open"
+}
+puts "eco route: no violation, no open"
 
 # Antennas on the routed change
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

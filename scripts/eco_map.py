@@ -49,6 +49,8 @@ def main():
     parser.add_argument("--scratch", required=True, help="the same with every other net fixed, for the router")
     parser.add_argument("--record", required=True, help="JSON record of the change")
     parser.add_argument("--avoid", help="file of INSTANCE/PIN lines: spares that the router could not reach")
+    parser.add_argument("--diode-nets", nargs="*", default=[], help="nets of the change that get a spare diode")
+    parser.add_argument("--diode", default="sg13g2_antennanp", help="antenna diode cell")
     args = parser.parse_args()
 
     print("map: reading %s" % args.def_file, flush=True)
@@ -120,6 +122,23 @@ def main():
             lost.setdefault(data_nets[bit], []).append((flop, "D"))
             gained.setdefault(new, []).append((flop, "D"))
 
+    # Give the nets that break an antenna rule the nearest free diode
+    diodes = {}
+    for wanted in args.diode_nets:
+        net = next((name for name in gained if unescape(name) == wanted), None)
+        if net is None:
+            sys.exit("map: %s is no net of the change" % wanted)
+        points = [centre(layout, cells, instance) for instance, _ in gained[net] if instance in layout.components]
+        point_net = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        choice = next((entry for entry in by_distance(layout, cells, spares, point_net)
+                       if entry[2] == args.diode and entry[1] not in taken), None)
+        if choice is None:
+            sys.exit("map: no free %s for %s" % (args.diode, unescape(net)))
+        taken.add(choice[1])
+        diodes[unescape(net)] = unescape(choice[1])
+        gained[net].append((choice[1], "A"))
+        print("map: diode  %-16s -> %-36s %6.1f um from its net" % (unescape(net), unescape(choice[1]), choice[0]))
+
     # Rebuild the touched nets without wiring
     nets = dict(layout.nets)
     order = list(layout.net_order)
@@ -176,6 +195,7 @@ def main():
         "nets": [unescape(net) for net in routed],
         "nets_dropped": [unescape(net) for net in removed],
         "spares_left_out": sorted(avoided),
+        "diodes": diodes,
     }
     with open(args.record, "w") as stream:
         json.dump(record, stream, indent=1)
