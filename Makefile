@@ -430,6 +430,8 @@ eco-after:
 	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=after ECO_RESULTS=$(RESULTS)
 
 # Each corner in a session of its own, on its own parasitics
+# A clock check that fails is reported and does not stop the change: the
+# change leaves the tree as it is, and before and after are compared.
 .PHONY: eco-timing
 eco-timing:
 	@mkdir -p $(ECO_DIR)/$(ECO_STAGE)
@@ -446,9 +448,9 @@ eco-timing:
 	    | tee $(ECO_DIR)/$(ECO_STAGE)/timing_$$corner.txt || status=1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_clock \
 	    NCM_CLOCK_CORNER=$$corner NCM_CLOCK_DB=$(ECO_RESULTS)/6_final.odb NCM_CLOCK_SPEF=$$spef \
-	    NCM_CLOCK_REGISTER=$(ECO_REGISTER) > /dev/null 2>&1 || status=1; \
-	  grep "^clock:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_clock.log \
-	    | tee $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt || status=1; \
+	    NCM_CLOCK_REGISTER=$(ECO_REGISTER) > /dev/null 2>&1; \
+	  grep "^clock:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_clock.log | tee $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt; \
+	  grep -Eq "^clock: $$corner corner (passed|FAILED)" $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt || status=1; \
 	  rm -f $$spef; \
 	done; exit $$status
 
