@@ -457,6 +457,9 @@ eco-timing:
 # Synthesis of the change onto the free spares' gate types
 eco-synth: $(ECO_DIR)/change.v
 
+$(ECO_RTL):
+	@$(MAKE) --no-print-directory m1-sources
+
 $(ECO_DIR)/change.v: $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
 	@mkdir -p $(@D)
 	@types="$$(python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
