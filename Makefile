@@ -405,7 +405,6 @@ ECO_IN_PORT = code
 ECO_OUT_PORT = clamped
 ECO_REGISTER ?= u_est.u_averager.sinr_code
 ECO_START ?= $(FINAL_RESULTS)/6_final.def
-ECO_START_DB ?= $(FINAL_RESULTS)/6_final.odb
 ECO_START_NETLIST ?= $(BUILD)/$(FINAL_REVISION)/synth/ncm.v
 ECO_SPARES = spare_*
 ECO_REGION_UM = 200
@@ -423,7 +422,8 @@ ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
 eco-before:
 	@mkdir -p $(ECO_DIR)/before
 	python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
-		| tee $(ECO_DIR)/before/spares.txt
+		> $(ECO_DIR)/before/spares.txt || { cat $(ECO_DIR)/before/spares.txt; exit 1; }
+	@cat $(ECO_DIR)/before/spares.txt
 	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=before ECO_RESULTS=$(FINAL_RESULTS)
 
 eco-after:
@@ -486,7 +486,14 @@ ECO_ROUTE_TRIES = 4
 
 eco-route: $(ECO_DIR)/routed.def
 
-$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) scripts/eco_map.py scripts/eco_def.py flow/eco_route.tcl
+# Rewritten only when the list changes, so that a new list maps and routes
+# the change again
+$(ECO_DIR)/diode_nets.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_DIODE_NETS)" | cmp -s - $@ || echo "$(ECO_DIODE_NETS)" > $@
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) $(ECO_DIR)/diode_nets.txt scripts/eco_map.py \
+		scripts/eco_def.py flow/eco_route.tcl
 	@rm -f $@ $(ECO_DIR)/avoid.txt
 	@touch $(ECO_DIR)/avoid.txt
 	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \

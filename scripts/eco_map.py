@@ -8,7 +8,7 @@ import re
 import sys
 
 from eco_def import Def, read_lef_cells, unescape, unrouted_net
-from eco_spares import by_distance, centre, find_registers, free_spares, register_centre
+from eco_spares import by_distance, centre, find_registers, free_spares, register_centre, tie_nets
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
@@ -83,12 +83,31 @@ def main():
             spares.pop(name, None)
     ranked = [entry for entry in by_distance(layout, cells, spares, point) if entry[0] <= args.region]
     placement = {}
+    # A tie cell must keep one load: left with none, its output is open and
+    # the netlist comparison of the frozen check counts it as removed.
+    loads = {net: len(layout.nets[net].pins) - 1 for net in tie_nets(layout)}
+
+    def tie_pins(spare):
+        pins = {}
+        for pin, direction in cells[layout.components[spare][0]]["pins"].items():
+            net = layout.pin_net.get((spare, pin))
+            if direction == "INPUT" and net in loads:
+                pins[net] = pins.get(net, 0) + 1
+        return pins
+
+    def usable(entry, master):
+        if entry[2] != master or entry[1] in taken:
+            return False
+        return all(loads[net] - count >= 1 for net, count in tie_pins(entry[1]).items())
+
     taken = set()
     for name, master, _ in gates:
-        choice = next((entry for entry in ranked if entry[2] == master and entry[1] not in taken), None)
+        choice = next((entry for entry in ranked if usable(entry, master)), None)
         if choice is None:
             sys.exit("map: no free %s within %.0f um of the register" % (master, args.region))
         taken.add(choice[1])
+        for net, count in tie_pins(choice[1]).items():
+            loads[net] -= count
         placement[name] = choice
         print("map: %-6s %-16s -> %-36s %6.1f um" % (name, master, unescape(choice[1]), choice[0]))
 
@@ -143,7 +162,6 @@ def main():
     nets = dict(layout.nets)
     order = list(layout.net_order)
     touched = sorted(set(gained) | set(lost))
-    removed = []
     for net in touched:
         if net in layout.nets:
             pins = [pin for pin in layout.nets[net].pins if pin not in lost.get(net, [])]
@@ -154,22 +172,15 @@ def main():
             # order, so that a database written from the DEF gives it back.
             bisect.insort(order, net)
         if len(pins) < 2:
-            # A tie net that lost its last load is dropped, so that no net
-            # is left with a driver alone.
-            del nets[net]
-            order.remove(net)
-            removed.append(net)
-            continue
+            sys.exit("map: net %s would be left with %d pin" % (unescape(net), len(pins)))
         use = "SIGNAL"
         if net in layout.nets and "+ USE " in layout.nets[net].text():
             use = layout.nets[net].text().split("+ USE ", 1)[1].split()[0]
         nets[net] = unrouted_net(net, pins, use)
-    routed = [net for net in touched if net not in removed]
+    routed = touched
     for net in routed:
         print("map: net %-40s %d pins%s" % (unescape(net), len(nets[net].pins),
                                             "" if net in layout.nets else ", new"))
-    for net in removed:
-        print("map: net %-40s dropped, no load left" % unescape(net))
 
     print("map: writing %s" % args.patched, flush=True)
     layout.write(args.patched, nets, order)
@@ -193,13 +204,12 @@ def main():
         "gates": {name: {"type": master, "spare": unescape(placement[name][1]),
                          "distance_um": round(placement[name][0], 2)} for name, master, _ in gates},
         "nets": [unescape(net) for net in routed],
-        "nets_dropped": [unescape(net) for net in removed],
         "spares_left_out": sorted(avoided),
         "diodes": diodes,
     }
     with open(args.record, "w") as stream:
         json.dump(record, stream, indent=1)
-    print("map: %d gates on spares, %d nets to route, %d dropped" % (len(gates), len(routed), len(removed)))
+    print("map: %d gates on spares, %d nets to route" % (len(gates), len(routed)))
     return 0
 
 

@@ -70,7 +70,7 @@ def main():
     changed = sorted(name for name in set(start.nets) | set(result.nets)
                      if name not in start.nets or name not in result.nets
                      or start.nets[name].text() != result.nets[name].text())
-    outside = [name for name in changed if name not in change and unescape(name) not in record.get("nets_dropped", [])]
+    outside = [name for name in changed if name not in change]
     before_nets = start.lines[:start.nets_start]
     after_nets = result.lines[:result.nets_start]
     if before_nets != after_nets or start.lines[start.nets_end:] != result.lines[result.nets_end:]:
