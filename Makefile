@@ -111,6 +111,9 @@ $(M1_SOURCES)/patched: $(BUILD)/stamps/m1_sources.sha | $(FINAL_SOURCES)/patched
 m1-clamp-tests: m1-sources
 	@MAKE="$(MAKE)" tests/clamp/run.sh $(M1_SOURCES)/clamp $(FINAL_SOURCES) $(M1_SOURCES)
 
+# The metal revision is no run of the flow: its netlist and layout come from
+# the change on the final revision's routed layout (eco-flow below).
+ifneq ($(REVISION),ncm_sinr_m1)
 # Synthesis
 synth: $(NETLIST)
 
@@ -188,6 +191,7 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sha
 	$(FLOW) do-final do-gds
+endif
 
 # DEF of the placed layout, for the checks and the picture
 def: $(DEFS)/3_place.def
@@ -286,46 +290,59 @@ ir-report: $(RESULTS)/6_final.odb
 		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
 	@cat $(REPORTS)/ir_report.rpt
 
-# Floorplan identity of the two revisions
+# Floorplan identity of the three revisions
 FINAL_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(FINAL_REVISION)
+M1_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/ncm_sinr_m1
 
 .PHONY: identity
 identity:
 	@$(MAKE) --no-print-directory REVISION=base final
 	@$(MAKE) --no-print-directory final-final
+	@$(MAKE) --no-print-directory m1-flow
 	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.def
+	python3 scripts/check_identity.py $(FINAL_RESULTS)/6_final.def $(M1_RESULTS)/6_final.def
 
-# Whole sign-off of both revisions from a clean build, with the project's
-# own checks
-# The two sign-off runs overlap, four threads each: the kit's first extra
-# DRC rule set runs on one thread for over two hours in each, and a run
-# needs up to about 15 GB in its first half hour and 17 GB in its DRC, so
-# the second starts once the first is past its busiest part.
-# SIGNOFF_FLAGS=--release runs both against the release bars.
+# Whole sign-off of the three revisions from a clean build, with the
+# project's own checks
+# Each sign-off run takes four threads and needs up to about 15 GB in its
+# first half hour and 17 GB in its DRC, so no more than two run at once on
+# 48 GB: the final revision's starts once the base's is past its busiest
+# part, and the metal revision's when the base's ends.
+# SIGNOFF_FLAGS=--release runs all three against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
+FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
+M1_CHECKS = scan-test reset-test equiv ir-report clock-report views
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff clean-all
+.PHONY: signoff clean-all $(M1_CHECKS:%=m1-%)
 clean-all: clean
-	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/stamps/final_sources.sha
+	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/ncm_sinr_m1 $(BUILD)/stamps/final_sources.sha \
+		$(BUILD)/stamps/m1_sources.sha
+
+$(M1_CHECKS:%=m1-%): m1-%: m1-sources
+	@$(MAKE) --no-print-directory REVISION=ncm_sinr_m1 $*
 
 signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) flow
 	$(MAKE) BUILD=$(BUILD) final-flow
+	$(MAKE) BUILD=$(BUILD) m1-flow
 	$(MAKE) BUILD=$(BUILD) $(OWN_CHECKS)
-	$(MAKE) BUILD=$(BUILD) $(addprefix final-,$(OWN_CHECKS))
+	$(MAKE) BUILD=$(BUILD) $(FINAL_CHECKS)
+	$(MAKE) BUILD=$(BUILD) $(M1_CHECKS:%=m1-%)
 	$(MAKE) BUILD=$(BUILD) identity
 	@mkdir -p $(BUILD)/signoff
-	@echo "signoff: both revisions, logs in $(BUILD)/signoff/ncm.log and $(BUILD)/signoff/ncm_sinr.log"
-	@signoff run signoff/ncm.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
+	@echo "signoff: three revisions, logs in $(BUILD)/signoff/"
+	@$(SIGNOFF_RUN) signoff/ncm.toml > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
 	  sleep $(SIGNOFF_STAGGER_S); \
-	  signoff run signoff/$(FINAL_REVISION).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-	    > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1; \
-	  final=$$?; wait $$base; base=$$?; \
-	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log; \
-	  [ $$base -eq 0 ] && [ $$final -eq 0 ]
+	  $(SIGNOFF_RUN) signoff/$(FINAL_REVISION).toml > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1 & final=$$!; \
+	  wait $$base; base=$$?; \
+	  $(SIGNOFF_RUN) signoff/ncm_sinr_m1.toml > $(BUILD)/signoff/ncm_sinr_m1.log 2>&1; m1=$$?; \
+	  wait $$final; final=$$?; \
+	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log $(BUILD)/signoff/ncm_sinr_m1.log; \
+	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ]
 
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast
@@ -595,3 +612,11 @@ eco-flow:
 	@$(MAKE) --no-print-directory eco-before
 	@$(MAKE) --no-print-directory eco-final eco-netlist
 	@$(MAKE) --no-print-directory eco-after
+
+# The metal revision's netlist and layout, for its checks and views
+ifeq ($(REVISION),$(M1_REVISION))
+$(NETLIST): $(ECO_DIR)/change.v
+	@$(MAKE) --no-print-directory eco-netlist
+
+$(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
+endif
