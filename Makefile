@@ -51,8 +51,8 @@ FROZEN = $(REVISION_BUILD)/frozen/2_floorplan.def
 FLOORPLAN_INPUTS = $(FLOORPLAN_COMMON) $(FROZEN) flow/frozen_supply.tcl flow/frozen_rows.tcl
 endif
 PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl flow/place_guidance.tcl \
-	flow/pre_detail_place.tcl flow/spares.tcl
-CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl
+	flow/pre_detail_place.tcl
+CTS_INPUTS = $(STAMPS)/place.sha flow/post_cts.tcl flow/spares.tcl
 ROUTE_INPUTS = $(STAMPS)/cts.sha
 FINAL_INPUTS = $(STAMPS)/route.sha
 
@@ -201,9 +201,16 @@ check-floorplan: $(DEFS)/3_place.def
 
 # Spare cells of the final layout, and the scan and floorplan checks on
 # copies with faults
+# The spares are built after the clock tree, so their places are read from
+# the layout of that stage.
 .PHONY: spares-test
-spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v
-	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares
+spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(DEFS)/4_cts.def
+	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares \
+		$(DEFS)/4_cts.def
+
+$(DEFS)/4_cts.def: $(RESULTS)/4_cts.odb flow/write_def.tcl
+	@mkdir -p $(@D)
+	NCM_DB=$< NCM_DEF=$(abspath $@) $(LAYOUT_SCRIPT) flow/write_def.tcl
 
 picture: $(DEFS)/3_place.def
 	@mkdir -p $(dir $(PICTURE_FILE))

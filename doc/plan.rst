@@ -788,7 +788,7 @@ One percent of the final revision's placed cell area (2.40 mm2) is about
   ``rsrq_code``, ``sinr_code``) and the register file (the flip-flops of
   ``ncm_seq`` outside its control and the table), where changes to the
   report format land. Each four stand 40 um either way of the unit's centre
-  as global placement leaves it (``NCM_SPARE_EXTRA_OFFSET``).
+  as the placement leaves it (``NCM_SPARE_EXTRA_OFFSET``).
 
 All three units lie in the south half of the centre column, so 28 of the 68
 clusters are in the column. Its density stays below the wings' (0.605
@@ -818,21 +818,30 @@ against 0.646 after placement).
 Flow
 ~~~~
 
-``flow/spares.tcl`` runs in the hook before detailed placement
-(``flow/pre_detail_place.tcl``), after global placement and after the
-resizer's repair of stage 3_4, so no spare is sized or buffered there. Each
-cluster takes the stack of three rows nearest its target that has a free
+``flow/spares.tcl`` runs in the hook after the clock tree
+(``flow/post_cts.tcl``), before the ``axi_clk`` delay chain and that stage's
+repair, so the tree is built on the same placement as without spares and no
+spare is sized or buffered. Each cluster takes the stack of three rows nearest its target that has a free
 span, on the site grid, 10 um clear of the other clusters, the fixed cells
 and the hard blockages. Its cells are placed FIXED, its tie nets are new,
 and ``global_connect`` joins the supplies. The gates, the ties and the tie
 nets are dont-touch, so no later repair, buffering or antenna repair
 touches them. The flip-flops are left free, because the clock tree builder
 stops at a dont-touch flip-flop; with the clock pin tied, a spare flip-flop
-is no sink of the tree. Detailed placement moves the design's cells off the
-clusters. The clusters and their places are listed in ``spares.rpt`` among
-the revision's reports.
+is no sink of the tree. Detailed placement then moves the design's cells
+and clock buffers off the clusters, by at most about 20 um. The clusters and
+their places are listed in ``spares.rpt`` among the revision's reports.
 
-``scripts/check_spares.py`` compares the final DEF with the placed DEF. It
+The spares must not be built before the clock tree. The tree builder treats
+their fixed cells as obstructions, and its top levels change with them and
+with every cell that detailed placement moves aside. Built before detailed
+placement, they moved the first branch of the ``clk`` tree about 1 mm east,
+so that the branch to the west wing's macros became the longest. With the
+macros' clock lead of 0.46 ns every flip-flop was then delayed to match, and
+the tree grew from 17 to 22 levels and about 0.5 ns of insertion delay.
+
+``scripts/check_spares.py`` compares the final DEF with the DEF of the
+clock tree stage (``4_cts.def``), where the spares are first placed. It
 checks that every cluster has the same cells, with a delay cell, a diode, a
 flip-flop and both ties, that every spare is kept, unmoved and FIXED, that
 every input is on a tie of its own cluster and that outputs and diodes are

@@ -97,7 +97,7 @@ export POST_DETAIL_PLACE_TCL = $(NCM_ROOT)/flow/place_report.tcl
 
 # Spare cells
 # The final revision carries clusters of spare gates for metal-only changes,
-# built after global placement; the base revision keeps its 1.0 layout.
+# built after the clock tree; the base revision keeps its 1.0 layout.
 ifneq ($(NCM_REVISION),base)
 export NCM_SPARES = 1
 export NCM_SPARE_COLUMNS = 14

@@ -2,6 +2,17 @@
 
 source $::env(NCM_ROOT)/flow/clock_balance.tcl
 
+# Spare cells, on the placement that the tree was built for
+# The tree builder treats fixed cells as obstructions and reacts to every
+# cell that they push aside, so spares placed before it moved the top of the
+# tree and made it 0.5 ns later. Built now, they only move the cells under
+# their clusters, which the placer legalizes here.
+if {[info exists ::env(NCM_SPARES)] && $::env(NCM_SPARES)} {
+  source $::env(NCM_ROOT)/flow/spares.tcl
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Clock pins in step
 # The chip drives both clock pins from one balanced point, so the AXI clock,
 # whose tree is far shallower, is delayed at its pin to the core clock's

@@ -10,8 +10,3 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "guidance: lifted $count partial blockages"
-
-# Spare cells, fixed before the detailed placer runs
-if {[info exists ::env(NCM_SPARES)] && $::env(NCM_SPARES)} {
-  source $::env(NCM_ROOT)/flow/spares.tcl
-}

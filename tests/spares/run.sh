@@ -10,12 +10,13 @@ placed_def=${1:-$root/build/ncm_sinr/def/3_place.def}
 final_def=${2:-$results/6_final.def}
 netlist=${3:-$results/6_final.v}
 work=${4:-$root/build/ncm_sinr/spares}
+spares_def=${5:-$placed_def}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 faults="python3 $root/tests/spares/faults.py"
 passed=0
 failed=0
 
-for input in "$placed_def" "$final_def" "$netlist"; do
+for input in "$placed_def" "$final_def" "$netlist" "$spares_def"; do
   if [ ! -s "$input" ]; then
     echo "spares test: no file at $input"
     exit 1
@@ -53,7 +54,7 @@ scan() {
 }
 
 spares() {
-  python3 "$root/scripts/check_spares.py" "$placed_def" "$1"
+  python3 "$root/scripts/check_spares.py" "$spares_def" "$1"
 }
 
 # Checks on the layout as built
