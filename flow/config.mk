@@ -127,7 +127,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(NCM_ROOT)/flow/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(NCM_ROOT)/flow/post_detail_route.tcl
+ifeq ($(NCM_REVISION),base)
 export NCM_ROUTED_HOLD_MARGIN = 0.05
+else
+# Sign-off's fast corner takes 0.88 times the capacitance that the routed
+# repair extracts with, which leaves hold paths about 19 ps worse than seen.
+export NCM_ROUTED_HOLD_MARGIN = 0.07
+endif
 
 # Antennas
 # The stock repair after global routing keeps no margin; the hook repairs
