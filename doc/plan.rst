@@ -791,8 +791,8 @@ One percent of the final revision's placed cell area (2.40 mm2) is about
   as the placement leaves it (``NCM_SPARE_EXTRA_OFFSET``).
 
 All three units lie in the south half of the centre column, so 28 of the 68
-clusters are in the column. Its density stays below the wings' (0.605
-against 0.646 after placement).
+clusters are in the column. Its density stays below the wings' (0.597
+against 0.641 after placement, before the spares are built).
 
 .. list-table::
    :header-rows: 1
