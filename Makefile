@@ -250,6 +250,7 @@ RESET_NETLIST ?= $(NETLIST)
 SCAN_DIR = $(REVISION_BUILD)/scan
 RESET_DIR = $(REVISION_BUILD)/reset
 EQUIV_DIR = $(REVISION_BUILD)/equiv
+EQUIV_STAGES = $(dir $(NETLIST))stages
 
 .PHONY: scan-test reset-test equiv
 
@@ -270,7 +271,7 @@ reset-test: $(RESET_NETLIST)
 	$(call simulate,$(RESET_DIR)/files.f,ncm_reset_tb)
 
 equiv: $(FINAL_NETLIST) $(NETLIST)
-	@$(EQUIVALENCE) $(EQUIV_DIR) $(FINAL_NETLIST) $(NETLIST) $(dir $(NETLIST))stages $(SOURCES)
+	@$(EQUIVALENCE) $(EQUIV_DIR) $(FINAL_NETLIST) $(NETLIST) $(EQUIV_STAGES) $(SOURCES)
 
 # Unit checks for the mutants that the top-level bench cannot see
 # Each bench runs on the revision's RTL and on a copy with its mutant.
@@ -600,6 +601,7 @@ eco-final: $(ECO_DIR)/final.done
 $(ECO_DIR)/final.done: $(ECO_DIR)/spliced.def flow/eco_load.tcl
 	@mkdir -p $(RESULTS)
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(FINAL_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
 	@$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=eco_load \
 		NCM_ECO_DEF=$(abspath $<) NCM_ECO_DB=$(RESULTS)/6_1_fill.odb > /dev/null \
 		|| { tail -20 $(LOGS)/eco_load.log; exit 1; }
@@ -626,4 +628,8 @@ $(NETLIST): $(ECO_DIR)/change.v
 	@$(MAKE) --no-print-directory eco-netlist
 
 $(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
+
+# The change's own synthesis leaves no stages, and the rest of the netlist
+# is the final revision's, whose stages guide the proof.
+EQUIV_STAGES = $(BUILD)/$(FINAL_REVISION)/synth/stages
 endif

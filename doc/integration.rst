@@ -8,7 +8,7 @@ interface specification, and the floorplan, clocking and grid in the plan.
 Revisions
 ---------
 
-The block comes in two revisions with the same pins, outline, macros and
+The block comes in three revisions with the same pins, outline, macros and
 power grid:
 
 .. list-table::
@@ -22,18 +22,32 @@ power grid:
    * - ``ncm_sinr``
      - ``CAND_POWER[i]`` bits [15:8] hold the candidate's NRS SINR in dB
        (interface specification, NRS SINR), and ``INFO`` bit 16 reads 1.
-       Its netlist, placement and routing are its own; its die, rows, pins
-       (name, layer, shape, position), macros (instance, master, place,
-       orientation) and supply wires on Metal5 and TopMetal1 are the base
-       revision's, which ``make identity`` checks on the two final DEFs.
+       Its netlist, placement and routing are its own, and it carries 68
+       clusters of spare cells (``spare_*``) for metal-only changes. Its
+       die, rows, pins (name, layer, shape, position), macros (instance,
+       master, place, orientation) and supply wires on Metal5 and TopMetal1
+       are the base revision's, which ``make identity`` checks on the two
+       final DEFs.
+   * - ``ncm_sinr_m1``
+     - The SINR field is clamped to -23 to +40 dB, with -128 kept
+       (interface specification, Metal revision). It is ``ncm_sinr`` with
+       21 spare gates connected in metal: every cell, place and layer below
+       the first metal is the final revision's, and ``INFO`` reads the same.
+       ``make identity`` checks it against ``ncm_sinr`` as above.
+
+The spare flip-flops lie on no scan chain, and their clock, data and reset
+pins are tied low. The chip's test program sees the same 16 chains of the
+same lengths in ``ncm_sinr`` and ``ncm_sinr_m1``.
 
 Views
 -----
 
 ``make views`` writes the base revision's hand-off views into
-``build/views/``, and ``make final-views`` the final revision's into
-``build/ncm_sinr/views/``. ``make signoff`` rebuilds both revisions from a
-clean build, runs the project's own checks on both and the sign-off of each.
+``build/views/``, ``make final-views`` the final revision's into
+``build/ncm_sinr/views/`` and ``make m1-views`` the metal revision's into
+``build/ncm_sinr_m1/views/``. ``make signoff`` rebuilds the three revisions
+from a clean build, runs the project's own checks on each and the sign-off
+of each.
 
 .. list-table::
    :header-rows: 1

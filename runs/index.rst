@@ -134,6 +134,46 @@ A release is named by the commit that its ``make signoff`` ran at. Release
      - 0
      - 2.462
      - f01_final_revision.rst
+   * - R09
+     - 8880b97
+     - worst-path excerpts of the release sign-off folders, no build
+     - +0.387
+     - 0
+     - +0.069
+     - n/a
+     - n/a
+     - 2.408
+     - r09_worst_paths.rst
+   * - R10
+     - 94c7580
+     - flow, final flow, views by mode and IR bound of both revisions; layouts as R06 and F01
+     - +0.387
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2.408
+     - r10_views_and_ir.rst
+   * - F04
+     - 313efb5
+     - final revision with spares built before detailed placement; sign-off timing and layout groups pass, own clock report fails
+     - +0.383
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 2.489
+     - f04_spare_cells.rst
+   * - F05
+     - 59fb5aa
+     - spares built after the clock tree, routed hold margin 0.07 ns; clock report passes
+     - +0.398
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 2.481
+     - f04_spare_cells.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in
