@@ -16,6 +16,7 @@ stages=$(realpath "$4")
 shift 4
 sources=("$@")
 budget=${EQUIV_BUDGET:-600}
+jobs=${EQUIV_JOBS:-layout rtl}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libraries=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -137,7 +138,7 @@ EOF
 
 # Run both proofs
 failed=0
-for job in layout rtl; do
+for job in $jobs; do
   case $job in
     rtl) echo "equiv: RTL against the synthesized netlist" ;;
     layout) echo "equiv: synthesized netlist against the final netlist" ;;
@@ -158,4 +159,7 @@ if [ "$failed" -ne 0 ]; then
   echo "equiv: FAILED after $((SECONDS - start)) s, logs in $work"
   exit 1
 fi
-echo "equiv: PASSED, $(basename "$final") equals the RTL, in $((SECONDS - start)) s"
+case $jobs in
+  *rtl*) echo "equiv: PASSED, $(basename "$final") equals the RTL, in $((SECONDS - start)) s" ;;
+  *) echo "equiv: PASSED, $(basename "$final") equals $(basename "$synth") ($jobs), in $((SECONDS - start)) s" ;;
+esac
