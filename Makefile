@@ -629,7 +629,10 @@ $(NETLIST): $(ECO_DIR)/change.v
 
 $(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
 
-# The change's own synthesis leaves no stages, and the rest of the netlist
-# is the final revision's, whose stages guide the proof.
+# The layout's netlist is proved against the comparison netlist alone. The
+# comparison netlist against the RTL, guided by the final revision's stages,
+# stayed undecided in 600 s (2,579 points); sign-off's rtl and equiv checks
+# compare the layout with the RTL and with this netlist.
 EQUIV_STAGES = $(BUILD)/$(FINAL_REVISION)/synth/stages
+equiv: export EQUIV_JOBS = layout
 endif
