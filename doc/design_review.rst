@@ -231,8 +231,8 @@ listed.
 Review of the metal revision
 ----------------------------
 
-The plan for spare cells and the metal revision ``ncm_sinr_m1`` was read by
-one reviewer against the released design, and five findings were taken into
+The plan for spare cells and the metal revision ``ncm_sinr_m1`` was
+reviewed against the released design, and five findings were taken into
 the plan. The ECO stage's report and the metal revision's sign-off cover
 L1, L3 and L4, the clamp cases cover L2, and the scan and floorplan checks
 of the final revision with spares cover L5.
@@ -254,7 +254,8 @@ of the final revision with spares cover L5.
        register pair, with its nearest spares, are reported before the
        patch is written, and the RTL clamp sits between the same two
        registers as the layout change.
-     - the ECO stage's report and the metal revision's sign-off
+     - run M01 (slack and nearest spares before the change), the metal
+       revision's ``rtl`` and ``equiv`` checks
    * - L2
      - Bits [15:8] of the table's even word hold identity, frame position
        and timing. A clamp on the table data or the read path turns
@@ -272,23 +273,26 @@ of the final revision with spares cover L5.
      - Only the ECO nets are routed, with every other net held, and their
        wiring is spliced into the database. The routed repair step is left
        out, and each cluster holds a delay cell.
-     - the ECO stage's report and the metal revision's sign-off
+     - run M01 (33 nets rerouted, hold and clock balance before and after
+       at each corner), the ``frozen`` check's ``nets_rerouted`` and
+       ``base_layers``
    * - L4
      - An ECO net into a minimum spare input can break an antenna ratio,
        and the diode that repair then inserts is an added cell, which fails
        the base-layer check.
      - Each cluster holds an unconnected antenna diode that the change can
        connect in metal.
-     - the ECO stage's report and the metal revision's sign-off
+     - the router's antenna check in ``make m1-flow`` and the metal
+       revision's ``antenna`` check (no diode was needed in M01)
    * - L5
      - Spare scan flip-flops on no chain fail the scan check, and a spare
        flip-flop kept through repair stops the clock-tree builder.
      - The spare flip-flops are the one exception to full scan, excluded
        by name from the scan and floorplan checks, with their clock pins
        tied and left free. The spare gates are kept.
-     - the scan and floorplan checks on the final revision with spares
+     - ``make final-spares-test`` and ``make final-scan-test`` (run F05)
 
-The reviewer also handed on lesser points. Equivalence against a new
+Lesser points were also raised. Equivalence against a new
 synthesis can be undecided on logic outside the clamp, so the comparison
 netlist is the final revision's netlist with the new cone. The noiseless
 code +127 becomes +40, and the RS-SINR report has 0.5 dB steps and its own

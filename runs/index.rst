@@ -174,6 +174,26 @@ A release is named by the commit that its ``make signoff`` ran at. Release
      - 0
      - 2.481
      - f04_spare_cells.rst
+   * - F06
+     - 4ea147f
+     - final revision with spares, sign-off with ``--record`` over every group but the decks: all 28 pass
+     - +0.398
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 2.481
+     - f04_spare_cells.rst
+   * - M01
+     - 4ea147f
+     - metal revision by ``make m1-flow``, sign-off with ``--record`` over every group but the decks: all 28 pass
+     - +0.398
+     - 0
+     - +0.052
+     - n/a
+     - 0
+     - 2.481
+     - m01_metal_revision.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

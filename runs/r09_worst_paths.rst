@@ -13,12 +13,13 @@ largest steps of the data path.
 
 The layouts are those of R06 and F01 (SHA-1 of ``6_final.def`` 93b02745 and
 a36b41fb), which ``make flow`` and ``make final-flow`` at this commit built
-again byte for byte. Note that the kept sign-off folder of the final
-revision ends in ``SIGNOFF FAIL`` on ``record`` alone
-(``sinr_change_cells`` not yet in ``runs/signoff.csv``), as F02 did, so it
-was written before commit 38e7187 recorded that figure. Its layout and every
-slack in it are F03's, and the excerpt's header shows its verdict as it
-stands.
+again byte for byte. The kept sign-off folders are those of runs R07 and F02 (commit 8416dcc):
+the final revision's ends in ``SIGNOFF FAIL`` on ``record`` alone
+(``sinr_change_cells`` not yet in ``runs/signoff.csv``), and the folders of
+R08 and F03 were not kept. The layouts and every slack are the same in both
+pairs of runs, so the excerpts, named after R08 and F03, give the release
+layouts' margins, and each excerpt's header shows the verdict of the folder
+it was read from.
 
 Where the margin sits
 ---------------------
