@@ -218,16 +218,16 @@ activities, and the block's figure is the larger drop:
      - 982 mW
      - 0.48%
      - 0.38%
-   * - ``ncm_sinr``
+   * - ``ncm_sinr``, ``ncm_sinr_m1``
      - propagated from the inputs
-     - 916 mW
-     - 1.16%
-     - 1.22%
-   * - ``ncm_sinr``
+     - 912 mW
+     - 1.17%
+     - 1.21%
+   * - ``ncm_sinr``, ``ncm_sinr_m1``
      - every signal net once a ``clk`` period
-     - 990 mW
+     - 992 mW
      - 0.48%
-     - 0.35%
+     - 0.34%
 
 The uniform activity switches every signal net once a ``clk`` period, the
 most that a net can without glitches, and the clocks as their trees carry
@@ -244,7 +244,11 @@ activity without glitches and are no bound.
 
 The claim holds only for a feed along every strap. A sparser feed adds
 drop inside the block that these figures do not contain, so count it in
-your share.
+your share. The flow's own final report shows how much: it models the feed
+as bumps at the router's default pitch on the top layer, at 1.20 V and the
+propagated activity, and reads 2.51% and 2.69% for the base revision,
+2.92% and 3.30% for ``ncm_sinr`` and 2.92% and 3.31% for ``ncm_sinr_m1``
+(run R11).
 
 Fill
 ----

@@ -503,8 +503,9 @@ that a wrong outline or a lost change fails. The figure is the
 scan-inserted netlist's share of the fixed room (3,832,203 um2, the core
 less the macros and their hard rings, as the check measures it), plus the
 growth from repair, port buffers and the scan enable tree that placement
-showed in release 1.0, plus the final revision's spare cells (Spare cells
-below). The band is 0.010 either side of it:
+showed in release 1.0. The final revision's spare cells are built after the
+clock tree (Spare cells below), so the placed layout that the check reads
+holds none of them. The band is 0.010 either side of the figure:
 
 .. list-table::
    :header-rows: 1
@@ -522,19 +523,17 @@ below). The band is 0.010 either side of it:
    * - Growth in placement (R08 and F03)
      - 0.025
      - 0.024
-   * - Spare cells
-     -
-     - 0.006 (23,936 um2)
    * - Placed utilization
      - 0.611
-     - 0.632
+     - 0.626
    * - Band
      - 0.601 to 0.621
-     - 0.622 to 0.642
+     - 0.616 to 0.636
 
-Half a band, 0.010 or about 38,000 um2, is less than the 0.016 of the SINR
+Half a band, 0.010 or about 38,000 um2, is less than the 0.015 of the SINR
 change and the 0.02 that an outline at 57% in place of 59% would take off,
-so each revision fails the other's band.
+so each revision fails the other's band. The spare cells (0.006 of the room)
+are checked by ``scripts/check_spares.py`` instead.
 
 Power grid
 ----------

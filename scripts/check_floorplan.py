@@ -11,10 +11,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ncm_flow  # noqa: E402
 
 # Placed utilization of the room outside the macros, by revision: the
-# scan-inserted netlist's share of the fixed room, the growth from repair and
-# the scan enable tree, and the final revision's spare cells
-# (implementation plan, Outline).
-UTILIZATION = {"base": 0.611, "ncm_sinr": 0.632}
+# scan-inserted netlist's share of the fixed room and the growth from repair
+# and the scan enable tree (implementation plan, Outline). The final
+# revision's spare cells come after the clock tree and are not in the
+# placed layout.
+UTILIZATION = {"base": 0.611, "ncm_sinr": 0.626}
 UTILIZATION_TOLERANCE = 0.010
 SPARE_PREFIX = "spare_"
 CENTER_DENSITY_MARGIN = 0.0
