@@ -8,7 +8,8 @@ standard-cell area after routing. The records beside this file give the
 cause and fix of each run that decided something.
 
 A release is named by the commit that its ``make signoff`` ran at. Release
-1.0 is commit 38e7187 (runs R08 and F03).
+1.0 is commit 38e7187 (runs R08 and F03), release 1.1 commit 81c388d (runs
+R11, F07 and M02).
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +195,36 @@ A release is named by the commit that its ``make signoff`` ran at. Release
      - 0
      - 2.481
      - m01_metal_revision.rst
+   * - R11
+     - 81c388d
+     - release 1.1, ``make signoff SIGNOFF_FLAGS=--release``, base revision: SIGNOFF PASS
+     - +0.387
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2.408
+     - r11_release_1_1.rst
+   * - F07
+     - 81c388d
+     - the same run, final revision with spares: SIGNOFF PASS
+     - +0.398
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 2.481
+     - r11_release_1_1.rst
+   * - M02
+     - 81c388d
+     - the same run, metal revision: SIGNOFF PASS
+     - +0.398
+     - 0
+     - +0.052
+     - n/a
+     - 0
+     - 2.481
+     - r11_release_1_1.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

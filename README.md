@@ -21,7 +21,17 @@ in metal alone from 21 of those spare gates.
 
 ## Status
 
-RELEASE_STATUS
+**The three revisions are signed off, as release 1.1.** Runs R11, F07 and
+M02, one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
+commit 81c388d, built the three revisions to GDS, passed the project's own
+checks on each (scan shift, four-state reset, equivalence, utilization and
+floorplan, spare cells, identity, clock and IR reports, hand-off views),
+and ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
+`ncm_sinr_m1` (31, the frozen base layers included) against the release
+bars (runs/r11_release_1_1.rst). `signoff/pending` is empty. Release 1.1 is
+commit 81c388d. The commits after it change documents, run records, and the
+final revision's utilization band in the floorplan check, which passes on
+the same layout (see Open items).
 
 Release 1.0 is commit 38e7187, the commit that its `make signoff` ran at
 (runs R08 and F03). A release is always named by that commit.
@@ -36,15 +46,17 @@ routed layout (`make m1-flow`).
 
 ## Targets and results
 
-RELEASE_SOURCE
+Every figure below comes from runs R11, F07 and M02 at commit 81c388d. The
+base revision's layout is release 1.0's, byte for byte, and so are its
+figures. The sign-off's figures are recorded in `runs/signoff.csv`.
 
-| Target | Specification | Base revision (R08) | `ncm_sinr` (FINAL_RUN) | `ncm_sinr_m1` (M1_RUN) |
+| Target | Specification | Base revision (R11) | `ncm_sinr` (F07) | `ncm_sinr_m1` (M02) |
 |---|---|---|---|---|
 | Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 |
 | AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base |
 | Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns |
 | Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns |
-| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.050 / +0.026 / +0.055 ns mean insertion apart (slow / typical / fast) | SINR_SKEW | as `ncm_sinr` (`make m1-flow` reports it unchanged) |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.050 / +0.026 / +0.055 ns mean insertion apart (slow / typical / fast) | -0.071 / +0.020 / +0.058 ns | as `ncm_sinr` (`make m1-flow` reports it unchanged) |
 | RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base |
 | AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base |
 | Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) |
@@ -54,12 +66,12 @@ RELEASE_SOURCE
 | Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) |
 | Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW |
-| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound SINR_IR | 0.128%; bound 1.17% / 1.21% |
+| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% |
 | Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles |
 | Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base |
 | Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed |
 | Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) |
-| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with SINR_RTL on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with M1_RTL on random runs; `make m1-equiv` proves the layout against the comparison netlist |
+| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist |
 | DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean |
 
 The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
@@ -95,7 +107,10 @@ revisions with the checksums of runs R08, F06 and M01 (SHA-1 of
 `6_final.def` 93b02745, 02d88450 and 9d7981d5).
 
 `make signoff` runs the sign-offs four threads each and at most two at a
-time, since each needs up to about 17 GB. SIGNOFF_TIME
+time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`, which leaves
+out the kit's extra DRC rule sets, it took 111 minutes on 15 cores in runs
+R11, F07 and M02; without it, the first extra rule set runs on one thread
+for over two hours in each.
 
 ## Where things are
 
@@ -121,6 +136,10 @@ time, since each needs up to about 17 GB. SIGNOFF_TIME
   corner (run F04). They are still created after global placement and fixed
   before the detailed placement that makes room for them, but the tree no
   longer sees them (doc/plan.rst, Spare cells; runs/f04_spare_cells.rst).
+* Release 1.1's floorplan check held the final revision to a band of 0.622
+  to 0.642, which still counted the spare cells. Commit ea00478 set it to
+  0.616 to 0.636, since the spares are not in the placed layout, and the
+  check and the spare test pass with it on the same layout (0.626).
 * The final revision's setup slack came out +0.398 ns, against +0.523 ns in
   release 1.0. The tree is 1.0's, and the repair after it starts from the
   same slack but ends lower; whether the spare clusters in the lane bands
