@@ -173,6 +173,21 @@ mostly to build the four testbenches, and under a minute after that.
 The other final revision cases catch both misplaced clamps as well, since
 bits [15:8] of ``CAND_ID`` and ``CAND_PEAK`` often lie outside the range.
 
+Spare cells
+-----------
+
+``make final-spares-test`` checks the final revision's spare cells and the
+checks that leave them out. ``scripts/check_spares.py`` compares the final
+DEF with the clock tree stage's, where the clusters are first placed: every
+cluster holds its full set, every spare is kept, unmoved and FIXED, every
+input is on a tie of its own cluster, and outputs and diodes are open. The
+test then runs it, the scan trace and the floorplan check on the layout as
+built, where all pass, and on copies where each must fail: a design
+flip-flop left off its chain (scan trace and floorplan check), the other
+revision's utilization band, cells removed, and a spare moved, removed,
+given an output net or untied (spare check). In run F05 every expected pass
+and failure was seen (11 passed).
+
 Model self-test
 ---------------
 
