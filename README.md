@@ -100,11 +100,11 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
-what it uses and calls `make check`. On a clean clone of 4ea147f, with an
-empty home folder, it passed 26 steps and failed none in about 40 minutes,
-on a machine that ran two sign-offs beside it. Its flows built the three
-revisions with the checksums of runs R08, F06 and M01 (SHA-1 of
-`6_final.def` 93b02745, 02d88450 and 9d7981d5).
+what it uses and calls `make check`. On a clean clone of 3d87373, with an
+empty home folder, it passed 26 steps and failed none in 34 minutes. Its
+flows built the three revisions with the checksums of runs R11, F07 and M02
+(SHA-1 of `6_final.def` 93b02745, 02d88450 and 9d7981d5), and it runs the
+metal change itself as part of `make identity`.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`, which leaves
