@@ -421,3 +421,15 @@ checks above. Mutant 95 is both caught at the unit's boundary by
 proved harmless in the lane, whose energy holds while it runs. Mutant 102
 is proved twice, by ``lane_pending.sby`` in the unit checks and by ``m102``
 here, with different shadows and assumptions.
+
+Free space before continuous integration
+----------------------------------------
+
+``.ci/run`` calls ``scripts/disk_check.sh`` on the build folder before
+``make check``. The three revisions' flows leave about 13 GB there, and the
+check fails unless the file system holds at least ``NCM_MIN_FREE_GB`` (30 by
+default), or when ``df`` gives no number, so that a full disk stops the run
+at its start instead of failing steps part of the way through. A CI run of
+3069b33 ran out of space in the final revision's placement and failed its
+later steps for that reason alone. The first step of ``make check``,
+``disk-check-fault``, asks for 1,000,000 GB and must see the check fail.

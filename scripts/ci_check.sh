@@ -35,6 +35,9 @@ signoff_open() {
   [ $status -eq 0 ] && ! grep -q "^SIGNOFF FAIL" "$out.log"
 }
 
+# The free-space check fails when asked for more than any disk holds
+step disk-check-fault bash -c '! NCM_MIN_FREE_GB=1000000 scripts/disk_check.sh "$0"' "$build"
+
 # Reference model and generated tables
 step model-selftest python3 model/test_model.py
 step model-cases python3 model/gen_cases.py --check
