@@ -100,11 +100,13 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
-what it uses and calls `make check`. On a clean clone of 3d87373, with an
-empty home folder, it passed 26 steps and failed none in 34 minutes. Its
-flows built the three revisions with the checksums of runs R11, F07 and M02
-(SHA-1 of `6_final.def` 93b02745, 02d88450 and 9d7981d5), and it runs the
-metal change itself as part of `make identity`.
+what it uses, stops at once when the build folder's file system has less
+than 30 GB free (`scripts/disk_check.sh`; the three flows leave about
+13 GB), and calls `make check`. On a clean clone of 644af14, with an empty
+home folder, it passed 27 steps and failed none in 59 minutes on 15 cores.
+Its flows built the three revisions with the checksums of runs R11, F07 and
+M02 (SHA-1 of `6_final.def` 93b02745, 02d88450 and 9d7981d5), and it runs
+the metal change itself as part of `make identity`.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`, which leaves
