@@ -128,3 +128,7 @@ a spare cluster stands about 80 um from lane 1's third multiplier. Whether
 the clusters in the lane bands or the repair's own spread cost the 0.125 ns
 was not isolated. The slack is above the limit of 0, and the release run
 gives the figure that counts (runs/index.rst).
+
+Run F08 isolated it later: without the spares the same repair ends at
++0.584 ns and the routed slack is 0.18 ns higher, so the clusters cost the
+difference (runs/f08_setup_spares.rst).

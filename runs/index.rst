@@ -225,6 +225,16 @@ R11, F07 and M02).
      - 0
      - 2.481
      - r11_release_1_1.rst
+   * - F08
+     - 644af14
+     - final revision from the clock tree to routing without spare cells, to isolate their cost in setup; flow's figures only, no sign-off
+     - +0.599 (flow)
+     - 0
+     - n/a (flow +0.064)
+     - 0
+     - 0
+     - n/a
+     - f08_setup_spares.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

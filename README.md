@@ -143,9 +143,11 @@ for over two hours in each.
   0.616 to 0.636, since the spares are not in the placed layout, and the
   check and the spare test pass with it on the same layout (0.626).
 * The final revision's setup slack came out +0.398 ns, against +0.523 ns in
-  release 1.0. The tree is 1.0's, and the repair after it starts from the
-  same slack but ends lower; whether the spare clusters in the lane bands
-  cost it was not isolated (runs/f04_spare_cells.rst).
+  release 1.0, with 1.0's clock tree. Run F08 rebuilt it from the tree on
+  without spare cells: the repair then ended at 1.0's figure and the routed
+  slack was 0.18 ns higher (+0.599 against +0.422 ns in the flow), so the
+  spare clusters in the lane bands cost about that much. The limit of 0 is
+  met (runs/f08_setup_spares.rst).
 * The block is 140,592 cells synthesized and 158,323 placed, against the
   planned 100,000, because a lane is 28,800 cells against the 16,000
   estimated. `LANES` stays at 4 for the 20 macros and the specification's
