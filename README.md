@@ -29,9 +29,10 @@ floorplan, spare cells, identity, clock and IR reports, hand-off views),
 and ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
 `ncm_sinr_m1` (31, the frozen base layers included) against the release
 bars (runs/r11_release_1_1.rst). `signoff/pending` is empty. Release 1.1 is
-commit 81c388d. The commits after it change documents, run records, and the
-final revision's utilization band in the floorplan check, which passes on
-the same layout (see Open items).
+commit 81c388d. The commits after it change documents, run records, log
+excerpts, the final revision's utilization band in the floorplan check,
+which passes on the same layout (see Open items), and CI's free-space check
+(see Using the repository).
 
 Release 1.0 is commit 38e7187, the commit that its `make signoff` ran at
 (runs R08 and F03). A release is always named by that commit.
