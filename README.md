@@ -171,8 +171,10 @@ for over two hours in each.
   left out (runs/m01_metal_revision.rst).
 * A release of over 10,000 cells leaves the kit's extra DRC rule sets out
   of the sign-off, so the release runs the 590 main rules. All 862 rules ran
-  clean on the 1.0 layouts of the base and final revisions; they were not run
-  on the 1.1 layouts of `ncm_sinr` and `ncm_sinr_m1`. The density rules were
+  clean on the 1.0 layouts of the base and final revisions. On the 1.1
+  layouts of `ncm_sinr` and `ncm_sinr_m1` a run of all 862 rules was started
+  at 644af14 and stopped unfinished after 3 h 50 min in the first extra rule
+  set, so no result is claimed for them. The density rules were
   not run: the block has no metal or active fill, which the chip adds
   (doc/integration.rst, Fill).
 * Power takes its activity from a simulation without cell delays, so glitch
