@@ -357,13 +357,26 @@ CLOCK_CORNERS = slow typ fast
 CTS_INPUTS += flow/pre_cts.tcl flow/clock_balance.tcl flow/parasitics.tcl
 ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/clock_balance.tcl tools/routed_repair.tcl tools/tools.mk
 
+# Each corner reads parasitics extracted at that corner, as sign-off does.
+CLOCK_DIR = $(REVISION_BUILD)/clock
+
 .PHONY: clock-report
 clock-report: $(RESULTS)/6_final.odb
+	@mkdir -p $(CLOCK_DIR)
 	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  spef=$(abspath $(CLOCK_DIR))/ncm_$$corner.spef; \
+	  echo "clock-report: $$corner corner parasitics, log in $(LOGS)/clock_report_$${corner}_spef.log"; \
+	  rm -f $$spef; \
+	  $(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=clock_report_$${corner}_spef \
+	    NCM_VIEW_RESULTS=$(RESULTS) NCM_VIEW_CORNER=$$corner NCM_VIEW_FILE=$$spef > /dev/null \
+	    && test -s $$spef || { tail -20 $(LOGS)/clock_report_$${corner}_spef.log; exit 1; }; \
 	  echo "clock-report: $$corner corner, log in $(LOGS)/clock_report_$$corner.log"; \
 	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
-	    NCM_CLOCK_CORNER=$$corner > /dev/null 2>&1 || status=1; \
-	  grep "^clock:" $(LOGS)/clock_report_$$corner.log || tail -5 $(LOGS)/clock_report_$$corner.log; \
+	    NCM_CLOCK_CORNER=$$corner NCM_CLOCK_SPEF=$$spef > /dev/null 2>&1 || status=1; \
+	  grep "^clock:" $(LOGS)/clock_report_$$corner.log | tee $(CLOCK_DIR)/clock_$$corner.txt \
+	    || { tail -5 $(LOGS)/clock_report_$$corner.log; status=1; }; \
+	  grep -q "^clock: $$corner corner passed" $(CLOCK_DIR)/clock_$$corner.txt || status=1; \
+	  rm -f $$spef; \
 	done; exit $$status
 
 # Hand-off views for the chip

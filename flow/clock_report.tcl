@@ -18,7 +18,7 @@ proc ncm_limit {name default} {
 
 set corner [ncm_limit NCM_CLOCK_CORNER slow]
 set database [ncm_limit NCM_CLOCK_DB $::env(RESULTS_DIR)/6_final.odb]
-set parasitics [ncm_limit NCM_CLOCK_SPEF $::env(RESULTS_DIR)/6_final.spef]
+set parasitics $::env(NCM_CLOCK_SPEF)
 set lead [ncm_limit NCM_CLOCK_LEAD 0.4]
 set lead_tolerance [ncm_limit NCM_CLOCK_LEAD_TOLERANCE 0.1]
 set skew_limit [ncm_limit NCM_CLOCK_SKEW_LIMIT 0.2]
@@ -38,13 +38,8 @@ set ::clock_tree_built 1
 read_sdc $::env(NCM_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-if {[file exists $parasitics]} {
-  read_spef $parasitics
-  set source [file tail $parasitics]
-} else {
-  estimate_parasitics -placement
-  set source "placement estimate"
-}
+read_spef $parasitics
+set source [file tail $parasitics]
 
 # Insertion delays without derates
 set_timing_derate -early 1.0
@@ -249,6 +244,8 @@ dict for {name value} $leads {
   }
 }
 if {[dict size $leads]} {
+  set margin [expr {min([tcl::mathfunc::min {*}[dict values $leads]] - $low, $high - [tcl::mathfunc::max {*}[dict values $leads]])}]
+  puts [format "clock: macro lead margin %.3f ns to the window %.3f to %.3f" $margin $low $high]
   ncm_check [expr {[tcl::mathfunc::min {*}[dict values $leads]] >= $low && [tcl::mathfunc::max {*}[dict values $leads]] <= $high}] \
     [format "%d macro clock pins lead their read registers by %.3f to %.3f ns" [dict size $leads] $low $high]
 }
