@@ -235,6 +235,16 @@ R11, F07 and M02).
      - 0
      - n/a
      - f08_setup_spares.rst
+   * - C01
+     - b6a5685
+     - clock reports of the three 1.1 layouts on each corner's own parasitics; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - c01_clock_corners.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

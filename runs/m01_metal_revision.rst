@@ -109,7 +109,7 @@ After the change
      - +4.212 / +3.065
      - +0.419 / +0.517
      - as slow
-     - as before
+     - +0.020 / +0.020
    * - fast
      - +4.977 / +4.282
      - +0.255 / +0.319

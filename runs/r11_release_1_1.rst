@@ -120,9 +120,12 @@ report, which models the feed as bumps at the router's default pitch at
 1.20 V, reads 2.51% and 2.69% (base), 2.92% and 3.30% (``ncm_sinr``) and
 2.92% and 3.31% (``ncm_sinr_m1``): the block's claim needs a feed along
 every TopMetal1 strap. The clock reports pass at the three corners in each
-revision, with ``clk`` and ``axi_clk`` -0.050, +0.026 and +0.055 ns apart
-in the base and -0.071, +0.020 and +0.058 ns in the other two (slow,
-typical, fast).
+revision. This run's reports read the nominal parasitics at every corner;
+run C01 repeated them on the same layouts with each corner's own
+parasitics, as the sign-off uses, and gives ``clk`` and ``axi_clk`` -0.003,
++0.026 and +0.032 ns apart in the base and -0.036, +0.020 and +0.038 ns in
+the other two (slow, typical, fast), with the final revision's slow-corner
+macro lead at 0.380 to 0.497 ns, 3 ps inside its window.
 
 Not run or not judged
 ---------------------

@@ -48,6 +48,8 @@ routed layout (`make m1-flow`).
 ## Targets and results
 
 Every figure below comes from runs R11, F07 and M02 at commit 81c388d. The
+skew row comes from run C01, which ran the clock reports again on the same
+layouts with each corner's own parasitics. The
 base revision's layout is release 1.0's, byte for byte, and so are its
 figures. The sign-off's figures are recorded in `runs/signoff.csv`.
 
@@ -57,7 +59,7 @@ figures. The sign-off's figures are recorded in `runs/signoff.csv`.
 | AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base |
 | Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns |
 | Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns |
-| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.050 / +0.026 / +0.055 ns mean insertion apart (slow / typical / fast) | -0.071 / +0.020 / +0.058 ns | as `ncm_sinr` (`make m1-flow` reports it unchanged) |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) |
 | RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base |
 | AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base |
 | Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) |
