@@ -222,7 +222,7 @@ picture: $(DEFS)/3_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(BUILD)/outline.mk $(BUILD)/outline.txt \
-		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv $(BUILD)/views
+		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv $(BUILD)/views $(BUILD)/lockstep
 
 # Programs that the targets run
 PROGRAMS = $(TOOL_PROGRAMS) signoff verilator klayout python3 patch
@@ -285,6 +285,19 @@ mutant-tests:
 # One unit bench: UNIT_FILES names its file list, UNIT_TOP its top
 unit-sim:
 	$(call simulate,$(UNIT_FILES),$(UNIT_TOP))
+
+# Lockstep test of two RTL versions
+# The design's RTL runs beside the reference's, whose modules are renamed, on
+# the same random stimulus, and every output is compared in every clk cycle.
+LOCKSTEP_REF ?= $(M1_SOURCES)/rtl
+LOCKSTEP_DUT ?= $(BUILD)/ncm_sinr_lp/rtl
+LOCKSTEP_SEEDS ?= 1 2 3 4 5
+LOCKSTEP_DIR = $(BUILD)/lockstep
+
+.PHONY: lockstep
+lockstep: m1-sources
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/lockstep/run.sh test $(LOCKSTEP_DIR) $(LOCKSTEP_REF) \
+		$(LOCKSTEP_DUT) "$(LOCKSTEP_SEEDS)"
 
 # Static IR drop of the final layout
 IR_CORNER = slow
