@@ -248,7 +248,7 @@ module ncm_lockstep_tb;
   bit     released;
 
   task automatic mismatch(input string port, input logic [31:0] reference_value, input logic [31:0] design_value);
-    $display("lockstep: FAIL first mismatch at clk cycle %0d (axi_clk cycle %0d, %0t): %s reference 0x%0h design 0x%0h",
+    $display("lockstep: FAIL first mismatch at clk cycle %0d (axi_clk cycle %0d, %0.1f ns): %s reference 0x%0h design 0x%0h",
              clk_cycle, axi_cycle, $realtime, port, reference_value, design_value);
     report();
     $error("lockstep: %s differs at clk cycle %0d", port, clk_cycle);
@@ -917,23 +917,31 @@ module ncm_lockstep_tb;
     end
   endtask
 
-  // Reset of one domain a few cycles into a transfer, then every register
-  // The write is one whose effect a register shows, and the next occasion
+  // Reset of one domain a few cycles into the last of one to three
+  // transfers, then every register
+  // The writes are ones whose effect a register shows, and the next occasion
   // writes each of them again.
   task automatic reset_in_transfer(input disturbance_t domain, input bit shift_phase = 1'b0);
     logic [11:0] address;
-    if (chance(CONTROL_STREAM, 40)) begin
-      address = chance(CONTROL_STREAM, 50) ? STATUS : TABLE + 12'(4 * below(CONTROL_STREAM, 128));
-      void'(start_read(address, 0));
-    end else begin
-      case (below(CONTROL_STREAM, 5))
-        0: address = CTRL;
-        1: address = THRESHOLD;
-        2: address = SUBFRAME_TAGS;
-        3: address = ARM;
-        default: address = RE_ERRORS;
-      endcase
-      void'(start_write(address, draw(CONTROL_STREAM), 4'hF, 0));
+    int          transfers;
+    transfers = between(CONTROL_STREAM, 1, 3);
+    for (int index = 0; index < transfers; index++) begin
+      if (index > 0) begin
+        wait_idle_bus();
+      end
+      if (chance(CONTROL_STREAM, 25)) begin
+        address = chance(CONTROL_STREAM, 50) ? STATUS : TABLE + 12'(4 * below(CONTROL_STREAM, 128));
+        void'(start_read(address, 0));
+      end else begin
+        case (below(CONTROL_STREAM, 5))
+          0: address = CTRL;
+          1: address = THRESHOLD;
+          2: address = SUBFRAME_TAGS;
+          3: address = ARM;
+          default: address = RE_ERRORS;
+        endcase
+        void'(start_write(address, draw(CONTROL_STREAM), 4'hF, 0));
+      end
     end
     step(below(CONTROL_STREAM, 9));
     if (domain == CORE_RESET) begin
@@ -1117,7 +1125,7 @@ module ncm_lockstep_tb;
       step(between(CONTROL_STREAM, 50, 600));
       if (reset_at >= 0 && clk_cycle >= reset_at) begin
         reset_at = -1;
-        if (chance(CONTROL_STREAM, 50)) begin
+        if (chance(CONTROL_STREAM, 30)) begin
           core_reset(1'b0);
           wait_idle_bus();
           read_registers();
@@ -1249,11 +1257,10 @@ module ncm_lockstep_tb;
     end
     read_registers();
     write_register(STATUS, 32'h6);
-    if (chance(CONTROL_STREAM, 30)) begin
-      reset_in_transfer(AXI_RESET);
-    end
-    if (chance(CONTROL_STREAM, 40)) begin
-      reset_in_transfer(CORE_RESET);
+
+    // resets between occasions
+    repeat (below(CONTROL_STREAM, 4)) begin
+      reset_in_transfer(chance(CONTROL_STREAM, 50) ? CORE_RESET : AXI_RESET);
     end
   endtask
 
