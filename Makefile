@@ -289,15 +289,21 @@ unit-sim:
 # Lockstep test of two RTL versions
 # The design's RTL runs beside the reference's, whose modules are renamed, on
 # the same random stimulus, and every output is compared in every clk cycle.
+# lockstep-faults runs the reference unchanged, which must pass, and copies of
+# it with planted differences, each of which must fail.
 LOCKSTEP_REF ?= $(M1_SOURCES)/rtl
 LOCKSTEP_DUT ?= $(BUILD)/ncm_sinr_lp/rtl
 LOCKSTEP_SEEDS ?= 1 2 3 4 5
 LOCKSTEP_DIR = $(BUILD)/lockstep
 
-.PHONY: lockstep
+.PHONY: lockstep lockstep-faults
 lockstep: m1-sources
 	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/lockstep/run.sh test $(LOCKSTEP_DIR) $(LOCKSTEP_REF) \
 		$(LOCKSTEP_DUT) "$(LOCKSTEP_SEEDS)"
+
+lockstep-faults: m1-sources
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/lockstep/run.sh faults $(LOCKSTEP_DIR) $(LOCKSTEP_REF) \
+		"$(LOCKSTEP_SEEDS)"
 
 # Static IR drop of the final layout
 IR_CORNER = slow

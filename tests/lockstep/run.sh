@@ -5,13 +5,17 @@ export PYTHONDONTWRITEBYTECODE=1
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-mode=${1:?give test}
+mode=${1:?give test, with a design folder, or faults}
 build=${2:?give the build folder}
 reference=${3:?give the reference RTL folder}
-design=${4:?give the design RTL folder}
-seeds=${5:?give the seeds}
+if [ "$mode" = test ]; then
+  design=${4:?give the design RTL folder}
+  seeds=${5:?give the seeds}
+else
+  seeds=${4:?give the seeds}
+fi
 case $mode in
-  test) ;;
+  test | faults) ;;
   *) echo "lockstep: no mode $mode"; exit 1 ;;
 esac
 occasions=${OCCASIONS:-4}
@@ -101,3 +105,53 @@ if [ "$mode" = test ]; then
   [ $failed -eq 0 ]
   exit
 fi
+
+# Faults: the unchanged copy must pass, each planted difference must fail
+python3 "$here/faults.py" "$reference" "$build/faults" || exit 1
+while IFS=$'\t' read -r name change; do
+  copy=$build/faults/$name
+  if ! python3 "$here/ports.py" "$reference" "$copy" > /dev/null; then
+    echo "lockstep-faults: $name: ports differ, not run"
+    failed=$((failed + 1))
+    continue
+  fi
+  verdict=survived
+  for seed in $seeds; do
+    run_seed "$copy" "$build/faults/$name/seed$seed" "$seed"
+    status=$?
+    log=$build/faults/$name/seed$seed/sim.log
+    if [ $status -eq 1 ]; then
+      verdict=caught
+      break
+    elif [ $status -ne 0 ]; then
+      verdict="no verdict"
+      break
+    fi
+    [ "$name" = none ] && break
+  done
+
+  if [ "$name" = none ]; then
+    if [ "$verdict" = survived ]; then
+      echo "lockstep-faults: $name ($change): passed seed $seed as it must"
+      passed=$((passed + 1))
+    else
+      echo "lockstep-faults: $name ($change): FAILED seed $seed ($verdict), log in $log"
+      grep -m 1 "^lockstep: FAIL" "$log" | sed 's/^lockstep: /    /'
+      failed=$((failed + 1))
+    fi
+  elif [ "$verdict" = caught ]; then
+    echo "lockstep-faults: $name ($change): failed, caught with seed $seed"
+    grep -m 1 "^lockstep: FAIL first mismatch" "$log" | sed 's/^lockstep: FAIL /    /'
+    passed=$((passed + 1))
+  elif [ "$verdict" = survived ]; then
+    echo "lockstep-faults: $name ($change): PASSED every seed, the test misses it"
+    failed=$((failed + 1))
+  else
+    echo "lockstep-faults: $name ($change): no verdict with seed $seed, log in $log"
+    tail -5 "$log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+done < <(python3 "$here/faults.py" --list "$reference" "$build/faults")
+
+echo "lockstep-faults: $passed passed, $failed failed"
+[ $failed -eq 0 ]
