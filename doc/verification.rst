@@ -422,6 +422,171 @@ proved harmless in the lane, whose energy holds while it runs. Mutant 102
 is proved twice, by ``lane_pending.sby`` in the unit checks and by ``m102``
 here, with different shadows and assumptions.
 
+Lockstep test
+-------------
+
+The lockstep test shows that a second RTL version of the block, such as the
+low-power revision ``ncm_sinr_lp``, has the metal revision's ports, registers
+and cycle timing. ``make lockstep`` simulates the design's RTL
+(``LOCKSTEP_DUT``, by default ``build/ncm_sinr_lp/rtl``) beside the
+reference RTL (``LOCKSTEP_REF``, by default the metal revision's
+``build/ncm_sinr_m1/rtl``) in one testbench,
+``tests/lockstep/ncm_lockstep_tb.sv``, written from the interface
+specification. ``tests/lockstep/prefix.py`` copies the reference into
+``build/lockstep/reference`` with every module renamed ``reference_NAME``,
+so that the two versions compile together, and ``tests/lockstep/ports.py``
+first checks that both top modules declare the same parameters and ports.
+Both instances get the same inputs. At every falling edge of ``clk``, from
+the first cycle on and through every reset, the testbench compares each
+output port of the two, unknown values included, and the run stops at the
+first difference with its cycle, its port and both values.
+
+The stimulus follows from the seed alone, and ``LOCKSTEP_SEEDS`` lists the
+seeds to run (1 to 5 by default). Each run goes on until four occasions have
+completed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What the run does
+   * - RE link
+     - Subframes in radio-frame order, with random valid gaps, random tags,
+       shortened subframes and position errors. The subframes that the
+       buffers take carry up to four cells. Their NSSS make them detected,
+       and their NRS give SINR codes beyond either bound of the clamp, no
+       NRS power or no noise.
+   * - Occasions
+     - Random tags, ``IRQ_ENABLE`` and ``THRESHOLD``. The first three
+       occasions to complete use the default threshold, 0, which fills the
+       table, and a low one. Some starts come before every buffer is
+       complete and end at once with ``ERROR``.
+   * - AXI traffic
+     - Reads of ``STATUS``, of every register and of table entries while
+       ``BUSY`` is 1, writes that the block ignores or answers with SLVERR
+       then, random ``WSTRB``, a read and a write presented together, and
+       random ``BREADY`` and ``RREADY``. After each occasion every table word and
+       every register is read.
+   * - Resets
+     - A core reset in one occasion and an AXI reset in another, each a few
+       cycles into a transfer. Up to three more resets of either domain
+       between occasions, mostly during a register write, and core resets
+       while the buffers fill. A transfer is presented in the first cycle
+       after each reset ends, and every register is read after it.
+   * - Clocks and test pins
+     - ``axi_clk`` rises on the first or the second ``clk`` edge, as the seed
+       gives, and its phase swaps once during the core reset in an
+       occasion. ``test_mode`` is 1 for a short stretch that resets each
+       domain through its pin. ``scan_en`` stays 0, since at 1 it opens
+       every clock gate and the registers that then load are an
+       implementation's choice, not a behaviour of the ports.
+
+``make lockstep-faults`` shows that the test finds differences. It runs the
+reference's RTL unchanged, which must pass, and copies with one planted
+difference each (``tests/lockstep/faults.py``), which must fail at a
+mismatch. A copy is run with each seed in turn until one fails, and the
+target fails if any copy passes every seed or gives no verdict.
+
+Until the low-power revision's sources exist, you run the test with
+``LOCKSTEP_DUT=build/ncm_sinr_m1/rtl``. At commit 4c9be86 the five seeds
+passed in 31 s, with these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 24 16 16 18
+
+   * - Seed
+     - ``clk`` cycles
+     - Occasions completed, stopped, ended at once
+     - Core resets
+     - AXI resets
+     - AXI transfers
+   * - 1
+     - 202,257
+     - 4, 1, 1
+     - 6
+     - 5
+     - 2,223
+   * - 2
+     - 220,926
+     - 4, 1, 2
+     - 10
+     - 6
+     - 2,291
+   * - 3
+     - 230,518
+     - 4, 1, 2
+     - 5
+     - 4
+     - 2,373
+   * - 4
+     - 219,885
+     - 4, 1, 3
+     - 7
+     - 6
+     - 2,488
+   * - 5
+     - 218,757
+     - 4, 1, 2
+     - 7
+     - 6
+     - 2,329
+
+The resets include the two of the ``test_mode`` stretch. ``make
+lockstep-faults`` at the same commit passed in 37 s. The unchanged copy
+passed, and every planted difference failed with seed 1. Run with each of
+the five seeds alone, the copies failed as the last column shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 30 16
+
+   * - Copy
+     - Difference
+     - First mismatch with seed 1
+     - Seeds that fail
+   * - ``status_on_error``
+     - ``STATUS`` reads ``COMPLETE`` as 0 while ``ERROR`` is set
+     - ``clk`` cycle 46,226, ``s_axi_rdata`` 0x106 against 0x6
+     - 5 of 5
+   * - ``count_full_table``
+     - ``CAND_COUNT`` reads 31 when the table holds 32 entries
+     - cycle 154,201, ``s_axi_rdata`` 0x20 against 0x1f
+     - 5 of 5
+   * - ``occasion_end_late``
+     - An occasion ends one ``clk`` cycle late
+     - cycle 41,538, ``s_axi_rdata`` (``OCCASION_CYCLES``) 0x940c against
+       0x940d
+     - 5 of 5
+   * - ``irq_rise_late``
+     - ``irq_done`` rises one ``axi_clk`` cycle late
+     - cycle 42,042, ``irq_done`` 1 against 0
+     - 5 of 5
+   * - ``cycles_in_axi_reset``
+     - ``OCCASION_CYCLES`` stops while the AXI side is in reset
+     - cycle 16,258, ``s_axi_rdata`` 0x3461 against 0x3457, after the AXI
+       reset in an occasion
+     - 5 of 5
+   * - ``toggle_in_core_reset``
+     - The AXI side keeps its request toggle through a core reset, so the
+       core takes the last request again after the reset
+     - cycle 201,827, ``s_axi_rdata`` 0x7 against 0x3
+     - 3 of 5
+   * - ``clamp_high``
+     - The SINR clamp's upper bound is +41
+     - cycle 41,594, ``s_axi_rdata`` 0xf828ae against 0xf829ae
+     - 5 of 5
+   * - ``clamp_low``
+     - The SINR clamp's lower bound is -24
+     - cycle 41,708, ``s_axi_rdata`` 0xb4e96a against 0xb4e86a
+     - 5 of 5
+
+``toggle_in_core_reset`` shows only where a core reset comes while the
+request toggle is 1 and the last request is a write whose value differs
+from the register's reset value, so seeds 3 and 4 miss it. Each seed covers
+a few such resets, and more seeds make the test surer of it.
+
 Free space before continuous integration
 ----------------------------------------
 
