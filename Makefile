@@ -18,6 +18,10 @@ REVISION_BUILD = $(BUILD)/$(REVISION)
 SOURCES ?= $(sort $(wildcard $(REVISION_BUILD)/rtl/*.sv))
 endif
 
+# The revision's name in its hand-off files, sign-off and pictures
+# The base revision keeps the block's own name, as in release 1.0.
+REVISION_NAME = $(if $(filter base,$(REVISION)),ncm,$(REVISION))
+
 SDC = constraints/ncm.sdc
 STAMPS = $(REVISION_BUILD)/stamps
 NETLIST = $(REVISION_BUILD)/synth/ncm.v
@@ -28,7 +32,7 @@ REPORTS = $(WORK)/reports/ihp-sg13g2/ncm/$(REVISION)
 LOGS = $(WORK)/logs/ihp-sg13g2/ncm/$(REVISION)
 BASE_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/base
 DEFS = $(REVISION_BUILD)/def
-PICTURE_FILE = runs/$(subst base,ncm,$(REVISION))_layout.png
+PICTURE_FILE = runs/$(REVISION_NAME)_layout.png
 
 # The stock flow's stages, with the netlist in place of its synthesis
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -372,26 +376,35 @@ clock-report: $(RESULTS)/6_final.odb
 # VIEW_RESULTS, VIEWS and VIEW_LOGS name the revision: they follow REVISION,
 # and another layout's views come from the same rules given its results and
 # folders of its own.
+# Every file and Liberty library carries the revision's name, so that a chip
+# can't mix revisions; the cell in them is always ncm.
 VIEW_RESULTS ?= $(RESULTS)
 VIEWS ?= $(REVISION_BUILD)/views
 VIEW_LOGS ?= $(LOGS)
+VIEW_NAME = $(REVISION_NAME)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_MODE_CORNERS = slow fast
-VIEW_FILES = $(VIEWS)/ncm.gds $(VIEWS)/ncm.lef $(VIEWS)/ncm.v $(VIEW_CORNERS:%=$(VIEWS)/ncm_%.spef) \
-	$(VIEW_CORNERS:%=$(VIEWS)/ncm_%.lib) $(VIEW_MODE_CORNERS:%=$(VIEWS)/ncm_shift_%.lib) \
-	$(VIEW_MODES:%=$(VIEWS)/ncm_%.sdc) $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst
+VIEW_FILES = $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).v \
+	$(VIEW_CORNERS:%=$(VIEWS)/$(VIEW_NAME)_%.spef) $(VIEW_CORNERS:%=$(VIEWS)/$(VIEW_NAME)_%_func.lib) \
+	$(VIEW_MODE_CORNERS:%=$(VIEWS)/$(VIEW_NAME)_%_shift.lib) $(VIEW_MODES:%=$(VIEWS)/$(VIEW_NAME)_%.sdc) \
+	$(VIEWS)/$(VIEW_NAME)_pins.csv $(VIEWS)/$(VIEW_NAME)_pins.rst
 VIEW_RUN = $(FLOW) run NUM_CORES=$(THREADS) LOG_DIR=$(VIEW_LOGS) NCM_VIEW_RESULTS=$(abspath $(VIEW_RESULTS))
-VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/ncm_$(corner).spef))
+VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/$(VIEW_NAME)_$(corner).spef))
 
+# Remove files of earlier names from the folder, so that it holds this
+# revision's views alone
 .PHONY: views
 .NOTPARALLEL: views
 views: $(VIEW_FILES)
+	@for file in $(VIEWS)/*; do \
+	  case " $(VIEW_FILES) " in *" $$file "*) ;; *) echo "views: removed $$file, not a view"; rm -f $$file;; esac; \
+	done
 	@ls -l $(VIEW_FILES)
 
 $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.def: $(VIEW_RESULTS)/6_final.odb ;
 
-$(VIEWS)/ncm.lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: abstract, log in $(VIEW_LOGS)/views_lef.log"
@@ -399,7 +412,7 @@ $(VIEWS)/ncm.lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
 		NCM_VIEW=lef NCM_VIEW_FILE=$(abspath $@) > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_lef.log; exit 1)
 
-$(VIEWS)/ncm_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
+$(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* corner parasitics, log in $(VIEW_LOGS)/views_$*_spef.log"
@@ -407,31 +420,35 @@ $(VIEWS)/ncm_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/parasitic
 		NCM_VIEW_CORNER=$* NCM_VIEW_FILE=$(abspath $@) > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*_spef.log; exit 1)
 
-# The functional views, ncm_CORNER.lib, are the chip's timing models. The
-# shift views, ncm_shift_CORNER.lib, time the chip's scan connections at the
-# tester's clock, with test_mode and scan_en at 1.
-$(VIEWS)/ncm_%.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/ncm_%.spef constraints/func.sdc $(SDC) flow/views.tcl
+# The functional views, NAME_CORNER_func.lib, are the chip's timing models.
+# The shift views, NAME_CORNER_shift.lib, time the chip's scan connections at
+# the tester's clock, with test_mode and scan_en at 1.
+$(VIEWS)/$(VIEW_NAME)_%_func.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/$(VIEW_NAME)_%.spef constraints/func.sdc \
+		$(SDC) flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* corner, func mode, log in $(VIEW_LOGS)/views_$*.log"
 	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) NCM_VIEW_LIBRARY=ncm_$* NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc \
+		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) NCM_VIEW_LIBRARY=$(basename $(@F)) \
+		NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc \
 		CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
 
-$(VIEWS)/ncm_shift_%.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/ncm_%.spef constraints/shift.sdc $(SDC) flow/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%_shift.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/$(VIEW_NAME)_%.spef constraints/shift.sdc \
+		$(SDC) flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* corner, shift mode, log in $(VIEW_LOGS)/views_shift_$*.log"
 	@$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_shift_$* \
-		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) NCM_VIEW_LIBRARY=ncm_shift_$* NCM_MODE_SDC=$(CURDIR)/constraints/shift.sdc \
+		NCM_VIEW=lib NCM_VIEW_FILE=$(abspath $@) NCM_VIEW_LIBRARY=$(basename $(@F)) \
+		NCM_MODE_SDC=$(CURDIR)/constraints/shift.sdc \
 		CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_shift_$*.log; exit 1)
 
 # A mode's constraints are written with the flow's corners loaded, each with
 # its own parasitics.
-$(VIEWS)/ncm_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_MODE_CORNERS:%=$(VIEWS)/ncm_%.spef) constraints/%.sdc $(SDC) \
-		flow/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_MODE_CORNERS:%=$(VIEWS)/$(VIEW_NAME)_%.spef) \
+		constraints/%.sdc $(SDC) flow/views.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* mode constraints, log in $(VIEW_LOGS)/views_$*.log"
@@ -440,11 +457,18 @@ $(VIEWS)/ncm_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_MODE_CORNERS:%=$(VIEWS)/n
 		NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$(VIEW_MODE_CORNERS))" > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
 
-$(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst &: $(VIEW_RESULTS)/6_final.def scripts/pin_table.py
+# The tables name their DEF relative to the repository, so that they don't
+# change with the clone's place.
+$(VIEWS)/$(VIEW_NAME)_pins.csv $(VIEWS)/$(VIEW_NAME)_pins.rst &: $(VIEW_RESULTS)/6_final.def scripts/pin_table.py
 	@mkdir -p $(@D)
-	python3 scripts/pin_table.py $< $(VIEWS)/ncm_pins.csv $(VIEWS)/ncm_pins.rst
+	python3 scripts/pin_table.py $(patsubst $(CURDIR)/%,%,$<) $(VIEWS)/$(VIEW_NAME)_pins.csv \
+		$(VIEWS)/$(VIEW_NAME)_pins.rst
 
-$(VIEWS)/ncm.%: $(VIEW_RESULTS)/6_final.%
+$(VIEWS)/$(VIEW_NAME).gds: $(VIEW_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(VIEW_NAME).v: $(VIEW_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -39,48 +39,94 @@ The spare flip-flops lie on no scan chain, and their clock, data and reset
 pins are tied low. The chip's test program sees the same 16 chains of the
 same lengths in ``ncm_sinr`` and ``ncm_sinr_m1``.
 
+Your software can't tell the later revisions apart from the block. ``INFO``
+reads the same in ``ncm_sinr`` and ``ncm_sinr_m1``, with bit 16 at 1, and
+so will the low-power revision ``ncm_sinr_lp``, which has the metal
+revision's function. The chip's own identification register must therefore
+carry the block's revision, and software must read the revision there. The
+hand-off views name the revision in every file and library (Views below),
+and the release record gives each file's checksum.
+
 Views
 -----
 
-``make views`` writes the base revision's hand-off views into
-``build/views/``, ``make final-views`` the final revision's into
-``build/ncm_sinr/views/`` and ``make m1-views`` the metal revision's into
-``build/ncm_sinr_m1/views/``. ``make signoff`` rebuilds the three revisions
-from a clean build, runs the project's own checks on each and the sign-off
-of each.
+Each revision's hand-off views carry its name in every file name and
+Liberty library name, so that a chip can't mix the views of two revisions.
+The cell in them is ``ncm`` in every revision: the LEF macro, the netlist's
+module, the SPEF's design, the GDS's top structure and the Liberty cell.
+The base revision's files carry the block's name alone, as its sign-off
+does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 22 30 30
+
+   * - Revision
+     - Command
+     - Folder
+     - Name in the files (*NAME*)
+   * - base
+     - ``make views``
+     - ``build/views/``
+     - ``ncm``
+   * - ``ncm_sinr``
+     - ``make final-views``
+     - ``build/ncm_sinr/views/``
+     - ``ncm_sinr``
+   * - ``ncm_sinr_m1``
+     - ``make m1-views``
+     - ``build/ncm_sinr_m1/views/``
+     - ``ncm_sinr_m1``
+
+A later revision is named by the same rule: ``ncm_sinr_lp``'s views are
+``ncm_sinr_lp.gds``, ``ncm_sinr_lp_slow_func.lib`` with ``library
+(ncm_sinr_lp_slow_func)``, and so on. ``make signoff`` rebuilds the
+revisions from a clean build, runs the project's own checks on each and the
+sign-off of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
    * - File
      - Contents
-   * - ``ncm.gds``
+   * - *NAME*\ ``.gds``
      - layout, with the kit's SRAM and cell layouts merged in
-   * - ``ncm.lef``
+   * - *NAME*\ ``.lef``
      - abstract: pins, and every layer in use blocked over the die
-   * - ``ncm.v``
+   * - *NAME*\ ``.v``
      - netlist, with scan chains and clock trees
-   * - ``ncm_slow.spef``, ``ncm_typ.spef``, ``ncm_fast.spef``
+   * - *NAME*\ ``_slow.spef``, *NAME*\ ``_typ.spef``,
+       *NAME*\ ``_fast.spef``
      - parasitics of each corner, extracted from the final layout: the
        typical with the flow's extraction rules, the slow and fast with
        their capacitance times 1.12 and 0.88 and nominal resistance, as the
        block's sign-off takes them
-   * - ``ncm_slow.lib``, ``ncm_typ.lib``, ``ncm_fast.lib``
+   * - *NAME*\ ``_slow_func.lib``, *NAME*\ ``_typ_func.lib``,
+       *NAME*\ ``_fast_func.lib``
      - timing models of operation (mode ``func``) at 1.08 V and 125 C,
        1.20 V and 25 C, and 1.32 V and -40 C, each written in a session of
        its own from its own corner's parasitics, without input driving
-       cells
-   * - ``ncm_shift_slow.lib``, ``ncm_shift_fast.lib``
+       cells, each with the library named as its file
+   * - *NAME*\ ``_slow_shift.lib``, *NAME*\ ``_fast_shift.lib``
      - timing models of scan shift (mode ``shift``) at the slow and fast
        corners, written the same way
-   * - ``ncm_func.sdc``, ``ncm_shift.sdc``
+   * - *NAME*\ ``_func.sdc``, *NAME*\ ``_shift.sdc``
      - the constraints of each mode as the block's timing read them, with
        the driving cells named without a library
-   * - ``ncm_pins.csv``, ``ncm_pins.rst``
+   * - *NAME*\ ``_pins.csv``, *NAME*\ ``_pins.rst``
      - pin table generated from the final DEF by ``scripts/pin_table.py``:
        name, direction, edge, layer, centre and size in um, one row for
        each pin shape
+
+``make release-record`` writes the SHA-256 of every one of these files of
+each revision into ``runs/release_views.txt``, and fails if any is missing,
+if a Liberty library is not named as its file, or if a view holds no cell
+``ncm``. The GDS has two checksums there: one of the file as written, and
+one with the dates in its library and structure headers set to zero. The
+flow writes the time of writing into those dates, so only the second stays
+the same when the same layout is built again. Compare your copies with the
+record before you build with them.
 
 The modes' source constraints are ``constraints/func.sdc`` (operation:
 ``test_mode`` and ``scan_en`` at 0) and ``constraints/shift.sdc`` (scan
@@ -88,8 +134,9 @@ shift at 20 MHz on both clock pins, ``test_mode`` and ``scan_en`` at 1),
 which both read ``constraints/ncm.sdc``. The flow's merged ``6_final.sdc``
 sets no mode and is not a hand-off view.
 
-Time the chip in operation with ``ncm_slow.lib``, ``ncm_typ.lib`` and
-``ncm_fast.lib``. They are written under ``func.sdc``, so ``scan_en`` and
+Time the chip in operation with the ``func`` views, *NAME*\ ``_slow_func.lib``,
+*NAME*\ ``_typ_func.lib`` and *NAME*\ ``_fast_func.lib``. They are written
+under ``func.sdc``, so ``scan_en`` and
 ``test_mode`` are constants there and have no arcs, and the resets reach
 only their synchronizers' first stages. ``scan_in`` has no arcs in them
 either: with ``scan_en`` at 0 it reaches only the scan data pins of the
@@ -97,8 +144,8 @@ chains' first flip-flops, whose setup and hold the cells check whatever the
 enable. ``scan_out`` keeps its clock-to-output arc, because the last
 flip-flop of each chain also works in operation.
 
-Time the chip's scan shift with ``ncm_shift_slow.lib`` for setup and
-``ncm_shift_fast.lib`` for hold. Your scan connections to ``scan_in`` and
+Time the chip's scan shift with *NAME*\ ``_slow_shift.lib`` for setup and
+*NAME*\ ``_fast_shift.lib`` for hold. Your scan connections to ``scan_in`` and
 from ``scan_out`` must meet hold whatever the shift clock's period, and only
 these views carry the block's side of them. In shift each reset pin reaches
 every register of its domain through the synchronizer's bypass, which the
