@@ -345,6 +345,7 @@ signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) $(FINAL_CHECKS)
 	$(MAKE) BUILD=$(BUILD) $(M1_CHECKS:%=m1-%)
 	$(MAKE) BUILD=$(BUILD) identity
+	$(MAKE) BUILD=$(BUILD) release-record
 	@mkdir -p $(BUILD)/signoff
 	@echo "signoff: three revisions, logs in $(BUILD)/signoff/"
 	@$(SIGNOFF_RUN) signoff/ncm.toml > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
@@ -394,13 +395,17 @@ VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/$(VIEW_NAME
 
 # Remove files of earlier names from the folder, so that it holds this
 # revision's views alone
-.PHONY: views
+.PHONY: views view-files
 .NOTPARALLEL: views
 views: $(VIEW_FILES)
 	@for file in $(VIEWS)/*; do \
 	  case " $(VIEW_FILES) " in *" $$file "*) ;; *) echo "views: removed $$file, not a view"; rm -f $$file;; esac; \
 	done
 	@ls -l $(VIEW_FILES)
+
+# The revision's name, views folder and view files, for the release record
+view-files:
+	@echo $(VIEW_NAME) $(VIEWS) $(notdir $(VIEW_FILES))
 
 $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.def: $(VIEW_RESULTS)/6_final.odb ;
 
@@ -471,6 +476,19 @@ $(VIEWS)/$(VIEW_NAME).gds: $(VIEW_RESULTS)/6_final.gds
 $(VIEWS)/$(VIEW_NAME).v: $(VIEW_RESULTS)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Release record: the SHA-256 of every revision's hand-off views
+# The record is read from the views as built, and fails if any is missing.
+RELEASE_REVISIONS = base $(FINAL_REVISION) $(M1_REVISION)
+RELEASE_RECORD = runs/release_views.txt
+
+.PHONY: release-record
+release-record:
+	@mkdir -p $(BUILD)
+	@for revision in $(RELEASE_REVISIONS); do \
+	  $(MAKE) --no-print-directory -s REVISION=$$revision view-files || exit 1; \
+	done > $(BUILD)/release_views.list
+	python3 scripts/release_digest.py $(BUILD)/release_views.list $(RELEASE_RECORD)
 
 # Mutant proofs
 # Property proofs on one lane that mutants 95 and 102 change no value that

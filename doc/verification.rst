@@ -433,3 +433,15 @@ at its start instead of failing steps part of the way through. A CI run of
 3069b33 ran out of space in the final revision's placement and failed its
 later steps for that reason alone. The first step of ``make check``,
 ``disk-check-fault``, asks for 1,000,000 GB and must see the check fail.
+
+Release record
+--------------
+
+``make release-record`` runs ``scripts/release_digest.py`` on the views of
+each revision. ``tests/release/run.sh`` runs it on small views of two
+revisions that it writes itself, where it must pass, and on copies where it
+must fail: a Liberty view missing, a library named as the other revision's
+view, an abstract whose macro is not ``ncm``, a listed file without its
+revision's name, and a GDS cut before its last record. It also writes one
+GDS again with other dates and checks that only the checksum of the file as
+written changes. CI runs it as the step ``release-test``.

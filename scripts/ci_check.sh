@@ -70,6 +70,7 @@ step final-floorplan-check make BUILD="$build" final-check-floorplan
 step final-spares make BUILD="$build" final-spares-test
 step identity make BUILD="$build" identity
 step identity-faults tests/identity/run.sh "$build/flow/results/ihp-sg13g2/ncm/base/6_final.def" "$build/ci/identity"
+step release-test tests/release/run.sh "$build/ci/release"
 
 # Metal revision: patched sources, bench and clamp checks
 step m1-sources make BUILD="$build" m1-sources

@@ -97,6 +97,7 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make flow`, `make final-flow` | synthesis to GDS of the base and the final revision, in `build/` |
 | `make m1-flow` | the metal revision: the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after |
 | `make views`, `make final-views`, `make m1-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/`, `build/ncm_sinr/views/` and `build/ncm_sinr_m1/views/`, every file and Liberty library named after its revision (doc/integration.rst, Views) |
+| `make release-record` | the SHA-256 of every revision's views in `runs/release_views.txt`; fails if any view is missing |
 | `make identity` | checks that the three revisions' final DEFs have the same die, pins, macros and supply wires |
 | `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
