@@ -490,6 +490,42 @@ release-record:
 	done > $(BUILD)/release_views.list
 	python3 scripts/release_digest.py $(BUILD)/release_views.list $(RELEASE_RECORD)
 
+# Extraction rule sets compared on the revision's routed layout
+# flow/extract.tcl runs at the typical corner, once with the flow's rules and
+# once with each of the kit's OpenRCX sets, and the SPEFs are compared net by
+# net (runs/x01_extraction_rules.rst).
+EXTRACTION_DIR = $(REVISION_BUILD)/extraction
+KIT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2
+KIT_RULE_SETS = nom min max
+EXTRACTION_SAMPLES = clocks=(clk|axi_clk|clknet_.*) \
+	table_bus=u_seq\.u_table\.read_data\[\d+\] \
+	broadcast_bus=u_bcast\.shared_word\[\d\]\[\d+\] \
+	multiplier_registers=g_lane\[0\]\.u_lane\.u_butterfly\.g_multiply\[\d\]\.u_multiply\.low_\w\w\[\d+\]
+EXTRACTION_RUN = $(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+	NCM_VIEW_RESULTS=$(RESULTS) NCM_VIEW_CORNER=typ
+
+.PHONY: extraction-rules
+extraction-rules: $(EXTRACTION_DIR)/flow.spef $(KIT_RULE_SETS:%=$(EXTRACTION_DIR)/kit_%.spef) scripts/spef_compare.py
+	python3 scripts/spef_compare.py $(EXTRACTION_DIR)/flow.spef $(KIT_RULE_SETS:%=$(EXTRACTION_DIR)/kit_%.spef) \
+		$(foreach sample,$(EXTRACTION_SAMPLES),--sample '$(sample)') > $(EXTRACTION_DIR)/comparison.txt \
+		|| { cat $(EXTRACTION_DIR)/comparison.txt; exit 1; }
+	@cat $(EXTRACTION_DIR)/comparison.txt
+
+$(EXTRACTION_DIR)/flow.spef: $(RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "extraction-rules: flow's rules, log in $(LOGS)/extraction_flow.log"
+	@$(EXTRACTION_RUN) RUN_LOG_NAME_STEM=extraction_flow NCM_VIEW_FILE=$(abspath $@) > /dev/null \
+		&& test -s $@ || { tail -20 $(LOGS)/extraction_flow.log; exit 1; }
+
+$(EXTRACTION_DIR)/kit_%.spef: $(RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "extraction-rules: kit's $* rules, log in $(LOGS)/extraction_kit_$*.log"
+	@$(EXTRACTION_RUN) RUN_LOG_NAME_STEM=extraction_kit_$* RCX_RULES=$(KIT_RULES).$*.magic.rules \
+		NCM_VIEW_FILE=$(abspath $@) > /dev/null \
+		&& test -s $@ || { tail -20 $(LOGS)/extraction_kit_$*.log; exit 1; }
+
 # Mutant proofs
 # Property proofs on one lane that mutants 95 and 102 change no value that
 # the design reads, with a control each that has to fail (doc/verification.rst).

@@ -55,6 +55,7 @@ if {$scale != 1.0} {
 }
 
 # Extract and write
+puts "views: $::env(NCM_VIEW_CORNER) corner from $::env(RCX_RULES)"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
 write_spef $output
