@@ -98,10 +98,8 @@ sign-off of each.
      - netlist, with scan chains and clock trees
    * - *NAME*\ ``_slow.spef``, *NAME*\ ``_typ.spef``,
        *NAME*\ ``_fast.spef``
-     - parasitics of each corner, extracted from the final layout: the
-       typical with the flow's extraction rules, the slow and fast with
-       their capacitance times 1.12 and 0.88 and nominal resistance, as the
-       block's sign-off takes them
+     - parasitics of each corner, extracted from the final layout
+       (Parasitics below)
    * - *NAME*\ ``_slow_func.lib``, *NAME*\ ``_typ_func.lib``,
        *NAME*\ ``_fast_func.lib``
      - timing models of operation (mode ``func``) at 1.08 V and 125 C,
@@ -157,6 +155,33 @@ The kit has no SRAM views at -40 C. The block's fast corner reads the SRAMs
 at 1.32 V and -55 C beside the cells at 1.32 V and -40 C, in its flow, its
 sign-off and its fast views alike, so load the same pair at the chip's fast
 corner.
+
+Parasitics
+~~~~~~~~~~
+
+The SPEF views are extracted from each revision's final layout with the
+flow's OpenRCX rules, ``rcx_patterns.rules`` of the flow's IHP platform.
+The kit ships the same file as ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``
+and reads it for its own flow's nominal corner. The vias take the
+technology LEF's resistances. The typical SPEF is the rules' nominal
+extraction. The slow and fast SPEFs take its capacitance times 1.12 and
+0.88 and keep its resistance. The 12% is the spread of the kit's max and
+min OpenRCX sets about their nominal set, 11.6% each way on the final
+revision (run X01). Those sets also move wire resistance, by 2% each way
+over all nets and by 8% on the longest buses, which the views leave out.
+
+The block's sign-off extracts afresh with the same rules. As its
+documentation states, it times the slow corner with maximum and the fast
+corner with minimum RC, about 11% from nominal, with the vias at the kit's
+resistances. Its corners are thus close to the views', and the views'
+factors are slightly wider.
+
+The kit's other nominal set, ``ihp-sg13g2.nom.magic.rules``, gives 2.5
+times the flow's capacitance on this block, and 1.9 to 3.0 times on nine
+nets in ten, mostly as coupling (run X01). The kit's own flow leaves it
+commented out, and neither the views nor the sign-off use it. The block's
+timing was never checked with it, so if you extract your chip with that
+set, extract and time the block with it too.
 
 Outline and pins
 ----------------

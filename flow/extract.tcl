@@ -6,12 +6,14 @@ set corner $::env(NCM_VIEW_CORNER)
 set output $::env(NCM_VIEW_FILE)
 
 # Capacitance factors of the corners
-# The flow's extraction rules are nominal only. As in sign-off, the slow and
-# fast corners take the nominal capacitance times the spread of the kit's max
-# and min rule sets, about 12% each way, and keep the nominal resistance,
-# which those sets move by about 2% in total. The kit's sets are not used
-# directly: on this block their nominal set gives two and a half times the
-# capacitance of the flow's rules.
+# The flow's extraction rules are nominal only. The slow and fast corners take
+# the nominal capacitance times the spread of the kit's max and min OpenRCX
+# rule sets, 12% each way, and keep the nominal resistance, which those sets
+# move by 2% each way over all nets and by 8% on the longest buses. The
+# kit's three sets are not used directly: their nominal set gives 2.5 times
+# the capacitance of the flow's rules on this block, and the kit's own flow
+# configuration reads the flow's file and leaves the three sets commented
+# out (runs/x01_extraction_rules.rst).
 set scales {slow 1.12 typ 1.0 fast 0.88}
 set scale [dict get $scales $corner]
 

@@ -235,6 +235,16 @@ R11, F07 and M02).
      - 0
      - n/a
      - f08_setup_spares.rst
+   * - X01
+     - 921b1bc
+     - extraction of the final revision's 1.1 layout with the flow's rules and the kit's three OpenRCX sets; the kit's nominal set gives 2.52 times the capacitance; no flow, no sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - x01_extraction_rules.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in
