@@ -245,6 +245,16 @@ R11, F07 and M02).
      - n/a
      - n/a
      - x01_extraction_rules.rst
+   * - V01
+     - 2a51aa1
+     - hand-off views of the three 1.1 layouts under their revisions' names, and their release record; base views written twice, byte for byte alike; no flow, no sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_views.txt
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

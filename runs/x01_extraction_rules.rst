@@ -6,7 +6,8 @@ rules. ``flow/extract.tcl`` said that the kit's nominal rule set gives two
 and a half times the flow's capacitance on this block, but no run had
 measured it. X01 measured it on the final revision's routed layout of
 release 1.1, as rebuilt at commit 26c0337 (SHA-1 of ``6_final.def``
-02d88450, F07's), with ``make final-extraction-rules`` at commit 921b1bc.
+02d88450, F07's), with ``make final-extraction-rules`` at commit 921b1bc,
+and again at 2a51aa1 with the same figures.
 
 Rule sets
 ---------
