@@ -51,7 +51,8 @@ Views
 -----
 
 Each revision's hand-off views carry its name in every file name and
-Liberty library name, so that a chip can't mix the views of two revisions.
+Liberty library name, so that the views of two revisions can't be taken for
+each other or loaded under one library name.
 The cell in them is ``ncm`` in every revision: the LEF macro, the netlist's
 module, the SPEF's design, the GDS's top structure and the Liberty cell.
 The base revision's files carry the block's name alone, as its sign-off
@@ -124,7 +125,10 @@ if a Liberty library is not named as its file, or if a view holds no cell
 one with the dates in its library and structure headers set to zero. The
 flow writes the time of writing into those dates, so only the second stays
 the same when the same layout is built again. Compare your copies with the
-record before you build with them.
+record before you build with them. The two SDC files of ``ncm_sinr_m1`` are
+byte for byte those of ``ncm_sinr``, because the metal change left the clock
+trees, and with them the register clock pins that the port delays refer to,
+as they were. Their names alone tell them apart.
 
 The modes' source constraints are ``constraints/func.sdc`` (operation:
 ``test_mode`` and ``scan_en`` at 0) and ``constraints/shift.sdc`` (scan
@@ -132,20 +136,20 @@ shift at 20 MHz on both clock pins, ``test_mode`` and ``scan_en`` at 1),
 which both read ``constraints/ncm.sdc``. The flow's merged ``6_final.sdc``
 sets no mode and is not a hand-off view.
 
-Time the chip in operation with the ``func`` views, *NAME*\ ``_slow_func.lib``,
-*NAME*\ ``_typ_func.lib`` and *NAME*\ ``_fast_func.lib``. They are written
-under ``func.sdc``, so ``scan_en`` and
-``test_mode`` are constants there and have no arcs, and the resets reach
-only their synchronizers' first stages. ``scan_in`` has no arcs in them
+Time the chip in operation with the ``func`` views,
+*NAME*\ ``_slow_func.lib``, *NAME*\ ``_typ_func.lib`` and
+*NAME*\ ``_fast_func.lib``. They are written under ``func.sdc``, so
+``scan_en`` and ``test_mode`` are constants there and have no arcs, and the
+resets reach only their synchronizers' first stages. ``scan_in`` has no arcs in them
 either: with ``scan_en`` at 0 it reaches only the scan data pins of the
 chains' first flip-flops, whose setup and hold the cells check whatever the
 enable. ``scan_out`` keeps its clock-to-output arc, because the last
 flip-flop of each chain also works in operation.
 
-Time the chip's scan shift with *NAME*\ ``_slow_shift.lib`` for setup and
-*NAME*\ ``_fast_shift.lib`` for hold. Your scan connections to ``scan_in`` and
-from ``scan_out`` must meet hold whatever the shift clock's period, and only
-these views carry the block's side of them. In shift each reset pin reaches
+Time the chip's scan shift with *NAME*\ ``_slow_shift.lib`` for setup
+and *NAME*\ ``_fast_shift.lib`` for hold. Your scan connections to
+``scan_in`` and from ``scan_out`` must meet hold whatever the shift clock's
+period, and only these views carry the block's side of them. In shift each reset pin reaches
 every register of its domain through the synchronizer's bypass, which the
 shift views show as setup arcs of ``rst_n`` and ``axi_rst_n``. No mode times
 capture (``scan_en`` switching at the tester's clock), so neither set of
@@ -161,8 +165,9 @@ Parasitics
 
 The SPEF views are extracted from each revision's final layout with the
 flow's OpenRCX rules, ``rcx_patterns.rules`` of the flow's IHP platform.
-The kit ships the same file as ``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``
-and reads it for its own flow's nominal corner. The vias take the
+The kit ships the same file as
+``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules`` and reads it for its
+own flow's nominal corner. The vias take the
 technology LEF's resistances. The typical SPEF is the rules' nominal
 extraction. The slow and fast SPEFs take its capacitance times 1.12 and
 0.88 and keep its resistance. The 12% is the spread of the kit's max and

@@ -31,8 +31,11 @@ and ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
 bars (runs/r11_release_1_1.rst). `signoff/pending` is empty. Release 1.1 is
 commit 81c388d. The commits after it change documents, run records, log
 excerpts, the final revision's utilization band in the floorplan check,
-which passes on the same layout (see Open items), and CI's free-space check
-(see Using the repository).
+which passes on the same layout (see Open items), CI's free-space check
+(see Using the repository), and the names of the hand-off views, which now
+carry each revision's name (doc/integration.rst, Views). The views of the
+three 1.1 layouts and their SHA-256 are in `runs/release_views.txt` (run
+V01).
 
 Release 1.0 is commit 38e7187, the commit that its `make signoff` ran at
 (runs R08 and F03). A release is always named by that commit.
