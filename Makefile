@@ -378,7 +378,7 @@ clock-report: $(RESULTS)/6_final.odb
 # and another layout's views come from the same rules given its results and
 # folders of its own.
 # Every file and Liberty library carries the revision's name, so that a chip
-# can't mix revisions; the cell in them is always ncm.
+# can't mix revisions. The cell in them is always ncm.
 VIEW_RESULTS ?= $(RESULTS)
 VIEWS ?= $(REVISION_BUILD)/views
 VIEW_LOGS ?= $(LOGS)
