@@ -31,8 +31,11 @@ and ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
 bars (runs/r11_release_1_1.rst). `signoff/pending` is empty. Release 1.1 is
 commit 81c388d. The commits after it change documents, run records, log
 excerpts, the final revision's utilization band in the floorplan check,
-which passes on the same layout (see Open items), and CI's free-space check
-(see Using the repository).
+which passes on the same layout (see Open items), CI's free-space check
+(see Using the repository), and the names of the hand-off views, which now
+carry each revision's name (doc/integration.rst, Views). The views of the
+three 1.1 layouts and their SHA-256 are in `runs/release_views.txt` (run
+V01).
 
 Release 1.0 is commit 38e7187, the commit that its `make signoff` ran at
 (runs R08 and F03). A release is always named by that commit.
@@ -98,7 +101,8 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make check` | the test command: everything that CI runs, for the three revisions, ending with `N passed, N failed` |
 | `make flow`, `make final-flow` | synthesis to GDS of the base and the final revision, in `build/` |
 | `make m1-flow` | the metal revision: the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after |
-| `make views`, `make final-views`, `make m1-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/`, `build/ncm_sinr/views/` and `build/ncm_sinr_m1/views/` |
+| `make views`, `make final-views`, `make m1-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/`, `build/ncm_sinr/views/` and `build/ncm_sinr_m1/views/`, every file and Liberty library named after its revision (doc/integration.rst, Views) |
+| `make release-record` | the SHA-256 of every revision's views in `runs/release_views.txt`; fails if any view is missing |
 | `make identity` | checks that the three revisions' final DEFs have the same die, pins, macros and supply wires |
 | `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
