@@ -111,6 +111,32 @@ $(M1_SOURCES)/patched: $(BUILD)/stamps/m1_sources.sha | $(FINAL_SOURCES)/patched
 m1-clamp-tests: m1-sources
 	@MAKE="$(MAKE)" tests/clamp/run.sh $(M1_SOURCES)/clamp $(FINAL_SOURCES) $(M1_SOURCES)
 
+# Low-power revision sources
+# The metal revision's copy with the patch in eco/lp/, made again whenever
+# any of the patch sets or the sources change. Its bench is the metal
+# revision's, unchanged.
+LP_REVISION = ncm_sinr_lp
+LP_SOURCES = $(BUILD)/$(LP_REVISION)
+LP_PATCHES = eco/lp/rtl.patch
+
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)/patched
+
+$(BUILD)/stamps/lp_sources.sha: FORCE
+	@$(STAMP) $@ rtl/*.sv tb/*.sv $(FINAL_PATCHES) $(M1_PATCHES) $(LP_PATCHES)
+
+$(LP_SOURCES)/patched: $(BUILD)/stamps/lp_sources.sha | $(M1_SOURCES)/patched
+	@echo "lp-sources: $(M1_SOURCES) with $(LP_PATCHES) into $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb
+	@mkdir -p $(@D)
+	@cp -r $(M1_SOURCES)/rtl $(M1_SOURCES)/tb $(@D)/
+	@for patch in $(LP_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+# Any target of the low-power revision: lp-TARGET, such as lp-synth
+lp-%: lp-sources
+	@$(MAKE) --no-print-directory REVISION=$(LP_REVISION) $*
+
 # The metal revision is no run of the flow: its netlist and layout come from
 # the change on the final revision's routed layout (eco-flow below).
 ifneq ($(REVISION),ncm_sinr_m1)
@@ -327,8 +353,8 @@ SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff clean-all $(M1_CHECKS:%=m1-%)
 clean-all: clean
-	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/ncm_sinr_m1 $(BUILD)/stamps/final_sources.sha \
-		$(BUILD)/stamps/m1_sources.sha
+	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/ncm_sinr_m1 $(BUILD)/$(LP_REVISION) $(BUILD)/stamps/final_sources.sha \
+		$(BUILD)/stamps/m1_sources.sha $(BUILD)/stamps/lp_sources.sha
 
 $(M1_CHECKS:%=m1-%): m1-%: m1-sources
 	@$(MAKE) --no-print-directory REVISION=ncm_sinr_m1 $*
