@@ -312,6 +312,14 @@ mutant-tests:
 unit-sim:
 	$(call simulate,$(UNIT_FILES),$(UNIT_TOP))
 
+# The low-power revision's gates and holds
+# Each bench runs on the revision's RTL, where it must pass, and with each of
+# its planted mutants, where it must fail: a gate left open, not opened by
+# reset or scan_en, a data pin or squarer input not held.
+.PHONY: lp-unit-tests
+lp-unit-tests: lp-sources
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/unit/lp/run.sh $(LP_SOURCES)/unit $(LP_SOURCES)/rtl
+
 # Static IR drop of the final layout
 IR_CORNER = slow
 IR_SUPPLY = 1.08

@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# Power unit benches of the low-power revision
+set -uo pipefail
+export PYTHONDONTWRITEBYTECODE=1
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${1:?give the build folder}
+rtl=$(cd "${2:?give the low-power revision RTL folder}" && pwd)
+make=${MAKE:-make}
+
+# MODELS names the kit's cell and SRAM models, as the Makefile lists them.
+: "${MODELS:?set MODELS to the cell and SRAM models of the kit}"
+
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+passed=0
+failed=0
+
+# list each bench and the RTL files it needs
+lane_files="ncm_lane.sv ncm_lane_threshold.sv ncm_strip.sv ncm_zc_rom.sv ncm_butterfly.sv ncm_butterfly_multiply.sv
+  ncm_twiddle.sv ncm_twiddle_rom.sv ncm_peak_search.sv ncm_clock_gate.sv ncm_sram_64x64.sv"
+est_files="ncm_nrs_est.sv ncm_gold_jump.sv ncm_averager.sv ncm_averager_term.sv ncm_averager_energy.sv
+  ncm_averager_clamp.sv ncm_db_code.sv ncm_clock_gate.sv"
+benches=(
+  "sram_power_tb ncm_clock_gate.sv ncm_sram_64x64.sv ncm_sram_256x32.sv"
+  "lane_power_tb $(echo $lane_files)"
+  "seq_power_tb ncm_seq.sv ncm_seq_control.sv ncm_cand_list.sv ncm_clock_gate.sv ncm_sram_64x64.sv"
+  "est_power_tb $(echo $est_files)"
+  "capture_power_tb ncm_capture.sv ncm_clock_gate.sv ncm_sram_256x32.sv"
+)
+
+# The sequencer bench takes the lanes and the estimator from the sequencer's
+# own unit bench.
+bench_files() {
+  echo "$here/$1.sv" "$here/gate_check.sv"
+  if [ "$1" = seq_power_tb ]; then
+    echo "$root/tests/unit/seq/seq_unit_pkg.sv" "$root/tests/unit/seq/seq_lane_model.sv" \
+      "$root/tests/unit/seq/seq_estimator_model.sv"
+  fi
+}
+
+# Simulate one bench, listed first so that the RTL takes its time scale
+simulate() {
+  local bench=$1
+  local folder=$2
+  shift 2
+  mkdir -p "$folder"
+  printf '%s\n' +define+FUNCTIONAL $(bench_files "$bench") "$@" $MODELS > "$folder/files.f"
+  "$make" --no-print-directory -C "$root" unit-sim UNIT_FILES="$folder/files.f" UNIT_TOP="$bench" \
+    > "$folder/sim.log" 2>&1
+  local status=$?
+  [ $status -eq 0 ] && grep -q "^$bench: PASS" "$folder/sim.log"
+}
+
+# Print the first error a bench reported
+first_error() {
+  grep -v -E "^(poppy|make)" "$1" | grep -m 1 -E "error|FAIL|expected" | sed 's/^/    /'
+}
+
+for entry in "${benches[@]}"; do
+  read -r bench files <<< "$entry"
+
+  # run on the RTL, where the bench must pass
+  sources=()
+  for file in $files; do
+    sources+=("$rtl/$file")
+  done
+  if simulate "$bench" "$build/$bench/rtl" "${sources[@]}"; then
+    echo "lp-unit-tests: $bench on the RTL: passed"
+    grep -m 1 "^$bench: [0-9]" "$build/$bench/rtl/sim.log" | sed 's/^/    /'
+    passed=$((passed + 1))
+  else
+    echo "lp-unit-tests: $bench on the RTL: FAILED, log in $build/$bench/rtl/sim.log"
+    first_error "$build/$bench/rtl/sim.log"
+    failed=$((failed + 1))
+  fi
+
+  # run with each of its mutants in a copy of the file, where it must fail
+  for mutant in $(python3 "$here/mutants.py" --bench "$bench"); do
+    folder=$build/$bench/$mutant
+    if ! place=$(python3 "$here/mutants.py" "$mutant" "$rtl" "$folder/rtl"); then
+      echo "lp-unit-tests: $bench with mutant $mutant: not applied"
+      failed=$((failed + 1))
+      continue
+    fi
+    mutated=$(basename "${place%%:*}")
+    sources=()
+    for file in $files; do
+      if [ "$file" = "$mutated" ]; then
+        sources+=("$folder/rtl/$file")
+      else
+        sources+=("$rtl/$file")
+      fi
+    done
+    if simulate "$bench" "$folder" "${sources[@]}"; then
+      echo "lp-unit-tests: $bench with mutant $mutant: PASSED, the mutant survives (${place#*, })"
+      failed=$((failed + 1))
+    else
+      echo "lp-unit-tests: $bench with mutant $mutant: failed, caught (${place#*, })"
+      first_error "$folder/sim.log"
+      passed=$((passed + 1))
+    fi
+  done
+done
+
+echo "lp-unit-tests: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
