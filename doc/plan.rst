@@ -850,6 +850,78 @@ on the final revision as built and on copies with a design flip-flop left
 off its chain, with the other revision's utilization band, with cells
 removed, and with a spare moved, removed, used or untied.
 
+Low-power revision (``ncm_sinr_lp``)
+-------------------------------------
+
+The low-power revision does what the metal revision does, with the same
+results at every port and register and the same cycle counts, at lower power.
+It is a full-layer revision on the base revision's floorplan. Its RTL is the
+metal revision's RTL with the patch ``eco/lp/rtl.patch``, which
+``make lp-sources`` applies to a copy in ``build/ncm_sinr_lp/``, and its bench
+is the metal revision's bench, unchanged. You run any target on it as
+``lp-TARGET``, such as ``make lp-synth``.
+
+Changes
+~~~~~~~
+
+Each change sits where the power is spent, and none adds a cycle. The
+occasion of the bench's workload run still takes 38,606 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Change
+     - Where
+     - What it stops
+   * - Macro data pins held at zero outside writes
+     - SRAM wrappers, an AND with the write enable in front of ``A_DIN``
+     - the data pins following the butterfly's outputs in every cycle, reads
+       included
+   * - Read data loaded in the cycle after a read
+     - SRAM wrappers, the read-data flip-flops behind a gate opened by the
+       read enable of the cycle before
+     - 1,184 flip-flops clocked in every cycle while their data hold
+   * - Squarer inputs held outside the last pass
+     - peak search, an AND with a registered last-pass flag of the lane
+     - the squarers following passes 1 to 3
+   * - Peak search stages gated
+     - the squares, sums, maxima and bins before the compare, clocked while a
+       point is in them
+     - 410 flip-flops a lane clocked through passes 1 to 3
+   * - Register groups gated on their load
+     - candidate list, capture, estimator, averager, sequencer and control,
+       one gate for each group of eight or more flip-flops with one load
+       condition
+     - about 1,900 flip-flops clocked in every cycle while they hold
+
+The candidate list's entries share one gate, opened whenever the list moves,
+because the entries move together. The peak search's clear, valid pipeline
+and running peak stay on the lane clock. No gate or enable goes into the
+butterfly's multiply paths, which are the block's worst setup paths.
+
+Every new gate also opens while its domain's reset is asserted and while
+``scan_en`` is 1, as the lanes' gates do. A reset that is low from power-up
+never falls, so a flip-flop behind a gate takes it only on a clock edge, and
+a gate opened by its enable alone would leave such a flip-flop at a random
+value in a gate-level run.
+
+Groups that load in most cycles of an occasion, such as the occasion cycle
+counter and the round spacing counter, stay on the free clock, since a gate
+there would save almost nothing.
+
+Checks
+~~~~~~
+
+The locked bench runs on the revision with
+``signoff run signoff/ncm_sinr_lp.toml --only lock,design,bench``.
+``make lp-unit-tests`` runs five unit benches on the revision's RTL. They
+check that each new gate passes an edge exactly when its group loads, in
+reset and in scan shift, that the data pins are zero outside writes, that
+the read data hold between reads and that the squarers see zero outside the
+last pass. Each bench must also fail with each of its planted mutants, such
+as a gate left open or not opened by reset.
+
 RTL freeze
 ----------
 
