@@ -906,9 +906,9 @@ never falls, so a flip-flop behind a gate takes it only on a clock edge, and
 a gate opened by its enable alone would leave such a flip-flop at a random
 value in a gate-level run.
 
-Groups that load in most cycles of an occasion, such as the occasion cycle
-counter and the round spacing counter, stay on the free clock, since a gate
-there would save almost nothing.
+The occasion cycle counter counts in every cycle of an occasion and the
+round spacing counter in nearly half of them, so both stay on the free clock,
+where a gate would save almost nothing.
 
 Checks
 ~~~~~~
