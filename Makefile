@@ -649,3 +649,21 @@ $(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
 EQUIV_STAGES = $(BUILD)/$(FINAL_REVISION)/synth/stages
 equiv: export EQUIV_JOBS = layout
 endif
+
+# Power breakdown of a sign-off power run
+# POWER_DIR names the sign-off folder of a power run of this revision's
+# layout, whose routed netlist POWER_NETLIST gives the cells' nets.
+POWER_DIR ?=
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_OUT = $(REVISION_BUILD)/power
+CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+MACRO_LIBERTY = $(SRAM_LIBERTY)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_LIBERTY)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: power-breakdown
+power-breakdown:
+	@test -n "$(POWER_DIR)" || { echo "power-breakdown: give POWER_DIR, the sign-off folder of a power run"; exit 1; }
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py $(POWER_DIR) $(POWER_NETLIST) $(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY)) \
+		--json $(POWER_OUT)/breakdown.json
