@@ -661,9 +661,31 @@ SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 MACRO_LIBERTY = $(SRAM_LIBERTY)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIBERTY)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown macro-accesses
 power-breakdown:
 	@test -n "$(POWER_DIR)" || { echo "power-breakdown: give POWER_DIR, the sign-off folder of a power run"; exit 1; }
 	@mkdir -p $(POWER_OUT)
 	python3 scripts/power_breakdown.py $(POWER_DIR) $(POWER_NETLIST) $(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY)) \
 		--json $(POWER_OUT)/breakdown.json
+
+# SRAM accesses of the bench's workload run, counted by monitors bound to the
+# wrappers, against the macro power of the sign-off run
+ACCESS_TEST = workload
+BENCH = $(if $(filter base,$(REVISION)),tb/ncm_tb.sv,$(REVISION_BUILD)/tb/ncm_tb.sv)
+MONITORS = tests/power/ncm_macro_monitor.sv tests/power/ncm_macro_binds.sv
+
+macro-accesses: $(if $(filter base,$(REVISION)),,$(REVISION_BUILD)/patched)
+	@test -n "$(POWER_DIR)" || { echo "macro-accesses: give POWER_DIR, the sign-off folder of a power run"; exit 1; }
+	@$(MAKE) --no-print-directory macro-accesses-run
+
+.PHONY: macro-accesses-run
+macro-accesses-run:
+	@test -n "$(SOURCES)" || { echo "macro-accesses: no sources for $(REVISION)"; exit 1; }
+	@mkdir -p $(POWER_OUT)
+	@printf '%s\n' +define+FUNCTIONAL $(GATE_MODELS) $(SOURCES) $(BENCH) $(MONITORS) > $(POWER_OUT)/accesses.f
+	@echo "macro-accesses: $(ACCESS_TEST) run with the SRAM monitors, log in $(POWER_OUT)/accesses.log"
+	@$(SIMULATE) -f $(POWER_OUT)/accesses.f --top ncm_tb +test=$(ACCESS_TEST) > $(POWER_OUT)/accesses.log 2>&1 \
+		|| { tail -20 $(POWER_OUT)/accesses.log; exit 1; }
+	@grep "^BENCH PASS" $(POWER_OUT)/accesses.log || { echo "macro-accesses: the bench did not pass"; exit 1; }
+	python3 scripts/macro_power.py $(POWER_OUT)/accesses.log $(POWER_DIR) $(addprefix --liberty ,$(MACRO_LIBERTY)) \
+		--json $(POWER_OUT)/macros.json
