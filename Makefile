@@ -661,7 +661,7 @@ SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 MACRO_LIBERTY = $(SRAM_LIBERTY)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(SRAM_LIBERTY)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: power-breakdown macro-accesses
+.PHONY: power-breakdown macro-accesses power-faults
 power-breakdown:
 	@test -n "$(POWER_DIR)" || { echo "power-breakdown: give POWER_DIR, the sign-off folder of a power run"; exit 1; }
 	@mkdir -p $(POWER_OUT)
@@ -689,3 +689,8 @@ macro-accesses-run:
 	@grep "^BENCH PASS" $(POWER_OUT)/accesses.log || { echo "macro-accesses: the bench did not pass"; exit 1; }
 	python3 scripts/macro_power.py $(POWER_OUT)/accesses.log $(POWER_DIR) $(addprefix --liberty ,$(MACRO_LIBERTY)) \
 		--json $(POWER_OUT)/macros.json
+
+# The two scripts on faulty copies of the run
+power-faults: macro-accesses
+	tests/power/run.sh $(POWER_DIR) $(POWER_NETLIST) $(POWER_OUT)/accesses.log $(POWER_OUT)/faults \
+		$(CELL_LIBERTY) $(MACRO_LIBERTY)
