@@ -691,7 +691,25 @@ def main(argv=None):
     register_set = set(registers)
     gates = {name for name in tree if cells[rows[name][0]].clock_gate}
     activity = read_activity(power_dir / "activity" / "activity.tcl",
-                             lambda pin: pin.rsplit(".", 1)[0] in register_set or pin.rsplit(".", 1)[0] in gates)
+                             lambda pin: pin in clocks or pin.rsplit(".", 1)[0] in register_set
+                             or pin.rsplit(".", 1)[0] in gates)
+    for clock in clocks:
+        if clock not in activity:
+            fail(f"no activity for the clock port {clock}")
+
+    # Compare each gated clock's rate with its enable's duty
+    worst = 0.0
+    for gate in sorted(gates):
+        cell = cells[rows[gate][0]]
+        figures_of = {pin: activity.get(f"{gate}.{pin}") for pin in cell.inputs + cell.outputs}
+        enable = [pin for pin in cell.inputs if pin not in ("CLK", "SCE")]
+        if None in figures_of.values() or len(enable) != 1 or len(cell.outputs) != 1:
+            fail(f"clock gate {gate}: no activity for its pins, or pins other than a clock, an enable and a scan enable")
+        expected = figures_of["CLK"][0] * figures_of[enable[0]][1]
+        rate = figures_of[cell.outputs[0]][0]
+        worst = max(worst, abs(rate - expected) / max(expected, rate, 1.0))
+    say(f"{len(gates)} clock gates: gated clock rate against clock rate times enable duty within {100 * worst:.2f}%")
+
     timer_clock = {}
     single_clock = {}
     for name in registers:
@@ -797,6 +815,26 @@ def main(argv=None):
         [38, 7, 9, 10, 8, 9, 7],
     )
 
+    # Parts of the clock tree
+    parts = defaultdict(lambda: [0, 0.0])
+    port_trees = {clock: design.clock_tree([clock]) for clock in clocks}
+    for name in tree:
+        cell_name, internal, switching, _ = rows[name]
+        if cells[cell_name].clock_gate:
+            part = "clock gates"
+        elif name.startswith("axi_clk_root"):
+            part = "AXI clock root chain"
+        else:
+            part = " and ".join(clock for clock in clocks if name in port_trees[clock]) + " buffers and inverters"
+        parts[part][0] += 1
+        parts[part][1] += internal + switching
+    print_table(
+        "clock tree by part, internal and switching",
+        ["part", "cells", "mW"],
+        [(part, count, milliwatts(value)) for part, (count, value) in sorted(parts.items(), key=lambda item: -item[1][1])],
+        [30, 7, 9],
+    )
+
     # Units
     named_unit = {}
     for name in instances:
@@ -823,11 +861,16 @@ def main(argv=None):
         say(f"{attribution.loops} loops met in the nets and cut")
     columns = ["clock tree", "register clock pins", "other register power", "logic", "macros", "leakage"]
     unit_power = defaultdict(lambda: defaultdict(float))
+    unit_registers = defaultdict(lambda: [0, 0.0])
+    fastest = max(activity[clock][0] for clock in clocks)
     for name, (cell_name, internal, switching, leakage) in rows.items():
         unit = unit_of_cell[name] or "not attributed"
         group = group_of[name]
         table = unit_power[unit]
         if group == "registers":
+            cell = cells[cell_name]
+            unit_registers[unit][0] += 1
+            unit_registers[unit][1] += activity[f"{name}.{cell.clock_pin}"][0] / fastest
             table["register clock pins"] += clock_pins[name]
             table["other register power"] += internal - clock_pins[name] + switching
         elif group == "fill, diodes, ties and unused spares":
@@ -843,14 +886,17 @@ def main(argv=None):
         value = sum(table[column] for column in columns)
         unit_sum += value
         unit_rows.append([unit] + [table[column] for column in columns] + [value])
+    # Registers of each unit, and the mean rate of their clocks against the fastest clock
+    clocking = {unit: (count, rate / count if count else 0.0) for unit, (count, rate) in unit_registers.items()}
     if abs(unit_sum * 1e3 - figures["power_mw"]) > TOLERANCE * figures["power_mw"]:
         fail(f"the units add up to {unit_sum * 1e3:.3f} mW, the report gives {figures['power_mw']:.3f} mW")
     print_table(
-        "power by unit (mW)",
-        ["unit", "clock", "clock pins", "registers", "logic", "macros", "leakage", "total", "share"],
-        [[row[0]] + [milliwatts(value) for value in row[1:]] + [f"{100 * row[-1] / unit_sum:.1f}%"] for row in unit_rows]
-        + [["total"] + [""] * 6 + [milliwatts(unit_sum), "100.0%"]],
-        [22, 8, 10, 9, 8, 8, 8, 8, 6],
+        "power by unit (mW), with each unit's registers and their mean clock rate",
+        ["unit", "clock", "clock pins", "registers", "logic", "macros", "leakage", "total", "share", "regs", "rate"],
+        [[row[0]] + [milliwatts(value) for value in row[1:]] + [f"{100 * row[-1] / unit_sum:.1f}%"]
+         + [clocking.get(row[0], (0, 0.0))[0], f"{100 * clocking.get(row[0], (0, 0.0))[1]:.0f}%"] for row in unit_rows]
+        + [["total"] + [""] * 6 + [milliwatts(unit_sum), "100.0%", len(registers), ""]],
+        [22, 8, 10, 9, 8, 8, 8, 8, 6, 6, 5],
     )
     print_table(
         "how the cells were given a unit",
@@ -870,7 +916,10 @@ def main(argv=None):
                                "leakage_mw": leakage * 1e3, "power_mw": value * 1e3}
                        for group, count, internal, switching, leakage, value in group_rows},
             "units": {row[0]: dict(zip([column + "_mw" for column in columns] + ["power_mw"],
-                                       [value * 1e3 for value in row[1:]])) for row in unit_rows},
+                                       [value * 1e3 for value in row[1:]]),
+                                   registers=clocking.get(row[0], (0, 0.0))[0],
+                                   clock_rate=clocking.get(row[0], (0, 0.0))[1]) for row in unit_rows},
+            "clock_tree_parts": {part: {"cells": count, "power_mw": value * 1e3} for part, (count, value) in parts.items()},
             "attribution": {method: {"cells": count, "power_mw": value * 1e3} for method, (count, value) in how.items()},
             "clock_pins": {
                 "slew_ns": arguments.slew,
