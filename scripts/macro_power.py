@@ -158,6 +158,7 @@ def main(argv=None):
 
         # Pins, each toggle under the enable of its cycle
         pins = defaultdict(float)
+        din_states = defaultdict(float)
         din_outside = 0.0
         din_held = 0.0
         toggles = defaultdict(int)
@@ -168,6 +169,8 @@ def main(argv=None):
                 energy = (counted[f"{key}_rises"] * pin_energy(cell, pin, state, "rise")
                           + counted[f"{key}_falls"] * pin_energy(cell, pin, state, "fall"))
                 pins[pin] += energy
+                if pin == "A_DIN":
+                    din_states[state_name] += energy
                 if pin == "A_DIN" and state_name != "write":
                     din_outside += energy
             pins["A_REN"] += (counted["write_falls"] * pin_energy(cell, "A_REN", state, "rise")
@@ -199,6 +202,7 @@ def main(argv=None):
             duties[pin] = figure[1]
         timer_clock = 0.0
         timer_pins = 0.0
+        timer_din = 0.0
         for key, (rate, _) in activity.items():
             if not key.startswith(macro + ".") or rate == 0:
                 continue
@@ -211,6 +215,8 @@ def main(argv=None):
                 timer_clock += power
             else:
                 timer_pins += power
+            if pin == "A_DIN":
+                timer_din += power
         results[macro] = {
             "cell": cell.name,
             "role": role(macro),
@@ -228,6 +234,8 @@ def main(argv=None):
             "din_outside_writes_mw": din_outside * 1e-12 / seconds * 1e3,
             "din_held_mw": din_held * 1e-12 / seconds * 1e3,
             "din_mw": pins["A_DIN"] * 1e-12 / seconds * 1e3,
+            "din_states_mw": {state: energy * 1e-12 / seconds * 1e3 for state, energy in din_states.items()},
+            "timer_din_mw": timer_din * 1e3,
             "timer_clock_mw": timer_clock * 1e3,
             "timer_pins_mw": timer_pins * 1e3,
             "timer_internal_mw": macros[macro][1] * 1e3,
@@ -289,8 +297,14 @@ def main(argv=None):
     held_mw = sum(result["din_held_mw"] for result in lanes)
     say(f"lane buffers' A_DIN: {din['write']} toggles in write cycles, {din['read']} in read cycles and "
         f"{din['idle'] + din['unknown']} in idle cycles")
-    say(f"lane buffers' A_DIN: {din_mw:.3f} mW now, {outside_mw:.3f} mW of it outside writes; held at zero outside "
-        f"writes {held} toggles and {held_mw:.3f} mW, saving {din_mw - held_mw:.3f} mW")
+    state_mw = {state: sum(result["din_states_mw"].get(state, 0.0) for result in lanes) for state in STATES}
+    timer_din = sum(result["timer_din_mw"] for result in lanes)
+    now = din["idle"] + din["read"] + din["write"] + din["unknown"]
+    say(f"lane buffers' A_DIN: {din_mw:.3f} mW now, {state_mw['write']:.3f} mW in write cycles, "
+        f"{state_mw['read']:.3f} mW in read cycles and {state_mw['idle'] + state_mw['unknown']:.3f} mW in idle cycles")
+    say(f"lane buffers' A_DIN held at zero outside writes: {held} toggles and {held_mw:.3f} mW, saving "
+        f"{din_mw - held_mw:.3f} mW; the timer's {timer_din:.3f} mW would fall by about "
+        f"{timer_din * (1 - held / now):.3f} mW with the toggles")
 
     if arguments.json:
         Path(arguments.json).parent.mkdir(parents=True, exist_ok=True)
@@ -302,7 +316,8 @@ def main(argv=None):
             "roles": dict(table),
             "total": dict(totals),
             "lane_din": {"toggles": din, "outside_writes": outside, "held": held, "now_mw": din_mw,
-                         "outside_writes_mw": outside_mw, "held_mw": held_mw},
+                         "states_mw": state_mw, "outside_writes_mw": outside_mw, "held_mw": held_mw,
+                         "timer_mw": timer_din, "timer_held_mw": timer_din * held / now},
             "macros": results,
         }, indent=1) + "\n")
         say(f"figures in {arguments.json}")
