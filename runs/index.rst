@@ -245,6 +245,16 @@ R11, F07 and M02).
      - n/a
      - n/a
      - c01_clock_corners.rst
+   * - P01
+     - 473ad9a
+     - power breakdown by group and unit of the M02 layout's sign-off power run, and the macros' accesses over the workload run; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p01_power_breakdown.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

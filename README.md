@@ -100,6 +100,7 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make m1-flow` | the metal revision: the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after |
 | `make views`, `make final-views`, `make m1-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/`, `build/ncm_sinr/views/` and `build/ncm_sinr_m1/views/` |
 | `make identity` | checks that the three revisions' final DEFs have the same die, pins, macros and supply wires |
+| `make power-breakdown POWER_DIR=... REVISION=...` | splits a sign-off power run by group and by unit (runs/p01_power_breakdown.rst); `make macro-accesses` counts the macros' accesses over the workload run and prices them with the Liberty, and `make power-faults` runs both on faulty copies |
 | `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
