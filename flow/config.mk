@@ -106,6 +106,16 @@ export NCM_SPARE_EXTRA = 4
 export NCM_SPARE_EXTRA_OFFSET = 40
 endif
 
+# The low-power revision picks each cluster's site within 80 um of its target
+# by the placed density under it and the endpoint slack within 40 um of it.
+ifeq ($(NCM_REVISION),ncm_sinr_lp)
+export NCM_SPARE_SITES = query
+export NCM_SPARE_SEARCH = 80
+export NCM_SPARE_HALO = 10
+export NCM_SPARE_SLACK_REACH = 40
+export NCM_SPARE_SLACK_FLOOR = 0.3
+endif
+
 # Clock tree
 # CTS_ARGS replaces the stock flags, so the leaf fanout of 8 stands here too.
 # The macros' lead is asked 15% over the plan's 0.4 ns: built on the

@@ -288,15 +288,110 @@ foreach band $bands {
   incr band_index
 }
 
+# Sites by query
+# With NCM_SPARE_SITES set to query, each cluster goes to the free box within
+# a search radius of its target where it displaces least: few placed cells
+# under and around it, and no register endpoint of low setup slack nearby.
+# Clusters dropped onto dense logic on critical paths pushed those cells
+# aside in legalization and cost the final revision 0.18 ns of setup.
+set spare_sites grid
+if {[info exists ::env(NCM_SPARE_SITES)]} {
+  set spare_sites $::env(NCM_SPARE_SITES)
+}
+if {$spare_sites eq "query"} {
+  set bin [ord::microns_to_dbu 20.0]
+  set halo [ord::microns_to_dbu $::env(NCM_SPARE_HALO)]
+  set reach [ord::microns_to_dbu $::env(NCM_SPARE_SLACK_REACH)]
+  set search [ord::microns_to_dbu $::env(NCM_SPARE_SEARCH)]
+  set slack_floor $::env(NCM_SPARE_SLACK_FLOOR)
+
+  # Bin the placed cells' area
+  set cell_area {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+    dict incr cell_area $key [expr {[$master getWidth] * [$master getHeight]}]
+  }
+
+  # Bin the register endpoints by their worst setup slack
+  set endpoint_slack {}
+  foreach pin [all_registers -data_pins -edge_triggered] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set key "[expr {$x / $bin}] [expr {$y / $bin}]"
+    if {![dict exists $endpoint_slack $key] || $slack < [dict get $endpoint_slack $key]} {
+      dict set endpoint_slack $key $slack
+    }
+  }
+
+  proc spare_site_cost {box} {
+    foreach shared {bin halo reach cell_area endpoint_slack slack_floor} {
+      upvar 1 $shared $shared
+    }
+    lassign $box x0 y0 x1 y1
+    set area 0
+    for {set i [expr {($x0 - $halo) / $bin}]} {$i <= ($x1 + $halo) / $bin} {incr i} {
+      for {set j [expr {($y0 - $halo) / $bin}]} {$j <= ($y1 + $halo) / $bin} {incr j} {
+        if {[dict exists $cell_area "$i $j"]} {
+          incr area [dict get $cell_area "$i $j"]
+        }
+      }
+    }
+    set window [expr {double($x1 - $x0 + 2 * $halo) * ($y1 - $y0 + 2 * $halo)}]
+    set worst Inf
+    for {set i [expr {($x0 - $reach) / $bin}]} {$i <= ($x1 + $reach) / $bin} {incr i} {
+      for {set j [expr {($y0 - $reach) / $bin}]} {$j <= ($y1 + $reach) / $bin} {incr j} {
+        if {[dict exists $endpoint_slack "$i $j"]} {
+          set worst [expr {min($worst, [dict get $endpoint_slack "$i $j"])}]
+        }
+      }
+    }
+    set density [expr {$area / $window}]
+    set shortfall [expr {$worst < $slack_floor ? $slack_floor - $worst : 0.0}]
+    list [expr {$density + $shortfall}] $density $worst
+  }
+}
+
 # Place and build every cluster
 set spare_cells {}
 set report [open $::env(REPORTS_DIR)/spares.rpt w]
-puts $report [format "%-8s %10s %10s %10s %10s" cluster target_x target_y x y]
+puts $report [format "%-8s %10s %10s %10s %10s %8s %8s" cluster target_x target_y x y density slack]
 foreach {name x y} $targets {
   set box [spare_find $x $y]
+  set density {}
+  set slack {}
+  if {$spare_sites eq "query"} {
+    set step [expr {$search / 2}]
+    set best_cost Inf
+    foreach dx {0 -1 1 -2 2} {
+      foreach dy {0 -1 1 -2 2} {
+        set candidate [spare_find [expr {$x + $dx * $step}] [expr {$y + $dy * $step}]]
+        lassign [spare_site_cost $candidate] cost candidate_density candidate_slack
+        set distance [expr {(abs([lindex $candidate 0] - $x) + abs([lindex $candidate 1] - $y)) / double($search)}]
+        set cost [expr {$cost + 0.05 * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set box $candidate
+          set density [format %.2f $candidate_density]
+          set slack [format %.3f $candidate_slack]
+        }
+      }
+    }
+  }
   lappend spare_cells {*}[spare_build $name $box]
-  puts $report [format "%-8s %10.2f %10.2f %10.2f %10.2f" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-    [ord::dbu_to_microns [lindex $box 0]] [ord::dbu_to_microns [lindex $box 1]]]
+  puts $report [format "%-8s %10.2f %10.2f %10.2f %10.2f %8s %8s" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns [lindex $box 0]] [ord::dbu_to_microns [lindex $box 1]] $density $slack]
 }
 close $report
 
