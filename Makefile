@@ -355,28 +355,33 @@ ir-report: $(RESULTS)/6_final.odb
 		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
 	@cat $(REPORTS)/ir_report.rpt
 
-# Floorplan identity of the three revisions
+# Floorplan identity of the four revisions
 FINAL_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(FINAL_REVISION)
 M1_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/ncm_sinr_m1
+LP_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/ncm_sinr_lp
 
 .PHONY: identity
 identity:
 	@$(MAKE) --no-print-directory REVISION=base final
 	@$(MAKE) --no-print-directory final-final
 	@$(MAKE) --no-print-directory m1-flow
+	@$(MAKE) --no-print-directory lp-final
 	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.def
 	python3 scripts/check_identity.py $(FINAL_RESULTS)/6_final.def $(M1_RESULTS)/6_final.def
+	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(LP_RESULTS)/6_final.def
 
-# Whole sign-off of the three revisions from a clean build, with the
+# Whole sign-off of the four revisions from a clean build, with the
 # project's own checks
 # Each sign-off run takes four threads and needs up to about 15 GB in its
 # first half hour and 17 GB in its DRC, so no more than two run at once on
 # 48 GB: the final revision's starts once the base's is past its busiest
-# part, and the metal revision's when the base's ends.
-# SIGNOFF_FLAGS=--release runs all three against the release bars.
+# part, the metal revision's when the base's ends, and the low-power
+# revision's when the final revision's ends.
+# SIGNOFF_FLAGS=--release runs all four against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
 M1_CHECKS = scan-test reset-test equiv ir-report clock-report views
+LP_CHECKS = $(addprefix lp-,$(OWN_CHECKS)) lp-spares-test
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
@@ -394,21 +399,26 @@ signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) flow
 	$(MAKE) BUILD=$(BUILD) final-flow
 	$(MAKE) BUILD=$(BUILD) m1-flow
+	$(MAKE) BUILD=$(BUILD) lp-flow
 	$(MAKE) BUILD=$(BUILD) $(OWN_CHECKS)
 	$(MAKE) BUILD=$(BUILD) $(FINAL_CHECKS)
 	$(MAKE) BUILD=$(BUILD) $(M1_CHECKS:%=m1-%)
+	$(MAKE) BUILD=$(BUILD) $(LP_CHECKS)
 	$(MAKE) BUILD=$(BUILD) identity
 	$(MAKE) BUILD=$(BUILD) release-record
 	@mkdir -p $(BUILD)/signoff
-	@echo "signoff: three revisions, logs in $(BUILD)/signoff/"
+	@echo "signoff: four revisions, logs in $(BUILD)/signoff/"
 	@$(SIGNOFF_RUN) signoff/ncm.toml > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
 	  sleep $(SIGNOFF_STAGGER_S); \
 	  $(SIGNOFF_RUN) signoff/$(FINAL_REVISION).toml > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1 & final=$$!; \
 	  wait $$base; base=$$?; \
-	  $(SIGNOFF_RUN) signoff/ncm_sinr_m1.toml > $(BUILD)/signoff/ncm_sinr_m1.log 2>&1; m1=$$?; \
+	  $(SIGNOFF_RUN) signoff/ncm_sinr_m1.toml > $(BUILD)/signoff/ncm_sinr_m1.log 2>&1 & m1=$$!; \
 	  wait $$final; final=$$?; \
-	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log $(BUILD)/signoff/ncm_sinr_m1.log; \
-	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ]
+	  $(SIGNOFF_RUN) signoff/$(LP_REVISION).toml > $(BUILD)/signoff/$(LP_REVISION).log 2>&1; lp=$$?; \
+	  wait $$m1; m1=$$?; \
+	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log $(BUILD)/signoff/ncm_sinr_m1.log \
+	    $(BUILD)/signoff/$(LP_REVISION).log; \
+	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ]
 
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast
@@ -545,7 +555,7 @@ $(VIEWS)/$(VIEW_NAME).v: $(VIEW_RESULTS)/6_final.v
 
 # Release record: the SHA-256 of every revision's hand-off views
 # The record is read from the views as built, and fails if any is missing.
-RELEASE_REVISIONS = base $(FINAL_REVISION) $(M1_REVISION)
+RELEASE_REVISIONS = base $(FINAL_REVISION) $(M1_REVISION) $(LP_REVISION)
 RELEASE_RECORD = runs/release_views.txt
 
 .PHONY: release-record

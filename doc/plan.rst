@@ -509,30 +509,40 @@ holds none of them. The band is 0.010 either side of the figure:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24
+   :widths: 28 20 20 20
 
    * - Item
      - Base revision
      - ``ncm_sinr``
+     - ``ncm_sinr_lp``
    * - Scan-inserted cell area
      - 2,246,948 um2
      - 2,307,857 um2
+     - about 2,319,800 um2
    * - Share of the room
      - 0.586
      - 0.602
+     - 0.605
    * - Growth in placement (R08 and F03)
      - 0.025
+     - 0.024
      - 0.024
    * - Placed utilization
      - 0.611
      - 0.626
+     - 0.629
    * - Band
      - 0.601 to 0.621
      - 0.616 to 0.636
+     - 0.619 to 0.639
 
 Half a band, 0.010 or about 38,000 um2, is less than the 0.015 of the SINR
 change and the 0.02 that an outline at 57% in place of 59% would take off,
-so each revision fails the other's band. The spare cells (0.006 of the room)
+so the base and final revisions fail each other's band. The low-power
+revision's area is the final revision's plus the 11,900 um2 that synthesis
+gives its clock gates, enable flip-flops and data holds, and its placed
+utilization reads 0.629 (run L02), within both its own band and the final
+revision's. The spare cells (0.006 of the room)
 are checked by ``scripts/check_spares.py`` instead.
 
 Power grid
