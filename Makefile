@@ -463,7 +463,7 @@ mutant-proofs:
 # the nearest free spares, and only its nets are routed while every other net
 # keeps its wires. No cell is added, removed, moved or resized.
 M1_REVISION = ncm_sinr_m1
-M1_STAGES = before synth map route splice final netlist after flow
+M1_STAGES = start before synth map route splice final netlist after flow
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 .PHONY: $(M1_STAGES:%=m1-%)
@@ -478,6 +478,8 @@ ECO_IN_PORT = code
 ECO_OUT_PORT = clamped
 ECO_REGISTER ?= u_est.u_averager.sinr_code
 ECO_START ?= $(FINAL_RESULTS)/6_final.def
+ECO_START_GDS ?= $(FINAL_RESULTS)/6_final.gds
+ECO_START_DIGESTS = eco/m1/start.sha256
 ECO_START_NETLIST ?= $(BUILD)/$(FINAL_REVISION)/synth/ncm.v
 ECO_SPARES = spare_*
 ECO_REGION_UM = 200
@@ -486,10 +488,28 @@ ECO_REGION_UM = 200
 ECO_DIODE_NETS ?=
 ECO_NOT_LOGIC = sg13g2_tie* sg13g2_antenna* sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
 ECO_CORNERS = slow typ fast
-ECO_DIR = $(REVISION_BUILD)/eco
+ECO_DIR ?= $(REVISION_BUILD)/eco
 ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
 
-.PHONY: eco-before eco-synth eco-map eco-route eco-splice eco-final eco-netlist eco-after eco-flow
+.PHONY: eco-start eco-before eco-synth eco-map eco-route eco-splice eco-final eco-netlist eco-after eco-flow
+
+# The start: the released final layout and no other
+# A change mapped onto another layout of the final revision would no longer
+# fit the base masks that the metal revision reuses. The check runs again
+# whenever the content of the start or of the digests changes.
+eco-start: $(ECO_DIR)/start.txt
+	@cat $<
+
+$(ECO_DIR)/start.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_START) $(ECO_START_GDS) $(ECO_START_DIGESTS) scripts/eco_start.py scripts/gds_digest.py
+
+$(ECO_DIR)/start.txt: $(ECO_DIR)/start.sha
+	@echo "eco-start: $(ECO_START) and its GDS against $(ECO_START_DIGESTS)"
+	@rm -f $@
+	@python3 scripts/eco_start.py $(ECO_START_DIGESTS) $(ECO_START) $(ECO_START_GDS) > $@.log \
+		|| { cat $@.log; exit 1; }
+	@mv $@.log $@
 
 # Slack, clock balance and the nearest spares before the change
 eco-before:
@@ -533,7 +553,7 @@ eco-synth: $(ECO_DIR)/change.v
 $(ECO_RTL):
 	@$(MAKE) --no-print-directory m1-sources
 
-$(ECO_DIR)/change.v: $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
+$(ECO_DIR)/change.v: $(ECO_DIR)/start.txt $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
 	@mkdir -p $(@D)
 	@types="$$(python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
 	  --types --except $(ECO_NOT_LOGIC))" || exit 1; \
@@ -618,6 +638,7 @@ eco-netlist: $(ECO_DIR)/change.v
 		--output-port $(ECO_OUT_PORT)
 
 eco-flow:
+	@$(MAKE) --no-print-directory eco-start
 	@$(MAKE) --no-print-directory eco-before
 	@$(MAKE) --no-print-directory eco-final eco-netlist
 	@$(MAKE) --no-print-directory eco-after
