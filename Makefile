@@ -319,7 +319,7 @@ identity:
 # SIGNOFF_FLAGS=--release runs all three against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
-M1_CHECKS = scan-test reset-test equiv ir-report clock-report views
+M1_CHECKS = frontend-xor scan-test reset-test equiv ir-report clock-report views
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
@@ -642,6 +642,7 @@ eco-flow:
 	@$(MAKE) --no-print-directory eco-before
 	@$(MAKE) --no-print-directory eco-final eco-netlist
 	@$(MAKE) --no-print-directory eco-after
+	@$(MAKE) --no-print-directory frontend-xor
 
 # The metal revision's netlist and layout, for its checks and views
 ifeq ($(REVISION),$(M1_REVISION))
@@ -649,6 +650,26 @@ $(NETLIST): $(ECO_DIR)/change.v
 	@$(MAKE) --no-print-directory eco-netlist
 
 $(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
+
+# Front-end layers of the final and the metal revision, flat over the die
+# The check runs again whenever the content of either GDS changes.
+FRONTEND_XOR = $(ECO_DIR)/frontend_xor.txt
+
+.PHONY: frontend-xor
+frontend-xor: $(FRONTEND_XOR)
+	@cat $<
+
+$(ECO_DIR)/frontend_xor.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_START_GDS) $(RESULTS)/6_final.gds scripts/frontend_xor.py
+
+$(FRONTEND_XOR): $(ECO_DIR)/frontend_xor.sha
+	@echo "frontend-xor: $(ECO_START_GDS) against $(RESULTS)/6_final.gds, log in $@.log"
+	@rm -f $@
+	@test -n "$(PYTHON_EXE)" || { echo "frontend-xor: PYTHON_EXE names no Python with KLayout"; exit 1; }
+	@$(PYTHON_EXE) scripts/frontend_xor.py $(ECO_START_GDS) $(RESULTS)/6_final.gds --threads $(THREADS) \
+		--markers $(ECO_DIR)/frontend_xor.gds > $@.log || { cat $@.log; exit 1; }
+	@mv $@.log $@
 
 # The layout's netlist is proved against the comparison netlist alone. The
 # comparison netlist against the RTL, guided by the final revision's stages,
