@@ -483,9 +483,6 @@ ECO_START_DIGESTS = eco/m1/start.sha256
 ECO_START_NETLIST ?= $(BUILD)/$(FINAL_REVISION)/synth/ncm.v
 ECO_SPARES = spare_*
 ECO_REGION_UM = 200
-# Nets of the change that the antenna check finds over a ratio get a spare
-# diode each
-ECO_DIODE_NETS ?=
 ECO_NOT_LOGIC = sg13g2_tie* sg13g2_antenna* sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
 ECO_CORNERS = slow typ fast
 ECO_DIR ?= $(REVISION_BUILD)/eco
@@ -566,29 +563,26 @@ $(ECO_DIR)/change.v: $(ECO_DIR)/start.txt $(ECO_RTL) $(ECO_START) tools/eco_synt
 ECO_MAP = python3 scripts/eco_map.py $(ECO_START) $(CELL_LEF) $(ECO_DIR)/change.v $(ECO_REGISTER) \
 	--input $(ECO_IN_PORT) --output $(ECO_OUT_PORT) --spares '$(ECO_SPARES)' --region $(ECO_REGION_UM) \
 	--patched $(ECO_DIR)/patched.def --scratch $(ECO_DIR)/scratch.def --record $(ECO_DIR)/change.json \
-	--avoid $(ECO_DIR)/avoid.txt $(if $(ECO_DIODE_NETS),--diode-nets $(ECO_DIODE_NETS))
+	--avoid $(ECO_DIR)/avoid.txt --diode-file $(ECO_DIR)/diode_nets.txt
 
 eco-map: $(ECO_DIR)/change.v
-	@touch $(ECO_DIR)/avoid.txt
+	@touch $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
 	$(ECO_MAP)
 
 # The change's nets routed, every other net held
 # A spare's open output may lie under another net's wires, which the router
-# must not move. Such a spare is left out and the change mapped again.
+# must not move. Such a spare is left out and the change mapped again. A net
+# of the change that the antenna check finds over the ratios gets the nearest
+# free spare diode, and the change is mapped and routed again; a net still
+# over the ratios with its diode fails the route.
 ECO_ROUTE_TRIES = 4
 
 eco-route: $(ECO_DIR)/routed.def
 
-# Rewritten only when the list changes, so that a new list maps and routes
-# the change again
-$(ECO_DIR)/diode_nets.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(ECO_DIODE_NETS)" | cmp -s - $@ || echo "$(ECO_DIODE_NETS)" > $@
-
-$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) $(ECO_DIR)/diode_nets.txt scripts/eco_map.py \
-		scripts/eco_def.py flow/eco_route.tcl
-	@rm -f $@ $(ECO_DIR)/avoid.txt
-	@touch $(ECO_DIR)/avoid.txt
+$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) scripts/eco_map.py scripts/eco_def.py scripts/eco_antennas.py \
+		flow/eco_route.tcl
+	@rm -f $@ $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
+	@touch $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
 	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  echo "eco-route: mapping, try $$try, log in $(ECO_DIR)/map.txt"; \
 	  $(ECO_MAP) > $(ECO_DIR)/map.txt || { cat $(ECO_DIR)/map.txt; exit 1; }; \
@@ -596,15 +590,24 @@ $(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) $(ECO_DIR)/diode_nets.tx
 	  if $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	      NCM_ECO_SCRATCH_DEF=$(abspath $(ECO_DIR)/scratch.def) NCM_ECO_ROUTED_DEF=$(abspath $@) \
 	      NCM_ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" > /dev/null 2>&1 && test -s $@; then \
-	    cat $(ECO_DIR)/map.txt; \
-	    grep -E "^eco route:|Number of violations|ANT-000" $(LOGS)/eco_route.log | tail -8; \
-	    exit 0; \
+	    python3 scripts/eco_antennas.py $(REPORTS)/eco_antennas.log $(LOGS)/eco_route.log $(ECO_DIR)/change.json \
+	      $(ECO_DIR)/diode_nets.txt > $(ECO_DIR)/antennas.txt; status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	      cat $(ECO_DIR)/map.txt; \
+	      grep -E "^eco route:|Number of violations" $(LOGS)/eco_route.log | tail -8; \
+	      cat $(ECO_DIR)/antennas.txt; \
+	      exit 0; \
+	    fi; \
+	    cat $(ECO_DIR)/antennas.txt; \
+	    rm -f $@; \
+	    [ $$status -eq 3 ] || { echo "eco-route: FAIL  antenna violations on the change"; exit 1; }; \
+	    continue; \
 	  fi; \
 	  $(ECO_BLOCKED_PINS) $(LOGS)/eco_route.log > $(ECO_DIR)/blocked.txt; \
 	  test -s $(ECO_DIR)/blocked.txt || { tail -30 $(LOGS)/eco_route.log; exit 1; }; \
 	  sed 's/^/eco-route: shut in: /' $(ECO_DIR)/blocked.txt; \
 	  cat $(ECO_DIR)/blocked.txt >> $(ECO_DIR)/avoid.txt; \
-	done; echo "eco-route: FAIL  no route after $(ECO_ROUTE_TRIES) tries"; exit 1
+	done; rm -f $@; echo "eco-route: FAIL  no route after $(ECO_ROUTE_TRIES) tries"; exit 1
 
 # Wiring of the change into the patched layout
 eco-splice: $(ECO_DIR)/spliced.def

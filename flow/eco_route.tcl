@@ -46,7 +46,8 @@ if {![design_is_routed]} {
 puts "eco route: no violation, no open"
 
 # Antennas on the routed change
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "eco route: $antenna_nets nets over the antenna ratios"
 
 write_def $::env(NCM_ECO_ROUTED_DEF)
 puts "eco route: wrote $::env(NCM_ECO_ROUTED_DEF)"

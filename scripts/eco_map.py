@@ -49,7 +49,7 @@ def main():
     parser.add_argument("--scratch", required=True, help="the same with every other net fixed, for the router")
     parser.add_argument("--record", required=True, help="JSON record of the change")
     parser.add_argument("--avoid", help="file of INSTANCE/PIN lines: spares that the router could not reach")
-    parser.add_argument("--diode-nets", nargs="*", default=[], help="nets of the change that get a spare diode")
+    parser.add_argument("--diode-file", help="file of the change's nets that get a spare diode, one a line")
     parser.add_argument("--diode", default="sg13g2_antennanp", help="antenna diode cell")
     args = parser.parse_args()
 
@@ -141,13 +141,21 @@ def main():
             lost.setdefault(data_nets[bit], []).append((flop, "D"))
             gained.setdefault(new, []).append((flop, "D"))
 
-    # Give the nets that break an antenna rule the nearest free diode
+    def final_pins(net):
+        pins = [pin for pin in layout.nets[net].pins if pin not in lost.get(net, [])] if net in layout.nets else []
+        return pins + [pin for pin in gained.get(net, []) if pin not in pins]
+
+    # Give the nets that broke an antenna rule the nearest free diode
     diodes = {}
-    for wanted in args.diode_nets:
-        net = next((name for name in gained if unescape(name) == wanted), None)
+    diode_nets = []
+    if args.diode_file:
+        with open(args.diode_file) as stream:
+            diode_nets = [line.strip() for line in stream if line.strip()]
+    for wanted in diode_nets:
+        net = next((name for name in sorted(set(gained) | set(lost)) if unescape(name) == wanted), None)
         if net is None:
             sys.exit("map: %s is no net of the change" % wanted)
-        points = [centre(layout, cells, instance) for instance, _ in gained[net] if instance in layout.components]
+        points = [centre(layout, cells, instance) for instance, _ in final_pins(net) if instance in layout.components]
         point_net = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         choice = next((entry for entry in by_distance(layout, cells, spares, point_net)
                        if entry[2] == args.diode and entry[1] not in taken), None)
@@ -155,7 +163,7 @@ def main():
             sys.exit("map: no free %s for %s" % (args.diode, unescape(net)))
         taken.add(choice[1])
         diodes[unescape(net)] = unescape(choice[1])
-        gained[net].append((choice[1], "A"))
+        gained.setdefault(net, []).append((choice[1], "A"))
         print("map: diode  %-16s -> %-36s %6.1f um from its net" % (unescape(net), unescape(choice[1]), choice[0]))
 
     # Rebuild the touched nets without wiring
@@ -163,11 +171,8 @@ def main():
     order = list(layout.net_order)
     touched = sorted(set(gained) | set(lost))
     for net in touched:
-        if net in layout.nets:
-            pins = [pin for pin in layout.nets[net].pins if pin not in lost.get(net, [])]
-            pins += [pin for pin in gained.get(net, []) if pin not in pins]
-        else:
-            pins = gained[net]
+        pins = final_pins(net)
+        if net not in layout.nets:
             # New nets go where the layout writer would put them, in name
             # order, so that a database written from the DEF gives it back.
             bisect.insort(order, net)
