@@ -485,6 +485,9 @@ ECO_SPARES = spare_*
 ECO_REGION_UM = 200
 ECO_NOT_LOGIC = sg13g2_tie* sg13g2_antenna* sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
 ECO_CORNERS = slow typ fast
+# Least slack at the register's D pins after the change, in ns, at every
+# corner, for setup and for hold
+ECO_MIN_SLACK = 0
 ECO_DIR ?= $(REVISION_BUILD)/eco
 ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
 
@@ -520,9 +523,12 @@ eco-after:
 	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=after ECO_RESULTS=$(RESULTS)
 
 # Each corner in a session of its own, on its own parasitics
-# A clock check that fails is reported and does not stop the change: the
-# change leaves the tree as it is, and before and after are compared.
+# Before the change the stage reports alone. After it, setup or hold below
+# ECO_MIN_SLACK at a D pin of the register fails it. A clock check that fails
+# is reported and does not stop the change: the change leaves the tree as it
+# is, and before and after are compared.
 .PHONY: eco-timing
+eco-timing: ECO_JUDGE = $(filter after,$(ECO_STAGE))
 eco-timing:
 	@mkdir -p $(ECO_DIR)/$(ECO_STAGE)
 	@status=0; for corner in $(ECO_CORNERS); do \
@@ -533,7 +539,7 @@ eco-timing:
 	    && test -s $$spef || { tail -20 $(LOGS)/eco_$(ECO_STAGE)_$${corner}_spef.log; exit 1; }; \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_timing \
 	    NCM_ECO_CORNER=$$corner NCM_ECO_REGISTER=$(ECO_REGISTER) NCM_ECO_DB=$(ECO_RESULTS)/6_final.odb \
-	    NCM_ECO_SPEF=$$spef > /dev/null 2>&1 || status=1; \
+	    NCM_ECO_SPEF=$$spef NCM_ECO_MIN_SLACK=$(if $(ECO_JUDGE),$(ECO_MIN_SLACK)) > /dev/null 2>&1 || status=1; \
 	  grep "^eco timing:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_timing.log \
 	    | tee $(ECO_DIR)/$(ECO_STAGE)/timing_$$corner.txt || status=1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_clock \

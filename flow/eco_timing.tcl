@@ -42,3 +42,28 @@ puts [format "eco timing: %s worst in the design: setup %+.3f ns, hold %+.3f ns"
 # Worst paths into the register
 report_checks -to $pins -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_checks -to $pins -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+# Judge the D pins, where asked
+# A D pin whose slack is below the bar at this corner fails the stage, and so
+# does one that no path constrains.
+if {[info exists ::env(NCM_ECO_MIN_SLACK)] && $::env(NCM_ECO_MIN_SLACK) ne ""} {
+  set bar $::env(NCM_ECO_MIN_SLACK)
+  set failures 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    foreach {check slack} [list setup [get_property $pin slack_max] hold [get_property $pin slack_min]] {
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        puts "eco timing: FAIL  $corner $check at $name is unconstrained"
+        incr failures
+      } elseif {$slack < $bar} {
+        puts [format "eco timing: FAIL  %s %s at %s %+.3f ns, under %+.3f" $corner $check $name $slack $bar]
+        incr failures
+      }
+    }
+  }
+  if {$failures} {
+    puts "eco timing: $corner corner FAILED at $failures checks of the [llength $pins] D pins"
+    exit 1
+  }
+  puts [format "eco timing: pass  %s setup and hold at the %d D pins at least %+.3f ns" $corner [llength $pins] $bar]
+}
