@@ -524,9 +524,9 @@ eco-after:
 
 # Each corner in a session of its own, on its own parasitics
 # Before the change the stage reports alone. After it, setup or hold below
-# ECO_MIN_SLACK at a D pin of the register fails it. A clock check that fails
-# is reported and does not stop the change: the change leaves the tree as it
-# is, and before and after are compared.
+# ECO_MIN_SLACK at a D pin of the register fails it, and so does a clock
+# check that fails where it passed before the change: the change leaves the
+# tree as it is, so a check that failed before is reported and no more.
 .PHONY: eco-timing
 eco-timing: ECO_JUDGE = $(filter after,$(ECO_STAGE))
 eco-timing:
@@ -547,6 +547,10 @@ eco-timing:
 	    NCM_CLOCK_REGISTER=$(ECO_REGISTER) > /dev/null 2>&1; \
 	  grep "^clock:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_clock.log | tee $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt; \
 	  grep -Eq "^clock: $$corner corner (passed|FAILED)" $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt || status=1; \
+	  if [ -n "$(ECO_JUDGE)" ]; then \
+	    python3 scripts/eco_clock_compare.py $(ECO_DIR)/before/clock_$$corner.txt \
+	      $(ECO_DIR)/after/clock_$$corner.txt || status=1; \
+	  fi; \
 	  rm -f $$spef; \
 	done; exit $$status
 
