@@ -206,11 +206,13 @@ check-floorplan: $(DEFS)/3_place.def
 # Spare cells of the final layout, and the scan and floorplan checks on
 # copies with faults
 # The spares are built after the clock tree, so their places are read from
-# the layout of that stage.
+# the layout of that stage. The metal revision has a check of its own.
 .PHONY: spares-test
+ifneq ($(REVISION),$(M1_REVISION))
 spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(DEFS)/4_cts.def
 	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares \
 		$(DEFS)/4_cts.def
+endif
 
 $(DEFS)/4_cts.def: $(RESULTS)/4_cts.odb flow/write_def.tcl
 	@mkdir -p $(@D)
@@ -319,7 +321,7 @@ identity:
 # SIGNOFF_FLAGS=--release runs all three against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
-M1_CHECKS = frontend-xor scan-test reset-test equiv ir-report clock-report views
+M1_CHECKS = frontend-xor spares-test scan-test reset-test equiv ir-report clock-report views
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
@@ -683,6 +685,12 @@ $(FRONTEND_XOR): $(ECO_DIR)/frontend_xor.sha
 	@$(PYTHON_EXE) scripts/frontend_xor.py $(ECO_START_GDS) $(RESULTS)/6_final.gds --threads $(THREADS) \
 		--markers $(ECO_DIR)/frontend_xor.gds > $@.log || { cat $@.log; exit 1; }
 	@mv $@.log $@
+
+# Spare cells of the metal layout against the final one: the spares that the
+# change's record lists are in use and wired as it says, and every other
+# spare is as the final revision left it
+spares-test: $(ECO_START) $(RESULTS)/6_final.def $(ECO_DIR)/change.json
+	python3 scripts/check_spares.py $(ECO_START) $(RESULTS)/6_final.def --change $(ECO_DIR)/change.json
 
 # The layout's netlist is proved against the comparison netlist alone. The
 # comparison netlist against the RTL, guided by the final revision's stages,

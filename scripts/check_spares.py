@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Spare cell check of a layout against its placement"""
 
+import json
 import re
 import sys
 from collections import Counter, defaultdict
@@ -51,12 +52,34 @@ def cluster_of(name):
     return name[len(PREFIX):].split("_", 1)[0]
 
 
+def is_free(name, master, directions, on_net, ties):
+    """A spare with its outputs and diode pin open and its inputs on its cluster's ties."""
+    for pin, direction in directions.get(master, {}).items():
+        net = on_net.get((name, pin))
+        if master == DIODE or direction != "INPUT":
+            if net:
+                return False
+        elif net not in ties or cluster_of(ties[net]) != cluster_of(name):
+            return False
+    return True
+
+
 def spares(layout):
     return {c["name"]: c for c in layout.components if c["name"].startswith(PREFIX)}
 
 
-def main(placed_path, final_path):
-    print(f"check_spares: {final_path} against {placed_path}")
+def main(placed_path, final_path, record_path=None):
+    print(f"check_spares: {final_path} against {placed_path}" + (f", change {record_path}" if record_path else ""))
+    used = {}
+    register_nets = {}
+    if record_path:
+        try:
+            record = json.loads(Path(record_path).read_text())
+            used = record["connections"]
+            register_nets = record["register_nets"]
+        except (OSError, ValueError, KeyError) as error:
+            print(f"check_spares: FAIL  no connections in the change's record: {error}")
+            return 1
     placed = spares(ncm_flow.Def(placed_path))
     layout = ncm_flow.Def(final_path)
     final = spares(layout)
@@ -116,8 +139,14 @@ def main(placed_path, final_path):
             if net:
                 ties[net] = name
     untied, foreign, driven, diodes, clocks = [], [], [], [], []
+    aside = ", the change's spares aside" if used else ""
+    in_use = set()
     for name, cell in sorted(final.items()):
         master = cell["master"]
+        if master not in TIES and not is_free(name, master, directions, on_net, ties):
+            in_use.add(name)
+        if name in used:
+            continue
         for pin, direction in directions.get(master, {}).items():
             net = on_net.get((name, pin))
             if master == DIODE:
@@ -138,11 +167,39 @@ def main(placed_path, final_path):
                    if owner in final and cluster_of(owner) != cluster_of(tie) or owner not in final
                    and not re.fullmatch(r"-?\d+|\*", owner)]
         foreign += [f"{net} reaches {item}" for item in outside]
-    checks.rule("inputs tied", untied, "every input of every spare gate and flip-flop is on a tie of its own cluster")
+    checks.rule("inputs tied", untied,
+                "every input of every spare gate and flip-flop is on a tie of its own cluster" + aside)
     checks.rule("flip-flops held", clocks, "each spare flip-flop's clock and reset are on its cluster's low tie")
     checks.rule("ties own", foreign, f"{len(ties)} tie nets reach their own cluster alone")
-    checks.rule("outputs open", driven, "no spare output is on a net")
-    checks.rule("diodes open", diodes, "every spare diode is unconnected")
+    checks.rule("outputs open", driven, "no spare output is on a net" + aside)
+    checks.rule("diodes open", diodes, "every spare diode is unconnected" + aside)
+
+    # Spares of the change
+    if record_path:
+        print("change")
+        odd = [f"{name} is in use and not in the change" for name in sorted(in_use - set(used))]
+        odd += [f"{name} is in the change and not in use" for name in sorted(set(used) - in_use)]
+        checks.rule("in use", odd, f"exactly the {len(used)} spares of the change are in use")
+        pins_of = defaultdict(dict)
+        for net, pins in layout.nets.items():
+            for owner, pin in pins:
+                pins_of[owner.replace("\\", "")][pin] = net
+        wrong = []
+        for name, wanted in sorted(used.items()):
+            if name not in final:
+                wrong.append(f"{name} is no spare of the layout")
+                continue
+            for pin in sorted(set(wanted) | set(directions.get(final[name]["master"], {}))):
+                found = on_net.get((name, pin))
+                if found != wanted.get(pin):
+                    wrong.append(f"{name} {pin} is on {found or 'no net'}, the change puts it on "
+                                 f"{wanted.get(pin) or 'no net'}")
+        for flop, wanted in sorted(register_nets.items()):
+            found = pins_of.get(flop, {}).get("D")
+            if found != wanted:
+                wrong.append(f"{flop} D is on {found or 'no net'}, the change puts it on {wanted}")
+        checks.rule("wired as the change", wrong, f"every pin of the {len(used)} spares and the "
+                    f"{len(register_nets)} D pins on the nets of the change")
 
     print(f"check_spares: {checks.count - len(checks.failed)} passed, {len(checks.failed)} failed")
     return 1 if checks.failed else 0
@@ -175,7 +232,9 @@ def nearest(layout_path, prefix, count=4):
 if __name__ == "__main__":
     if len(sys.argv) == 4 and sys.argv[1] == "--near":
         sys.exit(nearest(sys.argv[3], sys.argv[2]))
+    if len(sys.argv) == 5 and sys.argv[3] == "--change":
+        sys.exit(main(sys.argv[1], sys.argv[2], sys.argv[4]))
     if len(sys.argv) != 3:
-        sys.exit("usage: python3 scripts/check_spares.py PLACED.def FINAL.def\n"
+        sys.exit("usage: python3 scripts/check_spares.py PLACED.def FINAL.def [--change RECORD.json]\n"
                  "       python3 scripts/check_spares.py --near PREFIX FINAL.def")
     sys.exit(main(sys.argv[1], sys.argv[2]))

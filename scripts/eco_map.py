@@ -199,6 +199,13 @@ def main():
     print("map: writing %s" % args.scratch, flush=True)
     layout.write(args.scratch, held, order)
 
+    # Pins of each spare in use and of the register, as the change wires them
+    connections = {unescape(placement[name][1]): {pin: unescape(layout_net(net)) for pin, net in pins}
+                   for name, _, pins in gates}
+    connections.update({spare: {"A": net} for net, spare in diodes.items()})
+    register_nets = {unescape(flop): unescape(layout_net("%s[%d]" % (args.output, bit)))
+                     for bit, flop in registers.items()}
+
     record = {
         "start": args.def_file,
         "netlist": args.netlist,
@@ -211,6 +218,8 @@ def main():
         "nets": [unescape(net) for net in routed],
         "spares_left_out": sorted(avoided),
         "diodes": diodes,
+        "connections": connections,
+        "register_nets": register_nets,
     }
     with open(args.record, "w") as stream:
         json.dump(record, stream, indent=1)
