@@ -652,6 +652,13 @@ eco-netlist: $(ECO_DIR)/change.v
 	python3 scripts/eco_netlist.py $(ECO_START_NETLIST) $< $(ECO_REGISTER) $(NETLIST) --input $(ECO_IN_PORT) \
 		--output-port $(ECO_OUT_PORT)
 
+# The metal change's checks, each seen to fail on a faulty copy of its input:
+# start, front-end XOR, antennas, slack, clock checks and spare cells
+.PHONY: m1-faults-test
+m1-faults-test:
+	@MAKE="$(MAKE)" THREADS=$(THREADS) tests/eco/run.sh $(FINAL_RESULTS) $(M1_RESULTS) $(BUILD)/$(M1_REVISION)/eco \
+		$(BUILD)/$(M1_REVISION)/faults
+
 eco-flow:
 	@$(MAKE) --no-print-directory eco-start
 	@$(MAKE) --no-print-directory eco-before

@@ -69,6 +69,9 @@ step final-flow make BUILD="$build" final-flow
 step final-floorplan-check make BUILD="$build" final-check-floorplan
 step final-spares make BUILD="$build" final-spares-test
 step identity make BUILD="$build" identity
+step m1-frontend-xor make BUILD="$build" m1-frontend-xor
+step m1-spares make BUILD="$build" m1-spares-test
+step m1-faults make BUILD="$build" m1-faults-test
 step identity-faults tests/identity/run.sh "$build/flow/results/ihp-sg13g2/ncm/base/6_final.def" "$build/ci/identity"
 
 # Metal revision: patched sources, bench and clamp checks

@@ -139,7 +139,7 @@ def main():
         region = db.Region()
         differences = xor_count(first, second, *layer_indexes, args.threads, region)
         if differences:
-            failures.append("%s differs in %d shapes" % (name, differences))
+            failures.append("%s differs, %d shapes in its XOR" % (name, differences))
             marker_layer = markers.layer(number, datatype)
             marker_top.shapes(marker_layer).insert(region)
         print("xor: %-20s %8s %10d %10d %8d  %s%.0f s" % (name, label, counts[0], counts[1], differences,
