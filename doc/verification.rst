@@ -188,6 +188,67 @@ revision's utilization band, cells removed, and a spare moved, removed,
 given an output net or untied (spare check). In run F05 every expected pass
 and failure was seen (11 passed).
 
+Metal change checks
+-------------------
+
+``make m1-flow`` makes the metal revision from the final revision's
+released layout and judges each step of the change. It fails when one of
+these fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - start, first of all
+     - the start DEF or GDS differs from ``eco/m1/start.sha256``, the
+       release 1.1 digests. The GDS is hashed with the dates of its library
+       and structure records set to zero, since every merge writes its time
+       there.
+   * - antennas, in ``eco-route``
+     - a net of the change is over the antenna ratios after it has been
+       given the nearest free spare diode and routed again, or the
+       router's antenna report and its count disagree
+   * - slack, in ``eco-after``
+     - setup or hold at a D pin of the changed register is below
+       ``ECO_MIN_SLACK`` (0 ns) at any corner, or a D pin is unconstrained
+   * - clock, in ``eco-after``
+     - a clock check of a corner fails after the change where it passed
+       before, a check is missing after the change, or a report did not
+       finish. A check that failed before as well is reported only.
+   * - front-end XOR, last
+     - Activ, GatPoly, Cont, NWell or pSD differ between the final and the
+       metal GDS, flat over the whole die, or one of them is drawn in
+       neither. The wells, buried layers, nSD and the other implant and
+       block layers of the kit's table are compared where either layout
+       draws them. The kit's cells draw none of them.
+
+``make m1-spares-test`` checks the metal layout's spare cells against the
+final layout's and the change's record: the spares that the record lists
+are in use and every pin of them and every D pin of the register is on the
+net the record gives, and every other spare is kept, unmoved, FIXED, tied
+to its own cluster and open at its output. ``make m1-frontend-xor`` runs
+the XOR again when either GDS has changed.
+
+``make m1-faults-test`` (``tests/eco/run.sh``) runs each check on faulty
+copies of its input, in a build folder of its own under
+``build/ncm_sinr_m1/faults/``, after ``make m1-flow``. Each must fail on
+
+* a start DEF with one cell moved by a site (``make m1-flow`` stops at the
+  start and makes nothing), and a start GDS with one point moved by 5 nm,
+* a metal GDS with a 2 um square added on Activ,
+* the kit's technology LEF with every antenna ratio cut a hundredfold, where
+  the route gives the nets over the ratios a spare diode each, routes again
+  and still finds them over,
+* a slack bar of +1.0 ns at the slow corner,
+* a copy of the slow corner's clock report with one passing check turned to
+  a failure, and one without its closing line,
+* a metal DEF with one more spare's output on a net, and one with an input
+  of a spare of the change moved to its tie,
+
+and must pass on the released start, on a start GDS dated anew, on the
+clock reports and on the spare cells as built.
+
 Model self-test
 ---------------
 

@@ -95,7 +95,8 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 |---|---|
 | `make check` | the test command: everything that CI runs, for the three revisions, ending with `N passed, N failed` |
 | `make flow`, `make final-flow` | synthesis to GDS of the base and the final revision, in `build/` |
-| `make m1-flow` | the metal revision: the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after |
+| `make m1-flow` | the metal revision: a check that the start is release 1.1's final layout, the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after, and an XOR of the front-end layers at the end. It fails on a net of the change over the antenna ratios after spare diodes, negative slack at the changed register or a clock check that fails after the change only (doc/verification.rst, Metal change checks) |
+| `make m1-spares-test`, `make m1-faults-test` | the metal revision's spare cells against the change's record, and the metal change's checks on faulty copies of their inputs |
 | `make views`, `make final-views`, `make m1-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/`, `build/ncm_sinr/views/` and `build/ncm_sinr_m1/views/` |
 | `make identity` | checks that the three revisions' final DEFs have the same die, pins, macros and supply wires |
 | `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
