@@ -236,11 +236,13 @@ check-floorplan: $(DEFS)/3_place.def
 # Spare cells of the final layout, and the scan and floorplan checks on
 # copies with faults
 # The spares are built after the clock tree, so their places are read from
-# the layout of that stage.
+# the layout of that stage. The metal revision has a check of its own.
 .PHONY: spares-test
+ifneq ($(REVISION),$(M1_REVISION))
 spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(DEFS)/4_cts.def
 	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares \
 		$(DEFS)/4_cts.def
+endif
 
 $(DEFS)/4_cts.def: $(RESULTS)/4_cts.odb flow/write_def.tcl
 	@mkdir -p $(@D)
@@ -380,7 +382,7 @@ identity:
 # SIGNOFF_FLAGS=--release runs all four against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
-M1_CHECKS = scan-test reset-test equiv ir-report clock-report views
+M1_CHECKS = frontend-xor spares-test scan-test reset-test equiv ir-report clock-report views
 LP_CHECKS = $(addprefix lp-,$(OWN_CHECKS)) lp-spares-test
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
@@ -617,7 +619,7 @@ mutant-proofs:
 # the nearest free spares, and only its nets are routed while every other net
 # keeps its wires. No cell is added, removed, moved or resized.
 M1_REVISION = ncm_sinr_m1
-M1_STAGES = before synth map route splice final netlist after flow
+M1_STAGES = start before synth map route splice final netlist after flow
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 .PHONY: $(M1_STAGES:%=m1-%)
@@ -632,18 +634,38 @@ ECO_IN_PORT = code
 ECO_OUT_PORT = clamped
 ECO_REGISTER ?= u_est.u_averager.sinr_code
 ECO_START ?= $(FINAL_RESULTS)/6_final.def
+ECO_START_GDS ?= $(FINAL_RESULTS)/6_final.gds
+ECO_START_DIGESTS = eco/m1/start.sha256
 ECO_START_NETLIST ?= $(BUILD)/$(FINAL_REVISION)/synth/ncm.v
 ECO_SPARES = spare_*
 ECO_REGION_UM = 200
-# Nets of the change that the antenna check finds over a ratio get a spare
-# diode each
-ECO_DIODE_NETS ?=
 ECO_NOT_LOGIC = sg13g2_tie* sg13g2_antenna* sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
 ECO_CORNERS = slow typ fast
-ECO_DIR = $(REVISION_BUILD)/eco
+# Least slack at the register's D pins after the change, in ns, at every
+# corner, for setup and for hold
+ECO_MIN_SLACK = 0
+ECO_DIR ?= $(REVISION_BUILD)/eco
 ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
 
-.PHONY: eco-before eco-synth eco-map eco-route eco-splice eco-final eco-netlist eco-after eco-flow
+.PHONY: eco-start eco-before eco-synth eco-map eco-route eco-splice eco-final eco-netlist eco-after eco-flow
+
+# The start: the released final layout and no other
+# A change mapped onto another layout of the final revision would no longer
+# fit the base masks that the metal revision reuses. The check runs again
+# whenever the content of the start or of the digests changes.
+eco-start: $(ECO_DIR)/start.txt
+	@cat $<
+
+$(ECO_DIR)/start.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_START) $(ECO_START_GDS) $(ECO_START_DIGESTS) scripts/eco_start.py scripts/gds_digest.py
+
+$(ECO_DIR)/start.txt: $(ECO_DIR)/start.sha
+	@echo "eco-start: $(ECO_START) and its GDS against $(ECO_START_DIGESTS)"
+	@rm -f $@
+	@python3 scripts/eco_start.py $(ECO_START_DIGESTS) $(ECO_START) $(ECO_START_GDS) > $@.log \
+		|| { cat $@.log; exit 1; }
+	@mv $@.log $@
 
 # Slack, clock balance and the nearest spares before the change
 eco-before:
@@ -657,9 +679,12 @@ eco-after:
 	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=after ECO_RESULTS=$(RESULTS)
 
 # Each corner in a session of its own, on its own parasitics
-# A clock check that fails is reported and does not stop the change: the
-# change leaves the tree as it is, and before and after are compared.
+# Before the change the stage reports alone. After it, setup or hold below
+# ECO_MIN_SLACK at a D pin of the register fails it, and so does a clock
+# check that fails where it passed before the change: the change leaves the
+# tree as it is, so a check that failed before is reported and no more.
 .PHONY: eco-timing
+eco-timing: ECO_JUDGE = $(filter after,$(ECO_STAGE))
 eco-timing:
 	@mkdir -p $(ECO_DIR)/$(ECO_STAGE)
 	@status=0; for corner in $(ECO_CORNERS); do \
@@ -670,7 +695,7 @@ eco-timing:
 	    && test -s $$spef || { tail -20 $(LOGS)/eco_$(ECO_STAGE)_$${corner}_spef.log; exit 1; }; \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_timing \
 	    NCM_ECO_CORNER=$$corner NCM_ECO_REGISTER=$(ECO_REGISTER) NCM_ECO_DB=$(ECO_RESULTS)/6_final.odb \
-	    NCM_ECO_SPEF=$$spef > /dev/null 2>&1 || status=1; \
+	    NCM_ECO_SPEF=$$spef NCM_ECO_MIN_SLACK=$(if $(ECO_JUDGE),$(ECO_MIN_SLACK)) > /dev/null 2>&1 || status=1; \
 	  grep "^eco timing:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_timing.log \
 	    | tee $(ECO_DIR)/$(ECO_STAGE)/timing_$$corner.txt || status=1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=eco_$(ECO_STAGE)_$${corner}_clock \
@@ -678,6 +703,10 @@ eco-timing:
 	    NCM_CLOCK_REGISTER=$(ECO_REGISTER) > /dev/null 2>&1; \
 	  grep "^clock:" $(LOGS)/eco_$(ECO_STAGE)_$${corner}_clock.log | tee $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt; \
 	  grep -Eq "^clock: $$corner corner (passed|FAILED)" $(ECO_DIR)/$(ECO_STAGE)/clock_$$corner.txt || status=1; \
+	  if [ -n "$(ECO_JUDGE)" ]; then \
+	    python3 scripts/eco_clock_compare.py $(ECO_DIR)/before/clock_$$corner.txt \
+	      $(ECO_DIR)/after/clock_$$corner.txt || status=1; \
+	  fi; \
 	  rm -f $$spef; \
 	done; exit $$status
 
@@ -687,7 +716,7 @@ eco-synth: $(ECO_DIR)/change.v
 $(ECO_RTL):
 	@$(MAKE) --no-print-directory m1-sources
 
-$(ECO_DIR)/change.v: $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
+$(ECO_DIR)/change.v: $(ECO_DIR)/start.txt $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
 	@mkdir -p $(@D)
 	@types="$$(python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
 	  --types --except $(ECO_NOT_LOGIC))" || exit 1; \
@@ -700,29 +729,26 @@ $(ECO_DIR)/change.v: $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spa
 ECO_MAP = python3 scripts/eco_map.py $(ECO_START) $(CELL_LEF) $(ECO_DIR)/change.v $(ECO_REGISTER) \
 	--input $(ECO_IN_PORT) --output $(ECO_OUT_PORT) --spares '$(ECO_SPARES)' --region $(ECO_REGION_UM) \
 	--patched $(ECO_DIR)/patched.def --scratch $(ECO_DIR)/scratch.def --record $(ECO_DIR)/change.json \
-	--avoid $(ECO_DIR)/avoid.txt $(if $(ECO_DIODE_NETS),--diode-nets $(ECO_DIODE_NETS))
+	--avoid $(ECO_DIR)/avoid.txt --diode-file $(ECO_DIR)/diode_nets.txt
 
 eco-map: $(ECO_DIR)/change.v
-	@touch $(ECO_DIR)/avoid.txt
+	@touch $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
 	$(ECO_MAP)
 
 # The change's nets routed, every other net held
 # A spare's open output may lie under another net's wires, which the router
-# must not move. Such a spare is left out and the change mapped again.
+# must not move. Such a spare is left out and the change mapped again. A net
+# of the change that the antenna check finds over the ratios gets the nearest
+# free spare diode, and the change is mapped and routed again; a net still
+# over the ratios with its diode fails the route.
 ECO_ROUTE_TRIES = 4
 
 eco-route: $(ECO_DIR)/routed.def
 
-# Rewritten only when the list changes, so that a new list maps and routes
-# the change again
-$(ECO_DIR)/diode_nets.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(ECO_DIODE_NETS)" | cmp -s - $@ || echo "$(ECO_DIODE_NETS)" > $@
-
-$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) $(ECO_DIR)/diode_nets.txt scripts/eco_map.py \
-		scripts/eco_def.py flow/eco_route.tcl
-	@rm -f $@ $(ECO_DIR)/avoid.txt
-	@touch $(ECO_DIR)/avoid.txt
+$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) scripts/eco_map.py scripts/eco_def.py scripts/eco_antennas.py \
+		flow/eco_route.tcl
+	@rm -f $@ $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
+	@touch $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
 	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
 	  echo "eco-route: mapping, try $$try, log in $(ECO_DIR)/map.txt"; \
 	  $(ECO_MAP) > $(ECO_DIR)/map.txt || { cat $(ECO_DIR)/map.txt; exit 1; }; \
@@ -730,15 +756,24 @@ $(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) $(ECO_DIR)/diode_nets.tx
 	  if $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
 	      NCM_ECO_SCRATCH_DEF=$(abspath $(ECO_DIR)/scratch.def) NCM_ECO_ROUTED_DEF=$(abspath $@) \
 	      NCM_ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" > /dev/null 2>&1 && test -s $@; then \
-	    cat $(ECO_DIR)/map.txt; \
-	    grep -E "^eco route:|Number of violations|ANT-000" $(LOGS)/eco_route.log | tail -8; \
-	    exit 0; \
+	    python3 scripts/eco_antennas.py $(REPORTS)/eco_antennas.log $(LOGS)/eco_route.log $(ECO_DIR)/change.json \
+	      $(ECO_DIR)/diode_nets.txt > $(ECO_DIR)/antennas.txt; status=$$?; \
+	    if [ $$status -eq 0 ]; then \
+	      cat $(ECO_DIR)/map.txt; \
+	      grep -E "^eco route:|Number of violations" $(LOGS)/eco_route.log | tail -8; \
+	      cat $(ECO_DIR)/antennas.txt; \
+	      exit 0; \
+	    fi; \
+	    cat $(ECO_DIR)/antennas.txt; \
+	    rm -f $@; \
+	    [ $$status -eq 3 ] || { echo "eco-route: FAIL  antenna violations on the change"; exit 1; }; \
+	    continue; \
 	  fi; \
 	  $(ECO_BLOCKED_PINS) $(LOGS)/eco_route.log > $(ECO_DIR)/blocked.txt; \
 	  test -s $(ECO_DIR)/blocked.txt || { tail -30 $(LOGS)/eco_route.log; exit 1; }; \
 	  sed 's/^/eco-route: shut in: /' $(ECO_DIR)/blocked.txt; \
 	  cat $(ECO_DIR)/blocked.txt >> $(ECO_DIR)/avoid.txt; \
-	done; echo "eco-route: FAIL  no route after $(ECO_ROUTE_TRIES) tries"; exit 1
+	done; rm -f $@; echo "eco-route: FAIL  no route after $(ECO_ROUTE_TRIES) tries"; exit 1
 
 # Wiring of the change into the patched layout
 eco-splice: $(ECO_DIR)/spliced.def
@@ -771,10 +806,19 @@ eco-netlist: $(ECO_DIR)/change.v
 	python3 scripts/eco_netlist.py $(ECO_START_NETLIST) $< $(ECO_REGISTER) $(NETLIST) --input $(ECO_IN_PORT) \
 		--output-port $(ECO_OUT_PORT)
 
+# The metal change's checks, each seen to fail on a faulty copy of its input:
+# start, front-end XOR, antennas, slack, clock checks and spare cells
+.PHONY: m1-faults-test
+m1-faults-test:
+	@MAKE="$(MAKE)" THREADS=$(THREADS) tests/eco/run.sh $(FINAL_RESULTS) $(M1_RESULTS) $(BUILD)/$(M1_REVISION)/eco \
+		$(BUILD)/$(M1_REVISION)/faults
+
 eco-flow:
+	@$(MAKE) --no-print-directory eco-start
 	@$(MAKE) --no-print-directory eco-before
 	@$(MAKE) --no-print-directory eco-final eco-netlist
 	@$(MAKE) --no-print-directory eco-after
+	@$(MAKE) --no-print-directory frontend-xor
 
 # The metal revision's netlist and layout, for its checks and views
 ifeq ($(REVISION),$(M1_REVISION))
@@ -782,6 +826,32 @@ $(NETLIST): $(ECO_DIR)/change.v
 	@$(MAKE) --no-print-directory eco-netlist
 
 $(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
+
+# Front-end layers of the final and the metal revision, flat over the die
+# The check runs again whenever the content of either GDS changes.
+FRONTEND_XOR = $(ECO_DIR)/frontend_xor.txt
+
+.PHONY: frontend-xor
+frontend-xor: $(FRONTEND_XOR)
+	@cat $<
+
+$(ECO_DIR)/frontend_xor.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(ECO_START_GDS) $(RESULTS)/6_final.gds scripts/frontend_xor.py
+
+$(FRONTEND_XOR): $(ECO_DIR)/frontend_xor.sha
+	@echo "frontend-xor: $(ECO_START_GDS) against $(RESULTS)/6_final.gds, log in $@.log"
+	@rm -f $@
+	@test -n "$(PYTHON_EXE)" || { echo "frontend-xor: PYTHON_EXE names no Python with KLayout"; exit 1; }
+	@$(PYTHON_EXE) scripts/frontend_xor.py $(ECO_START_GDS) $(RESULTS)/6_final.gds --threads $(THREADS) \
+		--markers $(ECO_DIR)/frontend_xor.gds > $@.log || { cat $@.log; exit 1; }
+	@mv $@.log $@
+
+# Spare cells of the metal layout against the final one: the spares that the
+# change's record lists are in use and wired as it says, and every other
+# spare is as the final revision left it
+spares-test: $(ECO_START) $(RESULTS)/6_final.def $(ECO_DIR)/change.json
+	python3 scripts/check_spares.py $(ECO_START) $(RESULTS)/6_final.def --change $(ECO_DIR)/change.json
 
 # The layout's netlist is proved against the comparison netlist alone. The
 # comparison netlist against the RTL, guided by the final revision's stages,
