@@ -295,7 +295,10 @@ def read_power_table(path):
                 internal, switching, leakage, total = (float(field) for field in fields[2:])
             except ValueError:
                 fail(f"{path}:{number}: unparsed row {line.strip()!r}")
-            if any(math.isnan(value) or value < 0 for value in (internal, switching, leakage, total)):
+            # Internal power may be negative, as the Liberty tables of some
+            # cells give it; switching and leakage power may not.
+            if any(math.isnan(value) for value in (internal, switching, leakage, total)) \
+                    or switching < 0 or leakage < 0:
                 fail(f"{path}:{number}: negative or missing figure in {line.strip()!r}")
             if abs(internal + switching + leakage - total) > 1e-5 * total + 1e-18:
                 fail(f"{path}:{number}: parts do not add up to the total in {line.strip()!r}")
