@@ -5,10 +5,13 @@ R11 (base), F07 (``ncm_sinr``) and M02 (``ncm_sinr_m1``) are one ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit 81c388d, on
 15 cores, which took 111 minutes (the three sign-offs 41, 47 and 48 of
 them). It built the three revisions to GDS, ran the project's own checks
-on each (floorplan, scan shift, four-state reset, equivalence, IR bound,
-clock report, views, spare cells for the final revision, identity of the
-three), and then the three sign-offs against the release bars, four
-threads each and at most two at a time.
+(scan shift, four-state reset, equivalence, IR bound, clock report and
+views on each revision, the floorplan check on the base and final
+revisions, the spare-cell check on the final revision, and the identity of
+the three), and then the three sign-offs against the release bars, four
+threads each and at most two at a time. The metal revision has no placement
+of its own, so no floorplan check ran on it, and its spare cells were
+first checked at commit cea288b (``make m1-spares-test``), after this run.
 
 Builds
 ------
@@ -108,7 +111,7 @@ in run M01.
 Own checks
 ----------
 
-Every own check passed on the three revisions. The floorplan check ran
+Every own check that ran passed. The floorplan check ran
 with the final revision's band of 81c388d (0.622 to 0.642), which still
 counted the spare cells; commit ea00478 set it to 0.616 to 0.636, since the
 spares are not in the placed layout, and ``make final-check-floorplan`` and
