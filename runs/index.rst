@@ -275,6 +275,26 @@ R11, F07 and M02).
      - n/a
      - n/a
      - p01_power_breakdown.rst
+   * - L01
+     - 0b6d333
+     - low-power revision, flow to GDS with the final revision's spare sites; sign-off power check only: 173.01 mW
+     - +0.274 (flow)
+     - 0
+     - n/a (flow +0.109)
+     - 0
+     - 0
+     - n/a
+     - l01_low_power.rst
+   * - L02
+     - 90be22d
+     - low-power revision, flow to GDS with spare sites by query; whole sign-off started twice and stopped for memory
+     - +0.178 (flow)
+     - 0
+     - n/a (flow +0.095)
+     - 0
+     - 0
+     - n/a
+     - l01_low_power.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in
