@@ -47,7 +47,7 @@ simulate() {
   shift 2
   mkdir -p "$folder"
   printf '%s\n' +define+FUNCTIONAL $(bench_files "$bench") "$@" $MODELS > "$folder/files.f"
-  "$make" --no-print-directory -C "$root" unit-sim UNIT_FILES="$folder/files.f" UNIT_TOP="$bench" \
+  "$make" -s --no-print-directory -C "$root" unit-sim UNIT_FILES="$folder/files.f" UNIT_TOP="$bench" \
     > "$folder/sim.log" 2>&1
   local status=$?
   [ $status -eq 0 ] && grep -q "^$bench: PASS" "$folder/sim.log"
@@ -55,7 +55,7 @@ simulate() {
 
 # Print the first error a bench reported
 first_error() {
-  grep -v -E "^(poppy|make)" "$1" | grep -m 1 -E "error|FAIL|expected" | sed 's/^/    /'
+  grep -v -E "^make" "$1" | grep -m 1 -E "error|FAIL|expected" | sed 's/^/    /'
 }
 
 for entry in "${benches[@]}"; do
