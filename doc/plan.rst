@@ -920,6 +920,20 @@ The occasion cycle counter counts in every cycle of an occasion and the
 round spacing counter in nearly half of them, so both stay on the free clock,
 where a gate would save almost nothing.
 
+Layout
+~~~~~~
+
+The revision is placed and routed again on the frozen floorplan, as the
+final revision is, and carries the same 68 spare clusters. Their sites are
+chosen by query after the clock tree: for each cluster the free boxes at
+25 points within 80 um of its grid or unit target are compared by the
+placed cell area within 10 um of the box and the worst setup slack of the
+register endpoints within 40 um, and the box with the least area and no
+endpoint under 0.3 ns wins. A cluster dropped onto dense logic on a
+critical path pushes those cells aside in legalization, which cost the
+final revision 0.18 ns of setup (run F08). The placed utilization is 0.629,
+with its own band of 0.619 to 0.639 (Utilization above).
+
 Checks
 ~~~~~~
 

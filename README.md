@@ -9,33 +9,53 @@ the protocol processor to read over AXI4-Lite, with a done interrupt. It is
 built flat, as the level `ncm`, in IHP SG13G2 at 153.6 MHz, with 20
 single-port SRAM macros.
 
-It comes in three revisions with the same pins, outline, macros and power
+It comes in four revisions with the same pins, outline, macros and power
 grid. The base revision is the block as first planned. The final revision,
 `ncm_sinr`, adds each candidate's NRS SINR in 1 dB steps to the spare field
 of its power register (doc/interface.rst, NRS SINR), sets `INFO` bit 16 and
 carries 68 clusters of spare cells. The metal revision, `ncm_sinr_m1`,
 clamps that SINR to -23 to +40 dB (doc/interface.rst, Metal revision), made
-in metal alone from 21 of those spare gates.
+in metal alone from 21 of those spare gates. The low-power revision,
+`ncm_sinr_lp`, does what the metal revision does with its registers and
+macro data pins gated, at a power target of 180 mW (doc/plan.rst,
+Low-power revision). It is in work and not signed off.
 
 ![Placed layout of ncm_sinr: four rows of SRAMs with two logic bands between them](runs/ncm_sinr_layout.png)
 
 ## Status
 
-**The three revisions are signed off, as release 1.1.** Runs R11, F07 and
-M02, one `make signoff SIGNOFF_FLAGS=--release` from a clean clone of
-commit 81c388d, built the three revisions to GDS, passed the project's own
-checks on each (scan shift, four-state reset, equivalence, utilization and
-floorplan, spare cells, identity, clock and IR reports, hand-off views),
-and ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
+**The base, final and metal revisions are signed off, as release 1.1; the
+low-power revision is not signed off yet.** Runs R11, F07 and M02, one
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+81c388d, built the three revisions to GDS, passed the project's own checks
+(scan shift, four-state reset, equivalence, IR and clock reports and
+hand-off views on each, the floorplan check on the base and final
+revisions, the spare-cell check on the final revision, and identity), and
+ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
 `ncm_sinr_m1` (31, the frozen base layers included) against the release
-bars (runs/r11_release_1_1.rst). `signoff/pending` is empty. Release 1.1 is
-commit 81c388d. The commits after it change documents, run records, log
-excerpts, the final revision's utilization band in the floorplan check,
-which passes on the same layout (see Open items), CI's free-space check
-(see Using the repository), and the names of the hand-off views, which now
-carry each revision's name (doc/integration.rst, Views). The views of the
-three 1.1 layouts and their SHA-256 are in `runs/release_views.txt` (run
-V01).
+bars (runs/r11_release_1_1.rst). Release 1.1 is commit 81c388d.
+
+The commits after it do not change the three released layouts: the base,
+final and metal revisions still rebuild with 1.1's checksums (runs C01 and
+L02, and the metal change's start check). They add
+
+* the low-power revision: its RTL patch, unit tests and lockstep test
+  against the metal revision, its flow and spare sites, and a first layout
+  at 173.01 mW in the sign-off's power check (runs L01 and L02), whose
+  whole sign-off has not run;
+* the metal change's guards: a start that must be release 1.1's final
+  layout, an XOR of the front-end layers, and antenna, slack, clock and
+  spare-cell checks that fail, each seen failing on a faulty input
+  (doc/verification.rst, Metal change checks);
+* clock reports on each corner's own parasitics (run C01), hand-off views
+  named after their revision with a release record of their SHA-256 (run
+  V01), the extraction rule comparison (run X01) and the power breakdown of
+  the metal revision (run P01);
+* CI that runs the function checks beside the layout checks, with the new
+  revision's and the metal change's checks (see Using the repository).
+
+`signoff/pending` lists what is open in the low-power revision and the
+extra DRC rule sets of the 1.1 layouts (see Open items).
 
 Release 1.0 is commit 38e7187, the commit that its `make signoff` ran at
 (runs R08 and F03). A release is always named by that commit.
@@ -50,35 +70,36 @@ routed layout (`make m1-flow`).
 
 ## Targets and results
 
-Every figure below comes from runs R11, F07 and M02 at commit 81c388d. The
+Every figure below comes from runs R11, F07 and M02 at commit 81c388d, but
+the low-power revision's, which come from runs L01 and L02. The
 skew row comes from run C01, which ran the clock reports again on the same
 layouts with each corner's own parasitics. The
 base revision's layout is release 1.0's, byte for byte, and so are its
 figures. The sign-off's figures are recorded in `runs/signoff.csv`.
 
-| Target | Specification | Base revision (R11) | `ncm_sinr` (F07) | `ncm_sinr_m1` (M02) |
-|---|---|---|---|---|
-| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 |
-| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base |
-| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns |
-| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns |
-| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) |
-| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base |
-| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base |
-| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) |
-| Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base | identical |
-| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` |
-| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` |
-| Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) |
-| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW |
-| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% |
-| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles |
-| Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base |
-| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed |
-| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) |
-| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist |
-| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean |
+| Target | Specification | Base revision (R11) | `ncm_sinr` (F07) | `ncm_sinr_m1` (M02) | `ncm_sinr_lp` (L01, L02; not signed off) |
+|---|---|---|---|---|---|
+| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns in the router's extraction (L02); not judged by sign-off |
+| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | not judged |
+| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns | not run |
+| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.095 ns in the router's extraction (L02); not judged |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | not run |
+| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | not judged |
+| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base | not judged |
+| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`, L02) |
+| Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base | identical | identical |
+| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` | 62.9% placed (L02) |
+| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | not read |
+| Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query (L02) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | `routing` not run; router violations 0 |
+| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 173.01 mW (L01, power check alone; target 180.0 mW) |
+| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% | not run |
+| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles, workload 272,617 ns (bench) |
+| Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base | as base |
+| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed | 145,862 synthesized |
+| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) | not run |
+| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist | `equiv` passes (L02, partial sign-off); `rtl` not run |
+| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean | not run |
 
 The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
 125 C) unless a corner is named. Placed cells count the macros and the spare
@@ -98,30 +119,40 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: everything that CI runs, for the three revisions, ending with `N passed, N failed` |
-| `make flow`, `make final-flow` | synthesis to GDS of the base and the final revision, in `build/` |
+| `make check` | the test command: everything that CI runs, for the four revisions, ending with `N passed, N failed` |
+| `make flow`, `make final-flow`, `make lp-flow` | synthesis to GDS of the base, the final and the low-power revision, in `build/` |
+| `make lp-unit-tests`, `make lockstep`, `make lockstep-faults` | the low-power revision's gate and hold unit tests with their mutants, and its RTL run beside the metal revision's on random stimulus, output by output and cycle by cycle, with the same test on planted differences (doc/verification.rst, Lockstep test) |
 | `make m1-flow` | the metal revision: a check that the start is release 1.1's final layout, the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after, and an XOR of the front-end layers at the end. It fails on a net of the change over the antenna ratios after spare diodes, negative slack at the changed register or a clock check that fails after the change only (doc/verification.rst, Metal change checks) |
 | `make m1-spares-test`, `make m1-faults-test` | the metal revision's spare cells against the change's record, and the metal change's checks on faulty copies of their inputs |
 | `make views`, `make final-views`, `make m1-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/`, `build/ncm_sinr/views/` and `build/ncm_sinr_m1/views/` |
 | `make release-record` | the SHA-256 of every revision's views in `runs/release_views.txt`; fails if any view is missing |
-| `make identity` | checks that the three revisions' final DEFs have the same die, pins, macros and supply wires |
+| `make identity` | checks that the four revisions' final DEFs have the same die, pins, macros and supply wires |
 | `make power-breakdown POWER_DIR=... REVISION=...` | splits a sign-off power run by group and by unit (runs/p01_power_breakdown.rst); `make macro-accesses` counts the macros' accesses over the workload run and prices them with the Liberty, and `make power-faults` runs both on faulty copies |
-| `make signoff` | the three revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | the four revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
 what it uses, stops at once when the build folder's file system has less
-than 30 GB free (`scripts/disk_check.sh`; the three flows leave about
-13 GB), and calls `make check`. On a clean clone of 644af14, with an empty
-home folder, it passed 27 steps and failed none in 59 minutes on 15 cores.
-Its flows built the three revisions with the checksums of runs R11, F07 and
-M02 (SHA-1 of `6_final.def` 93b02745, 02d88450 and 9d7981d5), and it runs
-the metal change itself as part of `make identity`.
+than 30 GB free (`scripts/disk_check.sh`; the CI run below left 19 GB),
+and calls `make check`. Its function checks (the testbench with
+coverage and mutants, the unit tests and proofs, each later revision's
+bench, the clamp tests, the low-power unit tests and the lockstep test)
+run beside its layout checks: the base, final and low-power flows through
+detailed routing, the floorplan, scan, reset, equivalence and spare-cell
+checks, the base layout's sign-off checks, `make identity` with the metal
+change itself, and the metal change's checks on faulty inputs. The
+low-power revision's sign-off checks beyond `lock,design,bench` do not run
+in CI. On a clean clone of 5f8ec52, with an empty home folder and two DRC
+runs on the machine, it passed 39 steps and failed none in 52 minutes on
+15 cores. Its flows rebuilt the base, final and metal revisions with the
+checksums of runs R11, F07 and M02, since the metal change refuses any
+other start.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
-time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`, which leaves
-out the kit's extra DRC rule sets, it took 111 minutes on 15 cores in runs
-R11, F07 and M02; without it, the first extra rule set runs on one thread
-for over two hours in each.
+time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
+which leaves out the kit's extra DRC rule sets, it took 111 minutes on 15
+cores for three revisions in runs R11, F07 and M02; the four-revision
+recipe has not run yet. Without it, the first extra rule set runs on one
+thread for over two hours in each, and grows to about 10 GB.
 
 ## Where things are
 
@@ -140,6 +171,37 @@ for over two hours in each.
 | `runs/` | the table of runs, a record of each run that decided something, the recorded sign-off figures, worst-path excerpts and the layout pictures |
 
 ## Open items
+
+* The low-power revision `ncm_sinr_lp` is not signed off. Its first layout
+  (run L01) reads 173.01 mW in the sign-off's power check alone, against
+  the target of 180.0 mW and the metal revision's 211.47 mW, over the same
+  272,617 ns workload run, and the locked bench passes on its RTL with the
+  same 38,606-cycle occasion. Its whole sign-off was started twice in this
+  session on layout L02 and stopped both times to keep memory for the
+  extra DRC runs; slack, clocks, scan, reset, gate-level runs, DRC and LVS
+  have not run on it, and it has no row in `runs/signoff.csv` yet
+  (runs/l01_low_power.rst).
+* The changes were estimated from an RTL simulation of the workload (34.9
+  mW in all), not at placement with the workload's activity as the plan
+  asks, and the breakdown by group and unit after the changes has not been
+  made: the power run's layout of L01 was rebuilt before its netlist could
+  be read. The macro access count reads each wrapper's data before the new
+  hold, so its total for the low-power revision is the metal revision's
+  less the 17.9 mW that the count gives the hold.
+* Spare sites chosen by query of placed density and endpoint slack (L02)
+  gave +0.178 ns of setup in the router's extraction against +0.274 ns on
+  the final revision's grid sites (L01), so this first attempt does not win
+  back the 0.18 ns that the clusters cost (run F08).
+* The lockstep test's fault of a request toggle kept through a core reset
+  is caught by three of the five default seeds, since it shows only at one
+  parity of the toggle; the other seven planted differences are caught by
+  all five.
+* The front-end XOR of the metal change fails on a difference in Activ,
+  GatPoly, Cont, NWell and pSD and on any of those missing from both
+  layouts. The other implant and well layers of the kit's layer table are
+  drawn in neither layout, and are reported as absent without failing.
+* The hand-off views and the metal change's stages are remade when their
+  inputs' dates change, not their content, unlike the flow's stages.
 
 * The spare cells are built in the hook after the clock tree, not before
   detailed placement as first planned. Built before detailed placement, they
