@@ -287,7 +287,7 @@ R11, F07 and M02).
      - l01_low_power.rst
    * - L02
      - 90be22d
-     - low-power revision, flow to GDS with spare sites by query; whole sign-off started twice and stopped for memory
+     - low-power revision, flow to GDS with spare sites by query; sign-off power check 172.92 mW; whole sign-off started twice and stopped for memory
      - +0.178 (flow)
      - 0
      - n/a (flow +0.095)

@@ -106,8 +106,109 @@ first choice by query does not win back what the clusters cost: moving them
 towards sparse, uncritical places moved the placement elsewhere by as much
 as the grid did, and the worst paths of both layouts have not been read
 yet. Its placed utilization is 0.629, and the floorplan check, the
-spare-cell check and the identity check with the base pass on it. Its power
-was not measured.
+spare-cell check and the identity check with the base pass on it. The
+sign-off's power check on L02 (``6_final.def`` aff5ae87) reads 172.92 mW.
+
+Breakdown after the changes
+---------------------------
+
+``make lp-power-breakdown`` on the L02 power run, beside run P01 on the
+metal revision. Register clock pins are estimated as in P01.
+
+.. list-table:: By group (mW)
+   :header-rows: 1
+   :widths: 34 18 18 18
+
+   * - Group
+     - ``ncm_sinr_m1`` (P01)
+     - ``ncm_sinr_lp`` (L02)
+     - Change
+   * - Clock tree
+     - 31.28
+     - 30.26
+     - -1.02
+   * - Register clock pins
+     - 71.48
+     - 54.16
+     - -17.32
+   * - Other register power
+     - 25.32
+     - 24.24
+     - -1.08
+   * - Logic
+     - 28.64
+     - 26.04
+     - -2.60
+   * - Macros
+     - 54.62
+     - 38.08
+     - -16.54
+   * - Leakage
+     - 0.14
+     - 0.14
+     - 0.00
+   * - Total
+     - 211.47
+     - 172.92
+     - -38.56
+
+.. list-table:: By unit (mW)
+   :header-rows: 1
+   :widths: 34 18 18 18
+
+   * - Unit
+     - ``ncm_sinr_m1`` (P01)
+     - ``ncm_sinr_lp`` (L02)
+     - Change
+   * - Four lanes' strips
+     - 27.1
+     - 27.2
+     - +0.1
+   * - Four lanes' butterflies
+     - 46.0
+     - 45.9
+     - -0.1
+   * - Four lanes' peak search
+     - 12.4
+     - 4.0
+     - -8.4
+   * - Four lanes' buffers
+     - 62.1
+     - 42.6
+     - -19.5
+   * - Four lanes' control
+     - 14.1
+     - 14.1
+     - 0.0
+   * - Capture
+     - 1.86
+     - 1.31
+     - -0.55
+   * - Distribution
+     - 1.83
+     - 1.86
+     - +0.03
+   * - Estimator
+     - 0.73
+     - 0.49
+     - -0.24
+   * - Averager
+     - 4.85
+     - 3.93
+     - -0.92
+   * - Sequencer
+     - 8.67
+     - 0.89
+     - -7.78
+   * - Clock tree
+     - 31.28
+     - 30.27
+     - -1.01
+
+The buffers' saving is the macro data pins (16.5 mW in the timer's
+figure) and the read-data registers' clock pins. The averager's 931
+registers stay on a clock at 81% of cycles and the lanes' control on one
+at 90%, which are the largest clock-pin loads left outside the butterfly.
 
 What did not run
 ----------------
@@ -117,5 +218,4 @@ extra DRC runs of the 1.1 layouts and was stopped both times to keep
 memory for them. Before it stopped it had passed lock, design, size,
 placement, structure, antenna, crossings, equiv and frozen. Slack at every
 corner, the clock report, the scan, reset and gate-level checks, DRC, LVS
-and the power breakdown by group and unit after the changes did not run
-on this revision.
+did not run on this revision.

@@ -92,7 +92,7 @@ figures. The sign-off's figures are recorded in `runs/signoff.csv`.
 | Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | not read |
 | Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query (L02) |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | `routing` not run; router violations 0 |
-| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 173.01 mW (L01, power check alone; target 180.0 mW) |
+| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 172.92 mW (L02, power check alone; 173.01 mW in L01; target 180.0 mW) |
 | Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% | not run |
 | Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles, workload 272,617 ns (bench) |
 | Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base | as base |
@@ -183,9 +183,8 @@ thread for over two hours in each, and grows to about 10 GB.
   (runs/l01_low_power.rst).
 * The changes were estimated from an RTL simulation of the workload (34.9
   mW in all), not at placement with the workload's activity as the plan
-  asks, and the breakdown by group and unit after the changes has not been
-  made: the power run's layout of L01 was rebuilt before its netlist could
-  be read. The macro access count reads each wrapper's data before the new
+  asks. The breakdown after the changes comes from layout L02 (172.92 mW),
+  whose whole sign-off has not run. The macro access count reads each wrapper's data before the new
   hold, so its total for the low-power revision is the metal revision's
   less the 17.9 mW that the count gives the hold.
 * Spare sites chosen by query of placed density and endpoint slack (L02)
