@@ -295,6 +295,16 @@ R11, F07 and M02).
      - 0
      - n/a
      - l01_low_power.rst
+   * - D01
+     - 26c0337
+     - the kit's extra DRC rule sets on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 (and base for comparison); unfinished after 4 h 47 min, in the 17th of 272 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d01_extra_drc.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

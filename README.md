@@ -241,11 +241,15 @@ thread for over two hours in each, and grows to about 10 GB.
 * A release of over 10,000 cells leaves the kit's extra DRC rule sets out
   of the sign-off, so the release runs the 590 main rules. All 862 rules ran
   clean on the 1.0 layouts of the base and final revisions. On the 1.1
-  layouts of `ncm_sinr` and `ncm_sinr_m1` a run of all 862 rules was started
-  at 644af14 and stopped unfinished after 3 h 50 min in the first extra rule
-  set, so no result is claimed for them. The density rules were
-  not run: the block has no metal or active fill, which the chip adds
-  (doc/integration.rst, Fill).
+  layouts of `ncm_sinr` and `ncm_sinr_m1` the main rules' reports of a
+  separate DRC run hold no marker, but the extra set had run only 16 of its
+  272 rules after 4 h 47 min and 3 h 52 min, when the session ended it; no
+  result is claimed for them (`signoff/pending`, row `extra_drc_1_1`). The
+  rule where both stood, Act.c, took 506 s on the base layout and 526 s on
+  the final one when run alone, so the spare clusters do not explain the
+  time, and the cause was not found (runs/d01_extra_drc.rst). The density
+  rules were not run: the block has no metal or active fill, which the chip
+  adds (doc/integration.rst, Fill).
 * Power takes its activity from a simulation without cell delays, so glitch
   power is left out. The block's IR claim of 1.25% per rail is a bound at
   a stated activity instead (doc/integration.rst, Power).
