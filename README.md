@@ -36,8 +36,8 @@ ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
 bars (runs/r11_release_1_1.rst). Release 1.1 is commit 81c388d.
 
 The commits after it do not change the three released layouts: the base,
-final and metal revisions still rebuild with 1.1's checksums (runs C01 and
-L02, and the metal change's start check). They add
+final and metal revisions still rebuild with 1.1's checksums (the CI run of
+5f8ec52 below, whose metal change refuses any other start). They add
 
 * the low-power revision: its RTL patch, unit tests and lockstep test
   against the metal revision, its flow and spare sites, and a first layout
