@@ -295,6 +295,16 @@ R11, F07 and M02).
      - 0
      - n/a
      - l01_low_power.rst
+   * - L03
+     - 4c108e4
+     - low-power revision from the clock tree to routing without spare clusters, on L02's placement; flow figures only, layout not kept
+     - +0.187 (flow)
+     - 0
+     - n/a (flow +0.100)
+     - 0
+     - 0
+     - n/a
+     - l03_spare_cost.rst
    * - D01
      - 26c0337
      - the kit's extra DRC rule sets on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 (and base for comparison); unfinished after 4 h 47 min, in the 17th of 272 rules
