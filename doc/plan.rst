@@ -931,7 +931,9 @@ placed cell area within 10 um of the box and the worst setup slack of the
 register endpoints within 40 um, and the box with the least area and no
 endpoint under 0.3 ns wins. A cluster dropped onto dense logic on a
 critical path pushes those cells aside in legalization, which cost the
-final revision 0.18 ns of setup (run F08). The placed utilization is 0.629,
+final revision 0.18 ns of setup (run F08). On this revision the clusters
+at their query sites cost 0.009 ns against a build without them (run
+L03). The placed utilization is 0.629,
 with its own band of 0.619 to 0.639 (Utilization above).
 
 Checks

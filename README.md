@@ -42,7 +42,10 @@ final and metal revisions still rebuild with 1.1's checksums (the CI run of
 * the low-power revision: its RTL patch, unit tests and lockstep test
   against the metal revision, its flow and spare sites, and a first layout
   at 173.01 mW in the sign-off's power check (runs L01 and L02), whose
-  whole sign-off has not run;
+  whole sign-off has not run. Its spare clusters, at sites chosen by
+  query, cost 0.009 ns of routed setup against a build without them (run
+  L03: +0.178 against +0.187 ns in the router's extraction), so they no
+  longer cost the 0.18 ns of run F08;
 * the metal change's guards: a start that must be release 1.1's final
   layout, an XOR of the front-end layers, and antenna, slack, clock and
   spare-cell checks that fail, each seen failing on a faulty input
@@ -187,10 +190,6 @@ thread for over two hours in each, and grows to about 10 GB.
   whose whole sign-off has not run. The macro access count reads each wrapper's data before the new
   hold, so its total for the low-power revision is the metal revision's
   less the 17.9 mW that the count gives the hold.
-* Spare sites chosen by query of placed density and endpoint slack (L02)
-  gave +0.178 ns of setup in the router's extraction against +0.274 ns on
-  the final revision's grid sites (L01), so this first attempt does not win
-  back the 0.18 ns that the clusters cost (run F08).
 * The lockstep test's fault of a request toggle kept through a core reset
   is caught by three of the five default seeds, since it shows only at one
   parity of the toggle; the other seven planted differences are caught by
