@@ -322,20 +322,24 @@ unit-sim:
 # The design's RTL runs beside the reference's, whose modules are renamed, on
 # the same random stimulus, and every output is compared in every clk cycle.
 # lockstep-faults runs the reference unchanged, which must pass, and copies of
-# it with planted differences, each of which must fail.
+# it with planted differences, each of which must fail. Both run every seed,
+# several at once.
 LOCKSTEP_REF ?= $(M1_SOURCES)/rtl
 LOCKSTEP_DUT ?= $(BUILD)/ncm_sinr_lp/rtl
 LOCKSTEP_SEEDS ?= 1 2 3 4 5
 LOCKSTEP_DIR = $(BUILD)/lockstep
 
+# Each simulation takes two threads
+LOCKSTEP_JOBS = $(shell expr $(THREADS) / 2 \| 1)
+
 .PHONY: lockstep lockstep-faults
 lockstep: m1-sources lp-sources
-	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/lockstep/run.sh test $(LOCKSTEP_DIR) $(LOCKSTEP_REF) \
-		$(LOCKSTEP_DUT) "$(LOCKSTEP_SEEDS)"
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" JOBS=$(LOCKSTEP_JOBS) tests/lockstep/run.sh test $(LOCKSTEP_DIR) \
+		$(LOCKSTEP_REF) $(LOCKSTEP_DUT) "$(LOCKSTEP_SEEDS)"
 
 lockstep-faults: m1-sources
-	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/lockstep/run.sh faults $(LOCKSTEP_DIR) $(LOCKSTEP_REF) \
-		"$(LOCKSTEP_SEEDS)"
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" JOBS=$(LOCKSTEP_JOBS) tests/lockstep/run.sh faults $(LOCKSTEP_DIR) \
+		$(LOCKSTEP_REF) "$(LOCKSTEP_SEEDS)"
 
 # The low-power revision's gates and holds
 # Each bench runs on the revision's RTL, where it must pass, and with each of

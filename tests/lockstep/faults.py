@@ -7,7 +7,8 @@ import sys
 from pathlib import Path
 
 # Each fault is a list of exact text changes in one file of the metal
-# revision's RTL. "none" changes nothing and must pass.
+# revision's RTL. "none" changes nothing and must pass. A fault marked
+# "every" must fail on every seed, since each seed's stimulus aims at it.
 FAULTS = {
     "none": {
         "change": "the reference RTL unchanged",
@@ -70,6 +71,7 @@ FAULTS = {
     },
     "toggle_in_core_reset": {
         "change": "the AXI side keeps its request toggle through a core reset",
+        "seeds": "every",
         "file": "ncm_axil.sv",
         "edits": [
             ("      // hold the toggle at 0 while the core is in reset\n"
@@ -120,7 +122,7 @@ def main():
         sys.exit(f"faults: no fault named {' '.join(unknown)}")
     if args.list:
         for name in names:
-            print(f"{name}\t{FAULTS[name]['change']}")
+            print(f"{name}\t{FAULTS[name]['change']}\t{FAULTS[name].get('seeds', 'one')}")
         return
     if not (args.reference / "ncm.sv").is_file():
         sys.exit(f"faults: {args.reference} holds no ncm.sv")

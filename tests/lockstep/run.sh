@@ -19,6 +19,8 @@ case $mode in
   *) echo "lockstep: no mode $mode"; exit 1 ;;
 esac
 occasions=${OCCASIONS:-4}
+jobs=${JOBS:-1}
+[ "$jobs" -ge 1 ] 2> /dev/null || jobs=1
 make=${MAKE:-make}
 
 # MODELS names the kit's cell and SRAM models, as the Makefile lists them.
@@ -65,6 +67,14 @@ run_seed() {
   return 2
 }
 
+# Start a job in the background once fewer than $jobs run
+start() {
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  "$@" &
+}
+
 # Print the run's report, or the end of its log
 summary() {
   if grep -q "^lockstep: seed .*phase shifts" "$1"; then
@@ -75,30 +85,50 @@ summary() {
   fi
 }
 
+# The first mismatch of a log, as clk cycle and port
+mismatch() {
+  grep -m 1 "^lockstep: FAIL first mismatch" "$1" \
+    | sed -E 's/.*at clk cycle ([0-9]+) .*\): ([a-z_]+) .*/clk cycle \1, \2/'
+}
+
 passed=0
 failed=0
 
 if [ "$mode" = test ]; then
   design=$(cd "$design" && pwd)
   python3 "$here/ports.py" "$reference" "$design" || { echo "lockstep: 0 passed, 1 failed"; exit 1; }
-  for seed in $seeds; do
-    echo "lockstep: seed $seed, $design beside $reference"
-    run_seed "$design" "$build/test/seed$seed" "$seed"
-    case $? in
-      0)
-        echo "lockstep: seed $seed passed, log in $build/test/seed$seed/sim.log"
-        passed=$((passed + 1))
-        ;;
-      1)
-        echo "lockstep: seed $seed FAILED, log in $build/test/seed$seed/sim.log"
-        grep -m 1 "^lockstep: FAIL first mismatch" "$build/test/seed$seed/sim.log" | sed 's/^lockstep: /    /'
-        failed=$((failed + 1))
-        ;;
-      *)
-        echo "lockstep: seed $seed gave no verdict, log in $build/test/seed$seed/sim.log"
-        failed=$((failed + 1))
-        ;;
+
+  # Run one seed and print its result
+  test_seed() {
+    local seed=$1
+    local folder=$build/test/seed$seed
+    rm -f "$folder/status"
+    run_seed "$design" "$folder" "$seed"
+    local status=$?
+    case $status in
+      0) echo "lockstep: seed $seed passed, log in $folder/sim.log" ;;
+      1) printf '%s\n%s\n' "lockstep: seed $seed FAILED, log in $folder/sim.log" \
+           "$(grep -m 1 "^lockstep: FAIL first mismatch" "$folder/sim.log" | sed 's/^lockstep: /    /')" ;;
+      *) echo "lockstep: seed $seed gave no verdict, log in $folder/sim.log" ;;
     esac
+    echo $status > "$folder/status"
+  }
+
+  echo "lockstep: seeds $seeds, $design beside $reference, $jobs at once"
+  for seed in $seeds; do
+    start test_seed "$seed"
+  done
+  wait
+
+  # Report of each seed in order
+  for seed in $seeds; do
+    if [ "$(cat "$build/test/seed$seed/status" 2> /dev/null)" = 0 ]; then
+      echo "lockstep: seed $seed passed"
+      passed=$((passed + 1))
+    else
+      echo "lockstep: seed $seed FAILED"
+      failed=$((failed + 1))
+    fi
     summary "$build/test/seed$seed/sim.log"
   done
   echo "lockstep: $passed passed, $failed failed"
@@ -106,52 +136,108 @@ if [ "$mode" = test ]; then
   exit
 fi
 
-# Faults: the unchanged copy must pass, each planted difference must fail
+# Faults: the unchanged copy must pass every seed, and each planted
+# difference must fail on one seed, or on every seed where faults.py says so
 python3 "$here/faults.py" "$reference" "$build/faults" || exit 1
-while IFS=$'\t' read -r name change; do
-  copy=$build/faults/$name
-  if ! python3 "$here/ports.py" "$reference" "$copy" > /dev/null; then
+mapfile -t faults < <(python3 "$here/faults.py" --list "$reference" "$build/faults")
+if [ ${#faults[@]} -eq 0 ]; then
+  echo "lockstep-faults: faults.py lists no fault"
+  echo "lockstep-faults: 0 passed, 1 failed"
+  exit 1
+fi
+
+# Run one seed on one copy and print its result
+fault_seed() {
+  local name=$1
+  local seed=$2
+  local folder=$build/faults/$name/seed$seed
+  rm -f "$folder/status"
+  run_seed "$build/faults/$name" "$folder" "$seed"
+  local status=$?
+  case $status in
+    0) echo "lockstep-faults: $name seed $seed: passed" ;;
+    1) echo "lockstep-faults: $name seed $seed: failed at $(mismatch "$folder/sim.log")" ;;
+    *) echo "lockstep-faults: $name seed $seed: no verdict, log in $folder/sim.log" ;;
+  esac
+  echo $status > "$folder/status"
+}
+
+echo "lockstep-faults: ${#faults[@]} copies, seeds $seeds, $jobs at once"
+runnable=()
+for entry in "${faults[@]}"; do
+  IFS=$'\t' read -r name change wanted <<< "$entry"
+  if ! python3 "$here/ports.py" "$reference" "$build/faults/$name" > /dev/null; then
     echo "lockstep-faults: $name: ports differ, not run"
-    failed=$((failed + 1))
     continue
   fi
-  verdict=survived
+  runnable+=("$name")
   for seed in $seeds; do
-    run_seed "$copy" "$build/faults/$name/seed$seed" "$seed"
-    status=$?
-    log=$build/faults/$name/seed$seed/sim.log
-    if [ $status -eq 1 ]; then
-      verdict=caught
-      break
-    elif [ $status -ne 0 ]; then
-      verdict="no verdict"
-      break
-    fi
-    [ "$name" = none ] && break
+    start fault_seed "$name" "$seed"
   done
+done
+wait
 
-  if [ "$name" = none ]; then
-    if [ "$verdict" = survived ]; then
-      echo "lockstep-faults: $name ($change): passed seed $seed as it must"
-      passed=$((passed + 1))
-    else
-      echo "lockstep-faults: $name ($change): FAILED seed $seed ($verdict), log in $log"
-      grep -m 1 "^lockstep: FAIL" "$log" | sed 's/^lockstep: /    /'
-      failed=$((failed + 1))
-    fi
-  elif [ "$verdict" = caught ]; then
-    echo "lockstep-faults: $name ($change): failed, caught with seed $seed"
-    grep -m 1 "^lockstep: FAIL first mismatch" "$log" | sed 's/^lockstep: FAIL /    /'
-    passed=$((passed + 1))
-  elif [ "$verdict" = survived ]; then
-    echo "lockstep-faults: $name ($change): PASSED every seed, the test misses it"
+# Verdict of each copy from its seeds
+table=()
+for entry in "${faults[@]}"; do
+  IFS=$'\t' read -r name change wanted <<< "$entry"
+  if [[ ! " ${runnable[*]} " =~ " $name " ]]; then
     failed=$((failed + 1))
+    table+=("$(printf '%-22s' "$name") not run")
+    continue
+  fi
+  caught=()
+  survived=()
+  unknown=()
+  row=$(printf '%-22s' "$name")
+  for seed in $seeds; do
+    case $(cat "$build/faults/$name/seed$seed/status" 2> /dev/null) in
+      0) survived+=("$seed"); row+=$(printf ' %-10s' passed) ;;
+      1) caught+=("$seed"); row+=$(printf ' %-10s' failed) ;;
+      *) unknown+=("$seed"); row+=$(printf ' %-10s' 'no verdict') ;;
+    esac
+  done
+  table+=("$row")
+  count=$(echo $seeds | wc -w)
+  if [ ${#unknown[@]} -gt 0 ]; then
+    verdict=bad
+    result="no verdict with seed ${unknown[*]}"
+  elif [ "$name" = none ]; then
+    [ ${#caught[@]} -eq 0 ] && verdict=good || verdict=bad
+    result="passed ${#survived[@]} of $count seeds"
   else
-    echo "lockstep-faults: $name ($change): no verdict with seed $seed, log in $log"
-    tail -5 "$log" | sed 's/^/    /'
+    result="failed ${#caught[@]} of $count seeds"
+    if [ "$wanted" = every ]; then
+      [ ${#survived[@]} -eq 0 ] && verdict=good || verdict=bad
+      result+=", every seed wanted"
+    else
+      [ ${#caught[@]} -gt 0 ] && verdict=good || verdict=bad
+    fi
+  fi
+  if [ $verdict = good ]; then
+    echo "lockstep-faults: $name ($change): $result"
+    passed=$((passed + 1))
+  else
+    echo "lockstep-faults: $name ($change): FAILED, $result"
     failed=$((failed + 1))
   fi
-done < <(python3 "$here/faults.py" --list "$reference" "$build/faults")
+  for seed in ${caught[@]+"${caught[@]}"}; do
+    echo "    seed $seed: $(mismatch "$build/faults/$name/seed$seed/sim.log")"
+  done
+  for seed in ${unknown[@]+"${unknown[@]}"}; do
+    echo "    seed $seed: log in $build/faults/$name/seed$seed/sim.log"
+    tail -5 "$build/faults/$name/seed$seed/sim.log" | sed 's/^/      /'
+  done
+done
+
+# Table of every copy and seed
+header=$(printf '%-22s' copy)
+for seed in $seeds; do
+  header+=$(printf ' %-10s' "seed $seed")
+done
+for row in "$header" "${table[@]}"; do
+  echo "lockstep-faults: $row" | sed 's/ *$//'
+done
 
 echo "lockstep-faults: $passed passed, $failed failed"
 [ $failed -eq 0 ]
