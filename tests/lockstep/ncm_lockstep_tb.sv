@@ -587,6 +587,7 @@ module ncm_lockstep_tb;
   int transfers_dropped;
   int irq_rises;
   logic irq_before;
+  int crossings;
 
   function automatic void present_write();
     address_sent = 1'b0;
@@ -631,6 +632,15 @@ module ncm_lockstep_tb;
       irq_rises++;
     end
     irq_before = reference_irq_done;
+
+    // Count the requests passed to the core since the last reset of either
+    // domain: the AXI side toggles its request line for each one it accepts
+    // and clears the line in either reset, so the count's parity is the line.
+    if (core_reset_request || axi_reset_request) begin
+      crossings = 0;
+    end else if ((s_axi_awvalid && reference_awready === 1'b1) || (s_axi_arvalid && reference_arready === 1'b1)) begin
+      crossings++;
+    end
 
     if (axi_reset_request) begin
       drop_all();
@@ -771,6 +781,9 @@ module ncm_lockstep_tb;
   int     axi_resets_in_occasion;
   int     axi_resets_in_transfer;
   int     test_mode_resets;
+  int     toggle_resets;
+  int     toggle_resets_outstanding;
+  int     toggle_resets_answered;
   int     first_cycle_accesses;
   bit     busy;
 
@@ -950,6 +963,63 @@ module ncm_lockstep_tb;
       axi_reset();
     end
     wait_idle_bus();
+    read_registers();
+  endtask
+
+  // Core reset 0 to 40 clk cycles after a request crosses with the request
+  // toggle at 1, then every register
+  // A core that takes the request again after its reset shows it at the
+  // next read. Each seed's first two requests are SUBFRAME_TAGS writes that
+  // change every tag, whose effect no access after the reset hides.
+  task automatic reset_after_crossing();
+    logic [31:0] data;
+    logic [31:0] tags;
+    int          kind;
+    int          ticket;
+    int          offset;
+    bit          write;
+    bit          answered;
+
+    // make the request the odd one since the last reset
+    wait_idle_bus();
+    repeat (below(CONTROL_STREAM, 3)) begin
+      read_register(12'(4 * below(CONTROL_STREAM, 12)), data);
+    end
+    if (crossings % 2 == 1) begin
+      read_register(STATUS, data);
+    end
+
+    // send the request
+    kind = toggle_resets < 2 ? 0 : below(CONTROL_STREAM, 4);
+    write = kind != 3;
+    case (kind)
+      0: begin
+        do begin
+          tags = draw(CONTROL_STREAM) & 32'h000F_0F0F;
+        end while (tags[3:0] == 4'd9 || tags[11:8] == 4'd1 || tags[19:16] == 4'd4);
+        ticket = start_write(SUBFRAME_TAGS, tags | (draw(CONTROL_STREAM) & 32'hFFF0_F0F0), 4'hF, 0);
+      end
+      1: ticket = start_write(THRESHOLD, 32'(below(CONTROL_STREAM, 384)), 4'hF, 0);
+      2: ticket = start_write(CTRL, 32'd1, 4'hF, 0);
+      default: ticket = start_read(chance(CONTROL_STREAM, 50) ? STATUS : TABLE + 12'(4 * below(CONTROL_STREAM, 128)), 0);
+    endcase
+
+    // reset the core once the AXI side has taken it
+    while (!(write ? s_axi_awvalid && reference_awready === 1'b1 : s_axi_arvalid && reference_arready === 1'b1)) begin
+      step();
+    end
+    offset = chance(CONTROL_STREAM, 40) ? 0 : chance(CONTROL_STREAM, 50) ? between(CONTROL_STREAM, 1, 3)
+                                                                        : between(CONTROL_STREAM, 4, 40);
+    step(offset);
+    answered = write ? writes_finished > ticket : reads_finished > ticket;
+    core_reset(1'b0);
+    wait_idle_bus();
+    toggle_resets++;
+    if (answered) begin
+      toggle_resets_answered++;
+    end else if ((write ? write_response[ticket] : read_response[ticket]) == SLVERR) begin
+      toggle_resets_outstanding++;
+    end
     read_registers();
   endtask
 
@@ -1167,6 +1237,8 @@ module ncm_lockstep_tb;
     longint      start_cycle;
     longint      disturb_at;
     int          irq_before_start;
+    int          resets;
+    int          crossing_reset;
 
     choose_cells(number);
     configure();
@@ -1258,9 +1330,20 @@ module ncm_lockstep_tb;
     read_registers();
     write_register(STATUS, 32'h6);
 
-    // resets between occasions
-    repeat (below(CONTROL_STREAM, 4)) begin
-      reset_in_transfer(chance(CONTROL_STREAM, 50) ? CORE_RESET : AXI_RESET);
+    // Resets between occasions, one of them just after a request crosses.
+    // The seed's first such reset comes twice in a row: a design that kept
+    // its toggle through an earlier core reset may be out of step with the
+    // count, and then the first reset brings it back for the second.
+    resets = below(CONTROL_STREAM, 4);
+    crossing_reset = below(CONTROL_STREAM, resets + 1);
+    for (int index = 0; index <= resets; index++) begin
+      if (index == crossing_reset) begin
+        repeat (toggle_resets == 0 ? 2 : 1) begin
+          reset_after_crossing();
+        end
+      end else begin
+        reset_in_transfer(chance(CONTROL_STREAM, 50) ? CORE_RESET : AXI_RESET);
+      end
     end
   endtask
 
@@ -1326,6 +1409,9 @@ module ncm_lockstep_tb;
     $display("lockstep: core resets %0d (%0d in an occasion, %0d in a transfer), AXI resets %0d (%0d in an occasion, %0d in a transfer), %0d with test_mode 1",
              core_resets, core_resets_in_occasion, core_resets_in_transfer, axi_resets, axi_resets_in_occasion,
              axi_resets_in_transfer, test_mode_resets);
+    $display("lockstep: core resets just after a request crossed %0d: %0d answered SLVERR by the AXI side, %0d with the response taken, %0d with it on its way",
+             toggle_resets, toggle_resets_outstanding, toggle_resets_answered,
+             toggle_resets - toggle_resets_outstanding - toggle_resets_answered);
     $display("lockstep: AXI transfers %0d: writes %0d OKAY, %0d SLVERR; reads %0d OKAY, %0d SLVERR; %0d dropped by AXI resets; %0d presented in the first cycle after a reset",
              writes_okay + writes_error + reads_okay + reads_error + transfers_dropped, writes_okay, writes_error,
              reads_okay, reads_error, transfers_dropped, first_cycle_accesses);
