@@ -543,15 +543,28 @@ completed.
        every clock gate and the registers that then load are an
        implementation's choice, not a behaviour of the ports.
 
-``make lockstep-faults`` shows that the test finds differences. It runs the
-reference's RTL unchanged, which must pass, and copies with one planted
-difference each (``tests/lockstep/faults.py``), which must fail at a
-mismatch. A copy is run with each seed in turn until one fails, and the
-target fails if any copy passes every seed or gives no verdict.
+After each completed occasion, one of the resets between occasions is a
+core reset 0 to 40 ``clk`` cycles after the AXI side takes a request, with
+every register read after it. The testbench counts the requests taken since
+the last reset at the ports and adds a read where needed, so that the
+aimed request leaves the request toggle at 1. Each seed's first such reset
+follows a ``SUBFRAME_TAGS`` write that changes every tag and comes twice in
+a row, the later ones follow a ``THRESHOLD``, ``CTRL`` or ``SUBFRAME_TAGS``
+write or a read. A core that takes the last request again after its reset
+shows it at the next read.
 
-Until the low-power revision's sources exist, you run the test with
-``LOCKSTEP_DUT=build/ncm_sinr_m1/rtl``. At commit 4c9be86 the five seeds
-passed in 31 s, with these figures.
+``make lockstep-faults`` shows that the test finds differences. It runs the
+reference's RTL unchanged, which must pass every seed, and copies with one
+planted difference each (``tests/lockstep/faults.py``), which must fail at
+a mismatch. Every copy runs with every seed, several at once, and the
+target prints for each copy how many seeds it failed. It fails if the
+unchanged copy fails a seed, if a copy passes every seed or gives no
+verdict, or if a copy marked to fail on every seed passes one. Only
+``toggle_in_core_reset`` is so marked, since the aimed resets exist for it.
+
+At commit 6c322cb, ``make lockstep THREADS=4`` ran the low-power
+revision's RTL beside the metal revision's and passed the five seeds in
+49 s, with these figures.
 
 .. list-table::
    :header-rows: 1
@@ -560,93 +573,86 @@ passed in 31 s, with these figures.
    * - Seed
      - ``clk`` cycles
      - Occasions completed, stopped, ended at once
-     - Core resets
+     - Core resets (aimed)
      - AXI resets
      - AXI transfers
    * - 1
-     - 202,257
-     - 4, 1, 1
-     - 6
-     - 5
-     - 2,223
+     - 217,607
+     - 4, 1, 2
+     - 12 (5)
+     - 7
+     - 2,484
    * - 2
-     - 220,926
-     - 4, 1, 2
-     - 10
-     - 6
-     - 2,291
-   * - 3
-     - 230,518
-     - 4, 1, 2
+     - 207,224
+     - 4, 1, 1
+     - 12 (5)
      - 5
-     - 4
-     - 2,373
-   * - 4
-     - 219,885
-     - 4, 1, 3
-     - 7
-     - 6
-     - 2,488
-   * - 5
-     - 218,757
+     - 2,283
+   * - 3
+     - 204,286
      - 4, 1, 2
-     - 7
-     - 6
-     - 2,329
+     - 10 (5)
+     - 8
+     - 2,321
+   * - 4
+     - 203,513
+     - 4, 1, 5
+     - 13 (5)
+     - 4
+     - 2,229
+   * - 5
+     - 189,849
+     - 4, 1, 3
+     - 11 (5)
+     - 4
+     - 2,189
 
 The resets include the two of the ``test_mode`` stretch. ``make
-lockstep-faults`` at the same commit passed in 37 s. The unchanged copy
-passed, and every planted difference failed with seed 1. Run with each of
-the five seeds alone, the copies failed as the last column shows.
+lockstep-faults THREADS=4`` at the same commit passed in 2 min 11 s. The
+unchanged copy passed all five seeds, and every copy failed all five.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 34 30 16
+   :widths: 22 44 34
 
    * - Copy
      - Difference
-     - First mismatch with seed 1
-     - Seeds that fail
+     - First mismatch, seeds 1 to 5 (``clk`` cycle)
    * - ``status_on_error``
      - ``STATUS`` reads ``COMPLETE`` as 0 while ``ERROR`` is set
-     - ``clk`` cycle 46,226, ``s_axi_rdata`` 0x106 against 0x6
-     - 5 of 5
+     - 46,298, 46,591, 49,963, 1,336, 44,202
    * - ``count_full_table``
      - ``CAND_COUNT`` reads 31 when the table holds 32 entries
-     - cycle 154,201, ``s_axi_rdata`` 0x20 against 0x1f
-     - 5 of 5
+     - 163,235, 41,255, 154,662, 152,645, 139,601
    * - ``occasion_end_late``
      - An occasion ends one ``clk`` cycle late
-     - cycle 41,538, ``s_axi_rdata`` (``OCCASION_CYCLES``) 0x940c against
-       0x940d
-     - 5 of 5
+     - 41,538, 41,159, 44,775, 46,342, 40,206
    * - ``irq_rise_late``
      - ``irq_done`` rises one ``axi_clk`` cycle late
-     - cycle 42,042, ``irq_done`` 1 against 0
-     - 5 of 5
+     - 42,042, 41,159, 45,815, 1,326, 39,838
    * - ``cycles_in_axi_reset``
      - ``OCCASION_CYCLES`` stops while the AXI side is in reset
-     - cycle 16,258, ``s_axi_rdata`` 0x3461 against 0x3457, after the AXI
-       reset in an occasion
-     - 5 of 5
+     - 16,258, 10,529, 36,385, 79,261, 28,254
    * - ``toggle_in_core_reset``
      - The AXI side keeps its request toggle through a core reset, so the
        core takes the last request again after the reset
-     - cycle 201,827, ``s_axi_rdata`` 0x7 against 0x3
-     - 3 of 5
+     - 44,248, 44,139, 47,557, 48,830, 42,550
    * - ``clamp_high``
      - The SINR clamp's upper bound is +41
-     - cycle 41,594, ``s_axi_rdata`` 0xf828ae against 0xf829ae
-     - 5 of 5
+     - 41,594, 41,307, 44,909, 109,199, 40,352
    * - ``clamp_low``
      - The SINR clamp's lower bound is -24
-     - cycle 41,708, ``s_axi_rdata`` 0xb4e96a against 0xb4e86a
-     - 5 of 5
+     - 41,708, 41,381, 44,837, 109,271, 40,282
 
 ``toggle_in_core_reset`` shows only where a core reset comes while the
-request toggle is 1 and the last request is a write whose value differs
-from the register's reset value, so seeds 3 and 4 miss it. Each seed covers
-a few such resets, and more seeds make the test surer of it.
+request toggle is 1 and the last request changes what a later read returns.
+Before the aimed resets, the random traffic made that happen in seeds 1, 2
+and 5 alone. Now every seed's first aimed reset finds it, at the
+``SUBFRAME_TAGS`` read after that reset. Only that first pair is certain
+to expose it: a later aimed reset follows a random request, and a reset
+that reaches the core before the core sees the request comes only from the
+random resets. At commit 0865357, seeds 6 to 10 also failed every copy
+and passed the unchanged one, and the low-power RTL passed them.
 
 Free space before continuous integration
 ----------------------------------------

@@ -190,10 +190,6 @@ thread for over two hours in each, and grows to about 10 GB.
   whose whole sign-off has not run. The macro access count reads each wrapper's data before the new
   hold, so its total for the low-power revision is the metal revision's
   less the 17.9 mW that the count gives the hold.
-* The lockstep test's fault of a request toggle kept through a core reset
-  is caught by three of the five default seeds, since it shows only at one
-  parity of the toggle; the other seven planted differences are caught by
-  all five.
 * The front-end XOR of the metal change fails on a difference in Activ,
   GatPoly, Cont, NWell and pSD and on any of those missing from both
   layouts. The other implant and well layers of the kit's layer table are
