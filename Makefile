@@ -45,6 +45,13 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # its stamp holds their hash and is rewritten only when that differs.
 STAMP = python3 scripts/stamp.py
 
+# Make variables that a stage's output depends on, as settings of its stamp
+stamp_settings = $(foreach name,$(1),--set '$(name)=$($(name))')
+
+# The stamps of the views and of the metal change carry a +, so that make -n,
+# -q and -t run them too: a dry run then names only the stages whose inputs'
+# content changed.
+
 SYNTH_INPUTS = $(SOURCES) $(SDC) tools/synth.tcl tools/tools.mk
 FLOORPLAN_COMMON = $(NETLIST) $(SDC) flow/config.mk flow/parasitics.tcl flow/make_tracks.tcl flow/fastroute.tcl \
 	flow/supply.tcl flow/scan_swap.tcl
@@ -452,14 +459,15 @@ clock-report: $(RESULTS)/6_final.odb
 # Hand-off views for the chip
 # Each corner's timing view is written in a session of its own: with several
 # corners loaded, the fast view carries the slow corner's minimum period.
-# VIEW_RESULTS, VIEWS and VIEW_LOGS name the revision: they follow REVISION,
-# and another layout's views come from the same rules given its results and
-# folders of its own.
+# VIEW_RESULTS, VIEWS, VIEW_LOGS and VIEW_STAMPS name the revision: they
+# follow REVISION, and another layout's views come from the same rules given
+# its results and folders of its own.
 # Every file and Liberty library carries the revision's name, so that a chip
 # can't mix revisions. The cell in them is always ncm.
 VIEW_RESULTS ?= $(RESULTS)
 VIEWS ?= $(REVISION_BUILD)/views
 VIEW_LOGS ?= $(LOGS)
+VIEW_STAMPS ?= $(STAMPS)/views
 VIEW_NAME = $(REVISION_NAME)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
@@ -470,6 +478,23 @@ VIEW_FILES = $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW
 	$(VIEWS)/$(VIEW_NAME)_pins.csv $(VIEWS)/$(VIEW_NAME)_pins.rst
 VIEW_RUN = $(FLOW) run NUM_CORES=$(THREADS) LOG_DIR=$(VIEW_LOGS) NCM_VIEW_RESULTS=$(abspath $(VIEW_RESULTS))
 VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/$(VIEW_NAME)_$(corner).spef))
+
+# View inputs
+# The routed database is hashed once, into a stamp of its own that the views
+# list. A view that reads parasitics lists their stamp in place of the SPEF.
+VIEW_DATABASE = $(VIEW_STAMPS)/database.sha
+VIEW_FLOW = flow/config.mk tools/tools.mk
+VIEW_LEF_INPUTS = $(VIEW_DATABASE) flow/views.tcl $(VIEW_FLOW)
+VIEW_SPEF_INPUTS = $(VIEW_DATABASE) flow/extract.tcl flow/parasitics.tcl $(VIEW_FLOW)
+VIEW_FUNC_INPUTS = $(VIEW_DATABASE) $(VIEW_STAMPS)/$(VIEW_NAME)_$*.spef.sha constraints/func.sdc $(SDC) flow/views.tcl \
+	$(VIEW_FLOW)
+VIEW_SHIFT_INPUTS = $(VIEW_DATABASE) $(VIEW_STAMPS)/$(VIEW_NAME)_$*.spef.sha constraints/shift.sdc $(SDC) flow/views.tcl \
+	$(VIEW_FLOW)
+VIEW_SDC_INPUTS = $(VIEW_DATABASE) $(VIEW_MODE_CORNERS:%=$(VIEW_STAMPS)/$(VIEW_NAME)_%.spef.sha) constraints/$*.sdc \
+	$(SDC) flow/views.tcl $(VIEW_FLOW)
+VIEW_PIN_INPUTS = $(VIEW_RESULTS)/6_final.def scripts/pin_table.py
+VIEW_GDS_INPUTS = $(VIEW_RESULTS)/6_final.gds
+VIEW_NETLIST_INPUTS = $(VIEW_RESULTS)/6_final.v
 
 # Remove files of earlier names from the folder, so that it holds this
 # revision's views alone
@@ -487,7 +512,42 @@ view-files:
 
 $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.def: $(VIEW_RESULTS)/6_final.odb ;
 
-$(VIEWS)/$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
+# Stamps of the views
+# Each stamp's rule names the files that must be made before it as
+# prerequisites, and a view depends on its stamp alone.
+VIEW_SPEF_STAMPS = $(VIEW_CORNERS:%=$(VIEW_STAMPS)/$(VIEW_NAME)_%.spef.sha)
+VIEW_FUNC_STAMPS = $(VIEW_CORNERS:%=$(VIEW_STAMPS)/$(VIEW_NAME)_%_func.lib.sha)
+VIEW_SHIFT_STAMPS = $(VIEW_MODE_CORNERS:%=$(VIEW_STAMPS)/$(VIEW_NAME)_%_shift.lib.sha)
+VIEW_SDC_STAMPS = $(VIEW_MODES:%=$(VIEW_STAMPS)/$(VIEW_NAME)_%.sdc.sha)
+
+$(VIEW_DATABASE): $(VIEW_RESULTS)/6_final.odb FORCE
+	+@$(STAMP) $@ $(VIEW_RESULTS)/6_final.odb
+
+$(VIEW_STAMPS)/$(VIEW_NAME).lef.sha: $(VIEW_DATABASE) FORCE
+	+@$(STAMP) $@ $(VIEW_LEF_INPUTS)
+
+$(VIEW_SPEF_STAMPS): $(VIEW_STAMPS)/$(VIEW_NAME)_%.spef.sha: $(VIEW_DATABASE) FORCE
+	+@$(STAMP) $@ $(VIEW_SPEF_INPUTS)
+
+$(VIEW_FUNC_STAMPS): $(VIEW_STAMPS)/$(VIEW_NAME)_%_func.lib.sha: $(VIEWS)/$(VIEW_NAME)_%.spef FORCE
+	+@$(STAMP) $@ $(VIEW_FUNC_INPUTS)
+
+$(VIEW_SHIFT_STAMPS): $(VIEW_STAMPS)/$(VIEW_NAME)_%_shift.lib.sha: $(VIEWS)/$(VIEW_NAME)_%.spef FORCE
+	+@$(STAMP) $@ $(VIEW_SHIFT_INPUTS)
+
+$(VIEW_SDC_STAMPS): $(VIEW_STAMPS)/$(VIEW_NAME)_%.sdc.sha: $(VIEW_MODE_CORNERS:%=$(VIEWS)/$(VIEW_NAME)_%.spef) FORCE
+	+@$(STAMP) $@ $(VIEW_SDC_INPUTS)
+
+$(VIEW_STAMPS)/$(VIEW_NAME)_pins.sha: $(VIEW_RESULTS)/6_final.def FORCE
+	+@$(STAMP) $@ $(VIEW_PIN_INPUTS)
+
+$(VIEW_STAMPS)/$(VIEW_NAME).gds.sha: $(VIEW_RESULTS)/6_final.gds FORCE
+	+@$(STAMP) $@ $(VIEW_GDS_INPUTS)
+
+$(VIEW_STAMPS)/$(VIEW_NAME).v.sha: $(VIEW_RESULTS)/6_final.v FORCE
+	+@$(STAMP) $@ $(VIEW_NETLIST_INPUTS)
+
+$(VIEWS)/$(VIEW_NAME).lef: $(VIEW_STAMPS)/$(VIEW_NAME).lef.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: abstract, log in $(VIEW_LOGS)/views_lef.log"
@@ -495,7 +555,7 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.odb flow/views.tcl
 		NCM_VIEW=lef NCM_VIEW_FILE=$(abspath $@) > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_lef.log; exit 1)
 
-$(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
+$(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEW_STAMPS)/$(VIEW_NAME)_%.spef.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* corner parasitics, log in $(VIEW_LOGS)/views_$*_spef.log"
@@ -506,8 +566,7 @@ $(VIEWS)/$(VIEW_NAME)_%.spef: $(VIEW_RESULTS)/6_final.odb flow/extract.tcl flow/
 # The functional views, NAME_CORNER_func.lib, are the chip's timing models.
 # The shift views, NAME_CORNER_shift.lib, time the chip's scan connections at
 # the tester's clock, with test_mode and scan_en at 1.
-$(VIEWS)/$(VIEW_NAME)_%_func.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/$(VIEW_NAME)_%.spef constraints/func.sdc \
-		$(SDC) flow/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%_func.lib: $(VIEW_STAMPS)/$(VIEW_NAME)_%_func.lib.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* corner, func mode, log in $(VIEW_LOGS)/views_$*.log"
@@ -517,8 +576,7 @@ $(VIEWS)/$(VIEW_NAME)_%_func.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/$(VIEW_NA
 		CORNERS=$* NCM_VIEW_PARASITICS="$(call VIEW_PARASITICS,$*)" > /dev/null \
 		&& test -s $@ || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
 
-$(VIEWS)/$(VIEW_NAME)_%_shift.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/$(VIEW_NAME)_%.spef constraints/shift.sdc \
-		$(SDC) flow/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%_shift.lib: $(VIEW_STAMPS)/$(VIEW_NAME)_%_shift.lib.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* corner, shift mode, log in $(VIEW_LOGS)/views_shift_$*.log"
@@ -530,8 +588,7 @@ $(VIEWS)/$(VIEW_NAME)_%_shift.lib: $(VIEW_RESULTS)/6_final.odb $(VIEWS)/$(VIEW_N
 
 # A mode's constraints are written with the flow's corners loaded, each with
 # its own parasitics.
-$(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_MODE_CORNERS:%=$(VIEWS)/$(VIEW_NAME)_%.spef) \
-		constraints/%.sdc $(SDC) flow/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEW_STAMPS)/$(VIEW_NAME)_%.sdc.sha
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "views: $* mode constraints, log in $(VIEW_LOGS)/views_$*.log"
@@ -542,31 +599,48 @@ $(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEW_RESULTS)/6_final.odb $(VIEW_MODE_CORNERS:%=$
 
 # The tables name their DEF relative to the repository, so that they don't
 # change with the clone's place.
-$(VIEWS)/$(VIEW_NAME)_pins.csv $(VIEWS)/$(VIEW_NAME)_pins.rst &: $(VIEW_RESULTS)/6_final.def scripts/pin_table.py
+$(VIEWS)/$(VIEW_NAME)_pins.csv $(VIEWS)/$(VIEW_NAME)_pins.rst &: $(VIEW_STAMPS)/$(VIEW_NAME)_pins.sha
 	@mkdir -p $(@D)
-	python3 scripts/pin_table.py $(patsubst $(CURDIR)/%,%,$<) $(VIEWS)/$(VIEW_NAME)_pins.csv \
+	python3 scripts/pin_table.py $(patsubst $(CURDIR)/%,%,$(VIEW_RESULTS)/6_final.def) $(VIEWS)/$(VIEW_NAME)_pins.csv \
 		$(VIEWS)/$(VIEW_NAME)_pins.rst
 
-$(VIEWS)/$(VIEW_NAME).gds: $(VIEW_RESULTS)/6_final.gds
+$(VIEWS)/$(VIEW_NAME).gds: $(VIEW_STAMPS)/$(VIEW_NAME).gds.sha
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEW_RESULTS)/6_final.gds $@
 
-$(VIEWS)/$(VIEW_NAME).v: $(VIEW_RESULTS)/6_final.v
+$(VIEWS)/$(VIEW_NAME).v: $(VIEW_STAMPS)/$(VIEW_NAME).v.sha
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEW_RESULTS)/6_final.v $@
 
 # Release record: the SHA-256 of every revision's hand-off views
 # The record is read from the views as built, and fails if any is missing.
+# It is written again when the list of views, their content or the script
+# changes, and not for a new commit alone, whose hash it would carry.
 RELEASE_REVISIONS = base $(FINAL_REVISION) $(M1_REVISION) $(LP_REVISION)
 RELEASE_RECORD = runs/release_views.txt
+RELEASE_LIST = $(BUILD)/release_views.list
 
 .PHONY: release-record
-release-record:
+release-record: $(RELEASE_RECORD)
+
+$(BUILD)/stamps/release_record.sha: FORCE
 	@mkdir -p $(BUILD)
 	@for revision in $(RELEASE_REVISIONS); do \
 	  $(MAKE) --no-print-directory -s REVISION=$$revision view-files || exit 1; \
-	done > $(BUILD)/release_views.list
-	python3 scripts/release_digest.py $(BUILD)/release_views.list $(RELEASE_RECORD)
+	done > $(RELEASE_LIST)
+	@$(STAMP) $@ $(RELEASE_LIST) $$(awk '{ for (i = 3; i <= NF; i++) print $$2 "/" $$i }' $(RELEASE_LIST)) \
+		scripts/release_digest.py
+
+$(RELEASE_RECORD): $(BUILD)/stamps/release_record.sha
+	python3 scripts/release_digest.py $(RELEASE_LIST) $@
+
+# The views', the release record's and the metal change's stamps on a small
+# copy of the tree with fake layouts, by make's dry run: a touch remakes
+# nothing, a byte changed in any input remakes the stages that read it, and
+# planted faults are found
+.PHONY: stamps-test
+stamps-test:
+	tests/stamps/run.sh $(BUILD)/stamps_test
 
 # Extraction rule sets compared on the revision's routed layout
 # flow/extract.tcl runs at the typical corner, once with the flow's rules and
@@ -647,7 +721,37 @@ ECO_MIN_SLACK = 0
 ECO_DIR ?= $(REVISION_BUILD)/eco
 ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
 
-.PHONY: eco-start eco-before eco-synth eco-map eco-route eco-splice eco-final eco-netlist eco-after eco-flow
+.PHONY: eco-start eco-before eco-synth eco-map eco-route eco-splice eco-final eco-after eco-flow
+
+# Stage inputs of the change
+# Each stamp sits in ECO_DIR and lists the make settings that its stage's
+# output depends on. A stage lists the stamp of the stage before it in place
+# of the large layouts that stage writes, and the start's stamp stands for the
+# start layout. The stages that time a layout hash the layout itself: the
+# final revision's comes from its own flow, and the metal revision's is timed
+# as it is, with no rule to make it.
+ECO_FLOW = flow/config.mk tools/tools.mk
+ECO_START_INPUTS = $(ECO_START) $(ECO_START_GDS) $(ECO_START_DIGESTS) scripts/eco_start.py scripts/gds_digest.py
+ECO_SPARE_INPUTS = $(ECO_DIR)/start.sha $(CELL_LEF) scripts/eco_spares.py scripts/eco_def.py
+ECO_TIMING_INPUTS = flow/extract.tcl flow/parasitics.tcl flow/eco_timing.tcl flow/clock_report.tcl $(SDC) $(ECO_FLOW)
+ECO_BEFORE_INPUTS = $(ECO_SPARE_INPUTS) $(FINAL_RESULTS)/6_final.odb $(ECO_TIMING_INPUTS)
+ECO_BEFORE_SETTINGS = ECO_REGISTER ECO_SPARES ECO_CORNERS
+ECO_SYNTH_INPUTS = $(ECO_SPARE_INPUTS) $(ECO_RTL) tools/eco_synth.tcl tools/tools.mk
+ECO_SYNTH_SETTINGS = ECO_TOP ECO_REGISTER ECO_SPARES ECO_NOT_LOGIC
+ECO_ROUTE_INPUTS = $(ECO_SPARE_INPUTS) $(ECO_DIR)/synth.sha scripts/eco_map.py scripts/eco_antennas.py \
+	flow/eco_route.tcl flow/fastroute.tcl flow/parasitics.tcl $(SDC) $(ECO_BLOCKED_PINS) $(TECH_LEF) $(ECO_FLOW)
+ECO_ROUTE_SETTINGS = ECO_REGISTER ECO_IN_PORT ECO_OUT_PORT ECO_SPARES ECO_REGION_UM ECO_ROUTE_TRIES ECO_ROUTE_ARGS
+ECO_SPLICE_INPUTS = $(ECO_DIR)/start.sha $(ECO_DIR)/route.sha $(ECO_DIR)/change.json scripts/eco_splice.py \
+	scripts/eco_def.py
+ECO_FINAL_INPUTS = $(ECO_DIR)/splice.sha $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc flow/eco_load.tcl \
+	scripts/eco_same_def.py $(ECO_FLOW)
+ECO_NETLIST_INPUTS = $(ECO_START_NETLIST) $(ECO_DIR)/synth.sha scripts/eco_netlist.py scripts/eco_map.py \
+	scripts/eco_spares.py scripts/eco_def.py
+ECO_NETLIST_SETTINGS = ECO_REGISTER ECO_IN_PORT ECO_OUT_PORT
+ECO_AFTER_INPUTS = $(RESULTS)/6_final.odb $(ECO_CORNERS:%=$(ECO_DIR)/before/clock_%.txt) scripts/eco_clock_compare.py \
+	$(ECO_TIMING_INPUTS)
+ECO_AFTER_SETTINGS = ECO_REGISTER ECO_CORNERS ECO_MIN_SLACK
+FRONTEND_XOR_INPUTS = $(ECO_START_GDS) $(RESULTS)/6_final.gds scripts/frontend_xor.py
 
 # The start: the released final layout and no other
 # A change mapped onto another layout of the final revision would no longer
@@ -657,8 +761,7 @@ eco-start: $(ECO_DIR)/start.txt
 	@cat $<
 
 $(ECO_DIR)/start.sha: FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO_START) $(ECO_START_GDS) $(ECO_START_DIGESTS) scripts/eco_start.py scripts/gds_digest.py
+	+@$(STAMP) $@ $(ECO_START_INPUTS)
 
 $(ECO_DIR)/start.txt: $(ECO_DIR)/start.sha
 	@echo "eco-start: $(ECO_START) and its GDS against $(ECO_START_DIGESTS)"
@@ -668,15 +771,31 @@ $(ECO_DIR)/start.txt: $(ECO_DIR)/start.sha
 	@mv $@.log $@
 
 # Slack, clock balance and the nearest spares before the change
-eco-before:
+eco-before: $(ECO_DIR)/before.done
+
+$(ECO_DIR)/before.sha: $(ECO_DIR)/start.txt FORCE
+	+@$(STAMP) $@ $(ECO_BEFORE_INPUTS) $(call stamp_settings,$(ECO_BEFORE_SETTINGS))
+
+$(ECO_DIR)/before.done: $(ECO_DIR)/before.sha
+	@rm -f $@
 	@mkdir -p $(ECO_DIR)/before
 	python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
 		> $(ECO_DIR)/before/spares.txt || { cat $(ECO_DIR)/before/spares.txt; exit 1; }
 	@cat $(ECO_DIR)/before/spares.txt
 	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=before ECO_RESULTS=$(FINAL_RESULTS)
+	@touch $@
 
-eco-after:
+# The faulty copies of the change's checks are timed in place, so the layout
+# after the change has no rule here.
+eco-after: $(ECO_DIR)/after.done
+
+$(ECO_DIR)/after.sha: FORCE
+	+@$(STAMP) $@ $(ECO_AFTER_INPUTS) $(call stamp_settings,$(ECO_AFTER_SETTINGS))
+
+$(ECO_DIR)/after.done: $(ECO_DIR)/after.sha
+	@rm -f $@
 	@$(MAKE) --no-print-directory eco-timing ECO_STAGE=after ECO_RESULTS=$(RESULTS)
+	@touch $@
 
 # Each corner in a session of its own, on its own parasitics
 # Before the change the stage reports alone. After it, setup or hold below
@@ -716,7 +835,10 @@ eco-synth: $(ECO_DIR)/change.v
 $(ECO_RTL):
 	@$(MAKE) --no-print-directory m1-sources
 
-$(ECO_DIR)/change.v: $(ECO_DIR)/start.txt $(ECO_RTL) $(ECO_START) tools/eco_synth.tcl scripts/eco_spares.py
+$(ECO_DIR)/synth.sha: $(ECO_DIR)/start.txt $(ECO_RTL) FORCE
+	+@$(STAMP) $@ $(ECO_SYNTH_INPUTS) $(call stamp_settings,$(ECO_SYNTH_SETTINGS))
+
+$(ECO_DIR)/change.v: $(ECO_DIR)/synth.sha
 	@mkdir -p $(@D)
 	@types="$$(python3 scripts/eco_spares.py $(ECO_START) $(CELL_LEF) $(ECO_REGISTER) --spares '$(ECO_SPARES)' \
 	  --types --except $(ECO_NOT_LOGIC))" || exit 1; \
@@ -745,8 +867,10 @@ ECO_ROUTE_TRIES = 4
 
 eco-route: $(ECO_DIR)/routed.def
 
-$(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) scripts/eco_map.py scripts/eco_def.py scripts/eco_antennas.py \
-		flow/eco_route.tcl
+$(ECO_DIR)/route.sha: $(ECO_DIR)/change.v FORCE
+	+@$(STAMP) $@ $(ECO_ROUTE_INPUTS) $(call stamp_settings,$(ECO_ROUTE_SETTINGS))
+
+$(ECO_DIR)/routed.def: $(ECO_DIR)/route.sha
 	@rm -f $@ $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
 	@touch $(ECO_DIR)/avoid.txt $(ECO_DIR)/diode_nets.txt
 	@for try in $$(seq $(ECO_ROUTE_TRIES)); do \
@@ -778,8 +902,11 @@ $(ECO_DIR)/routed.def: $(ECO_DIR)/change.v $(ECO_START) scripts/eco_map.py scrip
 # Wiring of the change into the patched layout
 eco-splice: $(ECO_DIR)/spliced.def
 
-$(ECO_DIR)/spliced.def: $(ECO_DIR)/routed.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py $(ECO_START) $(ECO_DIR)/patched.def $< $(ECO_DIR)/change.json $@ \
+$(ECO_DIR)/splice.sha: $(ECO_DIR)/routed.def FORCE
+	+@$(STAMP) $@ $(ECO_SPLICE_INPUTS)
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/splice.sha
+	python3 scripts/eco_splice.py $(ECO_START) $(ECO_DIR)/patched.def $(ECO_DIR)/routed.def $(ECO_DIR)/change.json $@ \
 		> $(ECO_DIR)/splice.txt || { cat $(ECO_DIR)/splice.txt; rm -f $@; exit 1; }
 	@cat $(ECO_DIR)/splice.txt
 
@@ -787,24 +914,19 @@ $(ECO_DIR)/spliced.def: $(ECO_DIR)/routed.def scripts/eco_splice.py
 # flow's final report and GDS merge
 eco-final: $(ECO_DIR)/final.done
 
-$(ECO_DIR)/final.done: $(ECO_DIR)/spliced.def flow/eco_load.tcl
+$(ECO_DIR)/final.sha: $(ECO_DIR)/spliced.def FORCE
+	+@$(STAMP) $@ $(ECO_FINAL_INPUTS)
+
+$(ECO_DIR)/final.done: $(ECO_DIR)/final.sha
 	@mkdir -p $(RESULTS)
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(FINAL_RESULTS)/6_final.sdc $(RESULTS)/6_final.sdc
 	@$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_load.tcl RUN_LOG_NAME_STEM=eco_load \
-		NCM_ECO_DEF=$(abspath $<) NCM_ECO_DB=$(RESULTS)/6_1_fill.odb > /dev/null \
+		NCM_ECO_DEF=$(abspath $(ECO_DIR)/spliced.def) NCM_ECO_DB=$(RESULTS)/6_1_fill.odb > /dev/null \
 		|| { tail -20 $(LOGS)/eco_load.log; exit 1; }
 	$(FLOW) do-6_report do-gds
-	python3 scripts/eco_same_def.py $< $(RESULTS)/6_final.def
+	python3 scripts/eco_same_def.py $(ECO_DIR)/spliced.def $(RESULTS)/6_final.def
 	@touch $@
-
-# Comparison netlist: the final revision's synthesized netlist with the change
-# The file is the revision's synthesized netlist, so it is written here
-# without a rule of its own.
-eco-netlist: $(ECO_DIR)/change.v
-	@mkdir -p $(dir $(NETLIST))
-	python3 scripts/eco_netlist.py $(ECO_START_NETLIST) $< $(ECO_REGISTER) $(NETLIST) --input $(ECO_IN_PORT) \
-		--output-port $(ECO_OUT_PORT)
 
 # The metal change's checks, each seen to fail on a faulty copy of its input:
 # start, front-end XOR, antennas, slack, clock checks and spare cells
@@ -822,10 +944,20 @@ eco-flow:
 
 # The metal revision's netlist and layout, for its checks and views
 ifeq ($(REVISION),$(M1_REVISION))
-$(NETLIST): $(ECO_DIR)/change.v
-	@$(MAKE) --no-print-directory eco-netlist
-
 $(RESULTS)/6_final.odb: $(ECO_DIR)/final.done ;
+
+# Comparison netlist: the final revision's synthesized netlist with the change
+# The file is the metal revision's synthesized netlist, which its checks read.
+.PHONY: eco-netlist
+eco-netlist: $(NETLIST)
+
+$(ECO_DIR)/netlist.sha: $(ECO_DIR)/change.v FORCE
+	+@$(STAMP) $@ $(ECO_NETLIST_INPUTS) $(call stamp_settings,$(ECO_NETLIST_SETTINGS))
+
+$(NETLIST): $(ECO_DIR)/netlist.sha
+	@mkdir -p $(@D)
+	python3 scripts/eco_netlist.py $(ECO_START_NETLIST) $(ECO_DIR)/change.v $(ECO_REGISTER) $@ --input $(ECO_IN_PORT) \
+		--output-port $(ECO_OUT_PORT)
 
 # Front-end layers of the final and the metal revision, flat over the die
 # The check runs again whenever the content of either GDS changes.
@@ -836,8 +968,7 @@ frontend-xor: $(FRONTEND_XOR)
 	@cat $<
 
 $(ECO_DIR)/frontend_xor.sha: FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO_START_GDS) $(RESULTS)/6_final.gds scripts/frontend_xor.py
+	+@$(STAMP) $@ $(FRONTEND_XOR_INPUTS)
 
 $(FRONTEND_XOR): $(ECO_DIR)/frontend_xor.sha
 	@echo "frontend-xor: $(ECO_START_GDS) against $(RESULTS)/6_final.gds, log in $@.log"

@@ -65,6 +65,7 @@ function_checks() {
   step lockstep make BUILD="$build" lockstep
   step lockstep-faults make BUILD="$build" lockstep-faults
   step release-test tests/release/run.sh "$build/ci/release"
+  step stamps-test make BUILD="$build" stamps-test
 }
 
 # Layout: the flows at full size through detailed routing, with the checks
