@@ -195,8 +195,13 @@ thread for over two hours in each, and grows to about 10 GB.
   GatPoly, Cont, NWell and pSD and on any of those missing from both
   layouts. The other implant and well layers of the kit's layer table are
   drawn in neither layout, and are reported as absent without failing.
-* The hand-off views and the metal change's stages are remade when their
-  inputs' dates change, not their content, unlike the flow's stages.
+* The hand-off views, the release record and the metal change's stages are
+  remade on their inputs' content (`make stamps-test`). The metal change's
+  mapping and the frozen floorplan's, placed and clock-tree DEFs and the
+  extraction comparison's SPEF files still go by dates, and no stamp holds
+  the installed flow, the kit's files other than the cell LEF, or the
+  tools' versions. The four-revision `make signoff` has not yet run with
+  these stamps.
 
 * The spare cells are built in the hook after the clock tree, not before
   detailed placement as first planned. Built before detailed placement, they
