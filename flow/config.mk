@@ -120,7 +120,14 @@ endif
 # CTS_ARGS replaces the stock flags, so the leaf fanout of 8 stands here too.
 # The macros' lead is asked 15% over the plan's 0.4 ns: built on the
 # placement's estimates, it comes out about that much smaller once routed.
+# The low-power revision's read-data registers sit behind their wrapper's
+# clock gate and come out later, which with 0.46 gave 0.43 to 0.55 ns at
+# the slow corner, so its macros are asked 0.08 ns less.
+ifeq ($(NCM_REVISION),ncm_sinr_lp)
+export NCM_MACRO_CLOCK_LEAD = 0.38
+else
 export NCM_MACRO_CLOCK_LEAD = 0.46
+endif
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 export PRE_CTS_TCL = $(NCM_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
