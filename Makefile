@@ -436,7 +436,7 @@ signoff: clean-all
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast
 CTS_INPUTS += flow/pre_cts.tcl flow/clock_balance.tcl flow/parasitics.tcl
-ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/clock_balance.tcl tools/routed_repair.tcl tools/tools.mk
+ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/scaled_rules.tcl flow/clock_balance.tcl tools/routed_repair.tcl tools/tools.mk
 
 # Each corner reads parasitics extracted at that corner, as sign-off does.
 CLOCK_DIR = $(REVISION_BUILD)/clock
@@ -489,7 +489,7 @@ VIEW_PARASITICS = $(foreach corner,$(1),$(corner) $(abspath $(VIEWS)/$(VIEW_NAME
 VIEW_DATABASE = $(VIEW_STAMPS)/database.sha
 VIEW_FLOW = flow/config.mk tools/tools.mk
 VIEW_LEF_INPUTS = $(VIEW_DATABASE) flow/views.tcl $(VIEW_FLOW)
-VIEW_SPEF_INPUTS = $(VIEW_DATABASE) flow/extract.tcl flow/parasitics.tcl $(VIEW_FLOW)
+VIEW_SPEF_INPUTS = $(VIEW_DATABASE) flow/extract.tcl flow/scaled_rules.tcl flow/parasitics.tcl $(VIEW_FLOW)
 VIEW_FUNC_INPUTS = $(VIEW_DATABASE) $(VIEW_STAMPS)/$(VIEW_NAME)_$*.spef.sha constraints/func.sdc $(SDC) flow/views.tcl \
 	$(VIEW_FLOW)
 VIEW_SHIFT_INPUTS = $(VIEW_DATABASE) $(VIEW_STAMPS)/$(VIEW_NAME)_$*.spef.sha constraints/shift.sdc $(SDC) flow/views.tcl \
@@ -667,14 +667,14 @@ extraction-rules: $(EXTRACTION_DIR)/flow.spef $(KIT_RULE_SETS:%=$(EXTRACTION_DIR
 		|| { cat $(EXTRACTION_DIR)/comparison.txt; exit 1; }
 	@cat $(EXTRACTION_DIR)/comparison.txt
 
-$(EXTRACTION_DIR)/flow.spef: $(RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
+$(EXTRACTION_DIR)/flow.spef: $(RESULTS)/6_final.odb flow/extract.tcl flow/scaled_rules.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "extraction-rules: flow's rules, log in $(LOGS)/extraction_flow.log"
 	@$(EXTRACTION_RUN) RUN_LOG_NAME_STEM=extraction_flow NCM_VIEW_FILE=$(abspath $@) > /dev/null \
 		&& test -s $@ || { tail -20 $(LOGS)/extraction_flow.log; exit 1; }
 
-$(EXTRACTION_DIR)/kit_%.spef: $(RESULTS)/6_final.odb flow/extract.tcl flow/parasitics.tcl
+$(EXTRACTION_DIR)/kit_%.spef: $(RESULTS)/6_final.odb flow/extract.tcl flow/scaled_rules.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "extraction-rules: kit's $* rules, log in $(LOGS)/extraction_kit_$*.log"
@@ -737,7 +737,7 @@ ECO_RUN = $(FLOW) run NUM_CORES=$(THREADS)
 ECO_FLOW = flow/config.mk tools/tools.mk
 ECO_START_INPUTS = $(ECO_START) $(ECO_START_GDS) $(ECO_START_DIGESTS) scripts/eco_start.py scripts/gds_digest.py
 ECO_SPARE_INPUTS = $(ECO_DIR)/start.sha $(CELL_LEF) scripts/eco_spares.py scripts/eco_def.py
-ECO_TIMING_INPUTS = flow/extract.tcl flow/parasitics.tcl flow/eco_timing.tcl flow/clock_report.tcl $(SDC) $(ECO_FLOW)
+ECO_TIMING_INPUTS = flow/extract.tcl flow/scaled_rules.tcl flow/parasitics.tcl flow/eco_timing.tcl flow/clock_report.tcl $(SDC) $(ECO_FLOW)
 ECO_BEFORE_INPUTS = $(ECO_SPARE_INPUTS) $(FINAL_RESULTS)/6_final.odb $(ECO_TIMING_INPUTS)
 ECO_BEFORE_SETTINGS = ECO_REGISTER ECO_SPARES ECO_CORNERS
 ECO_SYNTH_INPUTS = $(ECO_SPARE_INPUTS) $(ECO_RTL) tools/eco_synth.tcl tools/tools.mk

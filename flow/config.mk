@@ -152,6 +152,15 @@ else
 export NCM_ROUTED_HOLD_MARGIN = 0.07
 endif
 
+# The low-power revision's lane control has weak drivers on long wires that
+# missed setup at sign-off by 5 ps where the repair, on nominal wires, saw
+# 0.3 ns to spare. Its repair takes the slow corner's capacitance, and the
+# fast corner then sits 24% under it, so the hold margin grows by 0.02 ns.
+ifeq ($(NCM_REVISION),ncm_sinr_lp)
+export NCM_ROUTED_CAP_SCALE = 1.12
+export NCM_ROUTED_HOLD_MARGIN = 0.09
+endif
+
 # Antennas
 # The stock repair after global routing keeps no margin; the hook repairs
 # with one instead, and the router repairs what is left.

@@ -14,6 +14,18 @@ detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
 
+# Rules for the repair
+# With NCM_ROUTED_CAP_SCALE the repair extracts with every capacitance of the
+# rules scaled, so that it sees a weak driver on a long wire as sign-off's
+# slow corner does, at the nominal capacitance times 1.12.
+set ::ncm_repair_rules $::env(RCX_RULES)
+if {[info exists ::env(NCM_ROUTED_CAP_SCALE)] && $::env(NCM_ROUTED_CAP_SCALE) ne ""} {
+  source $::env(NCM_ROOT)/flow/scaled_rules.tcl
+  set ::ncm_repair_rules $::env(OBJECTS_DIR)/routed_repair.rules
+  ncm_scaled_rules $::env(RCX_RULES) $::env(NCM_ROUTED_CAP_SCALE) $::ncm_repair_rules
+  puts "repair: rules with the capacitance times $::env(NCM_ROUTED_CAP_SCALE)"
+}
+
 # Repair on extracted wires
 # A tool layer may give its own round of repair and routing in
 # NCM_ROUTED_REPAIR_TCL; without one, one round of repair on the extracted
@@ -21,7 +33,7 @@ detailed_route {*}$::all_args
 if {[info exists ::env(NCM_ROUTED_REPAIR_TCL)] && $::env(NCM_ROUTED_REPAIR_TCL) ne ""} {
   source $::env(NCM_ROUTED_REPAIR_TCL)
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -ext_model_file $::ncm_repair_rules
   global_route -start_incremental
   repair_timing -setup -hold -hold_margin $::env(NCM_ROUTED_HOLD_MARGIN)
   detailed_placement

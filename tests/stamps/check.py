@@ -65,7 +65,7 @@ def view_stages(revision, name):
     layout = f"fake/{revision}"
     flow = tree("flow/config.mk", "tools/tools.mk")
     database = {f"{layout}/6_final.odb"}
-    spef = database | tree("flow/extract.tcl", "flow/parasitics.tcl") | flow
+    spef = database | tree("flow/extract.tcl", "flow/scaled_rules.tcl", "flow/parasitics.tcl") | flow
     timing = spef | tree("constraints/ncm.sdc", "flow/views.tcl")
     stages = {f"{name} lef": (folder / f"{name}.lef", database | tree("flow/views.tcl") | flow)}
     stages[f"{name} spef"] = (folder / f"{name}_slow.spef", spef)
@@ -88,7 +88,7 @@ def change_stages():
     start = {f"{final}/6_final.def", f"{final}/6_final.gds"} | tree("eco/m1/start.sha256", "scripts/eco_start.py",
                                                                     "scripts/gds_digest.py")
     spares = start | {"fake/cell.lef"} | tree("scripts/eco_spares.py", "scripts/eco_def.py")
-    timing = tree("flow/extract.tcl", "flow/parasitics.tcl", "flow/eco_timing.tcl", "flow/clock_report.tcl",
+    timing = tree("flow/extract.tcl", "flow/scaled_rules.tcl", "flow/parasitics.tcl", "flow/eco_timing.tcl", "flow/clock_report.tcl",
                   "constraints/ncm.sdc") | flow
     before = spares | {f"{final}/6_final.odb"} | timing | {"ECO_REGISTER", "ECO_SPARES", "ECO_CORNERS"}
     synth = spares | {"build/ncm_sinr_m1/rtl/ncm_averager_clamp.sv"} | tree("tools/eco_synth.tcl", "tools/tools.mk") \
