@@ -29,19 +29,19 @@ ncm_sinr,synth_cells,144304
 ncm_sinr,timed_endpoints,75194
 ncm_sinr,wire_length_um,6.94719e+06
 ncm_sinr_lp,bench_occasion_cycles,38606
-ncm_sinr_lp,cell_area_um2,2.50257e+06
+ncm_sinr_lp,cell_area_um2,2.50359e+06
 ncm_sinr_lp,core_area_um2,4.89507e+06
 ncm_sinr_lp,die_area_um2,5.02297e+06
 ncm_sinr_lp,excepted_endpoints,3322
 ncm_sinr_lp,exceptions,6
-ncm_sinr_lp,hold_slack_ns,0.089364
+ncm_sinr_lp,hold_slack_ns,0.093165
 ncm_sinr_lp,max_delays_ns,113.02
 ncm_sinr_lp,period_ns,6.51
-ncm_sinr_lp,power_mw,172.916
-ncm_sinr_lp,setup_slack_ns,0.009412
+ncm_sinr_lp,power_mw,172.011
+ncm_sinr_lp,setup_slack_ns,0.177575
 ncm_sinr_lp,synth_cells,145842
 ncm_sinr_lp,timed_endpoints,75418
-ncm_sinr_lp,wire_length_um,6.93572e+06
+ncm_sinr_lp,wire_length_um,6.93066e+06
 ncm_sinr_m1,bench_occasion_cycles,38606
 ncm_sinr_m1,cell_area_um2,2.48148e+06
 ncm_sinr_m1,core_area_um2,4.89507e+06
