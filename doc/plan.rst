@@ -936,6 +936,17 @@ at their query sites cost 0.009 ns against a build without them (run
 L03). The placed utilization is 0.629,
 with its own band of 0.619 to 0.639 (Utilization above).
 
+Two settings differ from the final revision's. The macros are asked for
+0.38 ns of clock lead, not 0.46 ns, because the read-data flip-flops behind
+their wrapper's gate are clocked later than the free flip-flops, and 0.46
+ns put five macros up to 0.546 ns ahead of them at the slow corner. The
+repair after routing extracts with the slow corner's capacitance (the
+rules' nominal figure times 1.12, as sign-off takes it), because on
+nominal wires it passed a lane's control path with a 1-wide gate on a long
+wire that sign-off found 5 ps short. The hold margin of that repair is
+0.09 ns, since the fast corner then sits further below the capacitance
+that the repair sees (run L04).
+
 Checks
 ~~~~~~
 

@@ -305,6 +305,16 @@ R11, F07 and M02).
      - 0
      - n/a
      - l03_spare_cost.rst
+   * - L04
+     - 0619197
+     - low-power revision, flow to GDS with 0.38 ns of macro clock lead and the routed repair on the slow corner's capacitance; clock report passes; record run of the sign-off's figures: 172.01 mW, setup +0.178, hold +0.093
+     - +0.178
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 2.504
+     - l04_lp_closure.rst
    * - D01
      - 26c0337
      - the kit's extra DRC rule sets on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 (and base for comparison); unfinished after 4 h 47 min, in the 17th of 272 rules
