@@ -149,6 +149,7 @@ class Cell:
     def __init__(self, group):
         self.name = group.args[0]
         self.directions = {}
+        self.capacitance = {}
         self.power = defaultdict(list)
         self.function = {}
         self.clock_gate = "clock_gating_integrated_cell" in group.attributes
@@ -173,6 +174,8 @@ class Cell:
         direction = pin.get("direction") or (bus.get("direction") if bus else None)
         base = name.split("[")[0]
         self.directions[base] = direction
+        if pin.get("capacitance"):
+            self.capacitance[base] = float(pin.get("capacitance"))
         if pin.get("function"):
             self.function[base] = pin.get("function")
         for group in pin.all("internal_power"):
