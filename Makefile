@@ -1040,3 +1040,41 @@ macro-accesses-run:
 power-faults: macro-accesses
 	tests/power/run.sh $(POWER_DIR) $(POWER_NETLIST) $(POWER_OUT)/accesses.log $(POWER_OUT)/faults \
 		$(CELL_LIBERTY) $(MACRO_LIBERTY)
+
+# Placement estimates of the low-power changes
+# Each revision's placed database is read at the slow corner with the
+# activity of its sign-off power run, on the placement's wire estimates. The
+# metal revision changed metal alone, so its placement is the final
+# revision's. The script groups both revisions' cells by change and prints
+# each change's power in both.
+ESTIMATE_M1_DB ?= $(FINAL_RESULTS)/3_place.odb
+ESTIMATE_LP_DB ?= $(LP_RESULTS)/3_place.odb
+ESTIMATE_M1_POWER ?= $(BUILD)/signoff/$(M1_REVISION)
+ESTIMATE_LP_POWER ?= $(BUILD)/signoff/$(LP_REVISION)
+ESTIMATE_DIR ?= $(BUILD)/estimate
+ESTIMATE_INPUTS = $(ESTIMATE_DIR)/$(M1_REVISION) $(ESTIMATE_M1_POWER) $(ESTIMATE_DIR)/$(LP_REVISION) $(ESTIMATE_LP_POWER) \
+	$(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
+
+# A run passes when the tool ends well and its log ends with the closing line.
+estimate_run = echo "power-estimate: $(1) from $(2), log in $(LOGS)/power_estimate_$(1).log"; \
+	rm -f $(LOGS)/power_estimate_$(1).log; \
+	rm -rf $(ESTIMATE_DIR)/$(1); \
+	$(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_$(1) \
+	  NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc NCM_ESTIMATE_DB=$(abspath $(2)) \
+	  NCM_ESTIMATE_ACTIVITY=$(abspath $(3))/activity/activity.tcl NCM_ESTIMATE_DIR=$(abspath $(ESTIMATE_DIR)/$(1)) \
+	  > /dev/null; status=$$?; \
+	grep "^power estimate:" $(LOGS)/power_estimate_$(1).log; \
+	[ $$status -eq 0 ] && grep -q "^power estimate: done" $(LOGS)/power_estimate_$(1).log \
+	  || { tail -5 $(LOGS)/power_estimate_$(1).log; exit 1; }
+
+.PHONY: power-estimate power-estimate-runs power-estimate-table
+power-estimate: power-estimate-runs
+	@$(MAKE) --no-print-directory power-estimate-table
+
+power-estimate-runs:
+	@$(call estimate_run,$(M1_REVISION),$(ESTIMATE_M1_DB),$(ESTIMATE_M1_POWER))
+	@$(call estimate_run,$(LP_REVISION),$(ESTIMATE_LP_DB),$(ESTIMATE_LP_POWER))
+
+# The table alone, from the runs' files
+power-estimate-table:
+	python3 scripts/power_estimate.py $(ESTIMATE_INPUTS) --json $(ESTIMATE_DIR)/estimate.json
