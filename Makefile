@@ -1067,7 +1067,7 @@ estimate_run = echo "power-estimate: $(1) from $(2), log in $(LOGS)/power_estima
 	[ $$status -eq 0 ] && grep -q "^power estimate: done" $(LOGS)/power_estimate_$(1).log \
 	  || { tail -5 $(LOGS)/power_estimate_$(1).log; exit 1; }
 
-.PHONY: power-estimate power-estimate-runs power-estimate-table
+.PHONY: power-estimate power-estimate-runs power-estimate-table power-estimate-faults
 power-estimate: power-estimate-runs
 	@$(MAKE) --no-print-directory power-estimate-table
 
@@ -1078,3 +1078,20 @@ power-estimate-runs:
 # The table alone, from the runs' files
 power-estimate-table:
 	python3 scripts/power_estimate.py $(ESTIMATE_INPUTS) --json $(ESTIMATE_DIR)/estimate.json
+
+# The estimate's script on faulty copies of its inputs, then the placement
+# run on the copy of the activity with a line that does not parse
+ESTIMATE_FAULT_LOG = $(LOGS)/power_estimate_fault.log
+
+power-estimate-faults:
+	tests/power/estimate_faults.sh $(ESTIMATE_DIR)/faults $(ESTIMATE_INPUTS)
+	@echo "power-estimate-faults: placement run on a garbled activity, log in $(ESTIMATE_FAULT_LOG)"
+	@rm -f $(ESTIMATE_FAULT_LOG)
+	@$(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_fault \
+	  NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc NCM_ESTIMATE_DB=$(abspath $(ESTIMATE_LP_DB)) \
+	  NCM_ESTIMATE_ACTIVITY=$(abspath $(ESTIMATE_DIR))/faults/garbled/activity/activity.tcl \
+	  NCM_ESTIMATE_DIR=$(abspath $(ESTIMATE_DIR))/faults/run > /dev/null 2>&1 \
+	  && { echo "power-estimate-faults: the placement run PASSED on the garbled line"; exit 1; }; \
+	grep -m 1 "^power estimate: FAIL.*unparsed line" $(ESTIMATE_FAULT_LOG) \
+	  || { echo "power-estimate-faults: the placement run did not fail on the garbled line"; exit 1; }
+	@echo "power-estimate-faults: placement run failed as it should"
