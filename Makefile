@@ -1052,6 +1052,8 @@ ESTIMATE_LP_DB ?= $(LP_RESULTS)/3_place.odb
 ESTIMATE_M1_POWER ?= $(BUILD)/signoff/$(M1_REVISION)
 ESTIMATE_LP_POWER ?= $(BUILD)/signoff/$(LP_REVISION)
 ESTIMATE_DIR ?= $(BUILD)/estimate
+# The ideal clocks take the slew of the built tree at the slow corner, in ns.
+ESTIMATE_CLOCK_SLEW = 0.1
 ESTIMATE_INPUTS = $(ESTIMATE_DIR)/$(M1_REVISION) $(ESTIMATE_M1_POWER) $(ESTIMATE_DIR)/$(LP_REVISION) $(ESTIMATE_LP_POWER) \
 	$(addprefix --liberty ,$(CELL_LIBERTY) $(MACRO_LIBERTY))
 
@@ -1060,7 +1062,7 @@ estimate_run = echo "power-estimate: $(1) from $(2), log in $(LOGS)/power_estima
 	rm -f $(LOGS)/power_estimate_$(1).log; \
 	rm -rf $(ESTIMATE_DIR)/$(1); \
 	$(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_$(1) \
-	  NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc NCM_ESTIMATE_DB=$(abspath $(2)) \
+	  NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc NCM_ESTIMATE_CLOCK_SLEW=$(ESTIMATE_CLOCK_SLEW) NCM_ESTIMATE_DB=$(abspath $(2)) \
 	  NCM_ESTIMATE_ACTIVITY=$(abspath $(3))/activity/activity.tcl NCM_ESTIMATE_DIR=$(abspath $(ESTIMATE_DIR)/$(1)) \
 	  > /dev/null; status=$$?; \
 	grep "^power estimate:" $(LOGS)/power_estimate_$(1).log; \
@@ -1088,7 +1090,8 @@ power-estimate-faults:
 	@echo "power-estimate-faults: placement run on a garbled activity, log in $(ESTIMATE_FAULT_LOG)"
 	@rm -f $(ESTIMATE_FAULT_LOG)
 	@$(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_fault \
-	  NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc NCM_ESTIMATE_DB=$(abspath $(ESTIMATE_LP_DB)) \
+	  NCM_MODE_SDC=$(CURDIR)/constraints/func.sdc NCM_ESTIMATE_CLOCK_SLEW=$(ESTIMATE_CLOCK_SLEW) \
+	  NCM_ESTIMATE_DB=$(abspath $(ESTIMATE_LP_DB)) \
 	  NCM_ESTIMATE_ACTIVITY=$(abspath $(ESTIMATE_DIR))/faults/garbled/activity/activity.tcl \
 	  NCM_ESTIMATE_DIR=$(abspath $(ESTIMATE_DIR))/faults/run > /dev/null 2>&1 \
 	  && { echo "power-estimate-faults: the placement run PASSED on the garbled line"; exit 1; }; \

@@ -4,6 +4,7 @@ set corner slow
 set database $::env(NCM_ESTIMATE_DB)
 set activity_file $::env(NCM_ESTIMATE_ACTIVITY)
 set output $::env(NCM_ESTIMATE_DIR)
+set clock_slew $::env(NCM_ESTIMATE_CLOCK_SLEW)
 set data_pins A_DIN*
 set macro_pattern RM_IHPSG13_1P_*
 
@@ -31,6 +32,10 @@ read_sdc $::env(NCM_MODE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 puts "power estimate: $corner corner, $database, placement parasitics"
+
+# Give the ideal clocks the slew of the tree to come
+set_clock_transition $clock_slew [all_clocks]
+puts "power estimate: ideal clocks with a slew of $clock_slew ns"
 
 # Read the activity
 # The file sets one array element a pin, named instance.pin with the
@@ -112,6 +117,7 @@ set out [open $output/run.txt w]
 puts $out "database\t[file normalize $database]"
 puts $out "activity\t[file normalize $activity_file]"
 puts $out "activity_bytes\t[file size $activity_file]"
+puts $out "clock_slew_ns\t$clock_slew"
 puts $out "settings\t$count"
 puts $out "applied\t$applied"
 puts $out "later\t$later"

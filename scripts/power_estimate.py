@@ -9,8 +9,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from power_breakdown import (Attribution, BreakdownError, Design, fail, need, print_table, read_activity,  # noqa: E402
-                             read_cells, read_power_table, unit_of)
+from power_breakdown import (Attribution, BreakdownError, Design, clock_pin_power, fail, need,  # noqa: E402
+                             print_table, read_activity, read_cells, read_power_table, unit_of)
 
 METAL = "ncm_sinr_m1"
 LOW_POWER = "ncm_sinr_lp"
@@ -81,11 +81,18 @@ def base_name(name):
 
 # Estimate folder
 
-# Count the settings as read_activity parses them, keeping none
-def count_settings(path):
-    names = []
-    read_activity(path, names.append)
-    return len(names)
+# Activity of the registers' pins, and the count of all settings as
+# read_activity parses them
+def register_activity(path, registers):
+    count = 0
+
+    def wanted(pin):
+        nonlocal count
+        count += 1
+        return pin.rsplit(".", 1)[0] in registers
+
+    activity = read_activity(path, wanted)
+    return activity, count
 
 
 def read_record(folder):
@@ -96,7 +103,7 @@ def read_record(folder):
         if len(fields) != 2 or not fields[0]:
             fail(f"{path}:{number}: unparsed line {line!r}")
         record[fields[0]] = fields[1]
-    for key in ("database", "activity", "activity_bytes", "settings", "applied", "later"):
+    for key in ("database", "activity", "activity_bytes", "clock_slew_ns", "settings", "applied", "later"):
         if key not in record:
             fail(f"{path}: no {key}")
     return record
@@ -167,10 +174,13 @@ class Revision:
             fail(f"{self.power_dir}/report.json is the run of {report.get('name')}, not of {name}")
 
         # The activity must be the file that the estimate applied
+        self.record = read_record(self.folder)
+        self.rows = read_power_table(self.folder / "instances.tsv")
+        registers = {instance for instance, row in self.rows.items()
+                     if row[0] in cells and cells[row[0]].register}
         activity_path = self.power_dir / "activity" / "activity.tcl"
         say(f"{name}: reading {activity_path}")
-        settings = count_settings(activity_path)
-        self.record = read_record(self.folder)
+        self.activity, settings = register_activity(activity_path, registers)
         if int(self.record["settings"]) != settings \
                 or int(self.record["activity_bytes"]) != activity_path.stat().st_size:
             fail(f"{self.folder} was estimated with {self.record['activity']} ({self.record['settings']} settings), "
@@ -178,7 +188,6 @@ class Revision:
         say(f"{name}: {settings} settings, {self.record['applied']} pins of the placement set from them, "
             f"{self.record['later']} on cells that came after placement")
 
-        self.rows = read_power_table(self.folder / "instances.tsv")
         self.held = read_power_table(self.folder / "macros_held.tsv")
         self.ports_power = read_ports(self.folder / "ports.tsv")
         ports, connections = read_connections(self.folder / "pins.tsv")
@@ -362,13 +371,33 @@ def attribute(revision, group_names):
             power[group_of[load]][2] += value
             if group_of[load] != source:
                 moved += value
+    # Register clock pins as the sign-off's timer reads them
+    # The flow's power engine takes a clock pin's table without a condition
+    # only for the states that no conditional table covers, as Liberty means
+    # it. The sign-off's timer adds that table on top (run P01). What it adds,
+    # priced from the same activity at the same slew, is kept apart.
+    slew = float(revision.record["clock_slew_ns"])
+    added = {key: 0.0 for key, _ in CHANGES}
+    unpriced = 0
+    for name, row in rows.items():
+        cell = cells[row[0]]
+        if not cell.register:
+            continue
+        if f"{name}.{cell.clock_pin}" not in revision.activity:
+            unpriced += 1
+            continue
+        added[group_of[name]] += clock_pin_power(name, cell, revision.activity, slew, "added") \
+            - clock_pin_power(name, cell, revision.activity, slew, "fallback")
+    say(f"{revision.name}: the sign-off's reading of the clock-pin tables adds {sum(added.values()) * 1e3:.3f} mW "
+        f"on the registers at a slew of {slew} ns; {unpriced} registers have no clock-pin activity")
+
     count = Counter(group_of.values())
     say(f"{revision.name}: {count['read']} read-data cells, {count['groups']} register-group cells, "
         f"{len(logic)} cells of data-pin logic, {count['peak']} peak-search cells, "
         f"{count['tree']} clock-tree cells; {unclear[0]} cells reach peak search and other units alike "
         f"({unclear[1] * 1e3:.3f} mW), left in everything else; {moved * 1e3:.3f} mW of clock charge moved "
         f"from the drivers' changes to the loads'")
-    return group_of, power, data_pins, unclear
+    return power, added, data_pins, unclear
 
 
 def milliwatts(value):
@@ -405,8 +434,7 @@ def main(argv=None):
     say(f"{LOW_POWER}: the {len(GROUP_GATES)} group gates clock {len(group_names)} registers")
 
     results = {}
-    _, power, data_pins, unclear = attribute(low_power, group_names)
-    results[LOW_POWER] = (low_power, power, data_pins, unclear)
+    results[LOW_POWER] = (low_power, *attribute(low_power, group_names))
     low_power_names = {base_name(name) for name in low_power.rows}
     del low_power.design
 
@@ -417,8 +445,7 @@ def main(argv=None):
         fail(f"no register of the groups is in {METAL}")
     say(f"{METAL}: {len(group_names) - len(missing)} of the {len(group_names)} group registers found by name"
         + (f", not {', '.join(missing[:3])}{' and others' if len(missing) > 3 else ''}" if missing else ""))
-    _, power, data_pins, unclear = attribute(metal, group_names)
-    results[METAL] = (metal, power, data_pins, unclear)
+    results[METAL] = (metal, *attribute(metal, group_names))
 
     # New named cells: flip-flops and clock gates of the low-power revision alone
     new_cells = [name for name in low_power.rows if base_name(name) not in metal_names
@@ -430,46 +457,50 @@ def main(argv=None):
     del metal_names, low_power_names
 
     # Tables
-    table = []
-    totals = {revision: [0.0, 0.0, 0.0] for revision in REVISIONS}
+    power = {revision: results[revision][1] for revision in REVISIONS}
+    added = {revision: results[revision][2] for revision in REVISIONS}
+    signoff = {revision: results[revision][0].signoff for revision in REVISIONS}
+    value = {revision: {key: sum(power[revision][key][1:]) for key, _ in CHANGES} for revision in REVISIONS}
+    read = {revision: {key: value[revision][key] + added[revision][key] for key, _ in CHANGES} for revision in REVISIONS}
+    total = {revision: sum(value[revision].values()) for revision in REVISIONS}
+    total_read = {revision: sum(read[revision].values()) for revision in REVISIONS}
+    rows = []
     for key, label in CHANGES:
-        values = []
-        for revision in REVISIONS:
-            count, internal, switching, leakage = results[revision][1][key]
-            value = internal + switching + leakage
-            totals[revision][0] += internal
-            totals[revision][1] += switching
-            totals[revision][2] += leakage
-            values.append((count, value))
-        saved = values[0][1] - values[1][1]
         rtl = RTL_ESTIMATES.get(key)
-        table.append((label, values[0][0], milliwatts(values[0][1]), values[1][0], milliwatts(values[1][1]),
-                      milliwatts(-saved), f"{rtl:.1f}" if rtl is not None else "n/a"))
-    total = {revision: sum(totals[revision]) for revision in REVISIONS}
-    table.append(("Total at placement", "", milliwatts(total[METAL]), "", milliwatts(total[LOW_POWER]),
-                  milliwatts(total[LOW_POWER] - total[METAL]), f"{sum(RTL_ESTIMATES.values()) + RTL_NEW_CELLS:.1f}"))
-    signoff = {revision: results[revision][0].signoff["power_mw"] / 1e3 for revision in REVISIONS}
-    table.append(("Sign-off, routed", "", milliwatts(signoff[METAL]), "", milliwatts(signoff[LOW_POWER]),
-                  milliwatts(signoff[LOW_POWER] - signoff[METAL]), ""))
+        rows.append((label, power[METAL][key][0], milliwatts(value[METAL][key]), power[LOW_POWER][key][0],
+                     milliwatts(value[LOW_POWER][key]), milliwatts(value[LOW_POWER][key] - value[METAL][key]),
+                     milliwatts(read[LOW_POWER][key] - read[METAL][key]), f"{-rtl:.1f}" if rtl is not None else ""))
+    rows.append(("New flip-flops and clock gates, within the changes above", "", "", len(new_cells),
+                 milliwatts(new_power), milliwatts(new_power), "", f"{-RTL_NEW_CELLS:.1f}"))
+    rows.append(("Total at placement", "", milliwatts(total[METAL]), "", milliwatts(total[LOW_POWER]),
+                 milliwatts(total[LOW_POWER] - total[METAL]), milliwatts(total_read[LOW_POWER] - total_read[METAL]),
+                 f"{-(sum(RTL_ESTIMATES.values()) + RTL_NEW_CELLS):.1f}"))
+    rows.append(("Sign-off, routed layouts", "", f"{signoff[METAL]['power_mw']:.2f}", "",
+                 f"{signoff[LOW_POWER]['power_mw']:.2f}",
+                 f"{signoff[LOW_POWER]['power_mw'] - signoff[METAL]['power_mw']:.2f}", "", ""))
     print_table(
-        "power by change at placement, slow corner, workload activity (mW; the RTL column is L01's saving)",
-        ["change", "cells", METAL, "cells", LOW_POWER, "change", "RTL"],
-        table,
-        [84, 7, 11, 7, 11, 8, 5],
+        "power by change at placement, slow corner, workload activity (mW); the last three columns are the "
+        "change to the low-power revision with the flow's and with the sign-off's reading of the clock pins, "
+        "and L01's RTL estimate",
+        ["change", "cells", METAL, "cells", LOW_POWER, "change", "read", "RTL"],
+        rows,
+        [86, 7, 11, 7, 11, 8, 8, 6],
     )
     print_table(
         "totals by kind (mW)",
         ["figure", f"{METAL} placed", f"{METAL} sign-off", f"{LOW_POWER} placed", f"{LOW_POWER} sign-off"],
-        [(kind, milliwatts(totals[METAL][index]), f"{results[METAL][0].signoff[key]:.2f}",
-          milliwatts(totals[LOW_POWER][index]), f"{results[LOW_POWER][0].signoff[key]:.2f}")
-         for index, (kind, key) in enumerate((("internal", "internal_power_mw"), ("switching", "switching_power_mw"),
-                                              ("leakage", "leakage_power_mw")))]
-        + [("total", milliwatts(total[METAL]), f"{signoff[METAL] * 1e3:.2f}", milliwatts(total[LOW_POWER]),
-            f"{signoff[LOW_POWER] * 1e3:.2f}")],
-        [10, 20, 20, 20, 20],
+        [(kind, milliwatts(sum(entry[index] for entry in power[METAL].values())), f"{signoff[METAL][key]:.2f}",
+          milliwatts(sum(entry[index] for entry in power[LOW_POWER].values())), f"{signoff[LOW_POWER][key]:.2f}")
+         for index, kind, key in ((1, "internal", "internal_power_mw"), (2, "switching", "switching_power_mw"),
+                                  (3, "leakage", "leakage_power_mw"))]
+        + [("total", milliwatts(total[METAL]), f"{signoff[METAL]['power_mw']:.2f}", milliwatts(total[LOW_POWER]),
+            f"{signoff[LOW_POWER]['power_mw']:.2f}"),
+           ("total, clock pins read as sign-off", milliwatts(total_read[METAL]), "", milliwatts(total_read[LOW_POWER]),
+            "")],
+        [34, 18, 18, 18, 18],
     )
-    say(f"macro data pins: {milliwatts(sum(results[METAL][2].values()))} mW in {METAL}, "
-        f"{milliwatts(sum(results[LOW_POWER][2].values()))} mW in {LOW_POWER}")
+    say(f"macro data pins: {milliwatts(sum(results[METAL][3].values()))} mW in {METAL}, "
+        f"{milliwatts(sum(results[LOW_POWER][3].values()))} mW in {LOW_POWER}")
 
     if arguments.json:
         result = {
@@ -479,17 +510,20 @@ def main(argv=None):
                     "estimate": str(results[revision][0].folder),
                     "database": results[revision][0].record["database"],
                     "activity": results[revision][0].record["activity"],
+                    "clock_slew_ns": float(results[revision][0].record["clock_slew_ns"]),
                     "settings": int(results[revision][0].record["settings"]),
                     "applied": int(results[revision][0].record["applied"]),
                     "later": int(results[revision][0].record["later"]),
                     "changes": {key: {"cells": entry[0], "internal_mw": entry[1] * 1e3, "switching_mw": entry[2] * 1e3,
-                                      "leakage_mw": entry[3] * 1e3, "power_mw": sum(entry[1:]) * 1e3}
-                                for key, entry in results[revision][1].items()},
-                    "data_pins_mw": sum(results[revision][2].values()) * 1e3,
-                    "unclear_peak_cells": results[revision][3][0],
-                    "unclear_peak_mw": results[revision][3][1] * 1e3,
+                                      "leakage_mw": entry[3] * 1e3, "power_mw": sum(entry[1:]) * 1e3,
+                                      "signoff_clock_pins_added_mw": added[revision][key] * 1e3}
+                                for key, entry in power[revision].items()},
+                    "data_pins_mw": sum(results[revision][3].values()) * 1e3,
+                    "unclear_peak_cells": results[revision][4][0],
+                    "unclear_peak_mw": results[revision][4][1] * 1e3,
                     "placed_mw": total[revision] * 1e3,
-                    "signoff_mw": signoff[revision] * 1e3,
+                    "placed_signoff_reading_mw": total_read[revision] * 1e3,
+                    "signoff": signoff[revision],
                 }
                 for revision in REVISIONS
             },
