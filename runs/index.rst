@@ -325,6 +325,16 @@ R11, F07 and M02).
      - n/a
      - n/a
      - d01_extra_drc.rst
+   * - E01
+     - de3c34b
+     - placement estimates of the low-power changes: scripts and fault test on made-up activity only; figures not made, since the release sign-off of bcb3e60 did not run; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - e01_placement_estimates.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in
