@@ -62,7 +62,7 @@ CHANGES = [
     ("read", "Wrappers' read-data registers, their read flags and gates"),
     ("peak", "Peak search: stages, stage gate, held squarer inputs, last-pass flags"),
     ("groups", "Register groups outside the lanes and their 16 clock gates"),
-    ("tree", "Clock tree: clock gates and buffers from the clock ports, and the ports' clock nets"),
+    ("tree", "Clock tree: the old clock gates and any buffers reached from the clock ports"),
     ("rest", "Everything else"),
 ]
 
