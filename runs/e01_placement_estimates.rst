@@ -3,21 +3,21 @@ E01 placement estimates of the low-power changes
 
 The implementation plan (section Low-power revision) asked that each power
 change of ``ncm_sinr_lp`` be estimated at placement with the workload's
-activity, before the layout was built. Only RTL estimates were made (run L01, in
-"L01 and L02: first layouts of the low-power revision", section Changes and
-their estimates). E01 adds the means to make the placement estimates and
+activity, before the layout was built. Only RTL estimates were made (run
+L01, in "L01 and L02: first layouts of the low-power revision", section
+Changes and their estimates). E01 adds the means to make the placement estimates and
 runs them. These estimates come after the full run, not before it. Both
 revisions were already routed and through sign-off's power check when E01
 started, so the estimates cannot have guided the changes, and they do not
 show that the plan was followed.
 
 The figures are not made. E01 needs the activity of sign-off power runs on
-the release layouts, and ``make signoff`` at commit bcb3e60 stopped at
-``lp-clock-report`` before any sign-off run started. Five of the low-power
-layout's macros lead their read registers by 0.512 to 0.546 ns at the slow
-corner, outside the window of 0.3 to 0.5 ns. So the scripts ran only on
-made-up activity, to check their mechanics, and the table below keeps its
-placement column empty.
+the release layouts. ``make signoff`` at commit bcb3e60 stopped at the
+low-power revision's clock report before any sign-off run started (run
+L04, "L04: clock lead and routed repair of the low-power revision"), and the
+release's sign-off at 8ec7158 had written no power folder when E01 ended.
+So the scripts ran only on made-up activity, to check their mechanics, and
+the tables below keep their placement columns empty.
 
 Method
 ------
@@ -135,11 +135,11 @@ Negative figures are savings of the low-power revision.
      - ``ncm_sinr_m1``
      - ``ncm_sinr_lp``
      - Change
-   * - Sign-off power check, earlier layouts (P01, L02)
+   * - Sign-off power check (P01, L04)
      - 211.47
-     - 172.92
-     - -38.55
-   * - Sign-off, release layouts of bcb3e60
+     - 172.01
+     - -39.46
+   * - Sign-off, release at 8ec7158
      - not run
      - not run
      - n/a
@@ -151,11 +151,12 @@ Negative figures are savings of the low-power revision.
 Runs
 ----
 
-At commit de3c34b, with two threads, ``make power-estimate`` and ``make
+At commit f9fc7bd, with two threads, ``make power-estimate`` and ``make
 power-estimate-faults`` ran on the placed databases of the build at
-bcb3e60 (158,795 and 160,394 instances) and on activity files made up for
-the test, which set every pin of each placement at arbitrary rates and are
-not kept. Each placement took 11 s and the table 44 s in 0.7 GB. The
+bcb3e60 (158,795 and 160,394 instances), which the release build at
+8ec7158 places byte for byte alike, and on activity files made up for the
+test. Those set every pin of each placement at arbitrary rates and are not
+kept. Each placement took 11 s and the table 45 s in 0.7 GB. The
 attribution, which does not depend on the activity, gave these cells:
 
 .. list-table::

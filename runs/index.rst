@@ -326,8 +326,8 @@ R11, F07 and M02).
      - n/a
      - d01_extra_drc.rst
    * - E01
-     - de3c34b
-     - placement estimates of the low-power changes: scripts and fault test on made-up activity only; figures not made, since the release sign-off of bcb3e60 did not run; no flow run
+     - f9fc7bd
+     - placement estimates of the low-power changes: scripts and fault test on made-up activity only; figures not made, since no release sign-off had written activity; no flow run
      - n/a
      - n/a
      - n/a
