@@ -165,13 +165,24 @@ class Revision:
         self.folder = Path(folder)
         self.power_dir = Path(power_dir)
 
-        report = json.loads(need(self.power_dir / "report.json", "sign-off report").read_text())
-        self.signoff = report.get("figures", {})
-        for key in ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw"):
-            if not isinstance(self.signoff.get(key), (int, float)):
-                fail(f"{self.power_dir}/report.json has no figure {key}")
-        if report.get("name") not in (None, name):
-            fail(f"{self.power_dir}/report.json is the run of {report.get('name')}, not of {name}")
+        # Sign-off's figures, from its power table while the run that wrote
+        # it has not yet ended with its report
+        report_path = self.power_dir / "report.json"
+        keys = ("internal_power_mw", "switching_power_mw", "leakage_power_mw")
+        if report_path.is_file():
+            report = json.loads(report_path.read_text())
+            self.signoff = report.get("figures", {})
+            for key in ("power_mw",) + keys:
+                if not isinstance(self.signoff.get(key), (int, float)):
+                    fail(f"{report_path} has no figure {key}")
+            if report.get("name") not in (None, name):
+                fail(f"{report_path} is the run of {report.get('name')}, not of {name}")
+        else:
+            table = read_power_table(self.power_dir / "power" / "instances.tsv")
+            self.signoff = {key: sum(row[index] for row in table.values()) * 1e3
+                            for index, key in enumerate(keys, start=1)}
+            self.signoff["power_mw"] = sum(self.signoff.values())
+            say(f"{name}: no sign-off report yet, its power table gives {self.signoff['power_mw']:.2f} mW")
 
         # The activity must be the file that the estimate applied
         self.record = read_record(self.folder)
