@@ -25,10 +25,16 @@ copy_folder() {
   done
 }
 
+# Link a sign-off folder's report, or its power table while the run has
+# written no report, and its activity
 copy_power() {
   local folder=$out/$1
-  mkdir -p "$folder/activity"
-  ln -s "$2/report.json" "$folder/report.json"
+  mkdir -p "$folder/activity" "$folder/power"
+  if [ -f "$2/report.json" ]; then
+    ln -s "$2/report.json" "$folder/report.json"
+  else
+    ln -s "$2/power/instances.tsv" "$folder/power/instances.tsv"
+  fi
   ln -s "$2/activity/activity.tcl" "$folder/activity/activity.tcl"
   echo "$folder"
 }
