@@ -5,19 +5,19 @@ The implementation plan (section Low-power revision) asked that each power
 change of ``ncm_sinr_lp`` be estimated at placement with the workload's
 activity, before the layout was built. Only RTL estimates were made (run
 L01, in "L01 and L02: first layouts of the low-power revision", section
-Changes and their estimates). E01 adds the means to make the placement estimates and
-runs them. These estimates come after the full run, not before it. Both
+Changes and their estimates). E01 adds the means to make the placement
+estimates and runs them. These estimates come after the full run, not before it. Both
 revisions were already routed and through sign-off's power check when E01
 started, so the estimates cannot have guided the changes, and they do not
 show that the plan was followed.
 
-The figures are not made. E01 needs the activity of sign-off power runs on
-the release layouts. ``make signoff`` at commit bcb3e60 stopped at the
-low-power revision's clock report before any sign-off run started (run
-L04, "L04: clock lead and routed repair of the low-power revision"), and the
-release's sign-off at 8ec7158 had written no power folder when E01 ended.
-So the scripts ran only on made-up activity, to check their mechanics, and
-the tables below keep their placement columns empty.
+E01 ran at commit 6cc0ddc on the placed databases of the release build at
+8ec7158, with the activity of that release's sign-off power runs of
+``ncm_sinr_m1`` and ``ncm_sinr_lp``. Both sign-offs were still running, so
+their figures here come from their power tables (211.47 and 172.01 mW,
+the figures of runs P01 and L04). ``make signoff`` at bcb3e60 had stopped
+before any sign-off ("L04: clock lead and routed repair of the low-power
+revision").
 
 Method
 ------
@@ -82,13 +82,15 @@ activity and Liberty at 0.1 ns, and gives each change at both readings.
 Some power has no change to go to. The clock tree does not exist at
 placement, where the ports drive the ungated clock pins, and the routed
 tree drew 31.3 mW in P01. No clock net has a wire. And 508 unnamed cells
-of the metal revision (437 of the low-power one) reach peak search and
-other units alike, so they stay in everything else.
+of the metal revision (437 of the low-power one, 0.001 and 0.002 mW) reach
+peak search and other units alike, so they stay in everything else.
 
 Figures
 -------
 
-Negative figures are savings of the low-power revision.
+Negative figures are savings of the low-power revision. The flow's reading
+prices the clock pins as the flow's engine does, the sign-off's reading as
+the sign-off's timer and L01's RTL estimates do.
 
 .. list-table:: Change to the low-power revision, slow corner, workload activity (mW)
    :header-rows: 1
@@ -100,32 +102,36 @@ Negative figures are savings of the low-power revision.
      - Placement, sign-off's reading (E01)
    * - ``A_DIN`` held at zero outside writes
      - -16.5
-     - not made
-     - not made
+     - -17.28
+     - -17.28
    * - Read-data registers behind a gate on the delayed read enable
      - -3.2
-     - not made
-     - not made
+     - -2.07
+     - -3.34
    * - Peak search stages gated
      - -6.9
-     - not made
-     - not made
+     - -6.26
+     - -8.68
    * - Register groups outside the lanes behind 16 gates
      - -8.6
-     - not made
-     - not made
-   * - New gates and flip-flops (24 flip-flops, 40 gates)
+     - -5.89
+     - -9.66
+   * - New gates and flip-flops (24 flip-flops, 40 gates), within the rows above
      - +0.3
-     - not made
-     - not made
-   * - Clock tree and everything else
+     - +0.45
      - n/a
-     - not made
-     - not made
+   * - Clock tree (the old gates)
+     - n/a
+     - 0.00
+     - 0.00
+   * - Everything else
+     - n/a
+     - -0.31
+     - -0.31
    * - Total
      - -34.9
-     - not made
-     - not made
+     - -31.80
+     - -39.27
 
 .. list-table:: Totals (mW)
    :header-rows: 1
@@ -135,72 +141,91 @@ Negative figures are savings of the low-power revision.
      - ``ncm_sinr_m1``
      - ``ncm_sinr_lp``
      - Change
-   * - Sign-off power check (P01, L04)
+   * - Placement, flow's reading (E01)
+     - 153.81
+     - 122.01
+     - -31.80
+   * - Placement, sign-off's reading (E01)
+     - 182.65
+     - 143.38
+     - -39.27
+   * - Sign-off power tables of the release (P01 and L04 figures)
      - 211.47
      - 172.01
      - -39.46
-   * - Sign-off, release at 8ec7158
-     - not run
-     - not run
-     - n/a
-   * - Placement estimate (E01)
-     - not made
-     - not made
-     - n/a
+
+The macros' data pins alone fall from 25.99 to 9.45 mW, the 16.54 mW by
+which sign-off's macro power fell in L01. The write-data logic in front of
+them draws 0.74 mW less with the hold. At the sign-off's reading, each
+gating change saves more than its RTL estimate, by 0.1 to 1.8 mW, and the
+total comes within 0.2 mW of sign-off's change. At the flow's reading the
+gating changes save 14.2 mW against 18.7 mW estimated. The placement
+totals lie 28.8 and 28.6 mW below sign-off at its reading, about the
+routed clock tree's 31.3 mW of P01, which no placement holds.
 
 Runs
 ----
 
-At commit f9fc7bd, with two threads, ``make power-estimate`` and ``make
-power-estimate-faults`` ran on the placed databases of the build at
-bcb3e60 (158,795 and 160,394 instances), which the release build at
-8ec7158 places byte for byte alike, and on activity files made up for the
-test. Those set every pin of each placement at arbitrary rates and are not
-kept. Each placement took 11 s and the table 45 s in 0.7 GB. The
-attribution, which does not depend on the activity, gave these cells:
+At commit 6cc0ddc, with two threads, ``make power-estimate`` ran on the
+release build's placements (158,795 and 160,394 instances). No pin of the
+activity was missing from a placement whose cell it holds.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20
 
-   * - Change
+   * - Figure
      - ``ncm_sinr_m1``
      - ``ncm_sinr_lp``
+   * - Activity settings
+     - 583,206
+     - 587,650
+   * - Placement pins set from them
+     - 565,339
+     - 565,326
+   * - Settings on cells added after placement
+     - 17,867
+     - 22,324
    * - ``A_DIN`` hold (logic cells)
      - 3,083
      - 4,089
-   * - Read-data registers
+   * - Read-data registers, flags and gates
      - 971
      - 1,011
    * - Peak search
      - 16,429
      - 17,063
-   * - Register groups
+   * - Register groups and gates
      - 1,932
      - 1,948
    * - Clock tree (gates)
      - 24
      - 24
 
-The fault test passed the inputs as they are and failed each faulty copy
-with its message::
+Each placement took 11 s and the table 45 s in 0.7 GB. At f9fc7bd the same
+scripts ran on activity made up for the test, which set every pin of each
+placement at arbitrary rates and is not kept.
+
+At 6868234, ``make power-estimate-faults`` passed the same inputs as they
+are and failed each faulty copy with its message::
 
     power-estimate-faults: missing-table: failed as it should: ... instances.tsv is missing
     power-estimate-faults: no-settings: failed as it should: ... activity.tcl: no activity settings
     power-estimate-faults: garbled-activity: failed as it should: ... activity.tcl:1000: unparsed line ...
     power-estimate-faults: no-match: failed as it should: ... (peak_search) matches nothing in ncm_sinr_lp
     power-estimate-faults: garbled-row: failed as it should: ... instances.tsv:1000: unparsed row ...
-    power-estimate-faults: other-activity: failed as it should: ... was estimated with ... (567095 settings) ...
+    power-estimate-faults: other-activity: failed as it should: ... was estimated with ... (583206 settings) ...
     power-estimate-faults: placement run failed as it should
 
-To make the figures, give ``make power-estimate`` the placed databases as
-``ESTIMATE_M1_DB`` and ``ESTIMATE_LP_DB`` and the two sign-off folders of
-the power runs as ``ESTIMATE_M1_POWER`` and ``ESTIMATE_LP_POWER``.
+To run it on other layouts, give ``make power-estimate`` the placed
+databases as ``ESTIMATE_M1_DB`` and ``ESTIMATE_LP_DB`` and the two sign-off
+folders of the power runs as ``ESTIMATE_M1_POWER`` and
+``ESTIMATE_LP_POWER``.
 
 What did not run
 ----------------
 
-No placement figure was made, since no sign-off activity of the release
-layouts exists. The estimates with real activity, the comparison of their
-totals with sign-off's, and the split of the sign-off reading by register
-were not checked on a real run.
+The sign-off runs had not written their reports when E01 read them, so
+their verdicts are not known here. The sign-off's reading of the clock pins
+leaves out P01's calibration of the tables (x 1.0154). The plan's order,
+estimates before the layout, could not be kept.

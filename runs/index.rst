@@ -326,8 +326,8 @@ R11, F07 and M02).
      - n/a
      - d01_extra_drc.rst
    * - E01
-     - f9fc7bd
-     - placement estimates of the low-power changes: scripts and fault test on made-up activity only; figures not made, since no release sign-off had written activity; no flow run
+     - 6cc0ddc
+     - placement estimates of the low-power changes on the release's placements with its sign-off activity: -31.80 mW at the flow's reading of the clock pins, -39.27 mW at sign-off's, against -39.46 mW in sign-off and -34.9 mW from the RTL; no flow run
      - n/a
      - n/a
      - n/a
