@@ -325,6 +325,16 @@ R11, F07 and M02).
      - n/a
      - n/a
      - d01_extra_drc.rst
+   * - D02
+     - bcb3e60
+     - the kit's extra DRC rule set on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 again; main rules clean, extra set stopped for memory after 1 h 34 min and 29 min, unfinished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d02_extra_drc.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in
