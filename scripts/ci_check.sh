@@ -90,6 +90,7 @@ layout_checks() {
   step lp-flow make BUILD="$build" lp-flow
   step lp-floorplan-check make BUILD="$build" lp-check-floorplan
   step lp-spares make BUILD="$build" lp-spares-test
+  step lp-clock-report make BUILD="$build" lp-clock-report
   step identity make BUILD="$build" identity
   step m1-frontend-xor make BUILD="$build" m1-frontend-xor
   step m1-spares make BUILD="$build" m1-spares-test
