@@ -325,6 +325,16 @@ R11, F07 and M02).
      - n/a
      - n/a
      - d01_extra_drc.rst
+   * - D02
+     - bcb3e60
+     - the kit's extra DRC rule set on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 again; main rules clean, extra set stopped for memory after 1 h 34 min and 29 min, unfinished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d02_extra_drc.rst
    * - E01
      - 6cc0ddc
      - placement estimates of the low-power changes on the release's placements with its sign-off activity: -31.80 mW at the flow's reading of the clock pins, -39.27 mW at sign-off's, against -39.46 mW in sign-off and -34.9 mW from the RTL; no flow run
