@@ -378,6 +378,13 @@ catches. It leaves the same four survivors, numbered 7, 20, 95 and 102, and
 metal revision's sources. Every line of the clamp and of the SINR register's
 next state is covered.
 
+On the low-power revision (``signoff/ncm_sinr_lp.toml``) the check leaves two
+survivors, 7 and 20, with the changes of the earlier revisions' 7 and 20.
+Survivor 7 stands at line 35 of the low-power wrapper, which holds its data
+pins ahead of the macro, and ``mutate.py`` accepts that place for mutant 8.
+``make REVISION=ncm_sinr_lp mutant-tests`` gives the results above on the
+low-power revision's sources (run L05).
+
 Mutant proofs
 -------------
 

@@ -8,11 +8,13 @@ import sys
 # Each mutant of the sign-off's draw that the top-level bench misses, as an
 # exact text change of one RTL file. The line is where the sign-off places
 # it, which for a pin is the instance's first line. The final revision's draw
-# numbers 8 and 18 as 7 and 19, with the same places and changes.
+# numbers 8 and 18 as 7 and 19, with the same places and changes. The
+# low-power revision's wrapper holds its data pins ahead of the macro, which
+# puts A_REN 8 lines further down.
 MUTANTS = {
     8: {
         "file": "ncm_sram_64x64.sv",
-        "line": 27,
+        "line": (27, 35),
         "change": "write stuck at 0 in '~write' at A_REN: a write also reads",
         "old": "    .A_REN      (~write),\n",
         "new": "    .A_REN      (~1'b0),\n",
@@ -66,8 +68,10 @@ def main():
     if count != 1:
         sys.exit(f"mutate: {source} holds the text of mutant {args.number} {count} times, not once")
     line = text[:text.index(mutant["old"])].count("\n") + 1
-    if not mutant["line"] <= line <= mutant["line"] + 3:
-        sys.exit(f"mutate: mutant {args.number} found on line {line} of {source}, not at line {mutant['line']}")
+    stated = mutant["line"] if isinstance(mutant["line"], tuple) else (mutant["line"],)
+    if not any(first <= line <= first + 3 for first in stated):
+        places = " or ".join(str(first) for first in stated)
+        sys.exit(f"mutate: mutant {args.number} found on line {line} of {source}, not at line {places}")
     text = text.replace(mutant["old"], mutant["new"])
 
     # rename the module for a design that holds both copies
@@ -80,7 +84,7 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     target = args.out / mutant["file"]
     target.write_text(text)
-    print(f"{target}: mutant {args.number} at line {mutant['line']}, {mutant['change']}")
+    print(f"{target}: mutant {args.number} at line {line}, {mutant['change']}")
 
 
 if __name__ == "__main__":
