@@ -9,7 +9,7 @@ cause and fix of each run that decided something.
 
 A release is named by the commit that its ``make signoff`` ran at. Release
 1.0 is commit 38e7187 (runs R08 and F03), release 1.1 commit 81c388d (runs
-R11, F07 and M02).
+R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +315,46 @@ R11, F07 and M02).
      - 0
      - 2.504
      - l04_lp_closure.rst
+   * - R12
+     - 8ec7158
+     - release 1.2: base revision, one make signoff --release from a clean clone; SIGNOFF PASS (29 checks), 1.1's layout
+     - +0.387
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 2.408
+     - r12_release_1_2.rst
+   * - F09
+     - 8ec7158
+     - release 1.2: ncm_sinr, same make signoff; SIGNOFF PASS (30), 1.1's layout
+     - +0.398
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 2.481
+     - r12_release_1_2.rst
+   * - M03
+     - 8ec7158
+     - release 1.2: ncm_sinr_m1, same make signoff; SIGNOFF PASS (30), 1.1's layout
+     - +0.398
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 2.481
+     - r12_release_1_2.rst
+   * - L05
+     - 8ec7158
+     - release 1.2: ncm_sinr_lp, same make signoff; SIGNOFF PASS (30), 172.01 mW, L04's layout
+     - +0.178
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 2.504
+     - r12_release_1_2.rst
    * - D01
      - 26c0337
      - the kit's extra DRC rule sets on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 (and base for comparison); unfinished after 4 h 47 min, in the 17th of 272 rules

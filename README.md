@@ -17,51 +17,55 @@ carries 68 clusters of spare cells. The metal revision, `ncm_sinr_m1`,
 clamps that SINR to -23 to +40 dB (doc/interface.rst, Metal revision), made
 in metal alone from 21 of those spare gates. The low-power revision,
 `ncm_sinr_lp`, does what the metal revision does with its registers and
-macro data pins gated, at a power target of 180 mW (doc/plan.rst,
-Low-power revision). It is in work and not signed off.
+macro data pins gated, at 172.0 mW against a target of 180 mW (doc/plan.rst,
+Low-power revision).
 
 ![Placed layout of ncm_sinr: four rows of SRAMs with two logic bands between them](runs/ncm_sinr_layout.png)
 
 ## Status
 
-**The base, final and metal revisions are signed off, as release 1.1; the
-low-power revision is not signed off yet.** Runs R11, F07 and M02, one
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-81c388d, built the three revisions to GDS, passed the project's own checks
-(scan shift, four-state reset, equivalence, IR and clock reports and
-hand-off views on each, the floorplan check on the base and final
-revisions, the spare-cell check on the final revision, and identity), and
-ended in `SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31) and
-`ncm_sinr_m1` (31, the frozen base layers included) against the release
-bars (runs/r11_release_1_1.rst). Release 1.1 is commit 81c388d.
+**All four revisions are signed off, as release 1.2 (commit 8ec7158).**
+Runs R12, F09, M03 and L05, one `make signoff SIGNOFF_FLAGS=--release` from
+a clean clone of that commit, built the four revisions to GDS, passed the
+project's own checks (scan shift, four-state reset, equivalence, IR and
+clock reports and hand-off views on each, the floorplan check on all but
+the metal revision, the spare-cell check on the final, metal and
+low-power revisions, the metal change's start and front-end XOR, and
+identity), and ended in `SIGNOFF PASS` for `ncm` (29 checks), `ncm_sinr`
+(30), `ncm_sinr_m1` (30) and `ncm_sinr_lp` (30) against the release bars
+(runs/r12_release_1_2.rst). The clone stood outside the folder that holds
+the specification's locked files, so the `lock` check had nothing to
+compare there; run on the same files in the project's own folder, it
+passed for all four. The base, final and metal revisions rebuilt with
+release 1.1's checksums, and their figures are 1.1's.
 
-The commits after it do not change the three released layouts: the base,
-final and metal revisions still rebuild with 1.1's checksums (the CI run of
-5f8ec52 below, whose metal change refuses any other start). They add
+Release 1.1 is commit 81c388d (runs R11, F07 and M02), and release 1.0
+commit 38e7187 (runs R08 and F03). A release is always named by the commit
+that its `make signoff` ran at.
 
-* the low-power revision: its RTL patch, unit tests and lockstep test
-  against the metal revision, its flow and spare sites, and a first layout
-  at 173.01 mW in the sign-off's power check (runs L01 and L02), whose
-  whole sign-off has not run. Its spare clusters, at sites chosen by
-  query, cost 0.009 ns of routed setup against a build without them (run
-  L03: +0.178 against +0.187 ns in the router's extraction), so they no
-  longer cost the 0.18 ns of run F08;
+Release 1.2 adds
+
+* the low-power revision, at 172.01 mW against the metal revision's 211.47
+  mW over the same 272,617 ns workload run (46,893 nJ against 57,651 nJ),
+  with the same 38,606-cycle occasion. Its RTL patch runs beside the metal
+  revision's in a lockstep test, its spare clusters sit at sites chosen by
+  query (0.009 ns of setup against a build without them, run L03), and
+  its macros' clock lead and routed repair were set for its gated
+  read-data registers and weak drivers (run L04). Its changes were
+  estimated at placement after the run (run E01);
 * the metal change's guards: a start that must be release 1.1's final
   layout, an XOR of the front-end layers, and antenna, slack, clock and
   spare-cell checks that fail, each seen failing on a faulty input
   (doc/verification.rst, Metal change checks);
 * clock reports on each corner's own parasitics (run C01), hand-off views
   named after their revision with a release record of their SHA-256 (run
-  V01), the extraction rule comparison (run X01) and the power breakdown of
-  the metal revision (run P01);
+  V01, `runs/release_views.txt`), the extraction rule comparison (run X01)
+  and the power breakdown of the metal revision (run P01);
 * CI that runs the function checks beside the layout checks, with the new
   revision's and the metal change's checks (see Using the repository).
 
-`signoff/pending` lists what is open in the low-power revision and the
-extra DRC rule sets of the 1.1 layouts (see Open items).
-
-Release 1.0 is commit 38e7187, the commit that its `make signoff` ran at
-(runs R08 and F03). A release is always named by that commit.
+`signoff/pending` lists one open item of the project's own: the kit's
+extra DRC rule set on the 1.1 layouts (see Open items).
 
 The RTL of the base revision is frozen (commit 4e5037d), and so are its
 outline, pins, macro placement and power grid, and its 1.0 layout, which
@@ -73,36 +77,36 @@ routed layout (`make m1-flow`).
 
 ## Targets and results
 
-Every figure below comes from runs R11, F07 and M02 at commit 81c388d, but
-the low-power revision's, which come from runs L01 and L02. The
-skew row comes from run C01, which ran the clock reports again on the same
-layouts with each corner's own parasitics. The
-base revision's layout is release 1.0's, byte for byte, and so are its
-figures. The sign-off's figures are recorded in `runs/signoff.csv`.
+Every figure below comes from runs R12, F09, M03 and L05 of release 1.2 at
+commit 8ec7158. The base, final and metal revisions' layouts are release
+1.1's, byte for byte, and so are their figures (runs R11, F07 and M02); the
+skew row of those three comes from run C01, which ran the clock reports on
+the same layouts with each corner's own parasitics. The sign-off's figures
+are recorded in `runs/signoff.csv`.
 
-| Target | Specification | Base revision (R11) | `ncm_sinr` (F07) | `ncm_sinr_m1` (M02) | `ncm_sinr_lp` (L01, L02; not signed off) |
+| Target | Specification | Base revision (R12) | `ncm_sinr` (F09) | `ncm_sinr_m1` (M03) | `ncm_sinr_lp` (L05) |
 |---|---|---|---|---|---|
-| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns in the router's extraction (L02); not judged by sign-off |
-| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | not judged |
-| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns | not run |
-| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.095 ns in the router's extraction (L02); not judged |
-| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | not run |
-| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | not judged |
-| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base | not judged |
-| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`, L02) |
+| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns, TNS 0 |
+| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | met, as base |
+| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns | +22.28 ns |
+| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.329 / +0.185 / +0.093 ns |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | +0.009 / +0.061 / +0.059 ns (`make lp-clock-report`, L05) |
+| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base |
+| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base |
+| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`) |
 | Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base | identical | identical |
-| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` | 62.9% placed (L02) |
-| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | not read |
-| Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query (L02) |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | `routing` not run; router violations 0 |
-| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 172.92 mW (L02, power check alone; 173.01 mW in L01; target 180.0 mW) |
-| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% | not run |
-| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles, workload 272,617 ns (bench) |
+| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` | 62.9% placed |
+| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | 0.601 against 0.644 and 0.643 |
+| Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | as base, `routing` passes |
+| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 172.0 mW (target at most 180.0 mW); 46,893 nJ over the 272,617 ns workload run |
+| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% | 0.154% (sign-off); bound 0.98% / 1.18% |
+| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles |
 | Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base | as base |
-| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed | 145,862 synthesized |
-| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) | not run |
-| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist | `equiv` passes (L02, partial sign-off); `rtl` not run |
-| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean | not run |
+| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed | 145,842 synthesized, 167,059 placed |
+| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) | 17,446 scan flops, passes (18,480 bits) |
+| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist | `equiv` passes; `rtl` with 3,049 of 57,589 on random runs; `make lp-equiv` passes |
+| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean |
 
 The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
 125 C) unless a corner is named. Placed cells count the macros and the spare
@@ -132,6 +136,7 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make stamps-test` | the content stamps of the views, the release record and the metal change on a small copy of the tree: a touched input remakes nothing, a changed byte remakes the stages that read it, and planted faults are found |
 | `make identity` | checks that the four revisions' final DEFs have the same die, pins, macros and supply wires |
 | `make power-breakdown POWER_DIR=... REVISION=...` | splits a sign-off power run by group and by unit (runs/p01_power_breakdown.rst); `make macro-accesses` counts the macros' accesses over the workload run and prices them with the Liberty, and `make power-faults` runs both on faulty copies |
+| `make power-estimate` | the low-power changes' power at placement, each revision's placed database with the activity of its sign-off power run, grouped by change (runs/e01_placement_estimates.rst); `make power-estimate-faults` runs it on faulty inputs |
 | `make signoff` | the four revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
@@ -153,10 +158,11 @@ other start.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
-which leaves out the kit's extra DRC rule sets, it took 111 minutes on 15
-cores for three revisions in runs R11, F07 and M02; the four-revision
-recipe has not run yet. Without it, the first extra rule set runs on one
-thread for over two hours in each, and grows to about 10 GB.
+which leaves out the kit's extra DRC rule set, it took 145 minutes
+on 15 cores for the four revisions in release 1.2 (flows and own checks
+29 minutes, the four sign-offs 43, 51, 49 and 50 of them). Without it, the extra
+rule set runs on one thread for over two hours in each, and grows to
+about 10 GB.
 
 ## Where things are
 
@@ -176,21 +182,19 @@ thread for over two hours in each, and grows to about 10 GB.
 
 ## Open items
 
-* The low-power revision `ncm_sinr_lp` is not signed off. Its first layout
-  (run L01) reads 173.01 mW in the sign-off's power check alone, against
-  the target of 180.0 mW and the metal revision's 211.47 mW, over the same
-  272,617 ns workload run, and the locked bench passes on its RTL with the
-  same 38,606-cycle occasion. Its whole sign-off was started twice in this
-  session on layout L02 and stopped both times to keep memory for the
-  extra DRC runs; slack, clocks, scan, reset, gate-level runs, DRC and LVS
-  have not run on it, and it has no row in `runs/signoff.csv` yet
-  (runs/l01_low_power.rst).
-* The changes were estimated from an RTL simulation of the workload (34.9
-  mW in all), not at placement with the workload's activity as the plan
-  asks. The breakdown after the changes comes from layout L02 (172.92 mW),
-  whose whole sign-off has not run. The macro access count reads each wrapper's data before the new
-  hold, so its total for the low-power revision is the metal revision's
-  less the 17.9 mW that the count gives the hold.
+* The low-power revision's changes were estimated at placement only after
+  its full run, with the release's sign-off activity (run E01, `make
+  power-estimate`): 31.80 mW saved as the flow's power engine reads the
+  registers' clock pins, and 39.27 mW as sign-off reads them, against 39.46
+  mW in sign-off and 34.9 mW from the RTL. The plan asked for these
+  estimates before the layout was built. The placement totals sit about 29
+  mW below sign-off, the clock tree that placement lacks. The macro access
+  count reads each wrapper's data before the new hold, so its total for the
+  low-power revision is the metal revision's less the 17.9 mW that the
+  count gives the hold (run L01).
+* The low-power revision's `clk` flip-flop skew is 0.188 ns at the slow
+  corner, 12 ps inside the clock report's 0.2 ns, after its macros were
+  asked for less clock lead (run L04).
 * The front-end XOR of the metal change fails on a difference in Activ,
   GatPoly, Cont, NWell and pSD and on any of those missing from both
   layouts. The other implant and well layers of the kit's layer table are
@@ -200,7 +204,7 @@ thread for over two hours in each, and grows to about 10 GB.
   mapping and the frozen floorplan's, placed and clock-tree DEFs and the
   extraction comparison's SPEF files still go by dates, and no stamp holds
   the installed flow, the kit's files other than the cell LEF, or the
-  tools' versions. The four-revision `make signoff` has not yet run with
+  tools' versions. The four-revision `make signoff` of release 1.2 ran with
   these stamps.
 
 * The spare cells are built in the hook after the clock tree, not before
@@ -239,18 +243,22 @@ thread for over two hours in each, and grows to about 10 GB.
   its comparison netlist; its proof of the RTL against that netlist, guided
   by the final revision's synthesis stages, was undecided after 600 s and is
   left out (runs/m01_metal_revision.rst).
-* A release of over 10,000 cells leaves the kit's extra DRC rule sets out
+* A release of over 10,000 cells leaves the kit's extra DRC rule set out
   of the sign-off, so the release runs the 590 main rules. All 862 rules ran
   clean on the 1.0 layouts of the base and final revisions. On the 1.1
-  layouts of `ncm_sinr` and `ncm_sinr_m1` the main rules' reports of a
-  separate DRC run hold no marker, but the extra set had run only 16 of its
-  272 rules after 4 h 47 min and 3 h 52 min, when the session ended it; no
-  result is claimed for them (`signoff/pending`, row `extra_drc_1_1`). The
-  rule where both stood, Act.c, took 506 s on the base layout and 526 s on
-  the final one when run alone, so the spare clusters do not explain the
-  time, and the cause was not found (runs/d01_extra_drc.rst). The density
-  rules were not run: the block has no metal or active fill, which the chip
-  adds (doc/integration.rst, Fill).
+  layouts of `ncm_sinr` and `ncm_sinr_m1` (which release 1.2 keeps) the
+  main rules of separate DRC runs found nothing, but the extra set has not
+  finished: after 4 h 47 min and 3 h 52 min in run D01, and after 1 h 34 min
+  and 29 min in run D02, where both were stopped to keep memory for the
+  release's sign-offs. No result is claimed for them (`signoff/pending`, row
+  `extra_drc_1_1`). In D01 the deck stood in rule Act.c, which took 506 s
+  on the base layout and 526 s on the final one when run alone; in D02 it
+  ran at full use of one core and was past its derivations into distance
+  checks after 46 minutes, but the stack samples do not name the rule. The
+  cause of D01's slow runs was not found (runs/d01_extra_drc.rst,
+  runs/d02_extra_drc.rst). The low-power revision's layout has not run the
+  extra set either. The density rules were not run: the block has no metal
+  or active fill, which the chip adds (doc/integration.rst, Fill).
 * Power takes its activity from a simulation without cell delays, so glitch
   power is left out. The block's IR claim of 1.25% per rail is a bound at
   a stated activity instead (doc/integration.rst, Power).
