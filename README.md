@@ -67,6 +67,11 @@ Release 1.2 adds
 `signoff/pending` lists one open item of the project's own: the kit's
 extra DRC rule set on the 1.1 layouts (see Open items).
 
+The commits after 8ec7158 add run records, the low-power revision's clock
+report to CI, the placement estimate (`make power-estimate`, run E01) and
+the mutant unit check's place for the low-power wrapper. None of them
+changes a layout or a sign-off input (the CI run of 4949383 below).
+
 The RTL of the base revision is frozen (commit 4e5037d), and so are its
 outline, pins, macro placement and power grid, and its 1.0 layout, which
 rebuilds byte for byte. The final revision's RTL and testbench changes are
@@ -141,20 +146,20 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
 what it uses, stops at once when the build folder's file system has less
-than 30 GB free (`scripts/disk_check.sh`; the CI run below left 19 GB),
+than 30 GB free (`scripts/disk_check.sh`; the CI run below took 18 GB),
 and calls `make check`. Its function checks (the testbench with
 coverage and mutants, the unit tests and proofs, each later revision's
 bench, the clamp tests, the low-power unit tests and the lockstep test)
 run beside its layout checks: the base, final and low-power flows through
 detailed routing, the floorplan, scan, reset, equivalence and spare-cell
-checks, the base layout's sign-off checks, `make identity` with the metal
-change itself, and the metal change's checks on faulty inputs. The
-low-power revision's sign-off checks beyond `lock,design,bench` do not run
-in CI. On a clean clone of 5f8ec52, with an empty home folder and two DRC
-runs on the machine, it passed 39 steps and failed none in 52 minutes on
-15 cores. Its flows rebuilt the base, final and metal revisions with the
-checksums of runs R11, F07 and M02, since the metal change refuses any
-other start.
+checks, the low-power revision's clock report, the base layout's sign-off
+checks, `make identity` with the metal change itself, and the metal
+change's checks on faulty inputs. The low-power revision's sign-off checks
+beyond `lock,design,bench` do not run in CI. On a clean clone of 4949383,
+with an empty home folder and the low-power revision's release sign-off on
+the machine for its first 18 minutes, it passed 41 steps and failed none in
+31 minutes on 15 cores. Its flows rebuilt the four revisions with the
+checksums of release 1.2.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
@@ -195,6 +200,12 @@ about 10 GB.
 * The low-power revision's `clk` flip-flop skew is 0.188 ns at the slow
   corner, 12 ps inside the clock report's 0.2 ns, after its macros were
   asked for less clock lead (run L04).
+* Only the low-power revision's routed repair extracts with the slow
+  corner's capacitance. The base, final and metal revisions keep the repair
+  on nominal wires, which would otherwise move their released layouts; their
+  sign-off setup slack is +0.387 and +0.398 ns. The low-power revision's
+  worst setup path (+0.178 ns) crosses from `axi_clk` to `clk` through two
+  hold delay cells (runs/worst_paths_l05.txt).
 * The front-end XOR of the metal change fails on a difference in Activ,
   GatPoly, Cont, NWell and pSD and on any of those missing from both
   layouts. The other implant and well layers of the kit's layer table are
