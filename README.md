@@ -70,7 +70,7 @@ extra DRC rule set on the 1.1 layouts (see Open items).
 The commits after 8ec7158 add run records, the low-power revision's clock
 report to CI, the placement estimate (`make power-estimate`, run E01) and
 the mutant unit check's place for the low-power wrapper. None of them
-changes a layout or a sign-off input (the CI run of 4949383 below).
+changes a layout or a sign-off input (the CI runs below).
 
 The RTL of the base revision is frozen (commit 4e5037d), and so are its
 outline, pins, macro placement and power grid, and its 1.0 layout, which
@@ -155,11 +155,11 @@ detailed routing, the floorplan, scan, reset, equivalence and spare-cell
 checks, the low-power revision's clock report, the base layout's sign-off
 checks, `make identity` with the metal change itself, and the metal
 change's checks on faulty inputs. The low-power revision's sign-off checks
-beyond `lock,design,bench` do not run in CI. On a clean clone of 4949383,
-with an empty home folder and the low-power revision's release sign-off on
-the machine for its first 18 minutes, it passed 41 steps and failed none in
-31 minutes on 15 cores. Its flows rebuilt the four revisions with the
-checksums of release 1.2.
+beyond `lock,design,bench` do not run in CI. On a clean clone of b8bc3d4,
+with an empty home folder and a DRC run on the machine, it passed 41 steps
+and failed none in 29 minutes on 15 cores, as it did on 4949383 in 31
+minutes. Its flows rebuilt the four revisions with the checksums of release
+1.2.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
