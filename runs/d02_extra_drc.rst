@@ -39,8 +39,7 @@ Runs
        memory, when the release's second sign-off began, after 29 min in the
        extra deck
 
-The base layout was not run beside them, so this session gives no timing
-of the base and final layouts side by side.
+The base layout ran beside the final one only after the release (below).
 
 Progress of the extra deck
 --------------------------
@@ -86,14 +85,51 @@ first rules. This run was past its derivations and in distance checks
 after 46 minutes, but the native stack does not name the rule, so how
 many of the 272 rules ran is not known.
 
+Base and final side by side
+---------------------------
+
+After the release, ``ncm_sinr`` (started 05:13, extra deck from 05:15) and
+the base layout (started 05:44, extra deck from 05:49) ran again from the
+same clone, while CI ran for the first 25 minutes, and were stopped at
+06:43 so that the work could land. Both main rule decks found nothing over
+their 590 rules. Sampled every five minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Extra deck
+     - base
+     - ``ncm_sinr``
+   * - CPU at the stop
+     - 0 h 50 min
+     - 1 h 24 min
+   * - Memory about 30 min of CPU in
+     - 7.0 GB
+     - 7.5 GB
+   * - Memory first over 9 GB
+     - between 34:53 and 39:54 of CPU
+     - between 38:40 and 43:42 of CPU
+   * - Memory at the stop
+     - 9.3 GB
+     - 10.3 GB
+
+Both decks reach the same large derived layer, where memory steps from
+about 7 to over 9 GB, after 35 to 44 minutes of CPU, so over their first
+40 minutes the final layout runs at the base layout's pace within about a
+quarter. This agrees with D01's windows, and nothing in either run points
+at the spare clusters. Neither run reached its end.
+
 Not claimed
 -----------
 
 No result is claimed for the extra rule set on either 1.1 layout. The
 main rule decks of ``ncm_sinr`` ran again with no marker over their 590
-rules. The cause of D01's slow runs was not found: this run did not
-stand still where they did, but it did not run long enough to compare
-with release 1.0's 2 h 13 min for the first extra set on the base layout.
+rules. The cause of D01's slow runs was not found: these runs did not
+stand still where they did, and the base and final layouts kept the same
+pace, but none ran long enough to compare with release 1.0's 2 h 13 min
+for the first extra set on the base layout.
 The item stays in ``signoff/pending`` (``extra_drc_1_1``). A run of this
 deck needs about 2 h 30 min and 10 GB beside nothing that needs more than
-30 GB, which this session's release sign-off did not leave.
+30 GB, which this session's release sign-off did not leave, and its end
+came after the time that this session had left.

@@ -367,7 +367,7 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - d01_extra_drc.rst
    * - D02
      - bcb3e60
-     - the kit's extra DRC rule set on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 again; main rules clean, extra set stopped for memory after 1 h 34 min and 29 min, unfinished
+     - the kit's extra DRC rule set on the 1.1 layouts of ncm_sinr and ncm_sinr_m1 again; main rules clean, extra set stopped for memory after 1 h 34 min and 29 min, then ncm_sinr beside base after 1 h 24 min and 50 min at the same pace, unfinished
      - n/a
      - n/a
      - n/a

@@ -261,12 +261,14 @@ about 10 GB.
   main rules of separate DRC runs found nothing, but the extra set has not
   finished: after 4 h 47 min and 3 h 52 min in run D01, and after 1 h 34 min
   and 29 min in run D02, where both were stopped to keep memory for the
-  release's sign-offs. No result is claimed for them (`signoff/pending`, row
-  `extra_drc_1_1`). In D01 the deck stood in rule Act.c, which took 506 s
+  release's sign-offs, and after 1 h 24 min for `ncm_sinr` beside the base
+  layout after the release, when the work had to land. No result is claimed
+  for them (`signoff/pending`, row `extra_drc_1_1`). In D01 the deck stood in rule Act.c, which took 506 s
   on the base layout and 526 s on the final one when run alone; in D02 it
   ran at full use of one core and was past its derivations into distance
-  checks after 46 minutes, but the stack samples do not name the rule. The
-  cause of D01's slow runs was not found (runs/d01_extra_drc.rst,
+  checks after 46 minutes, but the stack samples do not name the rule.
+  Beside the base layout it kept the base's pace over the first 40 minutes
+  of CPU, within about a quarter. The cause of D01's slow runs was not found (runs/d01_extra_drc.rst,
   runs/d02_extra_drc.rst). The low-power revision's layout has not run the
   extra set either. The density rules were not run: the block has no metal
   or active fill, which the chip adds (doc/integration.rst, Fill).
