@@ -23,6 +23,17 @@ endif
 REVISION_NAME = $(if $(filter base,$(REVISION)),ncm,$(REVISION))
 
 SDC = constraints/ncm.sdc
+
+# Constraint variables
+# Clock periods and transition limits that differ from the SDC's own come
+# from the func mode of the revision's sign-off configuration, and every
+# stage reads the SDC with them in its environment.
+SIGNOFF_CONFIG = signoff/$(REVISION_NAME).toml
+SDC_VARS := $(shell python3 scripts/sdc_vars.py $(SIGNOFF_CONFIG) func)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(SIGNOFF_CONFIG): its constraint variables can't be read)
+endif
+$(foreach setting,$(SDC_VARS),$(eval export $(setting)))
 STAMPS = $(REVISION_BUILD)/stamps
 NETLIST = $(REVISION_BUILD)/synth/ncm.v
 OUTLINE = flow/outline.mk
@@ -148,6 +159,31 @@ $(LP_SOURCES)/patched: $(BUILD)/stamps/lp_sources.sha | $(M1_SOURCES)/patched
 lp-%: lp-sources
 	@$(MAKE) --no-print-directory REVISION=$(LP_REVISION) $*
 
+# Speed grade sources
+# The low-power revision's copy with the patch in eco/184/. Its bench is the
+# metal revision's, unchanged, run at the grade's period.
+GRADE_REVISION = ncm_sinr_184
+GRADE_SOURCES = $(BUILD)/$(GRADE_REVISION)
+GRADE_PATCHES = eco/184/rtl.patch
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SOURCES)/patched
+
+$(BUILD)/stamps/grade_sources.sha: FORCE
+	@$(STAMP) $@ rtl/*.sv tb/*.sv $(FINAL_PATCHES) $(M1_PATCHES) $(LP_PATCHES) $(GRADE_PATCHES)
+
+$(GRADE_SOURCES)/patched: $(BUILD)/stamps/grade_sources.sha | $(LP_SOURCES)/patched
+	@echo "grade-sources: $(LP_SOURCES) with $(GRADE_PATCHES) into $(@D)"
+	@rm -rf $(@D)/rtl $(@D)/tb
+	@mkdir -p $(@D)
+	@cp -r $(LP_SOURCES)/rtl $(LP_SOURCES)/tb $(@D)/
+	@for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+# Any target of the speed grade: grade-TARGET, such as grade-place
+grade-%: grade-sources
+	@$(MAKE) --no-print-directory REVISION=$(GRADE_REVISION) $*
+
 # The metal revision is no run of the flow: its netlist and layout come from
 # the change on the final revision's routed layout (eco-flow below).
 ifneq ($(REVISION),ncm_sinr_m1)
@@ -155,7 +191,7 @@ ifneq ($(REVISION),ncm_sinr_m1)
 synth: $(NETLIST)
 
 $(STAMPS)/synth.sha: FORCE
-	@$(STAMP) $@ $(SYNTH_INPUTS)
+	@$(STAMP) $@ $(SYNTH_INPUTS) $(if $(SDC_VARS),--set 'SDC_VARS=$(SDC_VARS)')
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@echo "synth: $(words $(SOURCES)) sources, log in $(@D)/synth.log"
@@ -174,7 +210,7 @@ outline: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(NETLIST) $(FROZEN) FORCE
-	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS) $(if $(SDC_VARS),--set 'SDC_VARS=$(SDC_VARS)')
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	@echo "floorplan: log in $(LOGS)"

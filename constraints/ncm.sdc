@@ -1,6 +1,14 @@
 # Chaozhou-NCM constraints
 
 # Clock periods
+# A revision's sign-off configuration may give other periods as variables of
+# its modes. Sign-off sets them in Tcl, and the flow passes them on in the
+# environment.
+foreach name {clk_period axi_clk_period transition_period} {
+  if {![info exists $name] && [info exists ::env($name)]} {
+    set $name $::env($name)
+  }
+}
 if {![info exists clk_period]} {
   set clk_period 6.510
 }
@@ -29,6 +37,29 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# Transition limits
+# The speed grade bounds every transition, in every mode, from the period
+# of clk in operation (transition_period). The cells' delay tables take
+# input transitions of 0.0186 to 2.5074 ns, in points that about double from
+# 0.174 ns on. Data nets stay within the largest point up to an eighth of
+# that period and clock nets within the largest up to a sixteenth, where
+# the tables are still dense and a slow edge costs the next cell little.
+if {[info exists transition_period]} {
+  set table_points {0.0186 0.0966 0.174 0.3294 0.6408 1.263 2.5074}
+  set data_transition 0.0
+  set clock_transition 0.0
+  foreach point $table_points {
+    if {$point <= $transition_period / 8.0} {
+      set data_transition $point
+    }
+    if {$point <= $transition_period / 16.0} {
+      set clock_transition $point
+    }
+  }
+  set_max_transition $data_transition [current_design]
+  set_max_transition -clock_path $clock_transition [all_clocks]
+}
 
 # Drivers and loads
 # The block's timing views leave the input drivers out (driving_cells 0):
