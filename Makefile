@@ -384,6 +384,32 @@ lockstep-faults: m1-sources
 	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" JOBS=$(LOCKSTEP_JOBS) tests/lockstep/run.sh faults $(LOCKSTEP_DIR) \
 		$(LOCKSTEP_REF) "$(LOCKSTEP_SEEDS)"
 
+# Comparison test of the speed grade against the low-power revision
+# Each design runs from its own stimulus thread on the same random program,
+# and their AXI responses, results, status polls and irq_done rises are
+# compared in program order. Each completed occasion of the grade must take
+# COMPARE_EXTRA more cycles (a base and a count per candidate, as the
+# interface specification states), and no OCCASION_CYCLES read more than
+# COMPARE_DELTA_MAX, the most with 32 candidates. compare-faults runs the
+# reference beside copies of itself: slower copies within its own bound pass,
+# and each planted difference must fail on every seed.
+COMPARE_REF ?= $(LP_SOURCES)/rtl
+COMPARE_DUT ?= $(GRADE_SOURCES)/rtl
+COMPARE_SEEDS ?= 1 2 3 4 5
+COMPARE_EXTRA = 508 3
+COMPARE_DELTA_MAX = 604
+COMPARE_DIR = $(BUILD)/compare
+COMPARE_JOBS = $(shell expr $(THREADS) / 2 \| 1)
+
+.PHONY: compare compare-faults
+compare: lp-sources grade-sources
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" JOBS=$(COMPARE_JOBS) DELTA_MAX=$(COMPARE_DELTA_MAX) \
+		EXTRA="$(COMPARE_EXTRA)" tests/compare/run.sh test $(COMPARE_DIR) $(COMPARE_REF) $(COMPARE_DUT) "$(COMPARE_SEEDS)"
+
+compare-faults: lp-sources
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" JOBS=$(COMPARE_JOBS) \
+		tests/compare/run.sh faults $(COMPARE_DIR)/faults $(COMPARE_REF) "$(COMPARE_SEEDS)"
+
 # The low-power revision's gates and holds
 # Each bench runs on the revision's RTL, where it must pass, and with each of
 # its planted mutants, where it must fail: a gate left open, not opened by
@@ -391,6 +417,15 @@ lockstep-faults: m1-sources
 .PHONY: lp-unit-tests
 lp-unit-tests: lp-sources
 	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/unit/lp/run.sh $(LP_SOURCES)/unit $(LP_SOURCES)/rtl
+
+# The speed grade's butterfly loop, peak search update and new gates
+# Each bench runs on the grade's RTL, where it must pass, and with each of its
+# planted mutants, where it must fail: a butterfly stage added, a result lost,
+# the peak compare registered, a gate left open or not opened by reset or
+# scan_en.
+.PHONY: grade-unit-tests
+grade-unit-tests: grade-sources
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/unit/grade/run.sh $(GRADE_SOURCES)/unit $(GRADE_SOURCES)/rtl
 
 # Static IR drop of the final layout
 IR_CORNER = slow
@@ -408,6 +443,7 @@ ir-report: $(RESULTS)/6_final.odb
 FINAL_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(FINAL_REVISION)
 M1_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/ncm_sinr_m1
 LP_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/ncm_sinr_lp
+GRADE_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(GRADE_REVISION)
 
 .PHONY: identity
 identity:
@@ -415,22 +451,26 @@ identity:
 	@$(MAKE) --no-print-directory final-final
 	@$(MAKE) --no-print-directory m1-flow
 	@$(MAKE) --no-print-directory lp-final
+	@$(MAKE) --no-print-directory grade-final
 	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.def
 	python3 scripts/check_identity.py $(FINAL_RESULTS)/6_final.def $(M1_RESULTS)/6_final.def
 	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(LP_RESULTS)/6_final.def
+	python3 scripts/check_identity.py $(BASE_RESULTS)/6_final.def $(GRADE_RESULTS)/6_final.def
 
-# Whole sign-off of the four revisions from a clean build, with the
+# Whole sign-off of the five revisions from a clean build, with the
 # project's own checks
 # Each sign-off run takes four threads and needs up to about 15 GB in its
 # first half hour and 17 GB in its DRC, so no more than two run at once on
 # 48 GB: the final revision's starts once the base's is past its busiest
-# part, the metal revision's when the base's ends, and the low-power
-# revision's when the final revision's ends.
-# SIGNOFF_FLAGS=--release runs all four against the release bars.
+# part, the metal revision's when the base's ends, the low-power revision's
+# when the final revision's ends and the speed grade's when the metal
+# revision's ends.
+# SIGNOFF_FLAGS=--release runs all five against the release bars.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
 M1_CHECKS = frontend-xor spares-test scan-test reset-test equiv ir-report clock-report views
 LP_CHECKS = $(addprefix lp-,$(OWN_CHECKS)) lp-spares-test
+GRADE_CHECKS = $(addprefix grade-,$(OWN_CHECKS)) grade-spares-test
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
@@ -438,8 +478,9 @@ SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff clean-all $(M1_CHECKS:%=m1-%)
 clean-all: clean
-	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/ncm_sinr_m1 $(BUILD)/$(LP_REVISION) $(BUILD)/stamps/final_sources.sha \
-		$(BUILD)/stamps/m1_sources.sha $(BUILD)/stamps/lp_sources.sha
+	rm -rf $(BUILD)/$(FINAL_REVISION) $(BUILD)/ncm_sinr_m1 $(BUILD)/$(LP_REVISION) $(BUILD)/$(GRADE_REVISION) \
+		$(BUILD)/stamps/final_sources.sha $(BUILD)/stamps/m1_sources.sha $(BUILD)/stamps/lp_sources.sha \
+		$(BUILD)/stamps/grade_sources.sha
 
 $(M1_CHECKS:%=m1-%): m1-%: m1-sources
 	@$(MAKE) --no-print-directory REVISION=ncm_sinr_m1 $*
@@ -449,29 +490,33 @@ signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) final-flow
 	$(MAKE) BUILD=$(BUILD) m1-flow
 	$(MAKE) BUILD=$(BUILD) lp-flow
+	$(MAKE) BUILD=$(BUILD) grade-flow
 	$(MAKE) BUILD=$(BUILD) $(OWN_CHECKS)
 	$(MAKE) BUILD=$(BUILD) $(FINAL_CHECKS)
 	$(MAKE) BUILD=$(BUILD) $(M1_CHECKS:%=m1-%)
 	$(MAKE) BUILD=$(BUILD) $(LP_CHECKS)
+	$(MAKE) BUILD=$(BUILD) $(GRADE_CHECKS)
 	$(MAKE) BUILD=$(BUILD) identity
 	$(MAKE) BUILD=$(BUILD) release-record
 	@mkdir -p $(BUILD)/signoff
-	@echo "signoff: four revisions, logs in $(BUILD)/signoff/"
+	@echo "signoff: five revisions, logs in $(BUILD)/signoff/"
 	@$(SIGNOFF_RUN) signoff/ncm.toml > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
 	  sleep $(SIGNOFF_STAGGER_S); \
 	  $(SIGNOFF_RUN) signoff/$(FINAL_REVISION).toml > $(BUILD)/signoff/$(FINAL_REVISION).log 2>&1 & final=$$!; \
 	  wait $$base; base=$$?; \
 	  $(SIGNOFF_RUN) signoff/ncm_sinr_m1.toml > $(BUILD)/signoff/ncm_sinr_m1.log 2>&1 & m1=$$!; \
 	  wait $$final; final=$$?; \
-	  $(SIGNOFF_RUN) signoff/$(LP_REVISION).toml > $(BUILD)/signoff/$(LP_REVISION).log 2>&1; lp=$$?; \
+	  $(SIGNOFF_RUN) signoff/$(LP_REVISION).toml > $(BUILD)/signoff/$(LP_REVISION).log 2>&1 & lp=$$!; \
 	  wait $$m1; m1=$$?; \
+	  $(SIGNOFF_RUN) signoff/$(GRADE_REVISION).toml > $(BUILD)/signoff/$(GRADE_REVISION).log 2>&1; grade=$$?; \
+	  wait $$lp; lp=$$?; \
 	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log $(BUILD)/signoff/ncm_sinr_m1.log \
-	    $(BUILD)/signoff/$(LP_REVISION).log; \
-	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ]
+	    $(BUILD)/signoff/$(LP_REVISION).log $(BUILD)/signoff/$(GRADE_REVISION).log; \
+	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ] && [ $$grade -eq 0 ]
 
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast
-CTS_INPUTS += flow/pre_cts.tcl flow/clock_balance.tcl flow/parasitics.tcl
+CTS_INPUTS += flow/pre_cts.tcl flow/clock_balance.tcl flow/macro_lead.tcl flow/parasitics.tcl
 ROUTE_INPUTS += flow/post_global_route.tcl flow/post_detail_route.tcl flow/scaled_rules.tcl flow/clock_balance.tcl tools/routed_repair.tcl tools/tools.mk
 
 # Each corner reads parasitics extracted at that corner, as sign-off does.
@@ -495,6 +540,32 @@ clock-report: $(RESULTS)/6_final.odb
 	  grep -q "^clock: $$corner corner passed" $(CLOCK_DIR)/clock_$$corner.txt || status=1; \
 	  rm -f $$spef; \
 	done; exit $$status
+
+# Worst data and clock transitions of the final layout at the slow corner,
+# against the Liberty and against the speed grade's limits (the largest cell
+# table points within an eighth and a sixteenth of its 5.425 ns period)
+TRANSITION_DIR = $(REVISION_BUILD)/transition
+TRANSITION_DATA_LIMIT = 0.6408
+TRANSITION_CLOCK_LIMIT = 0.3294
+
+.PHONY: transition-report
+transition-report: $(RESULTS)/6_final.odb
+	@mkdir -p $(TRANSITION_DIR)
+	@spef=$(abspath $(TRANSITION_DIR))/ncm_slow.spef; \
+	  echo "transition-report: slow corner parasitics, log in $(LOGS)/transition_spef.log"; \
+	  rm -f $$spef; \
+	  $(FLOW) run NUM_CORES=$(THREADS) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=transition_spef \
+	    NCM_VIEW_RESULTS=$(RESULTS) NCM_VIEW_CORNER=slow NCM_VIEW_FILE=$$spef > /dev/null \
+	    && test -s $$spef || { tail -20 $(LOGS)/transition_spef.log; exit 1; }; \
+	  echo "transition-report: slow corner, log in $(LOGS)/transition_report.log"; \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/transition_report.tcl RUN_LOG_NAME_STEM=transition_report \
+	    NCM_TRANSITION_CORNER=slow NCM_TRANSITION_SPEF=$$spef \
+	    NCM_TRANSITION_DATA_LIMIT=$(TRANSITION_DATA_LIMIT) NCM_TRANSITION_CLOCK_LIMIT=$(TRANSITION_CLOCK_LIMIT) \
+	    NCM_TRANSITION_VIOLATORS=$(abspath $(TRANSITION_DIR))/violators.txt > /dev/null 2>&1; status=$$?; \
+	  rm -f $$spef; \
+	  grep "^transition:" $(LOGS)/transition_report.log | tee $(TRANSITION_DIR)/transitions.txt; \
+	  [ $$status -eq 0 ] && grep -q "^transition: slow corner done" $(TRANSITION_DIR)/transitions.txt \
+	    || { tail -5 $(LOGS)/transition_report.log; exit 1; }
 
 # Hand-off views for the chip
 # Each corner's timing view is written in a session of its own: with several
@@ -656,7 +727,7 @@ $(VIEWS)/$(VIEW_NAME).v: $(VIEW_STAMPS)/$(VIEW_NAME).v.sha
 # The record is read from the views as built, and fails if any is missing.
 # It is written again when the list of views, their content or the script
 # changes, and not for a new commit alone, whose hash it would carry.
-RELEASE_REVISIONS = base $(FINAL_REVISION) $(M1_REVISION) $(LP_REVISION)
+RELEASE_REVISIONS = base $(FINAL_REVISION) $(M1_REVISION) $(LP_REVISION) $(GRADE_REVISION)
 RELEASE_RECORD = runs/release_views.txt
 RELEASE_LIST = $(BUILD)/release_views.list
 

@@ -684,3 +684,378 @@ view, an abstract whose macro is not ``ncm``, a listed file without its
 revision's name, and a GDS cut before its last record. It also writes one
 GDS again with other dates and checks that only the checksum of the file as
 written changes. CI runs it as the step ``release-test``.
+
+Comparison test
+---------------
+
+The comparison test shows that the speed grade ``ncm_sinr_184`` gives the
+low-power revision's responses, table and measurements, while its occasions
+may take more ``clk`` cycles. The lockstep test cannot show that, because it
+compares every output in every cycle. ``make compare`` simulates the grade's RTL (``build/ncm_sinr_184/rtl``) beside the reference,
+the low-power revision's RTL (``build/ncm_sinr_lp/rtl``), in one testbench,
+``tests/compare/ncm_compare_tb.sv``, written from the interface
+specification. Every ``OCCASION_CYCLES`` read may exceed the reference's by
+0 to ``COMPARE_DELTA_MAX`` (604) cycles, and each completed occasion must take
+exactly ``COMPARE_EXTRA`` more, 508 cycles and 3 for each candidate in its
+table, as the interface specification states (Speed grade). As in the lockstep test, ``tests/lockstep/prefix.py`` renames the
+reference's modules and ``tests/lockstep/ports.py`` first checks that both
+top modules declare the same parameters and ports.
+
+Each design has a stimulus thread of its own, with its own ``axi_clk``,
+resets, RE link and AXI4-Lite master, on the shared ``clk``. Both threads run
+the same program, which follows from the seed alone. A thread draws its
+random numbers in program order and never in a loop whose length depends on
+the design's timing, so both threads make the same steps and the same
+transfers in the same order. Each thread waits for its own design's
+responses, so the two runs drift apart in time. The program holds what the
+lockstep test's stimulus holds: subframes with random tags, gaps, shortened
+subframes and position errors, occasions with random tags, ``THRESHOLD`` and
+``IRQ_ENABLE``, AXI traffic with random ``WSTRB``, delays and ready lags,
+resets of either domain in and between occasions, ``test_mode`` stretches and
+``axi_clk`` phase shifts. Each seed runs until six occasions have completed.
+
+Each thread writes every transfer of the program and a few other records
+into its log, in program order. The testbench compares entry *n* of one log
+with entry *n* of the other as soon as both are complete. The run stops at
+the first difference with its program step, both values and the ``clk``
+cycle at which each design gave its value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Entry
+     - How the two designs must agree
+   * - AXI transfer
+     - The response code and the read data are equal. A transfer that an
+       AXI reset drops must be dropped in both.
+   * - Transfer met by a core reset at its handshake
+     - Each design may answer OKAY with the value of the same read just
+       before, or SLVERR with data 0, because the latencies decide whether
+       the AXI side sees the reset first. Each answer is checked on its own.
+   * - ``OCCASION_CYCLES`` read
+     - After an occasion the grade's value is the reference's plus 0 to N.
+       While ``BUSY`` is 1 only the response is compared.
+   * - ``STATUS`` polls of one wait
+     - The number of polls is not compared. While START is awaited every
+       poll must read idle until ``BUSY``, or ``DONE`` with ``ERROR``,
+       appears. While ``DONE`` is awaited every poll must read ``BUSY`` until
+       ``DONE`` appears. ``COMPLETE`` must keep its value and no other bit may
+       be set. The last polls of both designs must be equal.
+   * - ``irq_done`` rises
+     - The rises counted so far are equal at checkpoints, each 64 ``clk``
+       cycles after the bus goes quiet.
+   * - Results of an occasion
+     - ``CAND_COUNT``, ``RSSI``, ``RE_ERRORS`` and a signature of the 128
+       table words are equal, besides each read itself.
+
+Every transfer inside an occasion must meet ``BUSY`` in both designs, or a
+table read that one design answers with SLVERR could get OKAY from the
+other. The program inside an occasion therefore ends, its closing ``STATUS``
+read included, within 37,270 ``clk`` cycles of the poll that saw ``BUSY``.
+The reference's shortest occasion takes 37,770 cycles (an empty table), and
+the grade's occasions take 0 to N cycles more, so a transfer inside that
+window meets ``BUSY`` in both. The 500 cycles of margin cover the poll that
+saw ``BUSY`` and the closing read, 10 cycles each on the reference, with
+room for far slower AXI responses. The steps start in slots spread over the
+window, and the last reads and writes start 500 cycles before its end. The
+closing read must find ``BUSY`` on the reference, or the run stops with no
+verdict.
+
+Each seed's program reaches every reset kind and every aimed case at least
+once. The ten reset kinds (a core reset while the bus is quiet, at a
+handshake, with a response waiting, with a transfer presented during the
+reset, inside a subframe and just after a write, an AXI reset while the bus
+is quiet, inside a transfer and with a response waiting, and the
+``test_mode`` stretch) come from a shuffled bag, and the kinds left in it run
+after the last occasion. The aimed cases are these:
+
+* an RE error on the first RE of a subframe, between occasions and while
+  ``BUSY`` is 1, and an error inside a subframe while ``BUSY`` is 1,
+* writes of ``THRESHOLD``, ``ARM``, ``SUBFRAME_TAGS`` and ``START`` that
+  ``BUSY`` ignores, in the window and again in its last 500 cycles,
+* an AXI reset with ``DONE`` and ``IRQ_ENABLE`` set, after the first
+  occasion to complete,
+* a ``THRESHOLD`` of 0, which fills the table, in one of the first three
+  occasions to complete,
+* writes of ``ARM`` and ``SUBFRAME_TAGS`` during a delivery, at least 300 RE
+  slots from every RE whose tag a buffer holds, so that the outcome does not
+  depend on the cycle at which the write arrives.
+
+The program runs further occasions or deliveries until each aimed case has
+come.
+
+``make compare-faults`` shows that the test finds differences. It runs the
+reference unchanged and copies with one planted difference each
+(``tests/compare/faults.py``), with every seed and an ``OCCASION_CYCLES``
+bound of 400. Four copies must pass every seed: the unchanged one, two whose
+timing alone differs within the bound, and one whose occasions end one cycle
+late. Every other copy must fail every seed. The target fails otherwise, and
+when a copy gives no verdict. ``faults.py --slower CYCLES`` writes a further
+copy whose occasions end CYCLES cycles late. Run beside the reference, that
+copy must pass with N at CYCLES and fail with N one cycle below.
+
+The figures below come from ``tests/compare/run.sh``, which both targets
+call, at one job, on the low-power revision's RTL of commit deb1d1c. Run
+beside an identical copy with N = 0, the test passed the five seeds in 33 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 24 16 16 18
+
+   * - Seed
+     - ``clk`` cycles
+     - Occasions completed, stopped, ended at once
+     - Core resets (just after a write)
+     - AXI resets
+     - AXI transfers
+   * - 1
+     - 319,523
+     - 6, 2, 1
+     - 8 (2)
+     - 6
+     - 1,766
+   * - 2
+     - 310,899
+     - 6, 2, 2
+     - 16 (4)
+     - 8
+     - 2,060
+   * - 3
+     - 307,795
+     - 6, 1, 1
+     - 8 (2)
+     - 6
+     - 1,757
+   * - 4
+     - 289,526
+     - 6, 1, 1
+     - 8 (2)
+     - 4
+     - 1,744
+   * - 5
+     - 392,531
+     - 6, 5, 1
+     - 16 (4)
+     - 8
+     - 1,986
+
+The resets include the two of each ``test_mode`` stretch. In every seed the
+closing read of each occasion came at least 832 cycles before ``DONE``. The
+copies whose occasions end 300 and 1,900 cycles late, with START three
+cycles late and AXI responses two ``axi_clk`` cycles late, passed the five
+seeds with N at 300 and 1,900 in 34 s and 38 s, and failed every seed at the
+first ``OCCASION_CYCLES`` read with N at 299 and 1,899. The copy whose
+``irq_done`` follows four ``axi_clk`` cycles late passed with N = 1.
+``make compare-faults`` passed in 3 min 55 s. The four copies marked to pass
+passed all five seeds, and every other copy failed all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Copy
+     - Difference
+     - First mismatch, seed 1
+   * - ``cycles_over_bound``
+     - Occasions end 401 cycles late
+     - ``OCCASION_CYCLES`` after occasion 0
+   * - ``cycles_short``
+     - ``OCCASION_CYCLES`` leaves out the last busy cycle
+     - ``OCCASION_CYCLES`` after occasion 0
+   * - ``power_bit``
+     - ``CAND_POWER`` reads RSRQ bit 0 inverted where RSRP is odd
+     - table after occasion 0
+   * - ``timing_sign``
+     - ``CAND_ID`` reads the sign of the timing as 0
+     - table after occasion 0
+   * - ``count_full_table``
+     - ``CAND_COUNT`` reads 31 when the table holds 32 entries
+     - results of occasion 5
+   * - ``table_read_in_busy``
+     - A table read while ``BUSY`` gets OKAY
+     - last reads of occasion 0
+   * - ``table_write_okay``
+     - A write to the table gets OKAY
+     - last reads of occasion 0
+   * - ``errors_in_busy``
+     - ``RE_ERRORS`` does not count while ``BUSY``
+     - subframes in occasion 0
+   * - ``errors_at_start``
+     - ``RE_ERRORS`` does not count an error that starts a subframe
+     - subframes in occasion 0
+   * - ``threshold_in_busy``
+     - A ``THRESHOLD`` write while ``BUSY`` is taken
+     - ignored writes in occasion 0
+   * - ``threshold_late_in_busy``
+     - A ``THRESHOLD`` write while ``BUSY`` is taken once
+       ``OCCASION_CYCLES`` passes 30,000
+     - last reads of occasion 0
+   * - ``done_before_busy_ends``
+     - ``DONE`` rises 300 cycles before ``BUSY`` falls, and
+       ``OCCASION_CYCLES`` counts them
+     - polls for ``DONE`` of occasion 0
+   * - ``irq_after_axi_reset``
+     - ``irq_done`` stays low after an AXI reset until ``DONE`` or
+       ``IRQ_ENABLE`` changes
+     - AXI reset after occasion 0
+   * - ``toggle_in_core_reset``
+     - The AXI side keeps its request toggle through a core reset
+     - core reset in occasion 4
+
+Before the window reached the end of the shortest occasion and the polls
+were checked, ``threshold_late_in_busy`` and ``done_before_busy_ends``
+passed all five seeds, and ``errors_at_start`` failed only seeds 3 to 5.
+Seeds 6 to 10 also failed every copy and passed the unchanged one.
+
+The test has these known weaknesses.
+
+* It has not run on the grade, whose RTL does not exist yet. Every figure
+  above comes from copies of the low-power RTL.
+* The window's bound of 37,770 cycles is the reference's shortest occasion
+  as the runs measured it, not a figure of the interface specification.
+* Reads of ``RSSI`` inside the window are compared exactly. In an occasion
+  with two candidates the reference set ``RSSI`` about 50 cycles before
+  ``DONE``, after its identity search. A grade that sets it earlier than
+  37,270 cycles into an occasion fails, although the specification does not
+  fix that cycle.
+* After the closing read, which comes about 850 cycles before ``DONE`` in the
+  shortest occasions and about 1,700 in those with a full table, only the
+  pattern of the ``STATUS`` polls is compared. The polls come about every
+  210 cycles, so an overlap of ``BUSY`` and ``DONE``, or a gap between them,
+  that is shorter than that can pass.
+* No planted copy breaks the polls that wait for START. They are checked by
+  the same code as the polls for ``DONE``, which ``done_before_busy_ends``
+  fails.
+* Cases that depend on the exact cycle are not tested: a write of 1 to
+  ``DONE`` on the cycle ``DONE`` sets, an RE error on the cycle
+  ``RE_ERRORS`` is written, and ``ARM`` or ``SUBFRAME_TAGS`` written near the
+  start or end of a subframe that a buffer takes. Beside a delivery the
+  program does not read ``STATUS``, ``ARM`` or ``RE_ERRORS``, since their
+  values then depend on the timing.
+* A transfer met by a core reset at its handshake passes with either answer
+  from each design, so a design that always answers such transfers with
+  SLVERR passes.
+* The latencies themselves are not compared. Responses, ``irq_done`` and
+  ``BUSY`` may come at any cycle, and only the order of the transfers and
+  the count of ``irq_done`` rises are checked.
+* ``OCCASION_CYCLES`` is checked against the formula only for occasions
+  that complete; inside an occasion only its response code is compared.
+* ``scan_en`` stays 0, as in the lockstep test.
+
+On the grade's RTL at commit c5fbe31, ``make compare THREADS=2`` passed all
+five seeds in 42 s. The completed occasions took 508 to 604 cycles more than
+the reference's, each exactly 508 plus 3 for each candidate, and with
+``COMPARE_EXTRA="507 3"`` seed 1 fails at its first completed occasion.
+
+Speed grade unit tests
+----------------------
+
+The speed grade ``ncm_sinr_184`` runs the low-power revision's design at
+5.425 ns. Its butterfly loop has a budget of 11 cycles from a read address to
+the write of its result, its peak search compares and updates the running
+peak in one cycle, and it adds two clock gates, ``u_request_gate`` in the
+sequencer and ``u_energy_gate`` in the averager. ``make grade-unit-tests``
+checks these on the grade's RTL with three unit benches in
+``tests/unit/grade/``, after ``make grade-sources``. Each bench must pass on
+the RTL and fail with each of its planted mutants. ``tests/unit/grade/mutants.py``
+makes each mutant by exact text changes in a copy of one RTL file, and a
+change whose text is not found once counts as a failure. The script prints a
+line for every run and ends with the number of runs passed and failed.
+``SEED`` (1 by default) selects the lane rounds and every random choice of
+the benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bench
+     - What it checks
+   * - ``loop_tb``
+     - One lane with its four buffer wrappers and the kit's SRAM models runs
+       the 50 rounds that ``tests/unit/lane/gen_rounds.py`` writes, and each
+       result must match the reference model. The lane works in place, so
+       the word that pass 2 or 3 reads at a macro and address is written at
+       the same macro and address of the other buffer pair. Every such word
+       must be written exactly once, at most 11 cycles after the first read
+       of its butterfly pair, since each of its points depends on all four
+       words of the pair. Every word that passes 2 to 4 read must be the
+       one that the pass before wrote there, with the same data. Pass 4 must
+       hand both halves of every butterfly pair to the peak search, at most
+       10 cycles after the pair's first read, because it has no holding
+       register for digits 2 and 3.
+   * - ``peak_tb``
+     - ``ncm_peak_search`` takes about 2,600 random butterflies in 63
+       segments. At every clock edge the running peak must equal a reference
+       that takes each candidate on the edge after the cycle in which it
+       stands in the compare stage, with a lower bin winning a tie and
+       ``clear`` taking priority. At the end of a segment the peak must be
+       the largest magnitude of its points and the lowest bin among those
+       that have it. The stimulus has valid gaps, back-to-back points, ties
+       within a butterfly and with the running peak, full-scale and zero
+       points, points held by ``last_pass``, clears while a candidate is in
+       the compare stage, ``scan_en`` at random and a reset with points in
+       flight.
+   * - ``gate_tb``
+     - The sequencer, with the stand-ins of its own unit bench, takes about
+       1,100 host requests and two occasions, and the averager takes random
+       samples. Each gate must pass a clock edge exactly when its group
+       loads, and on every edge in reset or with ``scan_en`` at 1. The bench
+       derives each load condition from its own inputs. Requests come with
+       the AXI side in reset and with core resets at either toggle value,
+       and the run fails unless the load, the reset and ``scan_en`` each open
+       each gate alone at least once.
+
+With seed 1 every run gave the expected result, in 10 s for all 15 runs.
+Seeds 2 to 5 gave the same results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - Bench
+     - Run
+     - Result
+   * - ``loop_tb``
+     - RTL
+     - passes, 12,800 writes, 6,400 at 10 cycles and 6,400 at 11, pass 4
+       outputs at 10 cycles at most, 50 results right
+   * - ``loop_tb``
+     - a register stage added at the butterfly's outputs
+     - fails, every write at 11 or 12 cycles, while all 50 results stay
+       right
+   * - ``loop_tb``
+     - digits 2 and 3 of pass 3 never written
+     - fails, a word of pass 3 read and never written
+   * - ``loop_tb``
+     - high butterflies of pass 4 not given to the peak search
+     - fails, half 1 of every pair missing in pass 4
+   * - ``peak_tb``
+     - RTL
+     - passes, 362 updates, 93 ties won and 505 lost, 23 clears over a
+       candidate
+   * - ``peak_tb``
+     - compare result registered
+     - fails, the peak one edge late from the first candidate on, and 10
+       segments end wrong
+   * - ``peak_tb``
+     - a higher bin wins a tie
+     - fails, 30 segments end wrong
+   * - ``peak_tb``
+     - a candidate wins over ``clear``
+     - fails, the peak kept over a clear
+   * - ``gate_tb``
+     - RTL
+     - passes, 1,217 request gate edges and 22,827 energy gate edges
+   * - ``gate_tb``
+     - either gate not opened by reset
+     - fails, no edge at the first edge of reset
+   * - ``gate_tb``
+     - either gate not opened by ``scan_en``
+     - fails, no edge with ``scan_en`` at 1
+   * - ``gate_tb``
+     - either gate always open
+     - fails, an edge without a load
+
+On the low-power revision's RTL the loop bench measures 10 cycles from a
+pair's first read to its last write, one cycle less than on the grade.

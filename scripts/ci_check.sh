@@ -48,6 +48,7 @@ step gold-masks python3 tests/unit/est/gen_gold_masks.py --check rtl/ncm_gold_ju
 step final-sources make BUILD="$build" final-sources
 step m1-sources make BUILD="$build" m1-sources
 step lp-sources make BUILD="$build" lp-sources
+step grade-sources make BUILD="$build" grade-sources
 
 # Function: testbench, coverage and mutants on the RTL, unit checks for the
 # mutants that the testbench cannot see, each later revision's bench, the
@@ -64,6 +65,10 @@ function_checks() {
   step lp-unit-tests make BUILD="$build" lp-unit-tests
   step lockstep make BUILD="$build" lockstep
   step lockstep-faults make BUILD="$build" lockstep-faults
+  step grade-function signoff_open signoff/ncm_sinr_184.toml "$build/ci/grade_function" --only lock,design,bench
+  step grade-unit-tests make BUILD="$build" grade-unit-tests
+  step compare make BUILD="$build" compare
+  step compare-faults make BUILD="$build" compare-faults
   step release-test tests/release/run.sh "$build/ci/release"
   step stamps-test make BUILD="$build" stamps-test
 }
