@@ -106,9 +106,10 @@ export NCM_SPARE_EXTRA = 4
 export NCM_SPARE_EXTRA_OFFSET = 40
 endif
 
-# The low-power revision picks each cluster's site within 80 um of its target
-# by the placed density under it and the endpoint slack within 40 um of it.
-ifeq ($(NCM_REVISION),ncm_sinr_lp)
+# The low-power revision and the speed grade pick each cluster's site within
+# 80 um of its target by the placed density under it and the endpoint slack
+# within 40 um of it.
+ifneq ($(filter ncm_sinr_lp ncm_sinr_184,$(NCM_REVISION)),)
 export NCM_SPARE_SITES = query
 export NCM_SPARE_SEARCH = 80
 export NCM_SPARE_HALO = 10
@@ -129,6 +130,19 @@ else
 export NCM_MACRO_CLOCK_LEAD = 0.46
 endif
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
+
+# The speed grade's macros lead their read-data registers by 0.8 to 1.0 ns at
+# the slow corner (doc/plan.rst, Speed grade). A lead built as skew would
+# delay every flip-flop by it, so the tree is built balanced and each macro's
+# clock gate is then hung from a net higher in it.
+ifeq ($(NCM_REVISION),ncm_sinr_184)
+export NCM_MACRO_CLOCK_LEAD = 0.0
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+export NCM_MACRO_LEAD_TARGET = 0.9
+export NCM_MACRO_LEAD_TOLERANCE = 0.1
+export NCM_CLOCK_LEAD = 0.9
+export NCM_CLOCK_LEAD_TOLERANCE = 0.1
+endif
 export PRE_CTS_TCL = $(NCM_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCM_ROOT)/flow/post_cts.tcl
@@ -156,7 +170,8 @@ endif
 # missed setup at sign-off by 5 ps where the repair, on nominal wires, saw
 # 0.3 ns to spare. Its repair takes the slow corner's capacitance, and the
 # fast corner then sits 24% under it, so the hold margin grows by 0.02 ns.
-ifeq ($(NCM_REVISION),ncm_sinr_lp)
+# The speed grade repairs the same way.
+ifneq ($(filter ncm_sinr_lp ncm_sinr_184,$(NCM_REVISION)),)
 export NCM_ROUTED_CAP_SCALE = 1.12
 export NCM_ROUTED_HOLD_MARGIN = 0.09
 endif

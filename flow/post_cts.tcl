@@ -2,6 +2,11 @@
 
 source $::env(NCM_ROOT)/flow/clock_balance.tcl
 
+# Macro clock gates higher in the tree, where a revision asks for it
+if {[info exists ::env(NCM_MACRO_LEAD_TARGET)]} {
+  source $::env(NCM_ROOT)/flow/macro_lead.tcl
+}
+
 # Spare cells, on the placement that the tree was built for
 # The tree builder treats fixed cells as obstructions and reacts to every
 # cell that they push aside, so spares placed before it moved the top of the
