@@ -747,3 +747,41 @@ only through a second metal change in the register read path, outside the
 clamp. None is needed, because the clamped range lies inside the final
 revision's, so software that clamps the field itself reads both revisions
 alike.
+
+Speed grade
+-----------
+
+The speed grade ``ncm_sinr_184`` runs ``clk`` at 184.32 MHz (5.425 ns) and
+``axi_clk`` at half of it. Every result, register value and response code
+reads as in the low-power revision ``ncm_sinr_lp``, and so as in the metal
+revision. The grade's longer pipelines move when things happen, by the
+amounts below, and nothing else. ``INFO`` reads as in the final revision,
+so software that needs to know the grade reads the chip's own
+identification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Speed grade, against ``ncm_sinr_lp``
+   * - ``OCCASION_CYCLES``
+     - 508 + 3 x ``CAND_COUNT`` more, for an occasion that ran (each of the
+       126 search rounds takes 4 more cycles, the occasion's end 4 more and
+       each measured candidate 3 more): 38,278 instead of 37,770 with no
+       candidate and 39,206 instead of 38,602 with 32. An occasion that
+       ends at once reads as before
+   * - ``DONE``, ``irq_done``
+     - set 508 + 3 x ``CAND_COUNT`` ``clk`` cycles later after ``BUSY`` is
+       set, and at most 2 ``clk`` cycles later after the ``START`` write's
+       handshake beyond that
+   * - ``BUSY``
+     - set at most 2 ``clk`` cycles later after the ``START`` write's
+       handshake
+   * - register access
+     - answered within 6 ``clk`` cycles of the address handshake (4 in the
+       other revisions); a table read within 8, as before
+
+The count depends only on ``CAND_COUNT``, so an occasion takes at most
+39,206 cycles, 212.7 us at 5.425 ns, against 38,602 cycles and 251.3 us for
+``ncm_sinr_lp`` at 6.51 ns.

@@ -959,6 +959,174 @@ the read data hold between reads and that the squarers see zero outside the
 last pass. Each bench must also fail with each of its planted mutants, such
 as a gate left open or not opened by reset.
 
+Speed grade (``ncm_sinr_184``)
+------------------------------
+
+The speed grade does what the low-power revision does, with the same
+results at every port and register and the same clock gating, for a modem
+whose clock controller makes ``clk`` as six times 30.72 MHz: ``clk`` at
+5.425 ns (184.32 MHz) and ``axi_clk`` at 10.850 ns, divided from it as
+before. It is a full-layer revision on the base revision's floorplan and
+carries the spare clusters at sites chosen by query. Its RTL is the
+low-power revision's RTL with the patch ``eco/184/rtl.patch``, which
+``make grade-sources`` applies to a copy in ``build/ncm_sinr_184/``, and its
+bench is the metal revision's bench, unchanged, run at the grade's period.
+You run any target on it as ``grade-TARGET``, such as ``make grade-place``.
+
+The port budgets stay 2.9 ns on the RE link and 5.2 ns on the AXI ports and
+``irq_done``, because they are the neighbours' own register-to-pin and
+pin-to-register paths. The scan ports take a fifth of the period (1.085 ns)
+in ``func`` and 10 ns in ``shift``. Uncertainty, derates, hold at every
+corner, the IR limit and the layers are those of every revision.
+
+Constraints
+~~~~~~~~~~~
+
+The periods are variables of the ``func`` mode in
+``signoff/ncm_sinr_184.toml``. Sign-off sets them when it reads the SDC, and
+the Makefile reads them from the same file (``scripts/sdc_vars.py``) and
+passes them to every stage in the environment, where ``constraints/ncm.sdc``
+takes them. The released revisions give no variables and keep 6.51 ns.
+
+The grade also bounds transitions. The cells' delay tables take input
+transitions of 0.0186 to 2.5074 ns, in points that about double from
+0.174 ns on (0.3294, 0.6408, 1.263 and 2.5074 ns). Above 0.64 ns a table is
+interpolated over its coarsest step and a slow edge adds most of its own
+length to the next cell's delay, so the SDC sets data nets to the largest
+point within an eighth of the period (0.6408 ns at 5.425 ns) and clock nets
+to the largest within a sixteenth (0.3294 ns). The limits are derived from
+the period of ``clk`` in operation (``transition_period``) in both modes,
+since the layout is the same, and the repair meets them. The released
+layouts carry slower edges that their SDC allows (doc/integration.rst,
+Transitions).
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+Both macro types give read data 5.13 to 5.46 ns after ``A_CLK`` at the slow
+corner, over the Liberty's range of clock slew and load. At the macros'
+clock slew of about 0.1 ns and 5 to 10 fF on each data pin the 64x64 macro
+gives 5.19 to 5.21 ns and the 256x32 macro 5.17 to 5.18 ns, so 5.30 ns
+covers a slower clock edge. The read-data flip-flop captures in the next
+cycle only if the macro's clock leads it by the lead *L*, with
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - ns
+   * - read, 5.30 ns with the 5% late derate
+     - 5.57
+   * - setup of the read-data flip-flop (``sg13g2_sdfrbpq_1``)
+     - 0.30
+   * - setup uncertainty
+     - 0.20
+   * - less the period
+     - -5.425
+   * - OCV on the macro's and the register's branch below their common
+       point, 5% of about 0.8 ns each
+     - 0.08
+   * - spread between the 20 macros
+     - 0.10
+   * - floor of *L*
+     - 0.82
+
+The enables ``A_MEN`` and ``A_WEN`` need 0.45 to 0.55 ns of setup on a
+falling input at the slow corner, and they start at a flip-flop on the
+register side of the lead, so the logic in front of them has
+5.425 - 0.2 - 0.55 - 0.45 (clock to output) - *L* ns. At *L* = 1.0 that is
+3.2 ns, which the grade's lane meets with one multiplexer or OR gate after a
+register (below), so the window's ceiling is 1.0 ns. ``A_ADDR`` and
+``A_DIN`` have negative setup (-0.74 and -0.94 ns) and a hold of 0.85 to
+1.05 ns, so a larger lead only eases their hold at the fast corner. The
+window is therefore 0.8 to 1.0 ns at the slow corner, asked as 0.9 ns. At
+the typical and the fast corner a read takes 3.27 and 2.01 ns at most and
+fits the cycle without any lead, so there the window is 0 to 1.0 ns. The
+clock report checks it at every corner on that corner's parasitics
+(``make grade-clock-report``), and a lead outside it fails.
+
+The lead is built by taking each macro's clock gate from higher in the
+tree, not by delaying the flip-flops: a lead built as skew delays every
+register and deepened the released trees from 17 to 22 levels. The tree
+builder builds a balanced tree with no latency on the macro pins, and the
+hook after the tree (``flow/macro_lead.tcl``) then moves each macro gate's
+clock input to the free tree net, within 300 um, whose arrival gives the
+lead, and corrects those still outside the window in up to two more passes.
+
+Butterfly loop
+~~~~~~~~~~~~~~
+
+A read address in cycle *t* gives data in *t* + 2, the butterfly takes the
+two halves in *t* + 3 and *t* + 4 and, in the low-power revision, writes
+them in *t* + 9 and *t* + 10, so the loop uses 10 of its 11 cycles. The
+multiplies hold 5.56 ns of data at 6.51 ns and need about 0.9 ns less. The
+existing stages were retimed first: the twiddle lookup gets a stage of its
+own and hands the multiplies radix-4 digits with the sign folded in, and
+each multiply builds its rows into a sum and a carry row with no carry chain
+before the two adding stages. That was not enough at the butterfly's input,
+whose adders are fed from the read-data flip-flops at the macro pins across
+the whole lane, so the one spare stage is spent there: a register takes the
+points before the adders. Results are now written in *t* + 10 and *t* + 11,
+within the budget, and the unit bench ``tests/unit/grade`` checks the
+count. Each lane pass ends one cycle later.
+
+Everything that reaches a lane macro now comes from a register loaded in
+the cycle before, with one multiplexer (``A_ADDR``), an OR gate (``A_MEN``,
+``A_WEN``) or one AND-OR (``A_DIN``, ahead of the wrapper's hold) in
+between. The peak search still compares against its running peak and
+updates it in one cycle, with the squares, the sum, a ranking of the four
+bins and the choice of the best in the four stages before it.
+
+Capture read data
+~~~~~~~~~~~~~~~~~
+
+A wire repeated with ``sg13g2_buf_4`` costs about 1.0 to 1.2 ns a millimetre
+at the slow corner (the platform's 2.07 ohm and 0.173 fF a micron, and the
+buffer's 4.3 ns/pF), and a stage has about 4.2 ns after clock to output,
+setup, uncertainty and derate at 5.425 ns. A stage of 1 mm or less
+therefore keeps over 2.5 ns, and the two distribution stages
+(``BCAST_STAGES`` = 2) stay. In the low-power layout the longest stage spans
+0.58 mm with 4.7 ns of slack at 6.51 ns. The estimator's read latency
+follows ``BCAST_STAGES``, and the grade's RTL also passes the bench with 3.
+
+Crossings
+~~~~~~~~~
+
+The low-power revision's worst path ran from the AXI request address
+through the register decode into ``u_seq.threshold``, a single-cycle path
+at the shared edge with 0.4 ns of uncertainty: +0.178 ns at 6.51 ns, about
+-0.91 ns at 5.425 ns. In the grade the core takes the request's kind,
+address, data and strobes into ``clk`` registers behind a gate
+(``u_seq.u_request_gate``) in the cycle in which it sees the toggle turn,
+since the AXI side holds them until its response, and decodes them from
+there in the next cycle. Only the toggle compare and the field registers'
+inputs cross, through one to four cells. A register access is answered
+within 6 ``clk`` cycles of the address handshake (4 before) and a table
+read within 8, as before. Hold repair on a crossing goes on its short
+branch alone, and no delay cell sits on a crossing path in the grade's
+sign-off.
+
+Other stages
+~~~~~~~~~~~~
+
+The averager and the estimator add and multiply in carry-save form and
+resolve their sums over two cycles, the candidate list splits its key
+compare over the shift stage, ``RE_ERRORS`` and ``OCCASION_CYCLES`` count
+in parts with registered carries, and the strip adds its products and
+energies a byte at a time. Each new pipeline register sits behind the gate
+that already holds its unit's enable, and the two new groups, the held
+request and the averager's energies, have gates of their own.
+
+Occasion time
+~~~~~~~~~~~~~
+
+The bench's workload occasion takes 39,209 cycles, 603 more than the
+low-power revision's 38,606 and within the grade's 40,536. Each of the 126
+rounds takes 4 cycles more in the lanes, and each measurement of a
+candidate 3 more in the estimator and averager. doc/interface.rst
+(Occasion time) states the count.
+
 RTL freeze
 ----------
 
