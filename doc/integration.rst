@@ -188,6 +188,20 @@ commented out, and neither the views nor the sign-off use it. The block's
 timing was never checked with it, so if you extract your chip with that
 set, extract and time the block with it too.
 
+Transitions
+-----------
+
+The released revisions' constraints set no maximum transition, so their
+data nets are held only to the cells' Liberty limit of 2.5074 ns. At the
+slow corner the worst data transition is 1.965 ns in ``ncm``, 1.986 ns in
+``ncm_sinr`` and ``ncm_sinr_m1`` and 1.744 ns in ``ncm_sinr_lp``, with 3,763
+to 3,970 pins above 0.6408 ns, and the worst clock transition is 0.164 to
+0.185 ns (run T01, ``make transition-report``). Every pin is within its
+Liberty limit and the block's timing includes these edges, but a chip that
+bounds transitions more tightly must take them as they are. The speed grade
+``ncm_sinr_184`` sets 0.6408 ns on data and 0.3294 ns on clocks in its SDC,
+derived from the cell tables and its period (doc/plan.rst, Speed grade).
+
 Outline and pins
 ----------------
 

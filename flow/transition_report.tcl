@@ -58,13 +58,17 @@ puts [format "transition: %d clock nets" [dict size $clock_nets]]
 set worst [dict create data {0.0 {}} clock {0.0 {}}]
 set over_grade [dict create data 0 clock 0]
 set count 0
+set skipped 0
 foreach pin [get_pins -hierarchical *] {
+  # Open pins, the spare cells and pins that the timer can't report on are
+  # counted, not judged.
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || [string match spare_* [get_full_name $pin]]} {
+    incr skipped
     continue
   }
-  # Pins that the timer holds no slew for, such as tie outputs, are skipped.
   if {[catch {get_property $pin slew_max} slew] || $slew eq "" || $slew eq "INF"} {
+    incr skipped
     continue
   }
   incr count
@@ -92,7 +96,7 @@ foreach kind {data clock} {
   puts [format "transition: %s pins over %.4f ns: %d" $kind [expr {$kind eq "clock" ? $clock_limit : $data_limit}] \
     [dict get $over_grade $kind]]
 }
-puts [format "transition: %d pins with a transition" $count]
+puts [format "transition: %d pins with a transition, %d without" $count $skipped]
 
 # Pins over the Liberty's limits, and the constraints' where they set any
 set report $::env(NCM_TRANSITION_VIOLATORS)

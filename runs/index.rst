@@ -385,6 +385,46 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - n/a
      - n/a
      - e01_placement_estimates.rst
+   * - D03
+     - 8ec7158
+     - the kit's extra DRC rule set on the released layouts of ncm_sinr, ncm_sinr_m1 and ncm_sinr_lp, side by side: ncm_sinr_m1 and ncm_sinr_lp pass all 272 extra rules (4 h 05 min and 4 h 11 min); ncm_sinr's extra deck ended by the out-of-memory killer after 2 h 40 min, restarted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - d03_extra_drc.rst
+   * - T01
+     - 7e87476
+     - worst transitions of the released layouts at the slow corner: data 1.744 to 1.986 ns, 3,763 to 3,970 pins over 0.6408 ns, clocks 0.164 to 0.185 ns; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - t01_transitions.rst
+   * - G01
+     - 8da06b6
+     - speed grade ncm_sinr_184 at 5.425 ns to GDS, macro lead 0.009 to 1.105 ns; sign-off slack, clocks and electrical only
+     - -0.556 (macro read data; logic +0.308)
+     - -130.3
+     - -0.363
+     - n/a
+     - n/a
+     - n/a
+     - g01_speed_grade.rst
+   * - G02
+     - 8da06b6 + lead walk
+     - as G01 with the lead corrected a tree level a pass: leads -1.146 to 1.160 ns, not judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - g01_speed_grade.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

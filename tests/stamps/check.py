@@ -18,7 +18,7 @@ TREE = WORK / "tree"
 BUILD = WORK / "build"
 FAKE = WORK / "fake"
 TREE_FILES = ["Makefile", "tools/tools.mk", "tools/eco_synth.tcl", "tools/eco_blocked_pins.sh", "flow", "scripts",
-              "constraints", "eco/m1/start.sha256"]
+              "constraints", "signoff", "eco/m1/start.sha256"]
 COMMON = [f"BUILD={BUILD}", f"CELL_LEF={FAKE}/cell.lef", f"TECH_LEF={FAKE}/tech.lef"]
 # Run the tree's scripts with the test's own interpreter, without the site's
 # packages, which take most of its start-up time.

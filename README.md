@@ -9,7 +9,7 @@ the protocol processor to read over AXI4-Lite, with a done interrupt. It is
 built flat, as the level `ncm`, in IHP SG13G2 at 153.6 MHz, with 20
 single-port SRAM macros.
 
-It comes in four revisions with the same pins, outline, macros and power
+It comes in five revisions with the same pins, outline, macros and power
 grid. The base revision is the block as first planned. The final revision,
 `ncm_sinr`, adds each candidate's NRS SINR in 1 dB steps to the spare field
 of its power register (doc/interface.rst, NRS SINR), sets `INFO` bit 16 and
@@ -18,11 +18,36 @@ clamps that SINR to -23 to +40 dB (doc/interface.rst, Metal revision), made
 in metal alone from 21 of those spare gates. The low-power revision,
 `ncm_sinr_lp`, does what the metal revision does with its registers and
 macro data pins gated, at 172.0 mW against a target of 180 mW (doc/plan.rst,
-Low-power revision).
+Low-power revision). The speed grade, `ncm_sinr_184`, does what the
+low-power revision does at 184.32 MHz; it is in work and not signed off
+(doc/plan.rst, Speed grade).
 
-![Placed layout of ncm_sinr: four rows of SRAMs with two logic bands between them](runs/ncm_sinr_layout.png)
+![Routed layout of ncm_sinr_lp, the newest signed-off layout: four rows of SRAMs with two logic bands between them](runs/ncm_sinr_lp_routed.png)
 
 ## Status
+
+**Release 1.3 is in work.** Its first step, the kit's extra DRC rule set on
+the released layouts (run D03, runs/d03_extra_drc.rst), passed all 272
+rules with no marker on `ncm_sinr_m1` (4 h 05 min, 15.3 GB) and
+`ncm_sinr_lp` (4 h 11 min, 15.9 GB). On `ncm_sinr` the out-of-memory killer
+ended the extra deck after 2 h 40 min, when the free memory fell beside the
+three runs; its run started again and had not finished when this work
+landed, so that row stays in `signoff/pending`. The released layouts'
+transitions are reported in run T01 (doc/integration.rst, Transitions).
+
+The speed grade's RTL (`eco/184/rtl.patch`, commit c5fbe31) passes the
+locked bench at 5.425 ns with a 39,209-cycle workload occasion (target at
+most 40,536), the comparison test beside the low-power revision (`make
+compare`, five seeds, each occasion exactly 508 + 3 x `CAND_COUNT` cycles
+longer, as doc/interface.rst states) and its unit benches (`make
+grade-unit-tests`, loop count 11 of 11). Its first layout (run G01,
+runs/g01_speed_grade.rst) meets every logic path at 5.425 ns (+0.308 ns
+worst) and its transition limits, but misses the macro read paths by up to
+0.556 ns and hold into the table macro by 0.796 ns, because the macro clock
+lead built by hanging the macro gates higher in the tree lies outside its
+0.8 to 1.0 ns window. It is not signed off (`signoff/pending`, row
+`grade_signoff`), the five-revision `make signoff` has not run, and the
+figures in its column come from G01 at commit 8da06b6.
 
 **All four revisions are signed off, as release 1.2 (commit 8ec7158).**
 Runs R12, F09, M03 and L05, one `make signoff SIGNOFF_FLAGS=--release` from
@@ -64,8 +89,9 @@ Release 1.2 adds
 * CI that runs the function checks beside the layout checks, with the new
   revision's and the metal change's checks (see Using the repository).
 
-`signoff/pending` lists one open item of the project's own: the kit's
-extra DRC rule set on the 1.1 layouts (see Open items).
+`signoff/pending` lists two open items of the project's own: the kit's
+extra DRC rule set on `ncm_sinr`'s layout and the speed grade's sign-off
+(see Open items).
 
 The commits after 8ec7158 add run records, the low-power revision's clock
 report to CI, the placement estimate (`make power-estimate`, run E01) and
@@ -89,29 +115,30 @@ skew row of those three comes from run C01, which ran the clock reports on
 the same layouts with each corner's own parasitics. The sign-off's figures
 are recorded in `runs/signoff.csv`.
 
-| Target | Specification | Base revision (R12) | `ncm_sinr` (F09) | `ncm_sinr_m1` (M03) | `ncm_sinr_lp` (L05) |
-|---|---|---|---|---|---|
-| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns, TNS 0 |
-| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | met, as base |
-| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns | +22.28 ns |
-| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.329 / +0.185 / +0.093 ns |
-| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | +0.009 / +0.061 / +0.059 ns (`make lp-clock-report`, L05) |
-| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base |
-| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base |
-| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`) |
-| Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base | identical | identical |
-| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` | 62.9% placed |
-| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | 0.601 against 0.644 and 0.643 |
-| Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | as base, `routing` passes |
-| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 172.0 mW (target at most 180.0 mW); 46,893 nJ over the 272,617 ns workload run |
-| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% | 0.154% (sign-off); bound 0.98% / 1.18% |
-| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles |
-| Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base | as base |
-| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed | 145,842 synthesized, 167,059 placed |
-| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) | 17,446 scan flops, passes (18,480 bits) |
-| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist | `equiv` passes; `rtl` with 3,049 of 57,589 on random runs; `make lp-equiv` passes |
-| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean |
+| Target | Specification | Base revision (R12) | `ncm_sinr` (F09) | `ncm_sinr_m1` (M03) | `ncm_sinr_lp` (L05) | `ncm_sinr_184` (G01, not signed off) |
+|---|---|---|---|---|---|---|
+| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns, TNS 0 | 184.32 MHz (5.425 ns): -0.556 ns, all of it macro read data; every logic path +0.308 ns or more |
+| AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | met, as base | 92.16 MHz, `clk` / 2; not judged apart |
+| Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns | +22.28 ns | not run |
+| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.329 / +0.185 / +0.093 ns | -0.796 / -0.517 / -0.363 ns, into the table macro |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | +0.009 / +0.061 / +0.059 ns (`make lp-clock-report`, L05) | not run (`clocks` passes) |
+| RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base | held in the SDC, not judged |
+| AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base | held in the SDC, not judged |
+| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`) | identical to base (`check_identity.py` on G01) |
+| Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base | identical | identical | identical |
+| Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` | 62.9% placed | not judged |
+| Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | 0.601 against 0.644 and 0.643 | not judged |
+| Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters, 2,244 cells, 23,936 um2 | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query | 68 clusters at sites chosen by query |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | as base, `routing` passes | not judged |
+| Power | slow corner, workload activity | 216.3 mW | 211.5 mW | 211.5 mW | 172.0 mW (target at most 180.0 mW); 46,893 nJ over the 272,617 ns workload run | not run |
+| Workload energy | slow corner, over the whole workload run; the speed grade at most 51,500 nJ | not recorded | 57,650 nJ (211.47 mW over 272,617 ns) | 57,651 nJ | 46,893 nJ | not run |
+| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.109% / 0.142% (VDD / VSS) at the workload; bound 1.03% / 1.04% | 0.128% (VSS, sign-off); bound 1.17% / 1.21% | 0.128%; bound 1.17% / 1.21% | 0.154% (sign-off); bound 0.98% / 1.18% | not run |
+| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles | 39,209 cycles (target at most 40,536) |
+| Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base | as base | as base |
+| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 140,592 cells synthesized, 158,323 placed | 144,304 synthesized (3,712 more, planned 8,000), 165,834 placed | 144,325 in its comparison netlist, 165,834 placed | 145,842 synthesized, 167,059 placed | 145,165 synthesized |
+| Scan | full scan, 16 chains, a clock gate on every lane and buffer | 17,053 scan flops, shift simulation passes (18,080 bits) | 17,422 scan flops, passes (18,448 bits); the 68 spare flip-flops are on no chain | passes (18,448 bits) | 17,446 scan flops, passes (18,480 bits) | not run |
+| RTL to netlist | equivalence | `equiv` passes; `rtl` passes with 2,936 of its 56,410 compare points resting on random runs; `make equiv` proves the final netlist equal with `scan_en` at 0 | `rtl` with 3,066 of 57,517 on random runs; `make final-equiv` passes | `equiv` against the final revision's netlist with the clamp, `rtl` with 3,068 of 57,517 on random runs; `make m1-equiv` proves the layout against the comparison netlist | `equiv` passes; `rtl` with 3,049 of 57,589 on random runs; `make lp-equiv` passes | not run |
+| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules, and over all 862 with the extra rule sets in a separate run on the same layout (density rules not run, see Open items); LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean | DRC 0 over the 590 main rules; LVS clean | not run |
 
 The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
 125 C) unless a corner is named. Placed cells count the macros and the spare
@@ -131,7 +158,7 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command: everything that CI runs, for the four revisions, ending with `N passed, N failed` |
+| `make check` | the test command: everything that CI runs, ending with `N passed, N failed` |
 | `make flow`, `make final-flow`, `make lp-flow` | synthesis to GDS of the base, the final and the low-power revision, in `build/` |
 | `make lp-unit-tests`, `make lockstep`, `make lockstep-faults` | the low-power revision's gate and hold unit tests with their mutants, and its RTL run beside the metal revision's on random stimulus, output by output and cycle by cycle, with the same test on planted differences (doc/verification.rst, Lockstep test) |
 | `make m1-flow` | the metal revision: a check that the start is release 1.1's final layout, the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after, and an XOR of the front-end layers at the end. It fails on a net of the change over the antenna ratios after spare diodes, negative slack at the changed register or a clock check that fails after the change only (doc/verification.rst, Metal change checks) |
@@ -139,10 +166,12 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make views`, `make final-views`, `make m1-views`, `make lp-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/` and `build/REVISION/views/`, each remade when its inputs' content changes |
 | `make release-record` | the SHA-256 of every revision's views in `runs/release_views.txt`; fails if any view is missing |
 | `make stamps-test` | the content stamps of the views, the release record and the metal change on a small copy of the tree: a touched input remakes nothing, a changed byte remakes the stages that read it, and planted faults are found |
-| `make identity` | checks that the four revisions' final DEFs have the same die, pins, macros and supply wires |
+| `make identity` | builds the revisions and checks that the final DEFs of all five have the same die, pins, macros and supply wires |
+| `make grade-sources`, `make grade-flow`, `make grade-unit-tests`, `make compare`, `make compare-faults` | the speed grade's sources and flow, its loop, peak and gate unit benches, and its comparison test beside the low-power revision with planted differences (doc/verification.rst) |
+| `make transition-report` | worst data and clock transitions of a revision's layout at the slow corner (run T01) |
 | `make power-breakdown POWER_DIR=... REVISION=...` | splits a sign-off power run by group and by unit (runs/p01_power_breakdown.rst); `make macro-accesses` counts the macros' accesses over the workload run and prices them with the Liberty, and `make power-faults` runs both on faulty copies |
 | `make power-estimate` | the low-power changes' power at placement, each revision's placed database with the activity of its sign-off power run, grouped by change (runs/e01_placement_estimates.rst); `make power-estimate-faults` runs it on faulty inputs |
-| `make signoff` | the four revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | the five revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars); not yet run with five |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
 what it uses, stops at once when the build folder's file system has less
@@ -199,7 +228,29 @@ about 10 GB.
   count gives the hold (run L01).
 * The low-power revision's `clk` flip-flop skew is 0.188 ns at the slow
   corner, 12 ps inside the clock report's 0.2 ns, after its macros were
-  asked for less clock lead (run L04).
+  asked for less clock lead (run L04). Its lead is built as skew: the tree
+  builder delays the flip-flops to put the macros ahead, and the read-data
+  registers behind their wrapper's gate come out later still, so the
+  gated and free branches part. The speed grade builds its lead by hanging
+  the macro gates higher in a balanced tree instead (design review S3).
+* The low-power revision's worst setup path (+0.178 ns) runs from
+  `axi_clk` to `clk`, from `u_axil.request_address[5]` through the register
+  decode into `u_seq.threshold[7]`, a single-cycle path at the shared edge.
+  The late `axi_clk` launch costs setup and gives hold credit, and the hold
+  repair put two delay cells (1.34 ns) on the address segment that is
+  shared with a short branch (design review S4). The speed grade removes it
+  at its cause: the core takes the request fields into `clk` registers when
+  it sees the toggle and decodes them from there.
+* The speed grade: the macro clock lead of `flow/macro_lead.tcl` misses
+  its window in runs G01 and G02 (0.009 to 1.105 ns, then -1.146 to 1.160
+  ns), which leaves the read paths and hold into the table macro failing;
+  the next attempt gives each macro gate a buffer of its own beside the
+  macro. Its sign-off, energy, IR, clock reports, scan, reset and
+  equivalence tests, placement estimates and views have not run, nor has
+  the five-revision `make signoff`. CI does not run its flow apart from
+  `make identity`, which builds it. The comparison test holds the occasion
+  count to a formula but not the response latencies (doc/verification.rst,
+  Comparison test).
 * Only the low-power revision's routed repair extracts with the slow
   corner's capacitance. The base, final and metal revisions keep the repair
   on nominal wires, which would otherwise move their released layouts; their
@@ -256,22 +307,16 @@ about 10 GB.
   left out (runs/m01_metal_revision.rst).
 * A release of over 10,000 cells leaves the kit's extra DRC rule set out
   of the sign-off, so the release runs the 590 main rules. All 862 rules ran
-  clean on the 1.0 layouts of the base and final revisions. On the 1.1
-  layouts of `ncm_sinr` and `ncm_sinr_m1` (which release 1.2 keeps) the
-  main rules of separate DRC runs found nothing, but the extra set has not
-  finished: after 4 h 47 min and 3 h 52 min in run D01, and after 1 h 34 min
-  and 29 min in run D02, where both were stopped to keep memory for the
-  release's sign-offs, and after 1 h 24 min for `ncm_sinr` beside the base
-  layout after the release, when the work had to land. No result is claimed
-  for them (`signoff/pending`, row `extra_drc_1_1`). In D01 the deck stood in rule Act.c, which took 506 s
-  on the base layout and 526 s on the final one when run alone; in D02 it
-  ran at full use of one core and was past its derivations into distance
-  checks after 46 minutes, but the stack samples do not name the rule.
-  Beside the base layout it kept the base's pace over the first 40 minutes
-  of CPU, within about a quarter. The cause of D01's slow runs was not found (runs/d01_extra_drc.rst,
-  runs/d02_extra_drc.rst). The low-power revision's layout has not run the
-  extra set either. The density rules were not run: the block has no metal
-  or active fill, which the chip adds (doc/integration.rst, Fill).
+  clean on the 1.0 layouts of the base and final revisions, and in run D03
+  on the released layouts of `ncm_sinr_m1` and `ncm_sinr_lp`. On
+  `ncm_sinr`'s layout the extra set has not finished: D01 and D02 stopped it
+  after up to 4 h 47 min, and in D03 the out-of-memory killer ended it after
+  2 h 40 min, beside the other two runs and two simulations; it was started
+  again alone and was still running when this work landed
+  (`signoff/pending`, row `extra_drc_1_1`; runs/d03_extra_drc.rst). The
+  cause of D01's slow runs was not found. The density rules were not run:
+  the block has no metal or active fill, which the chip adds
+  (doc/integration.rst, Fill).
 * Power takes its activity from a simulation without cell delays, so glitch
   power is left out. The block's IR claim of 1.25% per rail is a bound at
   a stated activity instead (doc/integration.rst, Power).
