@@ -773,11 +773,12 @@ identification.
        ends at once reads as before
    * - ``DONE``, ``irq_done``
      - set 508 + 3 x ``CAND_COUNT`` ``clk`` cycles later after ``BUSY`` is
-       set, and at most 2 ``clk`` cycles later after the ``START`` write's
-       handshake beyond that
+       set, plus the move of ``BUSY`` below
    * - ``BUSY``
-     - set at most 2 ``clk`` cycles later after the ``START`` write's
-       handshake
+     - set one ``clk`` cycle later after the ``START`` write's handshake,
+       since the request is decoded from the core's registers in the cycle
+       after it is taken (from the design; the comparison test checks the
+       order of events, not this latency)
    * - register access
      - answered within 6 ``clk`` cycles of the address handshake (4 in the
        other revisions); a table read within 8, as before

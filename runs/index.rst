@@ -396,7 +396,7 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - n/a
      - d03_extra_drc.rst
    * - T01
-     - 7e87476
+     - df92f65
      - worst transitions of the released layouts at the slow corner: data 1.744 to 1.986 ns, 3,763 to 3,970 pins over 0.6408 ns, clocks 0.164 to 0.185 ns; no flow run
      - n/a
      - n/a

@@ -184,11 +184,14 @@ detailed routing, the floorplan, scan, reset, equivalence and spare-cell
 checks, the low-power revision's clock report, the base layout's sign-off
 checks, `make identity` with the metal change itself, and the metal
 change's checks on faulty inputs. The low-power revision's sign-off checks
-beyond `lock,design,bench` do not run in CI. On a clean clone of b8bc3d4,
-with an empty home folder and a DRC run on the machine, it passed 41 steps
-and failed none in 29 minutes on 15 cores, as it did on 4949383 in 31
-minutes. Its flows rebuilt the four revisions with the checksums of release
-1.2.
+beyond `lock,design,bench` do not run in CI. For the speed grade CI runs
+its sources, its bench (`lock,design,bench`), its unit benches and the
+comparison test with its planted copies, and builds its layout in `make
+identity`; its clock report and sign-off checks do not run. On a clean
+clone of df92f65, with an empty home folder and a DRC run on the machine,
+CI passed 46 steps and failed none in 25 minutes on 15 cores, and its
+flows rebuilt the four released revisions with the checksums of release
+1.2 (SHA-1 of `6_final.def` 93b02745, 02d88450, 9d7981d5, bd787075).
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
