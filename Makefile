@@ -428,16 +428,35 @@ grade-unit-tests: grade-sources
 	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/unit/grade/run.sh $(GRADE_SOURCES)/unit $(GRADE_SOURCES)/rtl
 
 # Static IR drop of the final layout
+# The larger drop of the two activities is the block's bound on each rail,
+# and it must lie within the share of the rails that the integration notes
+# claim for the block.
 IR_CORNER = slow
 IR_SUPPLY = 1.08
+IR_SHARE_PCT = 1.25
 
-.PHONY: ir-report
+.PHONY: ir-report ir-bound ir-faults
 ir-report: $(RESULTS)/6_final.odb
 	@echo "ir-report: $(IR_CORNER) corner at $(IR_SUPPLY) V, log in $(LOGS)"
 	@$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/ir_report.tcl RUN_LOG_NAME_STEM=ir_report \
 		NCM_IR_CORNER=$(IR_CORNER) NCM_IR_SUPPLY=$(IR_SUPPLY) \
 		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
 	@cat $(REPORTS)/ir_report.rpt
+	python3 scripts/ir_share.py $(REPORTS)/ir_report.rpt --share $(IR_SHARE_PCT)
+
+# The bound's instance powers against the workload's, tile by tile, from the
+# revision's sign-off run
+IR_WORKLOAD ?= $(BUILD)/signoff/$(REVISION_NAME)/power/instances.tsv
+
+ir-bound:
+	@test -f $(REPORTS)/ir_instances.tsv || { echo "ir-bound: no $(REPORTS)/ir_instances.tsv, run make ir-report"; exit 1; }
+	@test -f $(IR_WORKLOAD) || { echo "ir-bound: no $(IR_WORKLOAD), the sign-off's power run"; exit 1; }
+	python3 scripts/ir_bound.py $(REPORTS)/ir_instances.tsv $(IR_WORKLOAD)
+
+# Both scripts on faulty copies of the report and on workloads made from the
+# bound's own instance powers
+ir-faults:
+	tests/ir/run.sh $(REPORTS)/ir_report.rpt $(REPORTS)/ir_instances.tsv $(REVISION_BUILD)/ir_faults $(IR_SHARE_PCT)
 
 # Floorplan identity of the four revisions
 FINAL_RESULTS = $(WORK)/results/ihp-sg13g2/ncm/$(FINAL_REVISION)
@@ -471,6 +490,9 @@ FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
 M1_CHECKS = frontend-xor spares-test scan-test reset-test equiv ir-report clock-report views
 LP_CHECKS = $(addprefix lp-,$(OWN_CHECKS)) lp-spares-test
 GRADE_CHECKS = $(addprefix grade-,$(OWN_CHECKS)) grade-spares-test
+# The tile comparison of each revision's IR bound needs its sign-off's power
+# run, so it follows the sign-off runs.
+IR_BOUNDS = ir-bound final-ir-bound m1-ir-bound lp-ir-bound grade-ir-bound
 SIGNOFF_THREADS = 4
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
@@ -482,7 +504,7 @@ clean-all: clean
 		$(BUILD)/stamps/final_sources.sha $(BUILD)/stamps/m1_sources.sha $(BUILD)/stamps/lp_sources.sha \
 		$(BUILD)/stamps/grade_sources.sha
 
-$(M1_CHECKS:%=m1-%): m1-%: m1-sources
+$(M1_CHECKS:%=m1-%) m1-ir-bound: m1-%: m1-sources
 	@$(MAKE) --no-print-directory REVISION=ncm_sinr_m1 $*
 
 signoff: clean-all
@@ -512,7 +534,8 @@ signoff: clean-all
 	  wait $$lp; lp=$$?; \
 	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log $(BUILD)/signoff/ncm_sinr_m1.log \
 	    $(BUILD)/signoff/$(LP_REVISION).log $(BUILD)/signoff/$(GRADE_REVISION).log; \
-	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ] && [ $$grade -eq 0 ]
+	  $(MAKE) BUILD=$(BUILD) -k $(IR_BOUNDS); bounds=$$?; \
+	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ] && [ $$grade -eq 0 ] && [ $$bounds -eq 0 ]
 
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast

@@ -82,6 +82,8 @@ layout_checks() {
   step scan-test make BUILD="$build" scan-test
   step reset-test make BUILD="$build" reset-test
   step equivalence make BUILD="$build" equiv
+  step ir-report make BUILD="$build" ir-report
+  step ir-faults make BUILD="$build" ir-faults
   step signoff-early signoff_open signoff/ncm.toml "$build/ci/early" --early "$build/def/3_place.def"
 
   # The base layout's sign-off checks run beside the later revisions' flows
@@ -92,10 +94,12 @@ layout_checks() {
   step final-flow make BUILD="$build" final-flow
   step final-floorplan-check make BUILD="$build" final-check-floorplan
   step final-spares make BUILD="$build" final-spares-test
+  step final-ir-report make BUILD="$build" final-ir-report
   step lp-flow make BUILD="$build" lp-flow
   step lp-floorplan-check make BUILD="$build" lp-check-floorplan
   step lp-spares make BUILD="$build" lp-spares-test
   step lp-clock-report make BUILD="$build" lp-clock-report
+  step lp-ir-report make BUILD="$build" lp-ir-report
   step identity make BUILD="$build" identity
   step m1-frontend-xor make BUILD="$build" m1-frontend-xor
   step m1-spares make BUILD="$build" m1-spares-test
