@@ -433,9 +433,12 @@ The candidate reports ``RSRP = D(RSRP_lin)`` (8 bits) and
 complement). ``RSRQ`` is -128 when ``RSRP_lin`` or ``RSSI_lin`` is 0. The
 register ``RSSI`` gives ``D(RSSI_lin)``.
 
-For a cell whose NRS are 10 dB or more above the noise, NRSRP lies within
-1.5 dB of the cell's true power per RE for any timing offset up to 4.7 us.
-The model checks that on its cases.
+For a lone cell whose NRS are 10 dB above white noise, NRSRP has a standard
+deviation of about 0.55 dB about the cell's true power per RE, and errs by
+more than 1.5 dB in about 0.8% of draws, since the eight pairs hold sixteen
+noise samples. These are the model's figures over 20,000 draws of random
+identity, phase, timing offset up to 4.7 us and cell level across the steps
+of ``D`` (``python3 model/test_model.py``, seed 11).
 
 Register map
 ------------

@@ -190,6 +190,39 @@ def test_nrs_power_noise_free():
         model.unpack_word(w)[0] ** 2 + model.unpack_word(w)[1] ** 2 for b in (1, 2) for w in buffers[b]) >> 3
 
 
+# NRSRP of a lone cell 10 dB over white noise: RMS error (dB) and share of draws more than 1.5 dB off, over
+# NRSRP_DRAWS draws, each held to a range that another seed also meets
+NRSRP_DRAWS = 20000
+NRSRP_SNR_DB = 10.0
+NRSRP_DEVIATION_DB = (0.50, 0.60)
+NRSRP_OUTLIERS = (0.005, 0.012)
+
+
+def nrsrp_errors(rng, draws, snr_db):
+    errors = []
+    for _ in range(draws):
+        identity = rng.randrange(model.IDENTITIES)
+        tags = (9, rng.randrange(10), rng.randrange(10))
+
+        # Spread the level over four octaves, so that every step of D is crossed
+        amplitude = 256.0 * 2 ** (4 * rng.random())
+        cell = gen_cases.Cell(identity, amplitude, tau_us=rng.uniform(-4.7, 4.7), phase=rng.uniform(0, 2 * math.pi))
+        buffers = nrs_draw(rng, [cell], amplitude / 10 ** (snr_db / 20), tags)
+        rsrp_lin = model.rsrp_linear(model.nrs_correlation(buffers, tags, identity))
+        errors.append(model.half_db(rsrp_lin) / 2.0 - 20 * math.log10(amplitude))
+    return errors
+
+
+def test_nrsrp_accuracy():
+    errors = nrsrp_errors(random.Random(11), NRSRP_DRAWS, NRSRP_SNR_DB)
+    deviation = math.sqrt(sum(e * e for e in errors) / len(errors))
+    outliers = sum(abs(e) > 1.5 for e in errors) / len(errors)
+    print("      %d draws: mean %+.2f dB, deviation %.3f dB, %.2f%% beyond 1.5 dB, error %+.2f to %+.2f dB" % (
+        len(errors), sum(errors) / len(errors), deviation, 100 * outliers, min(errors), max(errors)))
+    assert NRSRP_DEVIATION_DB[0] <= deviation <= NRSRP_DEVIATION_DB[1], "deviation %.3f dB" % deviation
+    assert NRSRP_OUTLIERS[0] <= outliers <= NRSRP_OUTLIERS[1], "%.2f%% beyond 1.5 dB" % (100 * outliers)
+
+
 def test_half_db():
     assert model.half_db(0) == 0
     assert model.half_db(1) == 0
