@@ -497,7 +497,9 @@ writes to them are ignored.
    * - 0x024
      - ``OCCASION_CYCLES``
      - R
-     - [19:0] ``clk`` cycles for which ``BUSY`` was 1 in the last occasion (0)
+     - [19:0] ``clk`` cycles for which ``BUSY`` was 1 in the last occasion (0).
+       For an occasion that ran, 37,770 + 26 x ``CAND_COUNT``, one more when
+       identity 503 is detected
    * - 0x028
      - ``INFO``
      - R
@@ -769,11 +771,11 @@ identification.
    * - Item
      - Speed grade, against ``ncm_sinr_lp``
    * - ``OCCASION_CYCLES``
-     - 508 + 3 x ``CAND_COUNT`` more, for an occasion that ran (each of the
-       126 search rounds takes 4 more cycles, the occasion's end 4 more and
-       each measured candidate 3 more): 38,278 instead of 37,770 with no
-       candidate and 39,206 instead of 38,602 with 32. An occasion that
-       ends at once reads as before
+     - 38,278 + 29 x ``CAND_COUNT`` for an occasion that ran, one more when
+       identity 503 is detected. That is 508 + 3 x ``CAND_COUNT`` more, because
+       each of the 126 search rounds takes 4 more cycles, the occasion's end
+       4 more and each measured candidate 3 more. An occasion that ends at
+       once reads as before
    * - ``DONE``, ``irq_done``
      - set 508 + 3 x ``CAND_COUNT`` ``clk`` cycles later after ``BUSY`` is
        set, plus the move of ``BUSY`` below
@@ -786,6 +788,5 @@ identification.
      - answered within 6 ``clk`` cycles of the address handshake (4 in the
        other revisions); a table read within 8, as before
 
-The count depends only on ``CAND_COUNT``, so an occasion takes at most
-39,206 cycles, 212.7 us at 5.425 ns, against 38,602 cycles and 251.3 us for
-``ncm_sinr_lp`` at 6.51 ns.
+An occasion therefore takes at most 39,207 cycles, 212.7 us at 5.425 ns,
+against 38,603 cycles and 251.3 us for ``ncm_sinr_lp`` at 6.51 ns.
