@@ -175,21 +175,26 @@ subframe.
    ``SUBFRAME_TAGS`` field *b*, the ``ARM`` bit *b* is set, it started
    while no occasion was running, and it started after the core left
    reset. The first RE after a reset only sets the reference tag, so that
-   subframe is never written. If two fields hold the same tag, the lowest
-   buffer takes the subframe.
+   subframe is never written. It starts a subframe under rules 1 to 3, so
+   one off subcarrier 0 counts as an error. If two fields hold the same
+   tag, the lowest armed buffer takes the subframe. ``ARM`` and
+   ``SUBFRAME_TAGS`` are sampled at a subframe's first RE. A later write
+   does not stop its capture.
 5. The first write of a subframe clears the buffer's ``COMPLETE`` flag. The
    RE at symbol *s* and subcarrier *k* is written at word ``12*s + k``. When
    the 168th RE has been written, ``COMPLETE`` *b* is set and ``ARM`` *b*
    is cleared, so that the buffer keeps that subframe until you arm it
    again.
 6. While an occasion runs (``BUSY`` = 1), REs are accepted and followed but
-   nothing is written. A subframe that was being written when ``START`` was
-   taken stays incomplete, and a subframe that is in progress when the
-   occasion ends is not written, because it did not start while no occasion
-   was running.
+   nothing is written. A subframe in progress when ``BUSY`` is set is not
+   written further. A ``START`` that ends at once leaves capture as it was.
+   A subframe that is in progress when the occasion ends is not written,
+   because it did not start while no occasion was running.
 
 A buffer therefore holds either one whole subframe, in order, or is marked
-incomplete. Each buffer word holds ``{re_q, re_i}``.
+incomplete. Each buffer word holds ``{re_q, re_i}``. An RE's effect on
+``RE_ERRORS``, ``COMPLETE`` and ``ARM`` shows within 4 ``clk`` cycles of the
+edge that transfers it.
 
 Occasion
 --------
