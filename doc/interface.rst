@@ -201,7 +201,8 @@ Occasion
 
 Writing 1 to ``COMMAND.START`` while ``BUSY`` is 0 starts an occasion, which
 clears ``DONE`` and ``ERROR``. If a buffer's ``COMPLETE`` flag is 0, the
-occasion ends at once: ``ERROR`` and ``DONE`` are set and ``CAND_COUNT`` is 0.
+occasion ends at once: ``ERROR`` and ``DONE`` are set, and ``CAND_COUNT``,
+``RSSI`` and ``OCCASION_CYCLES`` are set to 0.
 Otherwise ``BUSY`` is set, and the block:
 
 1. tests every identity from 0 to 503 on buffer 0 (the NSSS subframe),
@@ -494,7 +495,7 @@ writes to them are ignored.
      - ``RE_ERRORS``
      - R, W
      - [15:0] REs dropped by capture rule 3, saturating at 65535 (0). Any
-       write clears it
+       write clears it, whatever ``WSTRB``
    * - 0x020
      - ``RSSI``
      - R
@@ -532,7 +533,8 @@ writes to them are ignored.
 
 Writes to ``THRESHOLD``, ``SUBFRAME_TAGS`` and ``ARM`` while ``BUSY`` is 1
 are ignored. Writes to read-only registers are ignored with an OKAY
-response.
+response. While ``BUSY`` is 1, ``CAND_COUNT`` reads 0, ``RSSI`` reads 0 until
+it is measured, and ``OCCASION_CYCLES`` counts up.
 
 ``irq_done`` is ``DONE`` and ``IRQ_ENABLE``, registered on ``axi_clk``.
 
