@@ -547,12 +547,16 @@ The slave handles one transfer at a time. Its ready outputs are registered:
   after it has seen ``s_axi_awvalid`` and ``s_axi_wvalid`` both high. A write
   address is therefore never taken without its data.
 * It raises ``s_axi_arready`` for one cycle after it has seen
-  ``s_axi_arvalid``, when no write is waiting.
+  ``s_axi_arvalid``, when no write has both ``s_axi_awvalid`` and
+  ``s_axi_wvalid`` high.
 * When a write and a read are both presented on the same edge, the write is
   taken first.
 * The response (``BVALID`` or ``RVALID``) follows some cycles later and is
   held until the master takes it. The next address is taken only after
   that.
+
+The response follows within 4 ``clk`` cycles of the address handshake (6 in
+the speed grade), a table read within 8.
 
 Responses:
 
@@ -599,6 +603,9 @@ Requests that meet
      - Ignored, OKAY.
    * - Write of 1 to ``DONE`` on the cycle the block sets it
      - The set wins, and ``DONE`` stays 1.
+   * - ``ARM`` written on the cycle buffer *b* completes
+     - ``ARM`` *b* reads 0 and the buffer keeps its subframe. The other bits
+       take the written value.
    * - RE transferred while ``BUSY`` is 1
      - Accepted and followed, not written (capture rule 6).
    * - RE error on the cycle ``RE_ERRORS`` is written
