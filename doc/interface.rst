@@ -175,28 +175,34 @@ subframe.
    ``SUBFRAME_TAGS`` field *b*, the ``ARM`` bit *b* is set, it started
    while no occasion was running, and it started after the core left
    reset. The first RE after a reset only sets the reference tag, so that
-   subframe is never written. If two fields hold the same tag, the lowest
-   buffer takes the subframe.
+   subframe is never written. It starts a subframe under rules 1 to 3, so
+   one off subcarrier 0 counts as an error. If two fields hold the same
+   tag, the lowest armed buffer takes the subframe. ``ARM`` and
+   ``SUBFRAME_TAGS`` are sampled at a subframe's first RE. A later write
+   does not stop its capture.
 5. The first write of a subframe clears the buffer's ``COMPLETE`` flag. The
    RE at symbol *s* and subcarrier *k* is written at word ``12*s + k``. When
    the 168th RE has been written, ``COMPLETE`` *b* is set and ``ARM`` *b*
    is cleared, so that the buffer keeps that subframe until you arm it
    again.
 6. While an occasion runs (``BUSY`` = 1), REs are accepted and followed but
-   nothing is written. A subframe that was being written when ``START`` was
-   taken stays incomplete, and a subframe that is in progress when the
-   occasion ends is not written, because it did not start while no occasion
-   was running.
+   nothing is written. A subframe in progress when ``BUSY`` is set is not
+   written further. A ``START`` that ends at once leaves capture as it was.
+   A subframe that is in progress when the occasion ends is not written,
+   because it did not start while no occasion was running.
 
 A buffer therefore holds either one whole subframe, in order, or is marked
-incomplete. Each buffer word holds ``{re_q, re_i}``.
+incomplete. Each buffer word holds ``{re_q, re_i}``. An RE's effect on
+``RE_ERRORS``, ``COMPLETE`` and ``ARM`` shows within 4 ``clk`` cycles of the
+edge that transfers it.
 
 Occasion
 --------
 
 Writing 1 to ``COMMAND.START`` while ``BUSY`` is 0 starts an occasion, which
 clears ``DONE`` and ``ERROR``. If a buffer's ``COMPLETE`` flag is 0, the
-occasion ends at once: ``ERROR`` and ``DONE`` are set and ``CAND_COUNT`` is 0.
+occasion ends at once: ``ERROR`` and ``DONE`` are set, and ``CAND_COUNT``,
+``RSSI`` and ``OCCASION_CYCLES`` are set to 0.
 Otherwise ``BUSY`` is set, and the block:
 
 1. tests every identity from 0 to 503 on buffer 0 (the NSSS subframe),
@@ -433,9 +439,12 @@ The candidate reports ``RSRP = D(RSRP_lin)`` (8 bits) and
 complement). ``RSRQ`` is -128 when ``RSRP_lin`` or ``RSSI_lin`` is 0. The
 register ``RSSI`` gives ``D(RSSI_lin)``.
 
-For a cell whose NRS are 10 dB or more above the noise, NRSRP lies within
-1.5 dB of the cell's true power per RE for any timing offset up to 4.7 us.
-The model checks that on its cases.
+For a lone cell whose NRS are 10 dB above white noise, NRSRP has a standard
+deviation of about 0.55 dB about the cell's true power per RE, and errs by
+more than 1.5 dB in about 0.8% of draws, since the eight pairs hold sixteen
+noise samples. These are the model's figures over 20,000 draws of random
+identity, phase, timing offset up to 4.7 us and cell level across the steps
+of ``D`` (``python3 model/test_model.py``, seed 11).
 
 Register map
 ------------
@@ -486,7 +495,7 @@ writes to them are ignored.
      - ``RE_ERRORS``
      - R, W
      - [15:0] REs dropped by capture rule 3, saturating at 65535 (0). Any
-       write clears it
+       write clears it, whatever ``WSTRB``
    * - 0x020
      - ``RSSI``
      - R
@@ -494,7 +503,9 @@ writes to them are ignored.
    * - 0x024
      - ``OCCASION_CYCLES``
      - R
-     - [19:0] ``clk`` cycles for which ``BUSY`` was 1 in the last occasion (0)
+     - [19:0] ``clk`` cycles for which ``BUSY`` was 1 in the last occasion (0).
+       For an occasion that ran, 37,770 + 26 x ``CAND_COUNT``, one more when
+       identity 503 is detected
    * - 0x028
      - ``INFO``
      - R
@@ -522,7 +533,8 @@ writes to them are ignored.
 
 Writes to ``THRESHOLD``, ``SUBFRAME_TAGS`` and ``ARM`` while ``BUSY`` is 1
 are ignored. Writes to read-only registers are ignored with an OKAY
-response.
+response. While ``BUSY`` is 1, ``CAND_COUNT`` reads 0, ``RSSI`` reads 0 until
+it is measured, and ``OCCASION_CYCLES`` counts up.
 
 ``irq_done`` is ``DONE`` and ``IRQ_ENABLE``, registered on ``axi_clk``.
 
@@ -535,12 +547,16 @@ The slave handles one transfer at a time. Its ready outputs are registered:
   after it has seen ``s_axi_awvalid`` and ``s_axi_wvalid`` both high. A write
   address is therefore never taken without its data.
 * It raises ``s_axi_arready`` for one cycle after it has seen
-  ``s_axi_arvalid``, when no write is waiting.
+  ``s_axi_arvalid``, when no write has both ``s_axi_awvalid`` and
+  ``s_axi_wvalid`` high.
 * When a write and a read are both presented on the same edge, the write is
   taken first.
 * The response (``BVALID`` or ``RVALID``) follows some cycles later and is
   held until the master takes it. The next address is taken only after
   that.
+
+The response follows within 4 ``clk`` cycles of the address handshake (6 in
+the speed grade), a table read within 8.
 
 Responses:
 
@@ -587,6 +603,9 @@ Requests that meet
      - Ignored, OKAY.
    * - Write of 1 to ``DONE`` on the cycle the block sets it
      - The set wins, and ``DONE`` stays 1.
+   * - ``ARM`` written on the cycle buffer *b* completes
+     - ``ARM`` *b* reads 0 and the buffer keeps its subframe. The other bits
+       take the written value.
    * - RE transferred while ``BUSY`` is 1
      - Accepted and followed, not written (capture rule 6).
    * - RE error on the cycle ``RE_ERRORS`` is written
@@ -766,11 +785,11 @@ identification.
    * - Item
      - Speed grade, against ``ncm_sinr_lp``
    * - ``OCCASION_CYCLES``
-     - 508 + 3 x ``CAND_COUNT`` more, for an occasion that ran (each of the
-       126 search rounds takes 4 more cycles, the occasion's end 4 more and
-       each measured candidate 3 more): 38,278 instead of 37,770 with no
-       candidate and 39,206 instead of 38,602 with 32. An occasion that
-       ends at once reads as before
+     - 38,278 + 29 x ``CAND_COUNT`` for an occasion that ran, one more when
+       identity 503 is detected. That is 508 + 3 x ``CAND_COUNT`` more, because
+       each of the 126 search rounds takes 4 more cycles, the occasion's end
+       4 more and each measured candidate 3 more. An occasion that ends at
+       once reads as before
    * - ``DONE``, ``irq_done``
      - set 508 + 3 x ``CAND_COUNT`` ``clk`` cycles later after ``BUSY`` is
        set, plus the move of ``BUSY`` below
@@ -783,6 +802,5 @@ identification.
      - answered within 6 ``clk`` cycles of the address handshake (4 in the
        other revisions); a table read within 8, as before
 
-The count depends only on ``CAND_COUNT``, so an occasion takes at most
-39,206 cycles, 212.7 us at 5.425 ns, against 38,602 cycles and 251.3 us for
-``ncm_sinr_lp`` at 6.51 ns.
+An occasion therefore takes at most 39,207 cycles, 212.7 us at 5.425 ns,
+against 38,603 cycles and 251.3 us for ``ncm_sinr_lp`` at 6.51 ns.
