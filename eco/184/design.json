@@ -5,6 +5,7 @@
     "build/ncm_sinr_184/rtl/ncm_averager_clamp.sv",
     "build/ncm_sinr_184/rtl/ncm_averager_energy.sv",
     "build/ncm_sinr_184/rtl/ncm_averager_term.sv",
+    "build/ncm_sinr_184/rtl/ncm_averager_tree.sv",
     "build/ncm_sinr_184/rtl/ncm_axil.sv",
     "build/ncm_sinr_184/rtl/ncm_bcast.sv",
     "build/ncm_sinr_184/rtl/ncm_butterfly.sv",
