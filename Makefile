@@ -442,7 +442,8 @@ ir-report: $(RESULTS)/6_final.odb
 		NCM_IR_CORNER=$(IR_CORNER) NCM_IR_SUPPLY=$(IR_SUPPLY) \
 		> /dev/null || (tail -20 $(LOGS)/ir_report.log; exit 1)
 	@cat $(REPORTS)/ir_report.rpt
-	python3 scripts/ir_share.py $(REPORTS)/ir_report.rpt --share $(IR_SHARE_PCT)
+	python3 scripts/ir_share.py $(REPORTS)/ir_report.rpt --share $(IR_SHARE_PCT) \
+		--pending signoff/pending --key $(REVISION_NAME)_ir_share
 
 # The bound's instance powers against the workload's, tile by tile, from the
 # revision's sign-off run

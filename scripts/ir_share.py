@@ -57,7 +57,18 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the IR report's larger drop of each rail to the block's share")
     parser.add_argument("report", help="ir_report.rpt of make ir-report")
     parser.add_argument("--share", type=float, required=True, help="the block's share of each rail, in percent")
+    parser.add_argument("--pending", help="the project's list of open items, a row each: KEY REASON")
+    parser.add_argument("--key", help="the row that lists this revision's bound as a known miss")
     arguments = parser.parse_args()
+
+    # A listed miss is still judged, and a row with nothing under it fails
+    listed = None
+    if arguments.pending and arguments.key:
+        try:
+            rows = [line.split(None, 1) for line in open(arguments.pending) if line.strip()]
+        except OSError as error:
+            fail(f"{arguments.pending} can't be read ({error.strerror})")
+        listed = next((row[1].strip() for row in rows if row[0] == arguments.key), None)
 
     # Read both activities
     drops = read_report(arguments.report)
@@ -71,8 +82,14 @@ def main():
         print(f"ir_share: {net} bound {bound:.2f}% against a share of {arguments.share:.2f}%")
         if bound > arguments.share:
             over.append(f"{net} {bound:.2f}%")
+    if over and listed:
+        print(f"ir_share: OPEN, over the share of {arguments.share:.2f}%: {', '.join(over)}, "
+              f"listed in {arguments.pending} as {arguments.key}")
+        return
     if over:
         fail(f"over the share of {arguments.share:.2f}%: {', '.join(over)}")
+    if listed:
+        fail(f"both rails are within {arguments.share:.2f}%, but {arguments.pending} still lists {arguments.key}")
     print(f"ir_share: PASS, both rails within {arguments.share:.2f}%")
 
 

@@ -42,6 +42,12 @@ sed '0,/^Percentage drop/s/^Percentage drop.*/Percentage drop  : n\/a %/' "$repo
 expect share-garbled fail "unparsed line" python3 scripts/ir_share.py "$work/garbled.rpt" --share "$share"
 expect share-no-report fail "can't be read" python3 scripts/ir_share.py "$work/none.rpt" --share "$share"
 
+# A listed miss is open, and a listed row with nothing under it fails
+printf 'other_row  another reason\nfault_ir_share  a planted row\n' > "$work/pending"
+expect share-listed-miss pass "" python3 scripts/ir_share.py "$report" --share 0.01 --pending "$work/pending" --key fault_ir_share
+grep -q "^ir_share: OPEN" "$work/share-listed-miss.log" || { echo "ir-faults: share-listed-miss printed no OPEN line"; failures=$((failures + 1)); }
+expect share-listed-nothing fail "still lists fault_ir_share" python3 scripts/ir_share.py "$report" --share "$share" --pending "$work/pending" --key fault_ir_share
+
 # Tile bound: workloads made from the uniform activity's own powers, a tenth
 # of them (ample headroom) and all of them (none)
 awk -F '\t' 'NR == 1 { print "instance\ttotal_w"; next } { printf "%s\t%.6g\n", $1, $5 / 10 }' "$instances" > "$work/workload_tenth.tsv"
