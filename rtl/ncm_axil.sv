@@ -45,9 +45,13 @@ module ncm_axil (
   } state_t;
 
   state_t state;
+  logic   write_taken;
+  logic   read_taken;
   logic   response_taken;
   logic   response_here;
 
+  assign write_taken    = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken     = s_axi_arready && s_axi_arvalid;
   assign response_taken = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
   assign response_here  = response_toggle == request_toggle;
 
@@ -81,7 +85,9 @@ module ncm_axil (
           end
         end
 
-        // take the address and pass the request to the core
+        // Take the address, and pass the request to the core only after a
+        // handshake. A master that enters reset drops its valids even after
+        // the readies rose.
         ACCEPT: begin
           s_axi_awready  <= 1'b0;
           s_axi_wready   <= 1'b0;
@@ -94,7 +100,9 @@ module ncm_axil (
           end else begin
             request_address <= s_axi_araddr[11:2];
           end
-          if (core_reset_n) begin
+          if (!write_taken && !read_taken) begin
+            state <= IDLE;
+          end else if (core_reset_n) begin
             request_toggle <= ~request_toggle;
             state          <= WAIT;
           end else begin
