@@ -41,6 +41,7 @@ module ncm #(
   // Resets
   logic core_reset_n;
   logic axi_reset_n;
+  logic core_reset_early_n;
 
   // Register crossing
   logic        request_toggle;
@@ -104,23 +105,32 @@ module ncm #(
   // Scan chains are stitched into the netlist after synthesis
   assign scan_out = '0;
 
-  ncm_reset_sync u_reset_core (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .test_mode  (test_mode),
-    .reset_n_out(core_reset_n)
+  // The core enters reset three clk edges after its early reset falls, so
+  // that the AXI slave, whose readies are registered on axi_clk, and the RE
+  // link take no transfer from that edge on. It leaves reset one edge after
+  // the early reset rises.
+  ncm_reset_sync #(
+    .HOLD_STAGES(2)
+  ) u_reset_core (
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .test_mode    (test_mode),
+    .reset_n_out  (core_reset_n),
+    .reset_n_early(core_reset_early_n)
   );
 
   ncm_reset_sync u_reset_axi (
-    .clk        (axi_clk),
-    .reset_n_in (axi_rst_n),
-    .test_mode  (test_mode),
-    .reset_n_out(axi_reset_n)
+    .clk          (axi_clk),
+    .reset_n_in   (axi_rst_n),
+    .test_mode    (test_mode),
+    .reset_n_out  (axi_reset_n),
+    .reset_n_early()
   );
 
   ncm_capture u_capture (
     .clk          (clk),
     .rst_n        (core_reset_n),
+    .ready_reset_n(core_reset_early_n),
     .scan_en      (scan_en),
     .re_valid     (re_valid),
     .re_ready     (re_ready),
@@ -256,36 +266,37 @@ module ncm #(
   );
 
   ncm_axil u_axil (
-    .axi_clk        (axi_clk),
-    .axi_reset_n    (axi_reset_n),
-    .core_reset_n   (core_reset_n),
-    .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (s_axi_awready),
-    .s_axi_awaddr   (s_axi_awaddr),
-    .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (s_axi_wready),
-    .s_axi_wdata    (s_axi_wdata),
-    .s_axi_wstrb    (s_axi_wstrb),
-    .s_axi_bvalid   (s_axi_bvalid),
-    .s_axi_bready   (s_axi_bready),
-    .s_axi_bresp    (s_axi_bresp),
-    .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (s_axi_arready),
-    .s_axi_araddr   (s_axi_araddr),
-    .s_axi_rvalid   (s_axi_rvalid),
-    .s_axi_rready   (s_axi_rready),
-    .s_axi_rdata    (s_axi_rdata),
-    .s_axi_rresp    (s_axi_rresp),
-    .irq_done       (irq_done),
-    .request_toggle (request_toggle),
-    .request_write  (request_write),
-    .request_address(request_address),
-    .request_data   (request_data),
-    .request_strobe (request_strobe),
-    .response_toggle(response_toggle),
-    .response_error (response_error),
-    .response_data  (response_data),
-    .irq_level      (irq_level)
+    .axi_clk           (axi_clk),
+    .axi_reset_n       (axi_reset_n),
+    .core_reset_n      (core_reset_n),
+    .core_reset_early_n(core_reset_early_n),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp),
+    .irq_done          (irq_done),
+    .request_toggle    (request_toggle),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_data      (request_data),
+    .request_strobe    (request_strobe),
+    .response_toggle   (response_toggle),
+    .response_error    (response_error),
+    .response_data     (response_data),
+    .irq_level         (irq_level)
   );
 
 endmodule

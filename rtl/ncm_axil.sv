@@ -3,6 +3,7 @@ module ncm_axil (
   input  logic        axi_clk,
   input  logic        axi_reset_n,
   input  logic        core_reset_n,
+  input  logic        core_reset_early_n,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -45,6 +46,7 @@ module ncm_axil (
   } state_t;
 
   state_t state;
+  logic   failed;
   logic   write_taken;
   logic   read_taken;
   logic   response_taken;
@@ -59,6 +61,7 @@ module ncm_axil (
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       state           <= IDLE;
+      failed          <= 1'b0;
       s_axi_awready   <= 1'b0;
       s_axi_wready    <= 1'b0;
       s_axi_arready   <= 1'b0;
@@ -75,11 +78,11 @@ module ncm_axil (
     end else begin
       case (state)
         IDLE: begin
-          if (core_reset_n && s_axi_awvalid && s_axi_wvalid) begin
+          if (core_reset_early_n && s_axi_awvalid && s_axi_wvalid) begin
             s_axi_awready <= 1'b1;
             s_axi_wready  <= 1'b1;
             state         <= ACCEPT;
-          end else if (core_reset_n && s_axi_arvalid) begin
+          end else if (core_reset_early_n && s_axi_arvalid) begin
             s_axi_arready <= 1'b1;
             state         <= ACCEPT;
           end
@@ -102,28 +105,29 @@ module ncm_axil (
           end
           if (!write_taken && !read_taken) begin
             state <= IDLE;
-          end else if (core_reset_n) begin
+          end else if (core_reset_early_n) begin
             request_toggle <= ~request_toggle;
             state          <= WAIT;
           end else begin
-            s_axi_bvalid <= s_axi_awready;
-            s_axi_bresp  <= RESP_SLVERR;
-            s_axi_rvalid <= s_axi_arready;
-            s_axi_rresp  <= RESP_SLVERR;
-            s_axi_rdata  <= '0;
-            state        <= RESPOND;
+            failed <= 1'b1;
+            state  <= WAIT;
           end
         end
 
-        // The core reset check comes first: the core clears its response
+        // A transfer that meets the early core reset is answered SLVERR once
+        // the core is out of reset, so that no response is taken while it is
+        // in reset. The reset check comes first: the core clears its response
         // toggle in reset, which can make it equal the request toggle.
         WAIT: begin
-          if (!core_reset_n) begin
+          if (!core_reset_early_n) begin
+            failed <= 1'b1;
+          end else if (failed) begin
             s_axi_bvalid <= request_write;
             s_axi_bresp  <= RESP_SLVERR;
             s_axi_rvalid <= ~request_write;
             s_axi_rresp  <= RESP_SLVERR;
             s_axi_rdata  <= '0;
+            failed       <= 1'b0;
             state        <= RESPOND;
           end else if (response_here) begin
             s_axi_bvalid <= request_write;

@@ -2,6 +2,7 @@
 module ncm_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        ready_reset_n,
   input  logic        scan_en,
   input  logic        re_valid,
   output logic        re_ready,
@@ -65,13 +66,21 @@ module ncm_capture (
   // edge, since an RE offered in the cycle before re_ready rises is not taken.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      re_ready <= 1'b0;
       port_ready <= 1'b0;
       port_valid <= 1'b0;
     end else begin
-      re_ready <= 1'b1;
       port_ready <= re_ready;
       port_valid <= re_valid;
+    end
+  end
+
+  // Close the link on the early reset, which falls three edges before the
+  // core enters reset, so that no RE is taken on the edge where it does.
+  always_ff @(posedge clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      re_ready <= 1'b0;
+    end else begin
+      re_ready <= 1'b1;
     end
   end
 

@@ -50,6 +50,7 @@ module tb_capture;
   ncm_capture dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .ready_reset_n(rst_n),
     .scan_en      (1'b0),
     .re_valid     (re_valid),
     .re_ready     (re_ready),

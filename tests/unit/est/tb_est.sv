@@ -68,6 +68,7 @@ module tb_est;
   ncm_capture u_capture (
     .clk          (clk),
     .rst_n        (rst_n),
+    .ready_reset_n(rst_n),
     .scan_en      (1'b0),
     .re_valid     (re_valid),
     .re_ready     (re_ready),

@@ -37,6 +37,7 @@ module capture_power_tb;
   ncm_capture dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .ready_reset_n(rst_n),
     .scan_en      (scan_en),
     .re_valid     (re_valid),
     .re_ready     (re_ready),

@@ -49,6 +49,7 @@ module seq_tb
   logic rst_n     = 1'b0;
   logic axi_rst_n = 1'b0;
   logic core_reset_n;
+  logic core_reset_early_n;
   logic axi_reset_n;
 
   logic        awvalid = 1'b0;
@@ -115,24 +116,29 @@ module seq_tb
   logic [7:0] rsrp_code;
   logic [7:0] rsrq_code;
 
-  ncm_reset_sync u_reset_core (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .test_mode  (1'b0),
-    .reset_n_out(core_reset_n)
+  ncm_reset_sync #(
+    .HOLD_STAGES(2)
+  ) u_reset_core (
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .test_mode    (1'b0),
+    .reset_n_out  (core_reset_n),
+    .reset_n_early(core_reset_early_n)
   );
 
   ncm_reset_sync u_reset_axi (
-    .clk        (axi_clk),
-    .reset_n_in (axi_rst_n),
-    .test_mode  (1'b0),
-    .reset_n_out(axi_reset_n)
+    .clk          (axi_clk),
+    .reset_n_in   (axi_rst_n),
+    .test_mode    (1'b0),
+    .reset_n_out  (axi_reset_n),
+    .reset_n_early()
   );
 
   ncm_axil u_axil (
     .axi_clk        (axi_clk),
     .axi_reset_n    (axi_reset_n),
     .core_reset_n   (core_reset_n),
+    .core_reset_early_n(core_reset_early_n),
     .s_axi_awvalid  (awvalid),
     .s_axi_awready  (awready),
     .s_axi_awaddr   (awaddr),
@@ -651,7 +657,8 @@ module seq_tb
     run_occasion(16'd60000, 4'd3, 4'd5);
     run_occasion(16'hFFFF, 4'd6, 4'd8);
 
-    // core reset: transfer taken while the core enters reset
+    // core reset: a transfer taken as the core enters reset is answered
+    // SLVERR once the core has left it
     $display("reset: core");
     write_expect(THRESHOLD, 32'd55, 4'b0011, OKAY);
     @(negedge axi_clk);
@@ -661,16 +668,16 @@ module seq_tb
     do @(negedge axi_clk); while (!arready);
     @(negedge axi_clk);
     arvalid = 1'b0;
-    while (!rvalid) @(negedge axi_clk);
-    check(rresp == SLVERR && rdata == 32'd0, "transfer taken as the core enters reset");
     @(negedge axi_clk);
     check(!irq_done, "irq_done in core reset");
     arvalid = 1'b1;
     repeat (6) begin
       @(negedge axi_clk);
-      check(!arready, "arready in core reset");
+      check(!arready && !rvalid, "arready or rvalid in core reset");
     end
     rst_n = 1'b1;
+    while (!rvalid) @(negedge axi_clk);
+    check(rresp == SLVERR && rdata == 32'd0, "transfer taken as the core enters reset");
     do @(negedge axi_clk); while (!arready);
     @(negedge axi_clk);
     arvalid = 1'b0;
