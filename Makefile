@@ -297,7 +297,7 @@ picture: $(DEFS)/3_place.def
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/def $(BUILD)/stamps $(BUILD)/outline.mk $(BUILD)/outline.txt \
-		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv $(BUILD)/views $(BUILD)/lockstep
+		$(BUILD)/scan $(BUILD)/reset $(BUILD)/equiv $(BUILD)/views $(BUILD)/lockstep $(BUILD)/axi_reset
 
 # Programs that the targets run
 PROGRAMS = $(TOOL_PROGRAMS) signoff verilator klayout python3 patch
@@ -348,6 +348,28 @@ reset-test: $(RESET_NETLIST)
 equiv: $(FINAL_NETLIST) $(NETLIST)
 	@$(EQUIVALENCE) $(EQUIV_DIR) $(FINAL_NETLIST) $(NETLIST) $(EQUIV_STAGES) $(SOURCES)
 
+# AXI port and RE link around resets, on the revision's RTL
+# axi-handshake-test resets the AXI side between the slave's ready and the
+# handshake, and no register may change. core-reset-sweep resets the core at
+# every clk offset from an address handshake, in both axi_clk phases, while
+# reads or writes and REs stream, and no port may take a transfer while the
+# core is in reset.
+AXI_RESET_DIR = $(REVISION_BUILD)/axi_reset
+AXI_RESET_TESTS = axi-handshake-test core-reset-sweep
+
+.PHONY: $(AXI_RESET_TESTS)
+$(AXI_RESET_TESTS): $(SOURCES)
+	@mkdir -p $(AXI_RESET_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(GATE_MODELS) $(abspath $(SOURCES)) \
+		$(CURDIR)/tests/axi_reset/ncm_axi_reset_tb.sv > $(AXI_RESET_DIR)/$@.f
+	@echo "$@: $(words $(SOURCES)) sources of revision $(REVISION)"
+	$(call simulate,$(AXI_RESET_DIR)/$@.f,ncm_axi_reset_tb) +test=$(if $(filter axi-handshake-test,$@),handshake,sweep)
+
+# Both tests on copies of the RTL with planted faults, each of which must fail
+.PHONY: axi-reset-faults
+axi-reset-faults:
+	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/axi_reset/run.sh $(AXI_RESET_DIR)/faults $(dir $(firstword $(SOURCES)))
+
 # Unit checks for the mutants that the top-level bench cannot see
 # Each bench runs on the revision's RTL and on a copy with its mutant.
 MUTANT_DIR = $(REVISION_BUILD)/mutants
@@ -357,9 +379,10 @@ MUTANT_RTL = $(dir $(firstword $(SOURCES)))
 mutant-tests:
 	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/unit/mutants/run.sh $(MUTANT_DIR) $(MUTANT_RTL)
 
-# One unit bench: UNIT_FILES names its file list, UNIT_TOP its top
+# One unit bench: UNIT_FILES names its file list, UNIT_TOP its top and
+# UNIT_ARGS its plusargs
 unit-sim:
-	$(call simulate,$(UNIT_FILES),$(UNIT_TOP))
+	$(call simulate,$(UNIT_FILES),$(UNIT_TOP)) $(UNIT_ARGS)
 
 # Lockstep test of two RTL versions
 # The design's RTL runs beside the reference's, whose modules are renamed, on

@@ -51,12 +51,16 @@ step lp-sources make BUILD="$build" lp-sources
 step grade-sources make BUILD="$build" grade-sources
 
 # Function: testbench, coverage and mutants on the RTL, unit checks for the
-# mutants that the testbench cannot see, each later revision's bench, the
-# clamp and low-power unit tests, and the lockstep test
+# mutants that the testbench cannot see, the AXI and RE link reset tests on
+# the base and the speed grade, each later revision's bench, the clamp and
+# low-power unit tests, and the lockstep test
 function_checks() {
   step signoff-function signoff_open signoff/ncm.toml "$build/ci/function" --only lock,design,bench,coverage,mutants
   step bench-lanes5 scripts/bench_lanes.sh 5 "$build/ci/lanes5"
   step mutant-tests make BUILD="$build" mutant-tests
+  step axi-handshake-test make BUILD="$build" axi-handshake-test
+  step core-reset-sweep make BUILD="$build" core-reset-sweep
+  step axi-reset-faults make BUILD="$build" axi-reset-faults
   step mutant-proofs make BUILD="$build" mutant-proofs
   step final-function signoff_open signoff/ncm_sinr.toml "$build/ci/final_function" --only lock,design,bench
   step m1-function signoff_open signoff/ncm_sinr_m1.toml "$build/ci/m1_function" --only lock,design,bench
@@ -67,6 +71,8 @@ function_checks() {
   step lockstep-faults make BUILD="$build" lockstep-faults
   step grade-function signoff_open signoff/ncm_sinr_184.toml "$build/ci/grade_function" --only lock,design,bench
   step grade-unit-tests make BUILD="$build" grade-unit-tests
+  step grade-axi-handshake-test make BUILD="$build" grade-axi-handshake-test
+  step grade-core-reset-sweep make BUILD="$build" grade-core-reset-sweep
   step compare make BUILD="$build" compare
   step compare-faults make BUILD="$build" compare-faults
   step release-test tests/release/run.sh "$build/ci/release"
