@@ -108,8 +108,12 @@ across a core reset. The two clocks must run whenever a reset is asserted or
 released.
 
 Each reset is taken into its domain by two flip-flops, so that a domain
-enters and leaves reset on clock edges. Hold a reset low for at least four
-``axi_clk`` cycles. The block makes the following guarantees.
+enters and leaves reset on clock edges. The core then holds off its reset for
+three more ``clk`` edges, while the AXI side and the RE link stop taking
+transfers, and leaves it one edge after the synchronizer. Hold a reset low
+for at least four ``axi_clk`` cycles. Below, ``clk`` edge 1 is the first
+``clk`` edge after ``rst_n`` changes. The block makes the following
+guarantees.
 
 .. list-table::
    :header-rows: 1
@@ -118,26 +122,33 @@ enters and leaves reset on clock edges. Hold a reset low for at least four
    * - Event
      - Behaviour
    * - ``rst_n`` low alone
-     - Within two ``clk`` edges, ``re_ready`` falls and the core enters reset.
-       Every register returns to its reset value, the occasion in progress
-       stops without a done interrupt, ``CAND_COUNT`` reads 0 and every
-       capture buffer is marked incomplete. The AXI side sees the core
-       reset within two ``axi_clk`` edges of the core. From then on it
-       accepts no transfer, and it answers each transfer that it had
-       accepted but not answered with SLVERR (read data 0). ``irq_done``
-       falls.
+     - ``re_ready`` falls at ``clk`` edge 2, and the core enters reset at
+       ``clk`` edge 5. Every register returns to its reset value, the
+       occasion in progress stops without a done interrupt, ``CAND_COUNT``
+       reads 0 and every capture buffer is marked incomplete. The AXI side
+       raises no ready and presents no response from its first ``axi_clk``
+       edge after ``clk`` edge 2, so the last RE is taken at ``clk`` edge 2
+       and the last address handshake at ``clk`` edge 4, and no handshake on
+       any channel falls while the core is in reset. A transfer that it had
+       taken but not answered is answered with SLVERR (read data 0) once the
+       core has left reset. A response presented before then is held until
+       you take it, which falls in the core reset only if you do not take it
+       on the first ``axi_clk`` edge where it is valid. ``irq_done`` falls.
    * - ``rst_n`` released
-     - ``re_ready`` rises within four ``clk`` cycles of ``rst_n`` rising.
-       The AXI side accepts transfers again within three ``axi_clk``
-       cycles of the core's release. A transfer presented in the first
-       cycle after ``rst_n`` rises is taken once the AXI side has seen the
-       release, and completes normally.
+     - The core leaves reset at ``clk`` edge 3 and ``re_ready`` rises at the
+       same edge, so the first RE is taken at ``clk`` edge 4. The AXI side
+       sees the release at its first ``axi_clk`` edge after ``clk`` edge 2,
+       and takes the first transfer at ``clk`` edge 5 or 6. A transfer
+       presented in the first cycle after ``rst_n`` rises is taken then, and
+       completes normally.
    * - ``axi_rst_n`` low alone
      - The AXI side returns to idle: ready and valid outputs fall and
        ``irq_done`` falls. A transfer in progress is dropped without a
        response, since the master is taken to be in reset too. A register
-       write that the core had already taken stays done. The core keeps
-       running: an occasion in progress completes, and ``DONE`` is kept.
+       write that the core had already taken stays done. A write or read
+       whose ready had risen but whose valids the master dropped on entering
+       reset was never taken, and has no effect. The core keeps running: an
+       occasion in progress completes, and ``DONE`` is kept.
    * - ``axi_rst_n`` released
      - The AXI side accepts transfers within four ``axi_clk`` cycles of
        ``axi_rst_n`` rising, and a transfer presented in the first cycle
@@ -151,8 +162,9 @@ RE link
 -------
 
 An RE is transferred on a ``clk`` edge where ``re_valid`` and ``re_ready`` are
-both 1. ``re_ready`` is 1 whenever the core domain is out of reset, so the link
-never stalls. The demodulator must deliver the 168 REs of a subframe in
+both 1. ``re_ready`` is 1 whenever the core domain is out of reset, except in
+the three ``clk`` cycles before it enters reset, so the link never stalls
+otherwise. The demodulator must deliver the 168 REs of a subframe in
 order, subcarrier 0 to 11 within each of the 14 symbols, symbol 0 first. The
 link has no symbol tag: the capture unit counts symbols itself.
 
@@ -563,7 +575,8 @@ Responses:
    * - Table read while ``BUSY`` is 1
      - SLVERR
      - 0
-   * - Transfer taken before, or while, the core domain enters reset
+   * - Transfer taken but not answered before the core domain's reset
+       (answered after the core leaves reset)
      - SLVERR
      - 0
 

@@ -1059,3 +1059,48 @@ Seeds 2 to 5 gave the same results.
 
 On the low-power revision's RTL the loop bench measures 10 cycles from a
 pair's first read to its last write, one cycle less than on the grade.
+
+Port reset tests
+----------------
+
+Two tests in ``tests/axi_reset/ncm_axi_reset_tb.sv`` hold the reset rules
+of the interface specification (Clocks and resets) at the ports of the
+whole block, on a revision's RTL in the simulator. ``make
+axi-handshake-test`` and ``make core-reset-sweep`` run them on the base
+revision, and ``make grade-axi-handshake-test`` and ``make
+grade-core-reset-sweep`` on the speed grade, whose sequencer decodes AXI
+requests a cycle later. Each prints a line for every reset and fails on any
+error. Both also print the register response latency, from the address
+handshake to the edge that takes the response: 4 ``clk`` cycles in the
+base revision and 6 in the speed grade, for reads and writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - What it checks
+   * - ``handshake``
+     - The master presents a write to ``THRESHOLD`` (or a read of ``ARM``),
+       the slave raises its readies, and ``axi_rst_n`` falls before the next
+       edge, when the master drops its valids and shows ``ARM``'s address
+       with data 0. The AXI reset lasts 4, 5 or 6 cycles, in both
+       ``axi_clk`` phases. ``ARM`` must read 7 and ``THRESHOLD`` 384
+       afterwards, and no request may reach the core on an edge without a
+       handshake.
+   * - ``sweep``
+     - Reads, then writes, stream back to back with REs, and ``rst_n``
+       falls at each of 16 ``clk`` offsets from an address handshake, in
+       both ``axi_clk`` phases, for 10 or 11 ``clk`` cycles: 64 core resets.
+       No AW, W, AR, B, R or RE handshake may fall on a ``clk`` edge from
+       the one where the core enters reset to the one where it leaves it.
+       SLVERR must follow a core reset, with read data 0, one transfer is
+       outstanding at most, and transfers must flow again after each
+       release.
+
+``make axi-reset-faults`` runs the tests on copies of the RTL with planted
+faults, each of which must fail: a single hold stage in the core's reset,
+``re_ready`` reset by the core's own reset, SLVERR presented at once when
+the early reset falls, readies raised from the core's own reset, and
+``ACCEPT`` passing a request without a handshake. Continuous integration runs
+all of these. Each takes a few seconds.
