@@ -365,7 +365,9 @@ $(AXI_RESET_TESTS): $(SOURCES)
 	@echo "$@: $(words $(SOURCES)) sources of revision $(REVISION)"
 	$(call simulate,$(AXI_RESET_DIR)/$@.f,ncm_axi_reset_tb) +test=$(if $(filter axi-handshake-test,$@),handshake,sweep)
 
-# Both tests on copies of the RTL with planted faults, each of which must fail
+# Both tests on copies of the RTL with planted faults, each of which must
+# fail. CI runs them on the speed grade, whose register responses take
+# longest, so that a late SLVERR also shows at the ports.
 .PHONY: axi-reset-faults
 axi-reset-faults:
 	@MODELS="$(GATE_MODELS)" MAKE="$(MAKE)" tests/axi_reset/run.sh $(AXI_RESET_DIR)/faults $(dir $(firstword $(SOURCES)))

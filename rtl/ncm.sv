@@ -105,12 +105,12 @@ module ncm #(
   // Scan chains are stitched into the netlist after synthesis
   assign scan_out = '0;
 
-  // The core enters reset three clk edges after its early reset falls, so
-  // that the AXI slave, whose readies are registered on axi_clk, and the RE
-  // link take no transfer from that edge on. It leaves reset one edge after
-  // the early reset rises.
+  // The core enters reset five clk edges after its early reset falls, so
+  // that the AXI slave, whose readies and responses are registered on
+  // axi_clk, and the RE link take no transfer from that edge on. It leaves
+  // reset one edge after the early reset rises.
   ncm_reset_sync #(
-    .HOLD_STAGES(2)
+    .HOLD_STAGES(4)
   ) u_reset_core (
     .clk          (clk),
     .reset_n_in   (rst_n),

@@ -46,7 +46,6 @@ module ncm_axil (
   } state_t;
 
   state_t state;
-  logic   failed;
   logic   write_taken;
   logic   read_taken;
   logic   response_taken;
@@ -61,7 +60,6 @@ module ncm_axil (
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       state           <= IDLE;
-      failed          <= 1'b0;
       s_axi_awready   <= 1'b0;
       s_axi_wready    <= 1'b0;
       s_axi_arready   <= 1'b0;
@@ -109,25 +107,26 @@ module ncm_axil (
             request_toggle <= ~request_toggle;
             state          <= WAIT;
           end else begin
-            failed <= 1'b1;
-            state  <= WAIT;
+            s_axi_bvalid <= s_axi_awready;
+            s_axi_bresp  <= RESP_SLVERR;
+            s_axi_rvalid <= s_axi_arready;
+            s_axi_rresp  <= RESP_SLVERR;
+            s_axi_rdata  <= '0;
+            state        <= RESPOND;
           end
         end
 
-        // A transfer that meets the early core reset is answered SLVERR once
-        // the core is out of reset, so that no response is taken while it is
-        // in reset. The reset check comes first: the core clears its response
+        // The early core reset answers a transfer with SLVERR in time for a
+        // master that takes it at once to do so before the core enters
+        // reset. The reset check comes first: the core clears its response
         // toggle in reset, which can make it equal the request toggle.
         WAIT: begin
           if (!core_reset_early_n) begin
-            failed <= 1'b1;
-          end else if (failed) begin
             s_axi_bvalid <= request_write;
             s_axi_bresp  <= RESP_SLVERR;
             s_axi_rvalid <= ~request_write;
             s_axi_rresp  <= RESP_SLVERR;
             s_axi_rdata  <= '0;
-            failed       <= 1'b0;
             state        <= RESPOND;
           end else if (response_here) begin
             s_axi_bvalid <= request_write;

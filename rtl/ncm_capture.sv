@@ -74,7 +74,7 @@ module ncm_capture (
     end
   end
 
-  // Close the link on the early reset, which falls three edges before the
+  // Close the link on the early reset, which falls five edges before the
   // core enters reset, so that no RE is taken on the edge where it does.
   always_ff @(posedge clk or negedge ready_reset_n) begin
     if (!ready_reset_n) begin

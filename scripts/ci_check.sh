@@ -60,7 +60,6 @@ function_checks() {
   step mutant-tests make BUILD="$build" mutant-tests
   step axi-handshake-test make BUILD="$build" axi-handshake-test
   step core-reset-sweep make BUILD="$build" core-reset-sweep
-  step axi-reset-faults make BUILD="$build" axi-reset-faults
   step mutant-proofs make BUILD="$build" mutant-proofs
   step final-function signoff_open signoff/ncm_sinr.toml "$build/ci/final_function" --only lock,design,bench
   step m1-function signoff_open signoff/ncm_sinr_m1.toml "$build/ci/m1_function" --only lock,design,bench
@@ -73,6 +72,7 @@ function_checks() {
   step grade-unit-tests make BUILD="$build" grade-unit-tests
   step grade-axi-handshake-test make BUILD="$build" grade-axi-handshake-test
   step grade-core-reset-sweep make BUILD="$build" grade-core-reset-sweep
+  step grade-axi-reset-faults make BUILD="$build" grade-axi-reset-faults
   step compare make BUILD="$build" compare
   step compare-faults make BUILD="$build" compare-faults
   step release-test tests/release/run.sh "$build/ci/release"

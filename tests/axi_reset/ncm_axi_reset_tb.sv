@@ -142,7 +142,7 @@ module ncm_axi_reset_tb;
   int     responses;
   int     slverr_responses;
   int     resets_entered;
-  int     resets_at_address;
+  bit     reset_since_address;
   longint address_edge;
   event   address_taken;
   event   response_taken;
@@ -178,6 +178,9 @@ module ncm_axi_reset_tb;
   always @(negedge clk) begin
     logic core_after;
     core_after = dut.core_reset_n;
+    if (rst_n === 1'b0) begin
+      reset_since_address = 1'b1;
+    end
 
     // the core enters reset on the edge where its reset falls
     if (clk_core_before === 1'b1 && core_after === 1'b0) begin
@@ -210,7 +213,7 @@ module ncm_axi_reset_tb;
       if (address_write || address_read) begin
         outstanding++;
         address_handshakes++;
-        resets_at_address = resets_entered;
+        reset_since_address = rst_n === 1'b0;
         address_edge = axi_edge;
         -> address_taken;
       end
@@ -219,8 +222,8 @@ module ncm_axi_reset_tb;
         responses++;
         if (response_code === SLVERR) begin
           slverr_responses++;
-          if (resets_entered == resets_at_address) begin
-            report_error("SLVERR with no core reset since the address handshake");
+          if (!reset_since_address) begin
+            report_error("SLVERR with rst_n high from the address handshake on");
           end
           if (response_read && response_data !== 32'h0) begin
             report_error($sformatf("SLVERR read data 0x%08h", response_data));

@@ -18,9 +18,10 @@ failures=0
 # Each fault is one exact text change in one file and the test that must
 # catch it: name, test, file, old text, new text.
 faults=(
-  "hold_one|sweep|ncm.sv|    .HOLD_STAGES(2)|    .HOLD_STAGES(1)"
+  "hold_one|sweep|ncm.sv|    .HOLD_STAGES(4)|    .HOLD_STAGES(1)"
+  "hold_three|sweep|ncm.sv|    .HOLD_STAGES(4)|    .HOLD_STAGES(3)"
   "ready_on_core_reset|sweep|ncm.sv|    .ready_reset_n(core_reset_early_n),|    .ready_reset_n(core_reset_n),"
-  "slverr_in_reset|sweep|ncm_axil.sv|          if (!core_reset_early_n) begin\n            failed <= 1'b1;\n          end else if (failed) begin|          if (!core_reset_early_n || failed) begin"
+  "slverr_on_core_reset|sweep|ncm_axil.sv|          if (!core_reset_early_n) begin\n            s_axi_bvalid <= request_write;|          if (!core_reset_n) begin\n            s_axi_bvalid <= request_write;"
   "readies_on_core_reset|sweep|ncm_axil.sv|          if (core_reset_early_n && s_axi_awvalid && s_axi_wvalid) begin|          if (core_reset_n && s_axi_awvalid && s_axi_wvalid) begin"
   "accept_without_handshake|handshake|ncm_axil.sv|          if (!write_taken && !read_taken) begin|          if (1'b0) begin"
 )
