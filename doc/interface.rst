@@ -109,7 +109,7 @@ released.
 
 Each reset is taken into its domain by two flip-flops, so that a domain
 enters and leaves reset on clock edges. The core then holds off its reset for
-three more ``clk`` edges, while the AXI side and the RE link stop taking
+five more ``clk`` edges, while the AXI side and the RE link stop taking
 transfers, and leaves it one edge after the synchronizer. Hold a reset low
 for at least four ``axi_clk`` cycles. Below, ``clk`` edge 1 is the first
 ``clk`` edge after ``rst_n`` changes. The block makes the following
@@ -123,17 +123,18 @@ guarantees.
      - Behaviour
    * - ``rst_n`` low alone
      - ``re_ready`` falls at ``clk`` edge 2, and the core enters reset at
-       ``clk`` edge 5. Every register returns to its reset value, the
+       ``clk`` edge 7. Every register returns to its reset value, the
        occasion in progress stops without a done interrupt, ``CAND_COUNT``
        reads 0 and every capture buffer is marked incomplete. The AXI side
-       raises no ready and presents no response from its first ``axi_clk``
-       edge after ``clk`` edge 2, so the last RE is taken at ``clk`` edge 2
-       and the last address handshake at ``clk`` edge 4, and no handshake on
-       any channel falls while the core is in reset. A transfer that it had
-       taken but not answered is answered with SLVERR (read data 0) once the
-       core has left reset. A response presented before then is held until
-       you take it, which falls in the core reset only if you do not take it
-       on the first ``axi_clk`` edge where it is valid. ``irq_done`` falls.
+       raises no ready from its first ``axi_clk`` edge after ``clk`` edge 2,
+       and on that edge answers each transfer that it had taken but not
+       answered with SLVERR (read data 0). The last RE is therefore taken at
+       ``clk`` edge 2, the last address handshake falls at ``clk`` edge 4,
+       and if you take every response on the first ``axi_clk`` edge where it
+       is valid, the last response is taken by ``clk`` edge 6, so no
+       handshake on any channel falls while the core is in reset. A response
+       that you leave waiting is held, and can be taken during the core
+       reset. ``irq_done`` falls.
    * - ``rst_n`` released
      - The core leaves reset at ``clk`` edge 3 and ``re_ready`` rises at the
        same edge, so the first RE is taken at ``clk`` edge 4. The AXI side
@@ -163,7 +164,7 @@ RE link
 
 An RE is transferred on a ``clk`` edge where ``re_valid`` and ``re_ready`` are
 both 1. ``re_ready`` is 1 whenever the core domain is out of reset, except in
-the three ``clk`` cycles before it enters reset, so the link never stalls
+the five ``clk`` cycles before it enters reset, so the link never stalls
 otherwise. The demodulator must deliver the 168 REs of a subframe in
 order, subcarrier 0 to 11 within each of the 14 symbols, symbol 0 first. The
 link has no symbol tag: the capture unit counts symbols itself.
@@ -575,8 +576,8 @@ Responses:
    * - Table read while ``BUSY`` is 1
      - SLVERR
      - 0
-   * - Transfer taken but not answered before the core domain's reset
-       (answered after the core leaves reset)
+   * - Transfer taken but not answered when the core domain's reset
+       begins (clk edge 2 above), including one taken just after it
      - SLVERR
      - 0
 

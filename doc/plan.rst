@@ -282,13 +282,14 @@ cycle, while the master still saw it accepted. The AXI side reads the core's
 reset and answers outstanding transfers with SLVERR, and the register file
 reads the AXI side's reset and holds its handshake state at rest.
 
-The AXI slave's readies are registered on ``axi_clk``, so a ready raised on
-one ``axi_clk`` edge is taken two ``clk`` edges later. The core's own reset
-therefore falls three ``clk`` edges after the synchronizer's second stage,
-from a hold chain, and rises one edge after it. The slave and ``re_ready``
-read the second stage, which leaves them time to stop taking transfers
-before the core enters reset, and the slave answers a transfer that the
-early reset interrupts once the core is out of reset.
+The AXI slave's readies and responses are registered on ``axi_clk``, so a
+ready or a response raised on one ``axi_clk`` edge is taken two ``clk`` edges
+later at the earliest. The slave and ``re_ready`` read the synchronizer's
+second stage, and the core's own reset falls five ``clk`` edges after it,
+from a hold chain, and rises one edge after it. The slave sees the second
+stage fall at its next ``axi_clk`` edge, one or two ``clk`` edges later,
+stops raising readies and answers the transfer in hand with SLVERR on that
+edge, and the answer is taken before the core enters reset.
 
 ``test_mode`` bypasses both synchronizers, so that the tester drives every
 reset during scan shift. In mode ``shift`` both clock pins carry the 20 MHz

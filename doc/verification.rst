@@ -1094,13 +1094,16 @@ base revision and 6 in the speed grade, for reads and writes.
        both ``axi_clk`` phases, for 10 or 11 ``clk`` cycles: 64 core resets.
        No AW, W, AR, B, R or RE handshake may fall on a ``clk`` edge from
        the one where the core enters reset to the one where it leaves it.
-       SLVERR must follow a core reset, with read data 0, one transfer is
-       outstanding at most, and transfers must flow again after each
-       release.
+       SLVERR is allowed only for a transfer that ``rst_n`` met, with read
+       data 0, one transfer is outstanding at most, and transfers must flow
+       again after each release.
 
-``make axi-reset-faults`` runs the tests on copies of the RTL with planted
-faults, each of which must fail: a single hold stage in the core's reset,
-``re_ready`` reset by the core's own reset, SLVERR presented at once when
-the early reset falls, readies raised from the core's own reset, and
-``ACCEPT`` passing a request without a handshake. Continuous integration runs
-all of these. Each takes a few seconds.
+``make grade-axi-reset-faults`` runs the tests on copies of the speed grade's
+RTL with planted faults, each of which must fail: one or three hold stages
+in the core's reset instead of four, ``re_ready`` reset by the core's own
+reset, readies raised or SLVERR given from the core's own reset instead of
+the early one, and ``ACCEPT`` passing a request without a handshake. It runs
+on the speed grade because its register responses take longest. In the
+base revision every register response is taken before the early reset
+could matter, so SLVERR from the core's own reset passes there. Continuous
+integration runs all of these. Each takes a few seconds.

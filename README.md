@@ -168,7 +168,7 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make stamps-test` | the content stamps of the views, the release record and the metal change on a small copy of the tree: a touched input remakes nothing, a changed byte remakes the stages that read it, and planted faults are found |
 | `make identity` | builds the revisions and checks that the final DEFs of all five have the same die, pins, macros and supply wires |
 | `make grade-sources`, `make grade-flow`, `make grade-unit-tests`, `make compare`, `make compare-faults` | the speed grade's sources and flow, its loop, peak and gate unit benches, and its comparison test beside the low-power revision with planted differences (doc/verification.rst) |
-| `make axi-handshake-test`, `make core-reset-sweep`, `make axi-reset-faults` | the port reset tests on a revision's RTL (`grade-` in front for the speed grade): an AXI reset between the slave's ready and the handshake, and a core reset at every `clk` offset with the bus and the RE link busy, with planted faults (doc/verification.rst, Port reset tests) |
+| `make axi-handshake-test`, `make core-reset-sweep`, `make grade-axi-reset-faults` | the port reset tests on a revision's RTL (`grade-` in front for the speed grade): an AXI reset between the slave's ready and the handshake, and a core reset at every `clk` offset with the bus and the RE link busy, with planted faults on the speed grade (doc/verification.rst, Port reset tests) |
 | `make transition-report` | worst data and clock transitions of a revision's layout at the slow corner (run T01) |
 | `make power-breakdown POWER_DIR=... REVISION=...` | splits a sign-off power run by group and by unit (runs/p01_power_breakdown.rst); `make macro-accesses` counts the macros' accesses over the workload run and prices them with the Liberty, and `make power-faults` runs both on faulty copies |
 | `make power-estimate` | the low-power changes' power at placement, each revision's placed database with the activity of its sign-off power run, grouped by change (runs/e01_placement_estimates.rst); `make power-estimate-faults` runs it on faulty inputs |
