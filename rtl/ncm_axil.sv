@@ -3,6 +3,7 @@ module ncm_axil (
   input  logic        axi_clk,
   input  logic        axi_reset_n,
   input  logic        core_reset_n,
+  input  logic        core_reset_early_n,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -45,9 +46,13 @@ module ncm_axil (
   } state_t;
 
   state_t state;
+  logic   write_taken;
+  logic   read_taken;
   logic   response_taken;
   logic   response_here;
 
+  assign write_taken    = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken     = s_axi_arready && s_axi_arvalid;
   assign response_taken = (s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready);
   assign response_here  = response_toggle == request_toggle;
 
@@ -71,17 +76,19 @@ module ncm_axil (
     end else begin
       case (state)
         IDLE: begin
-          if (core_reset_n && s_axi_awvalid && s_axi_wvalid) begin
+          if (core_reset_early_n && s_axi_awvalid && s_axi_wvalid) begin
             s_axi_awready <= 1'b1;
             s_axi_wready  <= 1'b1;
             state         <= ACCEPT;
-          end else if (core_reset_n && s_axi_arvalid) begin
+          end else if (core_reset_early_n && s_axi_arvalid) begin
             s_axi_arready <= 1'b1;
             state         <= ACCEPT;
           end
         end
 
-        // take the address and pass the request to the core
+        // Take the address, and pass the request to the core only after a
+        // handshake. A master that enters reset drops its valids even after
+        // the readies rose.
         ACCEPT: begin
           s_axi_awready  <= 1'b0;
           s_axi_wready   <= 1'b0;
@@ -94,7 +101,9 @@ module ncm_axil (
           end else begin
             request_address <= s_axi_araddr[11:2];
           end
-          if (core_reset_n) begin
+          if (!write_taken && !read_taken) begin
+            state <= IDLE;
+          end else if (core_reset_early_n) begin
             request_toggle <= ~request_toggle;
             state          <= WAIT;
           end else begin
@@ -107,10 +116,12 @@ module ncm_axil (
           end
         end
 
-        // The core reset check comes first: the core clears its response
+        // The early core reset answers a transfer with SLVERR in time for a
+        // master that takes it at once to do so before the core enters
+        // reset. The reset check comes first: the core clears its response
         // toggle in reset, which can make it equal the request toggle.
         WAIT: begin
-          if (!core_reset_n) begin
+          if (!core_reset_early_n) begin
             s_axi_bvalid <= request_write;
             s_axi_bresp  <= RESP_SLVERR;
             s_axi_rvalid <= ~request_write;

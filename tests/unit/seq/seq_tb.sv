@@ -49,6 +49,7 @@ module seq_tb
   logic rst_n     = 1'b0;
   logic axi_rst_n = 1'b0;
   logic core_reset_n;
+  logic core_reset_early_n;
   logic axi_reset_n;
 
   logic        awvalid = 1'b0;
@@ -115,24 +116,29 @@ module seq_tb
   logic [7:0] rsrp_code;
   logic [7:0] rsrq_code;
 
-  ncm_reset_sync u_reset_core (
-    .clk        (clk),
-    .reset_n_in (rst_n),
-    .test_mode  (1'b0),
-    .reset_n_out(core_reset_n)
+  ncm_reset_sync #(
+    .HOLD_STAGES(4)
+  ) u_reset_core (
+    .clk          (clk),
+    .reset_n_in   (rst_n),
+    .test_mode    (1'b0),
+    .reset_n_out  (core_reset_n),
+    .reset_n_early(core_reset_early_n)
   );
 
   ncm_reset_sync u_reset_axi (
-    .clk        (axi_clk),
-    .reset_n_in (axi_rst_n),
-    .test_mode  (1'b0),
-    .reset_n_out(axi_reset_n)
+    .clk          (axi_clk),
+    .reset_n_in   (axi_rst_n),
+    .test_mode    (1'b0),
+    .reset_n_out  (axi_reset_n),
+    .reset_n_early()
   );
 
   ncm_axil u_axil (
     .axi_clk        (axi_clk),
     .axi_reset_n    (axi_reset_n),
     .core_reset_n   (core_reset_n),
+    .core_reset_early_n(core_reset_early_n),
     .s_axi_awvalid  (awvalid),
     .s_axi_awready  (awready),
     .s_axi_awaddr   (awaddr),
