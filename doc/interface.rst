@@ -242,9 +242,19 @@ N-bit two's complement number. The block then forms
 
 * the subcarrier sums ``S(k) = sum of p(12*s + k)`` over *s* = 0 to 10, for
   *k* = 0 to 11 (16 bits each part, which cannot overflow),
-* the product energy ``E = sum of p_i^2 + p_q^2`` over all 132 elements,
-* the FFT input ``x(k) = sat12((S(k) + 2) >> 2)`` for *k* = 0 to 11, and
-  ``x(k) = 0`` for *k* = 12 to 255.
+* the block exponent *e*, the smallest of 0, 1 and 2 for which
+  ``(S(k) + 2^(1+e)) >> (2+e)`` lies within -2048 to 2047 for every *k* and
+  both parts,
+* the FFT input ``x(k) = (S(k) + 2^(1+e)) >> (2+e)`` for *k* = 0 to 11, and
+  ``x(k) = 0`` for *k* = 12 to 255,
+* the product energy on the scale of the FFT input,
+  ``E = (sum of p_i^2 + p_q^2 over all 132 elements) >> 2e``.
+
+A part of ``S(k)`` never exceeds 11 * 2048 in magnitude, so *e* = 2 always
+fits, and no sum that 16-bit REs can produce is clipped. Each identity has its
+own *e*, and ``E`` follows it, so ``peak * 65536 / E`` is the same measure at
+every RE level. The peak, ``CAND_PEAK`` and the order of the table are taken
+on each identity's own scale.
 
 Summing along time first keeps the timing offset: a cell that is late turns
 its phase along the subcarriers, and that turn repeats in every symbol.
@@ -289,13 +299,15 @@ Choosing the threshold
 
 ``peak * 65536 / E`` is normalized to the energy of all the NSSS REs, so it
 measures a cell's share of that energy, not its power. A lone cell without
-noise gives about 2,110, and a cell that holds a share *a* of the energy
-(cells and noise) gives roughly 2,110 * *a*, moved up or down by the other
-cells' leakage into its bin. An identity that carries no cell collects that
-leakage and the noise. Next to a lone cell, the identity with the same root
-*u* whose Hadamard row is 127 where the cell's is 0, or the reverse (the
-identity 378 above or below the cell's), gets a sixth of the cell's value, up
-to about 350; every other identity stays below about 270.
+noise gives about 2,110 at any RE level (2,068 to 2,174 at RE amplitude 1,000
+and 2,105 to 2,119 at 32,000 in ``python3 model/test_model.py``), and a cell
+that holds a share *a* of the energy (cells and noise) gives roughly
+2,110 * *a*, moved up or down by the other cells' leakage into its bin. An
+identity that carries no cell collects that leakage and the noise. Next to a
+lone cell, the identity with the same root *u* whose Hadamard row is 127 where
+the cell's is 0, or the reverse (the identity 378 above or below the cell's),
+gets a sixth of the cell's value, up to about 350; every other identity stays
+below about 270.
 
 The table gives the model's values for cells of equal power on distinct roots
 *u*, with random cyclic shifts, phases and timing offsets up to 2 us, over 20

@@ -309,6 +309,18 @@ CASES = (case_no_cell, case_one_cell, case_many_cells, case_offsets, case_bad_ta
          case_full_scale, case_many_cells_default)
 
 
+def case_strong_cell():
+    # Every NSSS RE at amplitude 32,000 and free of noise, whose subcarrier sums need the largest block exponent;
+    # noise on the other subframes keeps the SINR code inside the metal revision's clamp
+    cell = Cell(identity=107, amplitude=32000.0, shift=0, tau_us=-0.06, phase=6.16)
+    quiet = {model.NSSS_FIRST_WORD + n for n in range(model.NSSS_LENGTH)}
+    return Case("strong_cell", seed=23, cells=[cell], noise_rms=1000.0, quiet_nsss=quiet)
+
+
+# The metal revision's folder is locked with its release, so later cases go to the other two folders
+LATER_CASES = (case_strong_cell,)
+
+
 def case_sinr_snr():
     # Give each cell its own NRS subcarriers and its own NRS power, as after fading between the subframes
     noise_rms = 200.0
@@ -438,9 +450,9 @@ CLAMP_CASES = (case_clamp_low, case_clamp_high)
 
 def revision_cases(revision):
     if revision == model.BASE_REVISION:
-        return CASES
+        return CASES + LATER_CASES
     if revision == model.SINR_REVISION:
-        return CASES + SINR_CASES
+        return CASES + SINR_CASES + LATER_CASES
     return CASES + SINR_CASES + CLAMP_CASES
 
 
@@ -667,6 +679,25 @@ def check_many_cells_default(case, result, cells):
     require(result.second_count > len(result.table), "the second THRESHOLD adds no cell")
 
 
+def check_strong_cell(case, result, cells):
+    check_one_cell(case, result, cells)
+    detection = result.detections[case.cells[0].identity]
+    s_i, s_q = model.subcarrier_sums(*model.strip(*model.nsss_samples(result.capture.buffers[0]), detection.identity))
+    largest = max(abs((s + 2) >> 2) for s in s_i + s_q)
+    shifts = [sum(d.shift == shift for d in result.detections) for shift in range(3)]
+    print("  id %d: largest |(S(k) + 2) >> 2| %d, block exponent %d, normalized peak %.0f; "
+          "identities at exponents 0, 1, 2: %d, %d, %d" % (
+              detection.identity, largest, detection.shift, normalized_peak(detection), *shifts))
+    require(largest > 2047 and detection.shift == 2, "the cell's sums fit 12 bits without a block exponent")
+    require(abs(normalized_peak(detection) - 2110) < 50, "normalized peak far from a lone cell's")
+
+    # Keep the SINR code where the metal revision's clamp leaves it alone
+    entry = result.table[0]
+    require(model.SINR_LOWEST <= entry.sinr <= model.SINR_HIGHEST, "SINR %d outside the clamp's range" % entry.sinr)
+    require(model.table_words(result.table, model.SINR_REVISION) == model.table_words(result.table, model.CLAMP_REVISION),
+            "the table words differ between the final and metal revisions")
+
+
 # SINR checks
 
 SINR_TOLERANCE_DB = 4
@@ -790,6 +821,7 @@ CHECKS = {
     "equal_peaks": check_equal_peaks,
     "full_scale": check_full_scale,
     "many_cells_default": check_many_cells_default,
+    "strong_cell": check_strong_cell,
     "sinr_snr": check_sinr_snr,
     "sinr_offsets": check_sinr_offsets,
     "sinr_cells": check_sinr_cells,

@@ -211,9 +211,18 @@ def product_energy(p_i, p_q):
     return sum(a * a for a in p_i) + sum(b * b for b in p_q)
 
 
-def fft_input(s_i, s_q):
-    x_i = [saturate((s + 2) >> 2, 12) for s in s_i] + [0] * (FFT_SIZE - SUBCARRIERS)
-    x_q = [saturate((s + 2) >> 2, 12) for s in s_q] + [0] * (FFT_SIZE - SUBCARRIERS)
+def block_exponent(s_i, s_q):
+    """The smallest s for which every (S + 2^(1+s)) >> (2+s) fits 12 bits"""
+    for shift in range(2):
+        rounded = [(s + (2 << shift)) >> (2 + shift) for s in s_i + s_q]
+        if all(-2048 <= x <= 2047 for x in rounded):
+            return shift
+    return 2
+
+
+def fft_input(s_i, s_q, shift):
+    x_i = [saturate((s + (2 << shift)) >> (2 + shift), 12) for s in s_i] + [0] * (FFT_SIZE - SUBCARRIERS)
+    x_q = [saturate((s + (2 << shift)) >> (2 + shift), 12) for s in s_q] + [0] * (FFT_SIZE - SUBCARRIERS)
     return x_i, x_q
 
 
@@ -316,14 +325,17 @@ class Detection:
     peak: int
     peak_bin: int
     energy: int
+    shift: int = 0
 
 
 def detect(y_i, y_q, identity, threshold):
+    """Detection of one identity; energy is E >> 2s, on the scale of the FFT input"""
     p_i, p_q = strip(y_i, y_q, identity)
-    energy = product_energy(p_i, p_q)
-    x_i, x_q = fft_input(*subcarrier_sums(p_i, p_q))
-    peak, peak_bin = find_peak(bin_magnitudes(*fft256(x_i, x_q)))
-    return Detection(identity, peak * 65536 > threshold * energy, peak, peak_bin, energy)
+    s_i, s_q = subcarrier_sums(p_i, p_q)
+    shift = block_exponent(s_i, s_q)
+    energy = product_energy(p_i, p_q) >> (2 * shift)
+    peak, peak_bin = find_peak(bin_magnitudes(*fft256(*fft_input(s_i, s_q, shift))))
+    return Detection(identity, peak * 65536 > threshold * energy, peak, peak_bin, energy, shift)
 
 
 def detect_all(buffer0, threshold):

@@ -132,6 +132,62 @@ def test_no_signal_not_detected():
     assert detection.energy == 0 and not detection.detected
 
 
+def lone_cell_samples(cell):
+    """Quantized NSSS of one cell without noise"""
+    case = gen_cases.Case("lone", seed=1, cells=[cell], noise_rms=0.0)
+    values = gen_cases.subframe_signal(case, case.tags[0], random.Random(case.seed))
+    y = [gen_cases.quantize(values[model.NSSS_FIRST_WORD + n]) for n in range(model.NSSS_LENGTH)]
+    return [v[0] for v in y], [v[1] for v in y]
+
+
+def test_block_exponent_edges():
+    # Take the smallest shift at which no sum clips, on either side and in either part
+    for largest, shift in ((8189, 0), (8190, 1), (-8194, 0), (-8195, 1), (16379, 1), (16380, 2),
+                           (-16388, 1), (-16389, 2), (22528, 2), (-22528, 2)):
+        sums = [0] * 11 + [largest]
+        assert model.block_exponent(sums, [0] * 12) == shift, "sum %d" % largest
+        assert model.block_exponent([0] * 12, sums) == shift, "sum %d in Q" % largest
+        x_i, _ = model.fft_input(sums, [0] * 12, shift)
+        assert x_i[11] == (largest + (2 << shift)) >> (2 + shift)
+
+    # Keep the input of sums that fit as it was
+    rng = random.Random(5)
+    for _ in range(200):
+        s_i = [rng.randint(-8194, 8189) for _ in range(12)]
+        s_q = [rng.randint(-8194, 8189) for _ in range(12)]
+        assert model.block_exponent(s_i, s_q) == 0
+        x_i, x_q = model.fft_input(s_i, s_q, 0)
+        assert x_i[:12] == [(s + 2) >> 2 for s in s_i] and x_q[:12] == [(s + 2) >> 2 for s in s_q]
+
+
+def test_lone_cell_metric_over_amplitude():
+    rng = random.Random(6)
+    for amplitude in (1000, 4000, 8000, 11900, 12500, 16000, 24000, 32000):
+        metrics = []
+        for _ in range(12):
+            cell = gen_cases.Cell(rng.randrange(504), float(amplitude), shift=rng.randrange(4),
+                                  tau_us=rng.uniform(-2.0, 2.0), phase=rng.uniform(0.0, 2.0 * math.pi))
+            detection = model.detect(*lone_cell_samples(cell), cell.identity, model.DEFAULT_THRESHOLD)
+            metrics.append(detection.peak * 65536 / detection.energy)
+            assert detection.detected, "id %d at %d missed" % (cell.identity, amplitude)
+            assert model.frame_timing(detection.peak_bin)[0] == cell.shift
+        print("      amplitude %5d: metric %.0f to %.0f" % (amplitude, min(metrics), max(metrics)))
+        assert all(abs(metric - 2110) < 130 for metric in metrics), "amplitude %d: %.0f to %.0f" % (
+            amplitude, min(metrics), max(metrics))
+
+
+def test_strong_lone_cell():
+    # Every NSSS RE at amplitude 32,000: every sum needs the largest shift
+    cell = gen_cases.Cell(107, amplitude=32000.0, shift=0, tau_us=-0.06, phase=6.16)
+    detection = model.detect(*lone_cell_samples(cell), 107, model.DEFAULT_THRESHOLD)
+    metric = detection.peak * 65536 / detection.energy
+    print("      id 107: shift %d, peak %d, E >> 2s %d, metric %.0f, bin %d" % (
+        detection.shift, detection.peak, detection.energy, metric, detection.peak_bin))
+    assert detection.detected and detection.shift == 2
+    assert abs(metric - 2110) < 50
+    assert model.frame_timing(detection.peak_bin) == (0, 0)
+
+
 def test_frame_timing():
     assert model.frame_timing(0) == (0, 0)
     assert model.frame_timing(32) == (0, -32)
