@@ -67,7 +67,7 @@
       "+test=one_cell",
       "+test=no_cell",
       "+test=offsets",
-      "+test=bad_tags",
+      "+test=bad_tags +extra_case=strong_cell",
       "+test=ties",
       "+test=registers",
       "+test=core_reset",

@@ -28,6 +28,7 @@ module ncm_strip (
 
   logic [7:0] valid_pipe;
   logic [5:0] first_pipe;
+  logic [6:0] final_pipe;
   logic [9:0] last_pipe;
 
   logic [31:0] sample0;
@@ -70,8 +71,11 @@ module ncm_strip (
   logic signed [15:0] sum_q [12];
   logic signed [15:0] head_i;
   logic signed [15:0] head_q;
-  logic signed [16:0] quarter_i;
-  logic signed [16:0] quarter_q;
+  logic               wide;
+  logic               wider;
+  logic signed [16:0] round_constant;
+  logic signed [16:0] rounded_i;
+  logic signed [16:0] rounded_q;
 
   logic [22:0] square_i;
   logic [22:0] square_q;
@@ -79,6 +83,7 @@ module ncm_strip (
   logic [15:0] energy_low;
   logic [14:0] energy_high;
   logic        energy_carry;
+  logic [30:0] energy_total;
 
   assign take = loading & data_valid;
 
@@ -204,16 +209,30 @@ module ncm_strip (
     end
   end
 
-  // round the sums to the 12-bit FFT input
-  assign quarter_i = (17'(sum_i[11]) + 17'sd2) >>> 2;
-  assign quarter_q = (17'(sum_q[11]) + 17'sd2) >>> 2;
+  // Pick the block exponent from the finished sums: wide when a sum leaves
+  // 12 bits at a shift of 2, wider when it also does at a shift of 3
+  always_ff @(posedge clk) begin
+    if (start) begin
+      wide <= 1'b0;
+      wider <= 1'b0;
+    end else if (valid_pipe[6] && final_pipe[6]) begin
+      wide <= wide | sum_i[0] > 16'sd8189 | sum_i[0] < -16'sd8194 | sum_q[0] > 16'sd8189 | sum_q[0] < -16'sd8194;
+      wider <= wider | sum_i[0] > 16'sd16379 | sum_i[0] < -16'sd16388 | sum_q[0] > 16'sd16379 | sum_q[0] < -16'sd16388;
+    end
+  end
+
+  // Round the sums to the 12-bit FFT input at the exponent. The exponent
+  // keeps every rounded sum within 12 bits, so no clamp is needed.
+  assign round_constant = wider ? 17'sd8 : wide ? 17'sd4 : 17'sd2;
+  assign rounded_i = 17'(sum_i[11]) + round_constant;
+  assign rounded_q = 17'(sum_q[11]) + round_constant;
 
   always_ff @(posedge clk) begin
     if (!sum_read) begin
       sum_point <= 24'd0;
     end else begin
-      sum_point[11:0] <= quarter_i > 17'sd2047 ? 12'sd2047 : quarter_i < -17'sd2048 ? -12'sd2048 : quarter_i[11:0];
-      sum_point[23:12] <= quarter_q > 17'sd2047 ? 12'sd2047 : quarter_q < -17'sd2048 ? -12'sd2048 : quarter_q[11:0];
+      sum_point[11:0] <= wider ? rounded_i[15:4] : wide ? rounded_i[14:3] : rounded_i[13:2];
+      sum_point[23:12] <= wider ? rounded_q[15:4] : wide ? rounded_q[14:3] : rounded_q[13:2];
     end
   end
 
@@ -236,17 +255,21 @@ module ncm_strip (
     end
   end
 
-  assign energy = {energy_high, energy_low};
+  // scale the energy as the FFT input
+  assign energy_total = {energy_high, energy_low};
+  assign energy = wider ? energy_total >> 4 : wide ? energy_total >> 2 : energy_total;
 
   // track the elements through the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       first_pipe <= '0;
+      final_pipe <= '0;
       last_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[6:0], take};
       first_pipe <= {first_pipe[4:0], take && element < 8'd12};
+      final_pipe <= {final_pipe[5:0], take && element >= 8'd120};
       last_pipe <= {last_pipe[8:0], take && element == 8'd131};
     end
   end

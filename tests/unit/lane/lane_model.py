@@ -90,13 +90,23 @@ def fft(points, stats=None):
     return x
 
 
+def block_exponent(sums):
+    """The smallest shift at which every rounded sum fits 12 bits"""
+    for shift in (0, 1):
+        half = 2 << shift
+        if all(-2048 <= (part + half) >> (2 + shift) <= 2047 for pair in sums for part in pair):
+            return shift
+    return 2
+
+
 def detect(identity, words, threshold, stats=None):
-    """Return (peak, bin, detected, energy) for one identity and 132 words."""
+    """Return (peak, bin, detected, energy) for one identity and 132 words, energy scaled as the FFT input."""
     products = strip(identity, words)
     sums = [(sum(products[12 * s + k][0] for s in range(11)),
              sum(products[12 * s + k][1] for s in range(11))) for k in range(12)]
-    energy = sum(p_i * p_i + p_q * p_q for p_i, p_q in products)
-    points = [(sat((s_i + 2) >> 2, 12), sat((s_q + 2) >> 2, 12)) for s_i, s_q in sums]
+    shift = block_exponent(sums)
+    energy = sum(p_i * p_i + p_q * p_q for p_i, p_q in products) >> (2 * shift)
+    points = [((s_i + (2 << shift)) >> (2 + shift), (s_q + (2 << shift)) >> (2 + shift)) for s_i, s_q in sums]
     points += [(0, 0)] * (256 - 12)
     spectrum = fft(points, stats)
     magnitudes = [0] * 256
