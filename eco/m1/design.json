@@ -61,7 +61,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases_m1"
+      "tests/cases_m1",
+      "tests/cases_sinr/strong_cell"
     ],
     "seconds": 40,
     "plusargs": [
@@ -69,7 +70,7 @@
       "+test=one_cell",
       "+test=no_cell",
       "+test=offsets",
-      "+test=bad_tags",
+      "+test=bad_tags +extra_case=../cases_sinr/strong_cell",
       "+test=ties",
       "+test=registers",
       "+test=core_reset",
