@@ -1114,7 +1114,9 @@ The averager and the estimator add and multiply in carry-save form and
 resolve their sums over two cycles, the candidate list splits its key
 compare over the shift stage, ``RE_ERRORS`` and ``OCCASION_CYCLES`` count
 in parts with registered carries, and the strip adds its products and
-energies a byte at a time. Each new pipeline register sits behind the gate
+energies a byte at a time. The strip also shifts the sum that it reads next
+to the block exponent a cycle ahead, so that its read path holds only the
+rounding increment. Each new pipeline register sits behind the gate
 that already holds its unit's enable, and the two new groups, the held
 request and the averager's energies, have gates of their own.
 

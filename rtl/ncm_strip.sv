@@ -73,9 +73,10 @@ module ncm_strip (
   logic signed [15:0] head_q;
   logic               wide;
   logic               wider;
-  logic signed [16:0] round_constant;
-  logic signed [16:0] rounded_i;
-  logic signed [16:0] rounded_q;
+  logic [12:0]        halved_i;
+  logic [12:0]        halved_q;
+  logic [12:0]        rounded_i;
+  logic [12:0]        rounded_q;
 
   logic [22:0] square_i;
   logic [22:0] square_q;
@@ -221,18 +222,20 @@ module ncm_strip (
     end
   end
 
-  // Round the sums to the 12-bit FFT input at the exponent. The exponent
-  // keeps every rounded sum within 12 bits, so no clamp is needed.
-  assign round_constant = wider ? 17'sd8 : wide ? 17'sd4 : 17'sd2;
-  assign rounded_i = 17'(sum_i[11]) + round_constant;
-  assign rounded_q = 17'(sum_q[11]) + round_constant;
+  // Round the sums to the 12-bit FFT input as ((S >>> (1+e)) + 1) >>> 1.
+  // The exponent keeps every result within 12 bits, so the low 13 bits of
+  // the sum suffice and no clamp is needed.
+  assign halved_i = wider ? sum_i[11][15:3] : wide ? sum_i[11][14:2] : sum_i[11][13:1];
+  assign halved_q = wider ? sum_q[11][15:3] : wide ? sum_q[11][14:2] : sum_q[11][13:1];
+  assign rounded_i = halved_i + 13'd1;
+  assign rounded_q = halved_q + 13'd1;
 
   always_ff @(posedge clk) begin
     if (!sum_read) begin
       sum_point <= 24'd0;
     end else begin
-      sum_point[11:0] <= wider ? rounded_i[15:4] : wide ? rounded_i[14:3] : rounded_i[13:2];
-      sum_point[23:12] <= wider ? rounded_q[15:4] : wide ? rounded_q[14:3] : rounded_q[13:2];
+      sum_point[11:0] <= rounded_i[12:1];
+      sum_point[23:12] <= rounded_q[12:1];
     end
   end
 
