@@ -89,8 +89,8 @@ gives exactly 127 and -128.
 Metal revision cases
 --------------------
 
-``tests/cases_m1/`` holds every case of the final revision again under the
-same name, with the same ``stream.hex`` and ``setup.hex``. Its ``table.hex``
+``tests/cases_m1/`` holds every case of the final revision but
+``strong_cell`` again under the same name, with the same ``stream.hex`` and ``setup.hex``. Its ``table.hex``
 differs only in SINR bytes outside -23 to +40 dB, one entry each in
 ``many_cells``, ``sinr_cells`` and ``sinr_limits``. Two cases exist only
 there. Their cells have no noise, and each cell's NRS words are set so that
@@ -172,6 +172,25 @@ mostly to build the four testbenches, and under a minute after that.
 
 The other final revision cases catch both misplaced clamps as well, since
 bits [15:8] of ``CAND_ID`` and ``CAND_PEAK`` often lie outside the range.
+
+Strong cell case
+----------------
+
+``strong_cell`` holds one cell whose NSSS REs all have amplitude 32,000 and
+no noise (identity 107, frame position 0, timing -0.06 us), with noise 30 dB
+below the cell on the other subframes. Its largest ``(S(k) + 2) >> 2`` is
+5,487 in magnitude, so its sums need block exponent 2, and of the other
+identities 412 take exponent 1 and 9 take exponent 2. The case thus runs
+every scale of the FFT input against the model. The generator checks that
+the cell is the only entry, with its frame position, timing and RSRP, and
+that its ``peak * 65536 / E`` lies within 50 of 2,110.
+
+The case is written into ``tests/cases/`` and ``tests/cases_sinr/`` only,
+because ``tests/cases_m1/`` is locked. Its SINR code, 32, lies inside the
+metal revision's clamp, so its table words are the same in both formats, and
+the generator checks that too. Every bench runs it after ``bad_tags``, with
+``+extra_case=strong_cell``, or ``+extra_case=../cases_sinr/strong_cell`` in
+the benches that read ``tests/cases_m1/``.
 
 Spare cells
 -----------
