@@ -282,8 +282,8 @@ each strap from TopMetal2 along its length. TopMetal2 is free of the block.
 
 The requirements allow 3% of static drop per rail, shared between the
 levels. The block claims 1.25% of each rail and leaves 1.75% for your grid
-down to its TopMetal1 pins. The claim is a bound from ``make ir-report``
-and ``make final-ir-report``, not a workload figure. It is taken at the
+down to its TopMetal1 pins. The claim is a bound from ``make ir-report``,
+not a workload figure. The bound is taken at the
 slow corner (1.08 V, 125 C) with the technology LEF's resistances, and each
 net is held at its ideal voltage at points every 10 um along its 72
 TopMetal1 pin shapes (6,602 points on ``VDD``, 6,599 on ``VSS``), as a
@@ -332,6 +332,11 @@ more in the multiplier trees, where its transition densities rise above
 one a period as glitches would, and it sets the claim. The sign-off's own
 figures (0.109% and 0.142% for the base revision) take the workload's
 activity without glitches and are no bound.
+
+``make ir-report`` fails when either rail's bound exceeds 1.25%, unless
+``signoff/pending`` lists that revision's miss, and ``make signoff``
+compares each revision's uniform bound with its own sign-off workload tile
+by tile (``make ir-bound``).
 
 The claim holds only for a feed along every strap. A sparser feed adds
 drop inside the block that these figures do not contain, so count it in
