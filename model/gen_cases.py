@@ -35,6 +35,7 @@ class Cell:
     tau_us: float = 0.0
     phase: float = 0.0
     nrs_amplitude: float = None
+    nsss_gains: tuple = None
 
 
 @dataclass
@@ -120,7 +121,8 @@ def subframe_signal(case, subframe, rng):
             sequence = nsss_sequence(cell)
             for n in range(model.NSSS_LENGTH):
                 k = n % model.SUBCARRIERS
-                values[model.NSSS_FIRST_WORD + n] += gain * sequence[n] * timing_rotation(cell, k)
+                fade = 1.0 if cell.nsss_gains is None else cell.nsss_gains[k]
+                values[model.NSSS_FIRST_WORD + n] += fade * gain * sequence[n] * timing_rotation(cell, k)
 
     # NRS of every cell elsewhere
     else:
@@ -310,11 +312,18 @@ CASES = (case_no_cell, case_one_cell, case_many_cells, case_offsets, case_bad_ta
 
 
 def case_strong_cell():
-    # Every NSSS RE at amplitude 32,000 and free of noise, whose subcarrier sums need the largest block exponent;
-    # noise on the other subframes keeps the SINR code inside the metal revision's clamp
-    cell = Cell(identity=107, amplitude=32000.0, shift=0, tau_us=-0.06, phase=6.16)
+    # Fade the strong cell's NSSS to three subcarriers, so that its sums need the largest block exponent while its
+    # peak stays within 16 times that of the 40 weak cells and of the identities that their leakage lifts past a
+    # low THRESHOLD. Ranking on each identity's own scale would then drop the strong cell from the full table.
+    # Noise on the other subframes keeps the SINR codes inside the metal revision's clamp.
+    rng = random.Random(23)
+    fade = tuple(0.8 if k == 5 else 0.4 if k in (4, 6) else 0.0 for k in range(model.SUBCARRIERS))
+    strong = Cell(identity=107, amplitude=32000.0, shift=0, tau_us=-0.06, phase=6.16, nsss_gains=fade)
+    identities = [identity for identity in spread_identities(rng, 41) if identity % 126 != strong.identity % 126]
+    cells = [strong] + [Cell(identity, amplitude=1500.0, shift=rng.randrange(4), tau_us=rng.uniform(-2.0, 2.0),
+                             phase=rng.uniform(0.0, 2.0 * math.pi)) for identity in identities[:40]]
     quiet = {model.NSSS_FIRST_WORD + n for n in range(model.NSSS_LENGTH)}
-    return Case("strong_cell", seed=23, cells=[cell], noise_rms=1000.0, quiet_nsss=quiet)
+    return Case("strong_cell", seed=23, cells=cells, noise_rms=1000.0, threshold=32, quiet_nsss=quiet)
 
 
 # The metal revision's folder is locked with its release, so later cases go to the other two folders
@@ -680,20 +689,34 @@ def check_many_cells_default(case, result, cells):
 
 
 def check_strong_cell(case, result, cells):
-    check_one_cell(case, result, cells)
-    detection = result.detections[case.cells[0].identity]
+    strong = case.cells[0]
+    detection = result.detections[strong.identity]
     s_i, s_q = model.subcarrier_sums(*model.strip(*model.nsss_samples(result.capture.buffers[0]), detection.identity))
     largest = max(abs((s + 2) >> 2) for s in s_i + s_q)
     shifts = [sum(d.shift == shift for d in result.detections) for shift in range(3)]
-    print("  id %d: largest |(S(k) + 2) >> 2| %d, block exponent %d, normalized peak %.0f; "
+    detected = [d for d in result.detections if d.detected]
+    print("  id %d: largest |(S(k) + 2) >> 2| %d, block exponent %d, peak %d, on the scale of e = 0 %d; "
           "identities at exponents 0, 1, 2: %d, %d, %d" % (
-              detection.identity, largest, detection.shift, normalized_peak(detection), *shifts))
+              detection.identity, largest, detection.shift, detection.peak, detection.scaled_peak, *shifts))
     require(largest > 2047 and detection.shift == 2, "the cell's sums fit 12 bits without a block exponent")
-    require(abs(normalized_peak(detection) - 2110) < 50, "normalized peak far from a lone cell's")
+    require(detection.detected, "the strong cell is not detected")
+    weak = sum(d.identity in cells for d in detected) - 1
+    print("  detected %d identities, %d of them weak cells" % (len(detected), weak))
+    require(weak > model.TABLE_SIZE, "only %d weak cells detected" % weak)
 
-    # Keep the SINR code where the metal revision's clamp leaves it alone
-    entry = result.table[0]
-    require(model.SINR_LOWEST <= entry.sinr <= model.SINR_HIGHEST, "SINR %d outside the clamp's range" % entry.sinr)
+    # Ranked on each identity's own scale, the strong cell misses the table
+    own_scale = sorted(detected, key=lambda d: (-d.peak, d.identity))
+    place = own_scale.index(detection)
+    print("  strong cell: place %d on the scale of e = 0, place %d on its own scale; table exponents %s" % (
+        [c.identity for c in result.table].index(detection.identity), place,
+        "".join(str(result.detections[c.identity].shift) for c in result.table)))
+    require(place >= model.TABLE_SIZE, "the strong cell keeps its place on its own scale")
+    require(result.table[0].identity == strong.identity, "the strong cell does not lead the table")
+    require(len({result.detections[c.identity].shift for c in result.table}) > 1, "one exponent in the whole table")
+
+    # Keep the SINR codes where the metal revision's clamp leaves them alone
+    require(all(model.SINR_LOWEST <= c.sinr <= model.SINR_HIGHEST or c.sinr == model.SINR_NO_POWER
+                for c in result.table), "a SINR code outside the clamp's range")
     require(model.table_words(result.table, model.SINR_REVISION) == model.table_words(result.table, model.CLAMP_REVISION),
             "the table words differ between the final and metal revisions")
 

@@ -327,6 +327,11 @@ class Detection:
     energy: int
     shift: int = 0
 
+    @property
+    def scaled_peak(self):
+        """The peak on the scale of block exponent 0, which ranks and reports it"""
+        return self.peak << (2 * self.shift)
+
 
 def detect(y_i, y_q, identity, threshold):
     """Detection of one identity; energy is E >> 2s, on the scale of the FFT input"""
@@ -344,9 +349,9 @@ def detect_all(buffer0, threshold):
 
 
 def select_candidates(detections):
-    """The table order: falling peak, rising identity; at most 32"""
+    """The table order: falling peak on the scale of e = 0, rising identity; at most 32"""
     detected = [d for d in detections if d.detected]
-    detected.sort(key=lambda d: (-d.peak, d.identity))
+    detected.sort(key=lambda d: (-d.scaled_peak, d.identity))
     return detected[:TABLE_SIZE]
 
 
@@ -518,7 +523,7 @@ def occasion(buffers, registers):
         frame_position, timing = frame_timing(d.peak_bin)
         rsrp_lin = rsrp_linear(nrs_correlation(buffers, tags, d.identity))
         noise_lin = noise_linear(nrs_residual(buffers, tags, d.identity))
-        table.append(Candidate(d.identity, d.peak, d.peak_bin, frame_position, timing,
+        table.append(Candidate(d.identity, d.scaled_peak, d.peak_bin, frame_position, timing,
                                rsrp_lin, half_db(rsrp_lin), rsrq_code(rsrp_lin, rssi_lin),
                                noise_lin, sinr_code(rsrp_lin, noise_lin)))
     return table, half_db(rssi_lin)
@@ -541,7 +546,7 @@ def cand_id_word(c):
 
 
 def cand_peak_word(c):
-    return c.peak & ((1 << 26) - 1)
+    return c.peak & ((1 << 30) - 1)
 
 
 def cand_power_word(c, revision=BASE_REVISION):

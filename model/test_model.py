@@ -204,6 +204,17 @@ def test_candidate_order():
     assert all(d.identity != 3 for d in table)
     assert all((a.peak, -a.identity) > (b.peak, -b.identity) for a, b in zip(table, table[1:]))
 
+    # Rank on the scale of exponent 0: 300 at e = 2 counts as 4800, and 1200 at e = 1 ties with it
+    detections = [model.Detection(i, True, 4000 - i, 0, 1) for i in range(40)]
+    detections[39] = model.Detection(39, True, 300, 0, 1, shift=2)
+    detections[38] = model.Detection(38, True, 1200, 0, 1, shift=1)
+    detections[37] = model.Detection(37, True, 1200, 0, 1, shift=0)
+    table = model.select_candidates(detections)
+    assert [d.identity for d in table[:2]] == [38, 39]
+    assert all(d.identity != 37 for d in table)
+    occasion_peaks = [d.scaled_peak for d in table]
+    assert occasion_peaks[:2] == [4800, 4800] and occasion_peaks == sorted(occasion_peaks, reverse=True)
+
 
 # Gold sequence and NRS
 
@@ -301,22 +312,22 @@ def test_rsrq_code():
 
 
 def test_register_words():
-    entry = model.Candidate(identity=300, peak=(1 << 26) - 1, peak_bin=0, frame_position=3, timing=-32,
+    entry = model.Candidate(identity=300, peak=(1 << 30) - 1, peak_bin=0, frame_position=3, timing=-32,
                             rsrp_lin=0, rsrp=200, rsrq=-20, noise_lin=0, sinr=-7)
     words = model.table_words([entry])
-    assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00EC00C8]
+    assert words[:3] == [0x0020312C, 0x3FFFFFFF, 0x00EC00C8]
     assert len(words) == 96 and not any(words[3:])
     words = model.table_words([entry], model.SINR_REVISION)
-    assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00ECF9C8]
+    assert words[:3] == [0x0020312C, 0x3FFFFFFF, 0x00ECF9C8]
     assert len(words) == 96 and not any(words[3:])
     words = model.table_words([entry], model.CLAMP_REVISION)
-    assert words[:3] == [0x0020312C, 0x03FFFFFF, 0x00ECF9C8]
+    assert words[:3] == [0x0020312C, 0x3FFFFFFF, 0x00ECF9C8]
     assert len(words) == 96 and not any(words[3:])
 
     # Clamp the SINR byte alone, never the identity word's bits 15:8
     for sinr, byte in ((127, 0x28), (41, 0x28), (-24, 0xE9), (-102, 0xE9), (-128, 0x80)):
         entry.sinr = sinr
-        assert model.table_words([entry], model.CLAMP_REVISION)[:3] == [0x0020312C, 0x03FFFFFF, 0x00EC00C8 | byte << 8]
+        assert model.table_words([entry], model.CLAMP_REVISION)[:3] == [0x0020312C, 0x3FFFFFFF, 0x00EC00C8 | byte << 8]
 
 
 # NRS SINR
