@@ -6,11 +6,11 @@ module ncm_cand_list #(
   input  logic        rst_n,
   input  logic        clear,
   input  logic        insert,
-  input  logic [25:0] insert_peak,
+  input  logic [29:0] insert_peak,
   input  logic [8:0]  insert_id,
   input  logic [7:0]  insert_bin,
   input  logic        pop,
-  output logic [25:0] head_peak,
+  output logic [29:0] head_peak,
   output logic [8:0]  head_id,
   output logic [7:0]  head_bin,
   output logic [5:0]  count,
@@ -18,22 +18,22 @@ module ncm_cand_list #(
 );
 
   logic [ENTRIES-1:0] valid;
-  logic [25:0]        peak [ENTRIES];
+  logic [29:0]        peak [ENTRIES];
   logic [8:0]         id   [ENTRIES];
   logic [7:0]         bin  [ENTRIES];
 
   logic               compare_stage;
   logic               shift_stage;
-  logic [25:0]        new_peak;
+  logic [29:0]        new_peak;
   logic [8:0]         new_id;
   logic [7:0]         new_bin;
   logic [ENTRIES-1:0] beats;
   logic [ENTRIES-1:0] beats_next;
   logic [ENTRIES-1:0] take_above;
-  logic [25:0]        above_peak [ENTRIES];
+  logic [29:0]        above_peak [ENTRIES];
   logic [8:0]         above_id   [ENTRIES];
   logic [7:0]         above_bin  [ENTRIES];
-  logic [25:0]        below_peak [ENTRIES];
+  logic [29:0]        below_peak [ENTRIES];
   logic [8:0]         below_id   [ENTRIES];
   logic [7:0]         below_bin  [ENTRIES];
 

@@ -14,7 +14,7 @@ module ncm_lane (
   input  logic        result_ack,
   output logic [8:0]  result_id,
   output logic        result_detected,
-  output logic [25:0] result_peak,
+  output logic [29:0] result_peak,
   output logic [7:0]  result_bin
 );
 
@@ -55,9 +55,11 @@ module ncm_lane (
 
   logic [8:0]   front_id;
   logic [8:0]   back_id;
+  logic [1:0]   back_exponent;
 
   logic         strip_done;
   logic [30:0]  energy;
+  logic [1:0]   exponent;
   logic [23:0]  sum_point;
   logic         sum_read;
 
@@ -227,6 +229,7 @@ module ncm_lane (
     end
     if (start_fft) begin
       back_id <= front_id;
+      back_exponent <= exponent;
     end
   end
 
@@ -241,6 +244,7 @@ module ncm_lane (
     .sum_read    (sum_read),
     .done        (strip_done),
     .energy      (energy),
+    .exponent    (exponent),
     .sum_point   (sum_point)
   );
 
@@ -458,17 +462,17 @@ module ncm_lane (
     .detected (detected)
   );
 
-  // hold the result until it is taken
+  // hold the result until it is taken, its peak on the scale of exponent 0
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_id <= 9'd0;
       result_detected <= 1'b0;
-      result_peak <= 26'd0;
+      result_peak <= 30'd0;
       result_bin <= 8'd0;
     end else if (result_load) begin
       result_id <= back_id;
       result_detected <= detected;
-      result_peak <= peak;
+      result_peak <= {4'd0, peak} << {back_exponent, 1'b0};
       result_bin <= peak_bin;
     end
   end

@@ -37,7 +37,7 @@ module ncm_seq #(
   output logic [LANES-1:0]    result_ack,
   input  logic [LANES*9-1:0]  result_id,
   input  logic [LANES-1:0]    result_detected,
-  input  logic [LANES*26-1:0] result_peak,
+  input  logic [LANES*30-1:0] result_peak,
   input  logic [LANES*8-1:0]  result_bin,
 
   output logic                rssi_start,
@@ -140,7 +140,7 @@ module ncm_seq #(
   always_comb begin
     case (entry_word)
       2'd0:    table_value = {10'd0, table_read_data[16:11], 2'd0, table_read_data[10:9], 3'd0, table_read_data[8:0]};
-      2'd1:    table_value = {6'd0, table_read_data[42:17]};
+      2'd1:    table_value = {2'd0, table_read_data[46:17]};
       default: table_value = {8'd0, table_read_data[15:8], 8'd0, table_read_data[7:0]};
     endcase
   end

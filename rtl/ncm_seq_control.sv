@@ -17,7 +17,7 @@ module ncm_seq_control #(
   output logic [LANES-1:0]    result_ack,
   input  logic [LANES*9-1:0]  result_id,
   input  logic [LANES-1:0]    result_detected,
-  input  logic [LANES*26-1:0] result_peak,
+  input  logic [LANES*30-1:0] result_peak,
   input  logic [LANES*8-1:0]  result_bin,
 
   output logic                rssi_start,
@@ -65,11 +65,11 @@ module ncm_seq_control #(
   logic             pick_any;
   logic [8:0]       pick_id;
   logic             pick_detected;
-  logic [25:0]      pick_peak;
+  logic [29:0]      pick_peak;
   logic [7:0]       pick_bin;
   logic             insert;
 
-  logic [25:0] head_peak;
+  logic [29:0] head_peak;
   logic [8:0]  head_id;
   logic [7:0]  head_bin;
   logic [5:0]  list_count;
@@ -92,7 +92,7 @@ module ncm_seq_control #(
       if (pick[l]) begin
         pick_id       = result_id[l*9 +: 9];
         pick_detected = result_detected[l];
-        pick_peak     = result_peak[l*26 +: 26];
+        pick_peak     = result_peak[l*30 +: 30];
         pick_bin      = result_bin[l*8 +: 8];
       end
     end
@@ -221,7 +221,7 @@ module ncm_seq_control #(
           measure_index <= measured[4:0];
           table_write   <= 1'b1;
           table_address <= {measured[4:0], 1'b0};
-          table_data    <= {21'd0, head_peak, head_offset[5] ^ 1'b1, head_offset[4:0], head_offset[7:6], head_id};
+          table_data    <= {17'd0, head_peak, head_offset[5] ^ 1'b1, head_offset[4:0], head_offset[7:6], head_id};
           state         <= MEASURE_WAIT;
         end
 

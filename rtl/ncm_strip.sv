@@ -9,6 +9,7 @@ module ncm_strip (
   input  logic        sum_read,
   output logic        done,
   output logic [30:0] energy,
+  output logic [1:0]  exponent,
   output logic [23:0] sum_point
 );
 
@@ -261,6 +262,7 @@ module ncm_strip (
   // scale the energy as the FFT input
   assign energy_total = {energy_high, energy_low};
   assign energy = wider ? energy_total >> 4 : wide ? energy_total >> 2 : energy_total;
+  assign exponent = {wider, wide & ~wider};
 
   // track the elements through the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
