@@ -219,7 +219,8 @@ occasion ends at once: ``ERROR`` and ``DONE`` are set, and ``CAND_COUNT``,
 Otherwise ``BUSY`` is set, and the block:
 
 1. tests every identity from 0 to 503 on buffer 0 (the NSSS subframe),
-2. keeps the 32 detected candidates with the largest peaks,
+2. keeps the 32 detected candidates with the largest ``CAND_PEAK``, the peak
+   on the scale of block exponent 0 (see NSSS detection),
 3. measures RSSI once on buffers 1 and 2, and NRSRP and NRSRQ of every kept
    candidate,
 4. writes the table, sets ``CAND_COUNT``, clears ``BUSY`` and sets ``DONE``.
@@ -230,9 +231,9 @@ occasion ends within ``ceil(504/LANES) * 450`` ``clk`` cycles of the
 ``irq_done`` (56,700 cycles at four lanes). ``LANES`` reads in
 ``INFO``.
 
-The table is in order of falling peak, and of rising identity where peaks are
-equal. A candidate with a lower identity wins a place in the table over one
-with an equal peak.
+The table is in order of falling ``CAND_PEAK``, and of rising identity where
+those are equal. A candidate with a lower identity wins a place in the table
+over one with an equal ``CAND_PEAK``.
 
 NSSS detection
 ~~~~~~~~~~~~~~
@@ -272,8 +273,10 @@ N-bit two's complement number. The block then forms
 A part of ``S(k)`` never exceeds 11 * 2048 in magnitude, so *e* = 2 always
 fits, and no sum that 16-bit REs can produce is clipped. Each identity has its
 own *e*, and ``E`` follows it, so ``peak * 65536 / E`` is the same measure at
-every RE level. The peak, ``CAND_PEAK`` and the order of the table are taken
-on each identity's own scale.
+every RE level. The peak is taken back to the scale of *e* = 0 as
+``peak * 4^e`` (30 bits), and that value ranks the candidates, orders the
+table and reads in ``CAND_PEAK``. Detection still compares the peak on the
+identity's own scale with ``E``.
 
 Summing along time first keeps the timing offset: a cell that is late turns
 its phase along the subcarriers, and that turn repeats in every symbol.
@@ -543,7 +546,7 @@ writes to them are ignored.
    * - 0x104 + 16*i
      - ``CAND_PEAK[i]``
      - R
-     - [25:0] peak ``M``
+     - [29:0] peak ``M * 4^e``
    * - 0x108 + 16*i
      - ``CAND_POWER[i]``
      - R

@@ -176,17 +176,26 @@ bits [15:8] of ``CAND_ID`` and ``CAND_PEAK`` often lie outside the range.
 Strong cell case
 ----------------
 
-``strong_cell`` holds one cell whose NSSS REs all have amplitude 32,000 and
-no noise (identity 107, frame position 0, timing -0.06 us), with noise 30 dB
-below the cell on the other subframes. Its largest ``(S(k) + 2) >> 2`` is
-5,487 in magnitude, so its sums need block exponent 2, and of the other
-identities 412 take exponent 1 and 9 take exponent 2. The case thus runs
-every scale of the FFT input against the model. The generator checks that
-the cell is the only entry, with its frame position, timing and RSRP, and
-that its ``peak * 65536 / E`` lies within 50 of 2,110.
+``strong_cell`` holds a strong cell (identity 107, frame position 0, timing
+-0.06 us) and 40 weak cells at amplitude 1,500, at ``THRESHOLD`` 32, with no
+noise on the NSSS and noise at RMS 1,000 on the other subframes. The strong
+cell reaches amplitude 32,000 on its NSSS but is faded to gains 0.4, 0.8 and
+0.4 on subcarriers 4 to 6 and to nothing elsewhere. Its largest
+``(S(k) + 2) >> 2`` is 4,430 in magnitude, so its sums need block exponent 2,
+and of the other identities 88 take exponent 1. Of the 436 identities
+detected, 36 are weak cells.
+
+The fade is what lets the case tell the two ranking scales apart. On its own
+scale the strong cell's peak, 27,693, is beaten by 402 detected identities,
+while on the scale of exponent 0 (443,088) it leads the table. Without the
+fade, 32 cells each above a sixteenth of a flat strong cell's peak would need
+far more power than 16-bit REs can carry. The generator checks the strong
+cell's exponent, that more than 32 weak cells are detected, that the strong
+cell leads the table and falls out of it on its own scale, and that the table
+holds more than one exponent.
 
 The case is written into ``tests/cases/`` and ``tests/cases_sinr/`` only,
-because ``tests/cases_m1/`` is locked. Its SINR code, 32, lies inside the
+because ``tests/cases_m1/`` is locked. Every SINR code in its table lies inside the
 metal revision's clamp, so its table words are the same in both formats, and
 the generator checks that too. Every bench runs it after ``bad_tags``, with
 ``+extra_case=strong_cell``, or ``+extra_case=../cases_sinr/strong_cell`` in

@@ -239,7 +239,7 @@
 @@ -141,7 +142,7 @@
      case (entry_word)
        2'd0:    table_value = {10'd0, table_read_data[16:11], 2'd0, table_read_data[10:9], 3'd0, table_read_data[8:0]};
-       2'd1:    table_value = {6'd0, table_read_data[42:17]};
+       2'd1:    table_value = {2'd0, table_read_data[46:17]};
 -      default: table_value = {8'd0, table_read_data[15:8], 8'd0, table_read_data[7:0]};
 +      default: table_value = {8'd0, table_read_data[23:0]};
      endcase

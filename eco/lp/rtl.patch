@@ -235,7 +235,7 @@
 +  input  logic        scan_en,
    input  logic        clear,
    input  logic        insert,
-   input  logic [25:0] insert_peak,
+   input  logic [29:0] insert_peak,
 @@ -37,6 +38,9 @@
    logic [8:0]         below_id   [ENTRIES];
    logic [7:0]         below_bin  [ENTRIES];
@@ -956,7 +956,7 @@
 -          measure_index <= measured[4:0];
            table_write   <= 1'b1;
 -          table_address <= {measured[4:0], 1'b0};
--          table_data    <= {21'd0, head_peak, head_offset[5] ^ 1'b1, head_offset[4:0], head_offset[7:6], head_id};
+-          table_data    <= {17'd0, head_peak, head_offset[5] ^ 1'b1, head_offset[4:0], head_offset[7:6], head_id};
            state         <= MEASURE_WAIT;
          end
  
@@ -1019,7 +1019,7 @@
 +      measure_id    <= head_id;
 +      measure_index <= measured[4:0];
 +      table_address <= {measured[4:0], 1'b0};
-+      table_data    <= {21'd0, head_peak, head_offset[5] ^ 1'b1, head_offset[4:0], head_offset[7:6], head_id};
++      table_data    <= {17'd0, head_peak, head_offset[5] ^ 1'b1, head_offset[4:0], head_offset[7:6], head_id};
 +    end else if (state == MEASURE_WAIT && measure_valid) begin
 +      table_address <= {measure_index_out, 1'b1};
 +      table_data    <= {40'd0, rsrq_code, sinr_code, rsrp_code};
