@@ -62,7 +62,7 @@ module gate_tb;
   logic [LANES-1:0]    result_ack;
   logic [LANES*9-1:0]  result_id;
   logic [LANES-1:0]    result_detected;
-  logic [LANES*26-1:0] result_peak;
+  logic [LANES*30-1:0] result_peak;
   logic [LANES*8-1:0]  result_bin;
 
   logic       rssi_start;
@@ -142,7 +142,7 @@ module gate_tb;
       .result_ack     (result_ack[l]),
       .result_id      (result_id[l*9 +: 9]),
       .result_detected(result_detected[l]),
-      .result_peak    (result_peak[l*26 +: 26]),
+      .result_peak    (result_peak[l*30 +: 30]),
       .result_bin     (result_bin[l*8 +: 8])
     );
   end

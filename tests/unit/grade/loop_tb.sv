@@ -22,7 +22,7 @@ module loop_tb;
   logic        result_ack = 1'b0;
   logic [8:0]  result_id;
   logic        result_detected;
-  logic [25:0] result_peak;
+  logic [29:0] result_peak;
   logic [7:0]  result_bin;
 
   logic [31:0] rounds [1 + MAX_ROUNDS * ROUND_WORDS];
@@ -122,13 +122,13 @@ module loop_tb;
       if (!result_valid) continue;
       repeat ($urandom_range(3, 0) == 0 ? $urandom_range(700, 200) : $urandom_range(6, 0)) @(negedge clk);
       base = 1 + results * ROUND_WORDS;
-      if (result_id === rounds[base][8:0] && result_peak === rounds[base + 2][25:0]
+      if (result_id === rounds[base][8:0] && result_peak === rounds[base + 2][29:0]
           && result_bin === rounds[base + 3][7:0] && result_detected === rounds[base + 3][8]) begin
         results_right++;
       end else begin
         error($sformatf("round %0d gave id %0d peak %0d bin %0d detected %0d, expected %0d %0d %0d %0d", results,
                         result_id, result_peak, result_bin, result_detected, rounds[base][8:0],
-                        rounds[base + 2][25:0], rounds[base + 3][7:0], rounds[base + 3][8]));
+                        rounds[base + 2][29:0], rounds[base + 3][7:0], rounds[base + 3][8]));
       end
       result_ack = 1'b1;
       @(negedge clk);

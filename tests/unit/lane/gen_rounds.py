@@ -80,7 +80,7 @@ def build_rounds(rng, extra):
     for _ in range(3):
         identity = rng.randrange(504)
         words = synthetic(rng, identity, 4000, 2000, rng.randrange(4), rng.randrange(-32, 32))
-        peak, _, _, energy = lane_model.detect(identity, words, 0)
+        peak, _, _, energy, _ = lane_model.detect(identity, words, 0)
         limit = min(peak * 65536 // energy, 65535)
         for threshold in (limit, max(limit - 1, 0), min(limit + 1, 65535)):
             rounds.append((identity, threshold, words))
@@ -100,11 +100,11 @@ def main():
     lines = [f"{len(rounds):08x}"]
     detected_count = 0
     for index, (identity, threshold, words) in enumerate(rounds):
-        peak, peak_bin, detected, energy = lane_model.detect(identity, words, threshold, stats)
+        peak, peak_bin, detected, energy, shift = lane_model.detect(identity, words, threshold, stats)
         detected_count += detected
         print(f"round {index:2d}: id {identity:3d} threshold {threshold:5d} "
-              f"peak {peak:8d} bin {peak_bin:3d} energy {energy:10d} detected {int(detected)}")
-        lines += [f"{identity:08x}", f"{threshold:08x}", f"{peak:08x}",
+              f"peak {peak:8d} e {shift} bin {peak_bin:3d} energy {energy:10d} detected {int(detected)}")
+        lines += [f"{identity:08x}", f"{threshold:08x}", f"{peak << (2 * shift):08x}",
                   f"{(int(detected) << 8) | peak_bin:08x}"]
         lines += [f"{word:08x}" for word in words]
 

@@ -100,7 +100,7 @@ def block_exponent(sums):
 
 
 def detect(identity, words, threshold, stats=None):
-    """Return (peak, bin, detected, energy) for one identity and 132 words, energy scaled as the FFT input."""
+    """Return (peak, bin, detected, energy, shift) for one identity and 132 words, energy scaled as the FFT input."""
     products = strip(identity, words)
     sums = [(sum(products[12 * s + k][0] for s in range(11)),
              sum(products[12 * s + k][1] for s in range(11))) for k in range(12)]
@@ -117,4 +117,4 @@ def detect(identity, words, threshold, stats=None):
     peak = max(magnitudes)
     peak_bin = magnitudes.index(peak)
     detected = peak * 65536 > threshold * energy
-    return peak, peak_bin, detected, energy
+    return peak, peak_bin, detected, energy, shift

@@ -20,7 +20,7 @@ module lane_tb;
   logic        result_ack = 1'b0;
   logic [8:0]  result_id;
   logic        result_detected;
-  logic [25:0] result_peak;
+  logic [29:0] result_peak;
   logic [7:0]  result_bin;
 
   logic [31:0] rounds [1 + MAX_ROUNDS * ROUND_WORDS];
@@ -121,14 +121,14 @@ module lane_tb;
   // the lane, and check that they hold until taken
   initial begin
     logic [8:0]  held_id;
-    logic [25:0] held_peak;
+    logic [29:0] held_peak;
     logic [7:0]  held_bin;
     logic        held_detected;
     int          hold;
     @(posedge rst_n);
     while (results < round_count) begin
       int base;
-      logic [25:0] expect_peak;
+      logic [29:0] expect_peak;
       logic [7:0]  expect_bin;
       logic        expect_detected;
       @(negedge clk);
@@ -149,7 +149,7 @@ module lane_tb;
       @(negedge clk);
       result_ack = 1'b0;
       base = 1 + results * ROUND_WORDS;
-      expect_peak = rounds[base + 2][25:0];
+      expect_peak = rounds[base + 2][29:0];
       expect_bin = rounds[base + 3][7:0];
       expect_detected = rounds[base + 3][8];
       if (held_id === rounds[base][8:0] && held_peak === expect_peak && held_bin === expect_bin && held_detected === expect_detected) begin

@@ -20,7 +20,7 @@ module lane_power_tb;
   logic        result_ack = 1'b0;
   logic [8:0]  result_id;
   logic        result_detected;
-  logic [25:0] result_peak;
+  logic [29:0] result_peak;
   logic [7:0]  result_bin;
 
   int          cycles = 0;

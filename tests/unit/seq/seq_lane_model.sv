@@ -17,7 +17,7 @@ module seq_lane_model
   input  logic        result_ack,
   output logic [8:0]  result_id,
   output logic        result_detected,
-  output logic [25:0] result_peak,
+  output logic [29:0] result_peak,
   output logic [7:0]  result_bin
 );
 
@@ -73,7 +73,7 @@ module seq_lane_model
         void'(queue.pop_front());
       end else if (!result_valid && queue.size() > 0 && cycle >= queue[0].due) begin
         logic        detected;
-        logic [25:0] peak;
+        logic [29:0] peak;
         logic [7:0]  bin;
         outcome(queue[0].id, threshold, detected, peak, bin);
         result_valid    <= 1'b1;

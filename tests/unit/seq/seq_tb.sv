@@ -102,7 +102,7 @@ module seq_tb
   logic [LANES-1:0]    result_ack;
   logic [LANES*9-1:0]  result_id;
   logic [LANES-1:0]    result_detected;
-  logic [LANES*26-1:0] result_peak;
+  logic [LANES*30-1:0] result_peak;
   logic [LANES*8-1:0]  result_bin;
 
   logic       rssi_start;
@@ -233,7 +233,7 @@ module seq_tb
       .result_ack     (result_ack[l]),
       .result_id      (result_id[l*9 +: 9]),
       .result_detected(result_detected[l]),
-      .result_peak    (result_peak[l*26 +: 26]),
+      .result_peak    (result_peak[l*30 +: 30]),
       .result_bin     (result_bin[l*8 +: 8])
     );
   end
@@ -381,10 +381,10 @@ module seq_tb
   task automatic expect_table(input logic [15:0] thr);
     bit          taken [IDENTITIES];
     logic        detected;
-    logic [25:0] peak;
+    logic [29:0] peak;
     logic [7:0]  bin;
     int          best;
-    logic [25:0] best_peak;
+    logic [29:0] best_peak;
     expected_count = 0;
     for (int id = 0; id < IDENTITIES; id++) begin
       taken[id] = 1'b0;
@@ -411,7 +411,7 @@ module seq_tb
   task automatic run_occasion(input logic [15:0] thr, input logic [3:0] tag1, input logic [3:0] tag2);
     logic [31:0] data;
     logic        detected;
-    logic [25:0] peak;
+    logic [29:0] peak;
     logic [7:0]  bin;
     logic [7:0]  offset;
     logic [5:0]  timing;
@@ -464,7 +464,7 @@ module seq_tb
         rsrq   = expected_id[i][8:1] + 8'(i);
         timing = 6'(int'(offset % 64) - 32);
         read_expect(12'(12'h100 + 16 * i), {10'd0, timing, 2'd0, 2'(offset / 64), 3'd0, expected_id[i]}, OKAY);
-        read_expect(12'(12'h104 + 16 * i), {6'd0, peak}, OKAY);
+        read_expect(12'(12'h104 + 16 * i), {2'd0, peak}, OKAY);
         read_expect(12'(12'h108 + 16 * i), {8'd0, rsrq, 8'd0, rsrp}, OKAY);
       end else begin
         read_expect(12'(12'h100 + 16 * i), 32'd0, OKAY);

@@ -10,11 +10,12 @@ package seq_unit_pkg;
     return h;
   endfunction
 
-  // Many equal peaks, so that ties decide places in the table. High
+  // Many equal peaks, so that ties decide places in the table, scaled by
+  // 4^e for a block exponent e of 0 to 2 as the lanes report them. High
   // thresholds leave few or no detections. Identities past the last one
   // have the largest peak and must never reach the table.
   function automatic void outcome(input logic [8:0] id, input logic [15:0] threshold,
-                                  output logic detected, output logic [25:0] peak,
+                                  output logic detected, output logic [29:0] peak,
                                   output logic [7:0] bin);
     int unsigned h;
     h        = mix({7'd0, threshold, id});
@@ -27,7 +28,8 @@ package seq_unit_pkg;
     end else begin
       detected = (h % 4) != 0;
     end
-    peak     = (id >= 9'd504) ? 26'h3FFFFFF : 26'((h >> 4) % 40) * 26'd12345 + 26'd7;
+    peak     = (id >= 9'd504) ? 30'h3FFFFFFF
+             : (30'((h >> 4) % 40) * 30'd12345 + 30'd7) << (2 * ((h >> 26) % 3));
     bin      = 8'(h >> 20);
   endfunction
 
