@@ -129,9 +129,9 @@ Lane (``ncm_lane``)
    * - ``result_valid``, ``result_ack``
      - out, in
      - the result is held until acknowledged
-   * - ``result_id[8:0]``, ``result_detected``, ``result_peak[25:0]``, ``result_bin[7:0]``
+   * - ``result_id[8:0]``, ``result_detected``, ``result_peak[29:0]``, ``result_bin[7:0]``
      - out
-     - the round's outcome
+     - the round's outcome, its peak shifted left by twice the block exponent
 
 NRS estimator and averager (``ncm_nrs_est``, ``ncm_averager``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,7 +343,9 @@ Timing risks
   at most 11 cycles after its read address.
 * The peak search compares a 26-bit squared magnitude against the running
   peak and updates it in one cycle. The squares and the maximum of four bins
-  are computed in the stages before.
+  are computed in the stages before. The shift by the block exponent is
+  placed after the search, on the way into the result register, so the
+  compare stays 26 bits wide.
 * Capture read data travel the length of the strip. They are registered at
   the macro, then in stages of 1 mm or less, with a last stage of its own
   for each lane.
