@@ -35,7 +35,7 @@ MUTANTS = {
     },
     102: {
         "file": "ncm_lane.sv",
-        "line": 350,
+        "line": 354,
         "change": "'butterfly_out_valid && butterfly_out_tag[0]' inverted as the condition of pending_k's load",
         "old": ("    if (butterfly_out_valid && butterfly_out_tag[0]) begin\n"
                 "      high23_hold <= butterfly_out_points[3:2];\n"
