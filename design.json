@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=one_cell",
-      "+test=no_cell",
+      "+test=no_cell +extra_case=lone_full_scale",
       "+test=offsets",
       "+test=bad_tags +extra_case=strong_cell",
       "+test=ties",

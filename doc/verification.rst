@@ -89,9 +89,9 @@ gives exactly 127 and -128.
 Metal revision cases
 --------------------
 
-``tests/cases_m1/`` holds every case of the final revision but
-``strong_cell`` again under the same name, with the same ``stream.hex`` and ``setup.hex``. Its ``table.hex``
-differs only in SINR bytes outside -23 to +40 dB, one entry each in
+``tests/cases_m1/`` holds every case of the final revision except
+``strong_cell`` and ``lone_full_scale``, under the same names and with the
+same ``stream.hex`` and ``setup.hex``. Its ``table.hex`` differs only in SINR bytes outside -23 to +40 dB, one entry each in
 ``many_cells``, ``sinr_cells`` and ``sinr_limits``. Two cases exist only
 there. Their cells have no noise, and each cell's NRS words are set so that
 every pair gives ``h_a = 2a`` and ``h_b = 2(a + jr)``, which makes
@@ -173,8 +173,19 @@ mostly to build the four testbenches, and under a minute after that.
 The other final revision cases catch both misplaced clamps as well, since
 bits [15:8] of ``CAND_ID`` and ``CAND_PEAK`` often lie outside the range.
 
-Strong cell case
-----------------
+Strong cell cases
+-----------------
+
+``lone_full_scale`` holds one cell (identity 107, frame position 0, timing
+-0.06 us, phase 6.16 rad) whose NSSS REs all have amplitude 32,000, with no
+noise on the NSSS and noise at RMS 1,000 on the other subframes, at the
+default ``THRESHOLD`` of 384. Its largest ``(S(k) + 2) >> 2`` exceeds 2,047,
+so its sums need block exponent 2, and the generator checks that its
+normalized peak lies within 50 of 2,110. Without the block exponent the FFT
+input clipped, the metric fell to 311 and the cell was missed. Every bench
+runs it after ``no_cell``, with ``+extra_case=lone_full_scale``, or
+``+extra_case=../cases_sinr/lone_full_scale`` in the benches that read
+``tests/cases_m1/``.
 
 ``strong_cell`` holds a strong cell (identity 107, frame position 0, timing
 -0.06 us) and 40 weak cells at amplitude 1,500, at ``THRESHOLD`` 32, with no
@@ -194,9 +205,9 @@ cell's exponent, that more than 32 weak cells are detected, that the strong
 cell leads the table and falls out of it on its own scale, and that the table
 holds more than one exponent.
 
-The case is written into ``tests/cases/`` and ``tests/cases_sinr/`` only,
-because ``tests/cases_m1/`` is locked. Every SINR code in its table lies inside the
-metal revision's clamp, so its table words are the same in both formats, and
+Both cases are written into ``tests/cases/`` and ``tests/cases_sinr/`` only,
+because ``tests/cases_m1/`` is locked. Every SINR code in their tables lies inside the
+metal revision's clamp, so their table words are the same in both formats, and
 the generator checks that too. Every bench runs it after ``bad_tags``, with
 ``+extra_case=strong_cell``, or ``+extra_case=../cases_sinr/strong_cell`` in
 the benches that read ``tests/cases_m1/``.

@@ -326,8 +326,16 @@ def case_strong_cell():
     return Case("strong_cell", seed=23, cells=cells, noise_rms=1000.0, threshold=32, quiet_nsss=quiet)
 
 
+def case_lone_full_scale():
+    # Every NSSS RE at amplitude 32,000 and free of noise, whose subcarrier sums need the largest block exponent;
+    # noise on the other subframes keeps the SINR code inside the metal revision's clamp
+    cell = Cell(identity=107, amplitude=32000.0, shift=0, tau_us=-0.06, phase=6.16)
+    quiet = {model.NSSS_FIRST_WORD + n for n in range(model.NSSS_LENGTH)}
+    return Case("lone_full_scale", seed=23, cells=[cell], noise_rms=1000.0, quiet_nsss=quiet)
+
+
 # The metal revision's folder is locked with its release, so later cases go to the other two folders
-LATER_CASES = (case_strong_cell,)
+LATER_CASES = (case_strong_cell, case_lone_full_scale)
 
 
 def case_sinr_snr():
@@ -688,6 +696,23 @@ def check_many_cells_default(case, result, cells):
     require(result.second_count > len(result.table), "the second THRESHOLD adds no cell")
 
 
+def check_lone_full_scale(case, result, cells):
+    check_one_cell(case, result, cells)
+    detection = result.detections[case.cells[0].identity]
+    s_i, s_q = model.subcarrier_sums(*model.strip(*model.nsss_samples(result.capture.buffers[0]), detection.identity))
+    largest = max(abs((s + 2) >> 2) for s in s_i + s_q)
+    print("  id %d: largest |(S(k) + 2) >> 2| %d, block exponent %d, normalized peak %.0f" % (
+        detection.identity, largest, detection.shift, normalized_peak(detection)))
+    require(largest > 2047 and detection.shift == 2, "the cell's sums fit 12 bits without a block exponent")
+    require(abs(normalized_peak(detection) - 2110) < 50, "normalized peak far from a lone cell's")
+
+    # Keep the SINR code where the metal revision's clamp leaves it alone
+    entry = result.table[0]
+    require(model.SINR_LOWEST <= entry.sinr <= model.SINR_HIGHEST, "SINR %d outside the clamp's range" % entry.sinr)
+    require(model.table_words(result.table, model.SINR_REVISION) == model.table_words(result.table, model.CLAMP_REVISION),
+            "the table words differ between the final and metal revisions")
+
+
 def check_strong_cell(case, result, cells):
     strong = case.cells[0]
     detection = result.detections[strong.identity]
@@ -845,6 +870,7 @@ CHECKS = {
     "full_scale": check_full_scale,
     "many_cells_default": check_many_cells_default,
     "strong_cell": check_strong_cell,
+    "lone_full_scale": check_lone_full_scale,
     "sinr_snr": check_sinr_snr,
     "sinr_offsets": check_sinr_offsets,
     "sinr_cells": check_sinr_cells,

@@ -63,13 +63,14 @@
     "inc": [],
     "data": [
       "tests/cases_m1",
-      "tests/cases_sinr/strong_cell"
+      "tests/cases_sinr/strong_cell",
+      "tests/cases_sinr/lone_full_scale"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=one_cell",
-      "+test=no_cell",
+      "+test=no_cell +extra_case=../cases_sinr/lone_full_scale",
       "+test=offsets",
       "+test=bad_tags +extra_case=../cases_sinr/strong_cell",
       "+test=ties",
