@@ -134,12 +134,32 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 # The speed grade's macros lead their read-data registers by 0.8 to 1.0 ns at
 # the slow corner (doc/plan.rst, Speed grade). A lead built as skew would
 # delay every flip-flop by it, so the tree is built balanced and each macro's
-# clock gate is then hung from a net higher in it.
+# clock gate then gets a branch of its own from a tree net that arrives early
+# enough. A branch starts with a buffer, whose small input leaves the tree
+# net's delay nearly as it was, and hauls the clock on inverters, whose
+# stages take 0.07 to 0.09 ns at the slow corner where buffers of the same
+# size took 0.13; the farthest gates lie over 2 mm from a net early enough.
+# Each branch is then trimmed at its gate with buffers of about 0.1 ns and
+# the size of its last stage. Taps sit on nets driven by cells of size 16,
+# at most two on each, which made the tree's mean insertion 0.045 ns longer.
 ifeq ($(NCM_REVISION),ncm_sinr_184)
 export NCM_MACRO_CLOCK_LEAD = 0.0
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export NCM_MACRO_LEAD_TARGET = 0.9
 export NCM_MACRO_LEAD_TOLERANCE = 0.1
+export NCM_MACRO_LEAD_MARGIN = 0.05
+export NCM_MACRO_LEAD_TAP_CELL = sg13g2_buf_8
+export NCM_MACRO_LEAD_HAUL_CELL = sg13g2_inv_16
+export NCM_MACRO_LEAD_TRIM_CELL = sg13g2_buf_2
+export NCM_MACRO_LEAD_SIZES = 1 2 4 8 16
+export NCM_MACRO_LEAD_STAGE_DELAY = 0.09
+export NCM_MACRO_LEAD_STEP = 0.1
+export NCM_MACRO_LEAD_SPACING = 500
+export NCM_MACRO_LEAD_REACH = 100
+export NCM_MACRO_LEAD_TAP_STRENGTH = 16
+export NCM_MACRO_LEAD_TAP_BRANCHES = 2
+export NCM_MACRO_LEAD_FANOUT = 8
+export NCM_MACRO_LEAD_CAP_SCALE = 1.12
 export NCM_CLOCK_LEAD = 0.9
 export NCM_CLOCK_LEAD_TOLERANCE = 0.1
 endif

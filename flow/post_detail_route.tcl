@@ -14,6 +14,34 @@ detailed_placement
 global_route -end_incremental
 detailed_route {*}$::all_args
 
+# Macro branches trimmed on extracted wires, where a revision builds them
+# The lead is judged at the slow corner, whose wires carry the nominal
+# capacitance times NCM_MACRO_LEAD_CAP_SCALE, so the routed layout is
+# extracted once more with it before the trim, and the changes are routed.
+if {[info exists ::env(NCM_MACRO_LEAD_TARGET)]} {
+  source $::env(NCM_ROOT)/flow/macro_lead.tcl
+  source $::env(NCM_ROOT)/flow/scaled_rules.tcl
+  set lead_rules $::env(OBJECTS_DIR)/macro_lead.rules
+  set lead_spef $::env(OBJECTS_DIR)/macro_lead.spef
+  ncm_scaled_rules $::env(RCX_RULES) $::env(NCM_MACRO_LEAD_CAP_SCALE) $lead_rules
+  extract_parasitics -ext_model_file $lead_rules
+  write_spef $lead_spef
+  read_spef $lead_spef
+  global_route -start_incremental
+  ncm_derates_off
+  set lead_gates [ncm_macro_gates]
+  ncm_lead_touch $lead_gates 1
+  ncm_trim_branches $lead_gates $::env(NCM_MACRO_LEAD_TARGET) $::env(NCM_MACRO_LEAD_TRIM_CELL) \
+    $::env(NCM_MACRO_LEAD_STEP) $::env(NCM_MACRO_LEAD_SIZES) {}
+  ncm_lead_report $lead_gates $::env(NCM_MACRO_LEAD_TARGET) $::env(NCM_MACRO_LEAD_TOLERANCE)
+  ncm_lead_touch $lead_gates 0
+  ncm_derates_on $::env(NCM_SDC)
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
 # Rules for the repair
 # With NCM_ROUTED_CAP_SCALE the repair extracts with every capacitance of the
 # rules scaled, so that it sees a weak driver on a long wire as sign-off's
