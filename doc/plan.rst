@@ -1046,13 +1046,30 @@ fits the cycle without any lead, so there the window is 0 to 1.0 ns. The
 clock report checks it at every corner on that corner's parasitics
 (``make grade-clock-report``), and a lead outside it fails.
 
-The lead is built by taking each macro's clock gate from higher in the
-tree, not by delaying the flip-flops: a lead built as skew delays every
-register and deepened the released trees from 17 to 22 levels. The tree
-builder builds a balanced tree with no latency on the macro pins, and the
-hook after the tree (``flow/macro_lead.tcl``) then moves each macro gate's
-clock input to the free tree net, within 300 um, whose arrival gives the
-lead, and corrects those still outside the window in up to two more passes.
+The lead is built by giving each macro's clock gate a branch of its own,
+not by delaying the flip-flops: a lead built as skew delays every register
+and deepened the released trees from 17 to 22 levels. The tree builder
+builds a balanced tree and sets no latency on the macro pins, since even a
+latency of zero would time them as ideal. At the slow corner the
+flip-flops see the clock about 2.2 ns after the pin, so a macro gate needs
+it about 1.2 ns after the pin. Nets of the tree that early run only along
+its trunk, up to 2 mm from the farthest macros, and the tree's own branches
+towards a macro are slower than the lead allows.
+
+After the tree, ``flow/macro_lead.tcl`` takes each gate off its leaf and
+feeds it by a branch: a buffer beside a pin of an early tree net, then
+inverters at most 500 um apart up to the gate, as many as the distance and
+the polarity need. The tap is the one whose estimated arrival, at 0.09 ns a
+stage, comes latest without passing the arrival that the gate needs, less
+0.05 ns for the trim. Gates branched later may tap the branches built
+before them, so that nearby macros share a haul. Only nets driven by cells
+of size 16 take taps, at most two each, which keeps the tree's own delay
+within 0.05 ns of what it was. Each branch is then trimmed at its gate
+with buffer stages of about 0.1 ns and the size of its last stage: on the
+placement's wires, again after legalisation and after the spare cells,
+and once more on the routed layout extracted with the slow corner's
+capacitance, where the changes are routed incrementally. Leads are read
+without derates, as the clock report reads them (run G03).
 
 Butterfly loop
 ~~~~~~~~~~~~~~

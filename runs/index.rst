@@ -425,6 +425,16 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - n/a
      - n/a
      - g01_speed_grade.rst
+   * - G03
+     - 9a0e0ef
+     - speed grade to GDS with a clock branch for each macro gate: routed leads 0.858 to 0.947 ns (slow), 0.510 to 0.633 (typical), 0.285 to 0.454 (fast); sign-off slack, clocks and electrical pass
+     - +0.071 (macro read data +0.133)
+     - 0
+     - +0.106
+     - n/a
+     - 0
+     - n/a
+     - g03_macro_branches.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

@@ -40,14 +40,16 @@ locked bench at 5.425 ns with a 39,209-cycle workload occasion (target at
 most 40,536), the comparison test beside the low-power revision (`make
 compare`, five seeds, each occasion exactly 508 + 3 x `CAND_COUNT` cycles
 longer, as doc/interface.rst states) and its unit benches (`make
-grade-unit-tests`, loop count 11 of 11). Its first layout (run G01,
-runs/g01_speed_grade.rst) meets every logic path at 5.425 ns (+0.308 ns
-worst) and its transition limits, but misses the macro read paths by up to
-0.556 ns and hold into the table macro by 0.796 ns, because the macro clock
-lead built by hanging the macro gates higher in the tree lies outside its
-0.8 to 1.0 ns window. It is not signed off (`signoff/pending`, row
-`grade_signoff`), the five-revision `make signoff` has not run, and the
-figures in its column come from G01 at commit 8da06b6.
+grade-unit-tests`, loop count 11 of 11). Its first layouts (runs G01 and
+G02, runs/g01_speed_grade.rst) missed the macro read paths and the hold
+into the table macro, because the macro clock lead lay outside its 0.8 to
+1.0 ns window. Since run G03 (runs/g03_macro_branches.rst, commit 9a0e0ef)
+each macro clock gate has a clock branch of its own from the tree's trunk,
+the routed leads lie at 0.858 to 0.947 ns at the slow corner, and the
+sign-off checks slack, clocks and electrical pass (+0.071 ns worst setup,
++0.133 ns on the macro read data). It is not signed off
+(`signoff/pending`, row `grade_signoff`), the five-revision `make signoff`
+has not run, and the figures in its column come from G03.
 
 **All four revisions are signed off, as release 1.2 (commit 8ec7158).**
 Runs R12, F09, M03 and L05, one `make signoff SIGNOFF_FLAGS=--release` from
@@ -115,16 +117,16 @@ skew row of those three comes from run C01, which ran the clock reports on
 the same layouts with each corner's own parasitics. The sign-off's figures
 are recorded in `runs/signoff.csv`.
 
-| Target | Specification | Base revision (R12) | `ncm_sinr` (F09) | `ncm_sinr_m1` (M03) | `ncm_sinr_lp` (L05) | `ncm_sinr_184` (G01, not signed off) |
+| Target | Specification | Base revision (R12) | `ncm_sinr` (F09) | `ncm_sinr_m1` (M03) | `ncm_sinr_lp` (L05) | `ncm_sinr_184` (G03, not signed off) |
 |---|---|---|---|---|---|---|
-| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns, TNS 0 | 184.32 MHz (5.425 ns): -0.556 ns, all of it macro read data; every logic path +0.308 ns or more |
+| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.387 ns worst setup slack, TNS 0 | +0.398 ns, TNS 0 | +0.398 ns, TNS 0 | +0.178 ns, TNS 0 | 184.32 MHz (5.425 ns): +0.071 ns worst setup slack, +0.133 ns on the macro read data |
 | AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | met, as base | 92.16 MHz, `clk` / 2; not judged apart |
 | Scan shift | 20 MHz, both clock pins | +21.52 ns worst setup slack | +21.81 ns | +21.81 ns | +22.28 ns | not run |
-| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.329 / +0.185 / +0.093 ns | -0.796 / -0.517 / -0.363 ns, into the table macro |
-| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | +0.009 / +0.061 / +0.059 ns (`make lp-clock-report`, L05) | not run (`clocks` passes) |
+| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.160 / +0.104 / +0.069 ns (slow / typical / fast) | +0.169 / +0.104 / +0.052 ns | +0.169 / +0.104 / +0.052 ns | +0.329 / +0.185 / +0.093 ns | +0.272 / +0.197 / +0.106 ns; into the table macro +0.379 / +0.221 / +0.106 ns |
+| Skew between `clk` and `axi_clk` | trees within 0.1 ns inside the block | -0.003 / +0.026 / +0.032 ns mean insertion apart (slow / typical / fast, run C01) | -0.036 / +0.020 / +0.038 ns (C01) | as `ncm_sinr` (C01) | +0.009 / +0.061 / +0.059 ns (`make lp-clock-report`, L05) | +0.036 / +0.047 / +0.024 ns (`make grade-clock-report`, G03) |
 | RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base | held in the SDC, not judged |
 | AXI and interrupt budget, south | 5.2 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base | held in the SDC, not judged |
-| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`) | identical to base (`check_identity.py` on G01) |
+| Pins | RE north, AXI south, clocks, resets and test west, none east | floorplan check passes | identical to base (`make identity`) | identical (`make identity`) | identical to base (`make identity`) | identical to base (`check_identity.py` on G01; not run on G03) |
 | Outline | 4,712.16 x 1,065.96 um, at most 5,022,975 um2 | 5,022,975 um2 | identical to base | identical | identical | identical |
 | Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 61.1% placed (66.2% without the 20 um rows along the macro pin edges) | 62.6% (67.8%) before the spares | as `ncm_sinr` | 62.9% placed | not judged |
 | Centre column | no denser than the wings | 0.584 against 0.625 | 0.597 against 0.641 | as `ncm_sinr` | 0.601 against 0.644 and 0.643 | not judged |
@@ -234,8 +236,8 @@ about 10 GB.
   asked for less clock lead (run L04). Its lead is built as skew: the tree
   builder delays the flip-flops to put the macros ahead, and the read-data
   registers behind their wrapper's gate come out later still, so the
-  gated and free branches part. The speed grade builds its lead by hanging
-  the macro gates higher in a balanced tree instead (design review S3).
+  gated and free branches part. The speed grade gives its macro gates
+  branches of their own from a balanced tree instead (design review S3).
 * The low-power revision's worst setup path (+0.178 ns) runs from
   `axi_clk` to `clk`, from `u_axil.request_address[5]` through the register
   decode into `u_seq.threshold[7]`, a single-cycle path at the shared edge.
@@ -244,13 +246,13 @@ about 10 GB.
   shared with a short branch (design review S4). The speed grade removes it
   at its cause: the core takes the request fields into `clk` registers when
   it sees the toggle and decodes them from there.
-* The speed grade: the macro clock lead of `flow/macro_lead.tcl` misses
-  its window in runs G01 and G02 (0.009 to 1.105 ns, then -1.146 to 1.160
-  ns), which leaves the read paths and hold into the table macro failing;
-  the next attempt gives each macro gate a buffer of its own beside the
-  macro. Its sign-off, energy, IR, clock reports, scan, reset and
-  equivalence tests, placement estimates and views have not run, nor has
-  the five-revision `make signoff`. CI does not run its flow apart from
+* The speed grade: its clock report fails the `clk` flip-flop skew at the
+  slow and typical corners (0.347 and 0.257 ns against 0.2, run G03). The
+  balanced tree alone gave 0.236 ns at the slow corner in a trial, and the
+  macro branches add the rest. Its worst logic path keeps +0.071 ns, where
+  G01 had +0.308 ns, for a cause not yet traced. Its whole sign-off,
+  energy, IR, scan, reset and equivalence tests, placement estimates and
+  views have not run, nor has the five-revision `make signoff`. CI does not run its flow apart from
   `make identity`, which builds it. The comparison test holds the occasion
   count to a formula but not the response latencies (doc/verification.rst,
   Comparison test).
