@@ -948,9 +948,9 @@ L03). The placed utilization is 0.629,
 with its own band of 0.619 to 0.639 (Utilization above).
 
 Two settings differ from the final revision's. The macros are asked for
-0.38 ns of clock lead, not 0.46 ns, because the read-data flip-flops behind
-their wrapper's gate are clocked later than the free flip-flops, and 0.46
-ns put five macros up to 0.546 ns ahead of them at the slow corner. The
+0.38 ns of clock lead, not 0.42 ns, because the read-data flip-flops behind
+their wrapper's gate are clocked later than the free flip-flops, and a
+larger request put macros over 0.5 ns ahead of them at the slow corner. The
 repair after routing extracts with the slow corner's capacitance (the
 rules' nominal figure times 1.12, as sign-off takes it), because on
 nominal wires it passed a lane's control path with a 1-wide gate on a long

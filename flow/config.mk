@@ -119,17 +119,17 @@ endif
 
 # Clock tree
 # CTS_ARGS replaces the stock flags, so the leaf fanout of 8 stands here too.
-# The macros' lead is asked 15% over the plan's 0.4 ns: built on the
-# placement's estimates, it comes out about that much smaller once routed.
+# The macros' lead is asked a little over the plan's 0.4 ns. With 0.46 and a
+# skew bound of 0.15 ns the leads spread to 0.40 to 0.53 ns at the slow
+# corner once routed; 0.42 and 0.12 ns keep them inside 0.3 to 0.5 ns.
 # The low-power revision's read-data registers sit behind their wrapper's
-# clock gate and come out later, which with 0.46 gave 0.43 to 0.55 ns at
-# the slow corner, so its macros are asked 0.08 ns less.
+# clock gate and come out later, so its macros are asked 0.38 ns.
 ifeq ($(NCM_REVISION),ncm_sinr_lp)
 export NCM_MACRO_CLOCK_LEAD = 0.38
 else
-export NCM_MACRO_CLOCK_LEAD = 0.46
+export NCM_MACRO_CLOCK_LEAD = 0.42
 endif
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.12 -latency_as_skew
 
 # The speed grade's macros lead their read-data registers by 0.8 to 1.0 ns at
 # the slow corner (doc/plan.rst, Speed grade). A lead built as skew would
