@@ -510,7 +510,9 @@ identity:
 # part, the metal revision's when the base's ends, the low-power revision's
 # when the final revision's ends and the speed grade's when the metal
 # revision's ends.
-# SIGNOFF_FLAGS=--release runs all five against the release bars.
+# SIGNOFF_FLAGS=--release runs all five against the release bars. Every own
+# check runs, whatever the ones before it gave, and the run fails at the end
+# if any of them failed.
 OWN_CHECKS = check-floorplan scan-test reset-test equiv ir-report clock-report views
 FINAL_CHECKS = $(addprefix final-,$(OWN_CHECKS)) final-spares-test
 M1_CHECKS = frontend-xor spares-test scan-test reset-test equiv ir-report clock-report views
@@ -520,6 +522,7 @@ GRADE_CHECKS = $(addprefix grade-,$(OWN_CHECKS)) grade-spares-test
 # run, so it follows the sign-off runs.
 IR_BOUNDS = ir-bound final-ir-bound m1-ir-bound lp-ir-bound grade-ir-bound
 SIGNOFF_THREADS = 4
+OWN_RESULTS = $(BUILD)/signoff/own_checks.txt
 SIGNOFF_STAGGER_S = 900
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -539,14 +542,13 @@ signoff: clean-all
 	$(MAKE) BUILD=$(BUILD) m1-flow
 	$(MAKE) BUILD=$(BUILD) lp-flow
 	$(MAKE) BUILD=$(BUILD) grade-flow
-	$(MAKE) BUILD=$(BUILD) $(OWN_CHECKS)
-	$(MAKE) BUILD=$(BUILD) $(FINAL_CHECKS)
-	$(MAKE) BUILD=$(BUILD) $(M1_CHECKS:%=m1-%)
-	$(MAKE) BUILD=$(BUILD) $(LP_CHECKS)
-	$(MAKE) BUILD=$(BUILD) $(GRADE_CHECKS)
-	$(MAKE) BUILD=$(BUILD) identity
-	$(MAKE) BUILD=$(BUILD) release-record
 	@mkdir -p $(BUILD)/signoff
+	@rm -f $(OWN_RESULTS)
+	@for check in $(OWN_CHECKS) $(FINAL_CHECKS) $(M1_CHECKS:%=m1-%) $(LP_CHECKS) $(GRADE_CHECKS) identity release-record; do \
+	  echo "signoff: own check $$check"; \
+	  if $(MAKE) BUILD=$(BUILD) $$check; then echo "passed $$check" >> $(OWN_RESULTS); \
+	  else echo "FAILED $$check" >> $(OWN_RESULTS); echo "signoff: own check $$check FAILED"; fi; \
+	done
 	@echo "signoff: five revisions, logs in $(BUILD)/signoff/"
 	@$(SIGNOFF_RUN) signoff/ncm.toml > $(BUILD)/signoff/ncm.log 2>&1 & base=$$!; \
 	  sleep $(SIGNOFF_STAGGER_S); \
@@ -561,7 +563,9 @@ signoff: clean-all
 	  tail -n 1 $(BUILD)/signoff/ncm.log $(BUILD)/signoff/$(FINAL_REVISION).log $(BUILD)/signoff/ncm_sinr_m1.log \
 	    $(BUILD)/signoff/$(LP_REVISION).log $(BUILD)/signoff/$(GRADE_REVISION).log; \
 	  $(MAKE) BUILD=$(BUILD) -k $(IR_BOUNDS); bounds=$$?; \
-	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ] && [ $$grade -eq 0 ] && [ $$bounds -eq 0 ]
+	  echo "signoff: own checks: $$(grep -c '^passed ' $(OWN_RESULTS)) passed, failed: $$(grep '^FAILED ' $(OWN_RESULTS) | cut -d' ' -f2 | tr '\n' ' ')"; \
+	  [ $$base -eq 0 ] && [ $$final -eq 0 ] && [ $$m1 -eq 0 ] && [ $$lp -eq 0 ] && [ $$grade -eq 0 ] && [ $$bounds -eq 0 ] \
+	    && ! grep -q '^FAILED ' $(OWN_RESULTS)
 
 # Clock insertion report of the final layout, one corner at a time
 CLOCK_CORNERS = slow typ fast
