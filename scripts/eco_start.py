@@ -10,7 +10,7 @@ from gds_digest import gds_digest
 
 HEADER = """\
 # Digests of the layout that the metal change starts from: ncm_sinr of
-# release 1.1 (run F07, 6_final.def of SHA-1 02d88450).
+# release {release} ({run}6_final.def of SHA-1 {sha1}).
 # Written by scripts/eco_start.py --write from a build of that layout.
 # The DEF line is the SHA-256 of the file, as sha256sum gives it. The GDS
 # line is the SHA-256 of the file's record stream with the dates of its
@@ -20,8 +20,8 @@ HEADER = """\
 """
 
 
-def file_digest(path):
-    digest = hashlib.sha256()
+def file_digest(path, kind=hashlib.sha256):
+    digest = kind()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
@@ -49,7 +49,11 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--write", action="store_true", help="write the digests of the given layout instead")
+    parser.add_argument("--release", help="release of the given layout, for the header that --write puts in")
+    parser.add_argument("--run", help="run that built the given layout, for the same header")
     args = parser.parse_args()
+    if args.write and not args.release:
+        parser.error("--write needs --release, the release whose layout becomes the start")
 
     # Digests of the given layout
     found = {}
@@ -61,9 +65,14 @@ def main():
             print("start: FAIL  %s" % error)
             return 1
 
+    # Record the given layout as the start
+    # The header names the layout by release, run and the DEF's short SHA-1,
+    # as the run records do.
     if args.write:
-        Path(args.digests).write_text(HEADER + "".join("%s  %s\n" % (found[name], name) for name in sorted(found)))
-        print("start: wrote %s" % args.digests)
+        header = HEADER.format(release=args.release, run="run %s, " % args.run if args.run else "",
+                               sha1=file_digest(args.def_file, hashlib.sha1)[:8])
+        Path(args.digests).write_text(header + "".join("%s  %s\n" % (found[name], name) for name in sorted(found)))
+        print("start: wrote %s, ncm_sinr of release %s" % (args.digests, args.release))
         return 0
 
     # Compare with the release
