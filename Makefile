@@ -881,6 +881,24 @@ $(ECO_DIR)/start.txt: $(ECO_DIR)/start.sha
 		|| { cat $@.log; exit 1; }
 	@mv $@.log $@
 
+# A new start
+# When the final revision's layout changes in a release, its DEF and GDS are
+# recorded as the start before the change is made again: give the release
+# and the run that built the layout, commit eco/m1/start.sha256 and run
+# make m1-flow. The layout is built first, so the digests are those of the
+# tree's own sources.
+ECO_START_RELEASE ?=
+ECO_START_RUN ?=
+
+.PHONY: m1-start-record
+m1-start-record:
+	@test -n "$(ECO_START_RELEASE)" \
+		|| { echo "m1-start-record: give ECO_START_RELEASE, the release whose final layout becomes the start"; exit 1; }
+	@$(MAKE) --no-print-directory final-flow
+	python3 scripts/eco_start.py --write --release '$(ECO_START_RELEASE)' $(if $(ECO_START_RUN),--run '$(ECO_START_RUN)') \
+		$(ECO_START_DIGESTS) $(ECO_START) $(ECO_START_GDS)
+	@$(MAKE) --no-print-directory m1-start
+
 # Slack, clock balance and the nearest spares before the change
 eco-before: $(ECO_DIR)/before.done
 
