@@ -240,7 +240,8 @@ copies of its input, in a build folder of its own under
 * the kit's technology LEF with every antenna ratio cut a hundredfold, where
   the route gives the nets over the ratios a spare diode each, routes again
   and still finds them over,
-* a slack bar of +1.0 ns at the slow corner,
+* a slack bar at the slow corner 0.5 ns above the worst setup slack that
+  the change recorded at the register's D pins,
 * a copy of the slow corner's clock report with one passing check turned to
   a failure, and one without its closing line,
 * a metal DEF with one more spare's output on a net, and one with an input

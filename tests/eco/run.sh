@@ -19,7 +19,8 @@ passed=0
 failed=0
 
 for input in "$final/6_final.def" "$final/6_final.gds" "$metal/6_final.def" "$metal/6_final.gds" "$metal/6_final.odb" \
-    "$change/change.json" "$change/before/clock_slow.txt" "$change/after/clock_slow.txt" "$tech_lef" "$layers"; do
+    "$change/change.json" "$change/before/clock_slow.txt" "$change/after/clock_slow.txt" "$change/after/timing_slow.txt" \
+    "$tech_lef" "$layers"; do
   if [ ! -s "$input" ]; then
     echo "eco test: no file at $input"
     exit 1
@@ -102,10 +103,20 @@ expect antenna_cut fail "^antennas: FAIL  .* nets of the change over the ratios 
 expect antenna_diodes pass "^map: diode " grep "^map: diode " "$scratch/ncm_sinr_m1/eco/map.txt"
 
 # Timing after the change with a bar above the slow corner's slack
+# The bar is set 0.5 ns above the worst setup slack that the change recorded,
+# since each start gives the register's D pins slack of its own.
+setup=$(sed -nE 's/^eco timing: slow worst at the [0-9]+ D pins: setup ([-+][0-9.]+) ns.*/\1/p' \
+  "$change/after/timing_slow.txt")
+if [ -z "$setup" ]; then
+  echo "eco test: no slow setup slack at the D pins in $change/after/timing_slow.txt"
+  exit 1
+fi
+bar=$(awk -v slack="$setup" 'BEGIN { printf "%.3f", slack + 0.5 }')
+echo "eco test: slack bar $bar ns, 0.5 ns above the change's slow setup slack of $setup ns"
 mkdir -p "$scratch/ncm_sinr_m1/eco/before"
 cp "$change"/before/clock_*.txt "$scratch/ncm_sinr_m1/eco/before/"
 expect timing_bar fail "^eco timing: FAIL  slow setup" \
-  scratch_make REVISION=ncm_sinr_m1 ECO_CORNERS=slow ECO_MIN_SLACK=1.0 eco-after
+  scratch_make REVISION=ncm_sinr_m1 ECO_CORNERS=slow ECO_MIN_SLACK="$bar" eco-after
 
 # Clock checks before and after, and a check failed in a copy
 echo "eco test: failed '$($faults fail_clock "$change/before/clock_slow.txt" "$work/clock_failed.txt")' in $work/clock_failed.txt"
