@@ -120,7 +120,9 @@ expect timing_bar fail "^eco timing: FAIL  slow setup" \
 
 # Clock checks before and after, and a check failed in a copy
 echo "eco test: failed '$($faults fail_clock "$change/before/clock_slow.txt" "$work/clock_failed.txt")' in $work/clock_failed.txt"
-grep -v " corner passed$" "$change/after/clock_slow.txt" > "$work/clock_cut.txt"
+# Drop the closing line whatever its verdict: a start whose slow corner
+# already fails a clock check closes with FAILED, not passed.
+grep -vE "^clock: [a-z]+ corner (passed|FAILED [0-9]+ checks)$" "$change/after/clock_slow.txt" > "$work/clock_cut.txt"
 expect clock_as_built pass "^clock compare: pass" \
   python3 "$root/scripts/eco_clock_compare.py" "$change/before/clock_slow.txt" "$change/after/clock_slow.txt"
 expect clock_failed fail "^clock compare: FAIL  failed after the change, passed before" \
