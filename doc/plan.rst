@@ -520,39 +520,55 @@ holds none of them. The band is 0.010 either side of the figure:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 20 20 20
+   :widths: 28 18 18 18 18
 
    * - Item
      - Base revision
      - ``ncm_sinr``
      - ``ncm_sinr_lp``
-   * - Scan-inserted cell area
+     - ``ncm_sinr_184``
+   * - Scan-inserted cell area, release 1.2
      - 2,246,948 um2
      - 2,307,857 um2
      - about 2,319,800 um2
+     -
    * - Share of the room
      - 0.586
      - 0.602
      - 0.605
+     -
    * - Growth in placement (R08 and F03)
      - 0.025
      - 0.024
      - 0.024
-   * - Placed utilization
+     -
+   * - Placed utilization, release 1.2
      - 0.611
      - 0.626
      - 0.629
+     -
+   * - Placed utilization with the repairs of release 1.3
+     - 0.620
+     - 0.635
+     - 0.638
+     - 0.666
    * - Band
-     - 0.601 to 0.621
-     - 0.616 to 0.636
-     - 0.619 to 0.639
+     - 0.610 to 0.630
+     - 0.625 to 0.645
+     - 0.628 to 0.648
+     - 0.656 to 0.676
+
+The repairs of release 1.3 (the FFT input's block exponent, the 30-bit
+peak and the core reset's hold stages) add 0.009 in every revision, and the
+bands follow the placed figures of that release. The speed grade's
+retiming registers and carry-save trees take it to 0.666 on the same room.
 
 Half a band, 0.010 or about 38,000 um2, is less than the 0.015 of the SINR
 change and the 0.02 that an outline at 57% in place of 59% would take off,
 so the base and final revisions fail each other's band. The low-power
 revision's area is the final revision's plus the 11,900 um2 that synthesis
 gives its clock gates, enable flip-flops and data holds, and its placed
-utilization reads 0.629 (run L02), within both its own band and the final
+utilization reads 0.638, within both its own band and the final
 revision's. The spare cells (0.006 of the room)
 are checked by ``scripts/check_spares.py`` instead.
 
@@ -944,8 +960,8 @@ endpoint under 0.3 ns wins. A cluster dropped onto dense logic on a
 critical path pushes those cells aside in legalization, which cost the
 final revision 0.18 ns of setup (run F08). On this revision the clusters
 at their query sites cost 0.009 ns against a build without them (run
-L03). The placed utilization is 0.629,
-with its own band of 0.619 to 0.639 (Utilization above).
+L03). The placed utilization is 0.638,
+with its own band of 0.628 to 0.648 (Utilization above).
 
 Two settings differ from the final revision's. The macros are asked for
 0.38 ns of clock lead, not 0.42 ns, because the read-data flip-flops behind

@@ -241,7 +241,8 @@ these fails.
      - Fails when
    * - start, first of all
      - the start DEF or GDS differs from ``eco/m1/start.sha256``, the
-       release 1.1 digests. The GDS is hashed with the dates of its library
+       digests of the released final layout, which ``make
+       m1-start-record`` writes for a new release. The GDS is hashed with the dates of its library
        and structure records set to zero, since every merge writes its time
        there.
    * - antennas, in ``eco-route``

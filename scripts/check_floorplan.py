@@ -15,7 +15,7 @@ import ncm_flow  # noqa: E402
 # and the scan enable tree (implementation plan, Outline). The final
 # revision's spare cells come after the clock tree and are not in the
 # placed layout.
-UTILIZATION = {"base": 0.611, "ncm_sinr": 0.626, "ncm_sinr_lp": 0.629}
+UTILIZATION = {"base": 0.620, "ncm_sinr": 0.635, "ncm_sinr_lp": 0.638, "ncm_sinr_184": 0.666}
 UTILIZATION_TOLERANCE = 0.010
 SPARE_PREFIX = "spare_"
 CENTER_DENSITY_MARGIN = 0.0

@@ -163,7 +163,7 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make check` | the test command: everything that CI runs, ending with `N passed, N failed` |
 | `make flow`, `make final-flow`, `make lp-flow` | synthesis to GDS of the base, the final and the low-power revision, in `build/` |
 | `make lp-unit-tests`, `make lockstep`, `make lockstep-faults` | the low-power revision's gate and hold unit tests with their mutants, and its RTL run beside the metal revision's on random stimulus, output by output and cycle by cycle, with the same test on planted differences (doc/verification.rst, Lockstep test) |
-| `make m1-flow` | the metal revision: a check that the start is release 1.1's final layout, the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after, and an XOR of the front-end layers at the end. It fails on a net of the change over the antenna ratios after spare diodes, negative slack at the changed register or a clock check that fails after the change only (doc/verification.rst, Metal change checks) |
+| `make m1-flow` | the metal revision: a check that the start is the released final layout recorded in `eco/m1/start.sha256` (`make m1-start-record ECO_START_RELEASE=...` records a new one), the clamp synthesized onto the spare cells' types, mapped onto the nearest spares, its nets routed with every other net held and spliced into the final revision's layout, with slack and clock balance before and after, and an XOR of the front-end layers at the end. It fails on a net of the change over the antenna ratios after spare diodes, negative slack at the changed register or a clock check that fails after the change only (doc/verification.rst, Metal change checks) |
 | `make m1-spares-test`, `make m1-faults-test` | the metal revision's spare cells against the change's record, and the metal change's checks on faulty copies of their inputs |
 | `make views`, `make final-views`, `make m1-views`, `make lp-views` | GDS, abstract LEF, netlist, SPEF and Liberty of each corner in each mode, SDC of each mode and the pin table, in `build/views/` and `build/REVISION/views/`, each remade when its inputs' content changes |
 | `make release-record` | the SHA-256 of every revision's views in `runs/release_views.txt`; fails if any view is missing |
