@@ -169,3 +169,102 @@ proc ncm_balance_root {reference clock cell sizes estimate} {
   }
   puts "balance: $clock chain of [llength $chain], [ncm_gap_text [ncm_gaps $reference $clock]]"
 }
+
+# Early leaves of a clock
+# Estimates at the tree stage miss the routed delay of some branches by more
+# than the skew bound, so a leaf can arrive well ahead of the rest of the
+# tree. Each leaf whose earliest flip-flop lies more than early ns before the
+# clock's mean first takes the size from sizes that brings its flip-flops'
+# mean nearest the clock's mean. A leaf that is still early gets a buffer
+# after it, of the size that does the same. No flip-flop may come to arrive
+# after the clock's latest, nor see a slower edge than the tree's worst flip-flop
+# already does. Arrivals are the late ones, so run it with the slow corner's
+# wires and derates off.
+proc ncm_leaf_figures {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set slews [lmap pin $pins {get_property $pin slew_max_rise}]
+  list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]
+}
+
+# Name of the cell that drives a clock pin
+# insert_buffer takes the name it is given only as a stem.
+proc ncm_leaf_driver {pin} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]]
+  [[[$iterm getNet] getFirstOutput] getInst] getName
+}
+
+# Try each cell on an instance and keep the one whose flip-flops' mean lies
+# nearest the target without any of them after latest or slower than slew
+proc ncm_leaf_best {inst pins sizes target latest slew} {
+  set original [get_property [get_cells $inst] ref_name]
+  lassign [ncm_leaf_figures $pins] low mean high
+  set best [list [expr {abs($mean - $target)}] $original]
+  foreach size $sizes {
+    replace_cell [get_cells $inst] $size
+    lassign [ncm_leaf_figures $pins] low mean high edge
+    if {$high <= $latest && $edge <= $slew && abs($mean - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($mean - $target)}] $size]
+    }
+  }
+  replace_cell [get_cells $inst] [lindex $best 1]
+  lindex $best 1
+}
+
+proc ncm_trim_early_leaves {clock early sizes} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set sum 0.0
+  set count 0
+  set latest -Inf
+  set slew 0.0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_1P_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    incr count
+    set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {_buf_} [[[$driver getInst] getMaster] getName]]} {
+      dict lappend leaves [[$driver getInst] getName] $pin
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set floor [expr {$mean - $early}]
+  puts [format "leaves: %s mean %.3f ns, latest %.3f ns, floor %.3f ns, slew %.3f ns" $clock $mean $latest $floor $slew]
+
+  set trimmed 0
+  dict for {leaf pins} $leaves {
+    lassign [ncm_leaf_figures $pins] low before
+    if {$low >= $floor} {
+      continue
+    }
+    set original [get_property [get_cells $leaf] ref_name]
+
+    # Size the leaf down
+    set size [ncm_leaf_best $leaf $pins $sizes $mean $latest $slew]
+    set text "$original to $size"
+
+    # Add a stage after it where that is not enough
+    if {[lindex [ncm_leaf_figures $pins] 0] < $floor} {
+      set net [[[$block findInst $leaf] findITerm X] getNet]
+      lassign [ncm_location [$block findInst $leaf]] x y
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell [lindex $sizes 0] -location [list $x $y] \
+        -buffer_name ${leaf}_delay -net_name ${leaf}_delay
+      set stage [ncm_leaf_driver [lindex $pins 0]]
+      set stage [ncm_leaf_best $stage $pins $sizes $mean $latest $slew]
+      append text ", stage $stage"
+    }
+    lassign [ncm_leaf_figures $pins] low after
+    puts [format "leaves: %s of %d flip-flops %s, mean %.3f to %.3f ns, earliest %.3f ns" $leaf [llength $pins] \
+      $text $before $after $low]
+    incr trimmed
+  }
+  puts "leaves: $clock, $trimmed early leaves trimmed"
+}

@@ -196,6 +196,23 @@ export NCM_ROUTED_CAP_SCALE = 1.12
 export NCM_ROUTED_HOLD_MARGIN = 0.09
 endif
 
+# Early clock leaves on routed wires
+# The low-power revision's routed tree put a leaf of five flip-flops 0.16 ns
+# ahead of the mean at the slow corner, where the tree stage's estimates saw
+# 0.05, and its AXI chain, trimmed on nominal wires, came out 0.108 ns short.
+# Both are trimmed on routed wires at the slow corner's capacitance. The
+# speed grade's early leaves spread from 0.18 to 0.10 ns ahead of a mean that
+# lies 0.106 ns under its latest flip-flop, so its leaves are trimmed from
+# 0.07 ns ahead; its chain already keeps the AXI clock in step.
+ifeq ($(NCM_REVISION),ncm_sinr_lp)
+export NCM_CLOCK_TRIM_CAP_SCALE = 1.12
+export NCM_CLOCK_LEAF_EARLY = 0.1
+endif
+ifeq ($(NCM_REVISION),ncm_sinr_184)
+export NCM_CLOCK_LEAF_EARLY = 0.07
+endif
+export NCM_CLOCK_LEAF_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+
 # Antennas
 # The stock repair after global routing keeps no margin; the hook repairs
 # with one instead, and the router repairs what is left.

@@ -6,9 +6,28 @@ source $::env(NCM_ROOT)/flow/clock_balance.tcl
 # Estimates of the core tree's wires, at placement and at global routing
 # alike, miss their extracted delay by up to a quarter of a nanosecond, so
 # the chain is trimmed once more here and its changes routed.
+# With NCM_CLOCK_TRIM_CAP_SCALE the wires are extracted at the slow corner's
+# capacitance instead, where the core tree's wires weigh more against the
+# chain's cells than at the nominal one.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+if {[info exists ::env(NCM_CLOCK_TRIM_CAP_SCALE)]} {
+  source $::env(NCM_ROOT)/flow/scaled_rules.tcl
+  set trim_rules $::env(OBJECTS_DIR)/clock_trim.rules
+  ncm_scaled_rules $::env(RCX_RULES) $::env(NCM_CLOCK_TRIM_CAP_SCALE) $trim_rules
+  extract_parasitics -ext_model_file $trim_rules -for_timing
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+}
 global_route -start_incremental
+
+# Early leaves sized down, where a revision asks for it
+if {[info exists ::env(NCM_CLOCK_LEAF_EARLY)]} {
+  source $::env(NCM_ROOT)/flow/macro_lead.tcl
+  ncm_derates_off
+  ncm_trim_early_leaves clk $::env(NCM_CLOCK_LEAF_EARLY) $::env(NCM_CLOCK_LEAF_SIZES)
+  ncm_derates_on $::env(NCM_SDC)
+}
+
 ncm_balance_root clk axi_clk $::env(NCM_CLOCK_CHAIN_CELL) $::env(NCM_CLOCK_CHAIN_SIZES) {}
 detailed_placement
 global_route -end_incremental
