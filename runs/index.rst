@@ -435,6 +435,26 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - 0
      - n/a
      - g03_macro_branches.rst
+   * - L06
+     - d7d63e0
+     - low-power revision to GDS with early clock leaves and the AXI chain trimmed on routed wires at the slow corner's capacitance: clock report passes, ``clk`` skew 0.161 / 0.100 / 0.076 ns, ``clk`` less ``axi_clk`` -0.002 / -0.027 / -0.067 ns
+     - +0.344
+     - n/a
+     - +0.103
+     - n/a
+     - n/a
+     - n/a
+     - l06_clock_leaves.rst
+   * - G04
+     - d7d63e0
+     - speed grade to GDS with early clock leaves trimmed on routed wires: clock report passes, ``clk`` skew 0.184 / 0.109 / 0.095 ns, typical clock slew 0.147 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - l06_clock_leaves.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

@@ -98,7 +98,10 @@ extra DRC rule set on `ncm_sinr`'s layout and the speed grade's sign-off
 The commits after 8ec7158 add run records, the low-power revision's clock
 report to CI, the placement estimate (`make power-estimate`, run E01) and
 the mutant unit check's place for the low-power wrapper. None of them
-changes a layout or a sign-off input (the CI runs below).
+changes a layout or a sign-off input (the CI runs below), except commit
+d7d63e0, which trims the low-power revision's and the speed grade's clock
+leaves and AXI chain on the routed wires (runs L06 and G04). The
+low-power layout that it builds differs from release 1.2's.
 
 The RTL of the base revision is frozen (commit 4e5037d), and so are its
 outline, pins, macro placement and power grid, and its 1.0 layout, which
@@ -232,9 +235,10 @@ about 10 GB.
   count reads each wrapper's data before the new hold, so its total for the
   low-power revision is the metal revision's less the 17.9 mW that the
   count gives the hold (run L01).
-* The low-power revision's `clk` flip-flop skew is 0.188 ns at the slow
-  corner, 12 ps inside the clock report's 0.2 ns, after its macros were
-  asked for less clock lead (run L04). Its lead is built as skew: the tree
+* The low-power revision's `clk` flip-flop skew was 0.188 ns at the slow
+  corner in release 1.2, 12 ps inside the clock report's 0.2 ns, after its
+  macros were asked for less clock lead (run L04). The grown RTL gave
+  0.242 ns, and since run L06 a routed trim of early leaves gives 0.161 ns. Its lead is built as skew: the tree
   builder delays the flip-flops to put the macros ahead, and the read-data
   registers behind their wrapper's gate come out later still, so the
   gated and free branches part. The speed grade gives its macro gates
@@ -247,10 +251,11 @@ about 10 GB.
   shared with a short branch (design review S4). The speed grade removes it
   at its cause: the core takes the request fields into `clk` registers when
   it sees the toggle and decodes them from there.
-* The speed grade: its clock report fails the `clk` flip-flop skew at the
-  slow and typical corners (0.347 and 0.257 ns against 0.2, run G03). The
-  balanced tree alone gave 0.236 ns at the slow corner in a trial, and the
-  macro branches add the rest. Its worst logic path keeps +0.071 ns, where
+* The speed grade: its clock report failed the `clk` flip-flop skew at the
+  slow and typical corners (0.347 and 0.257 ns against 0.2, run G03). Since
+  run G04 (runs/l06_clock_leaves.rst) early clock leaves are trimmed on the
+  routed wires, and the report passes at all corners (0.184 / 0.109 / 0.095
+  ns), with the typical clock slew at 0.147 ns against 0.15. Its worst logic path keeps +0.071 ns, where
   G01 had +0.308 ns, for a cause not yet traced. Its whole sign-off,
   energy, IR, scan, reset and equivalence tests, placement estimates and
   views have not run, nor has the five-revision `make signoff`. CI does not run its flow apart from
