@@ -203,7 +203,10 @@ endif
 # Both are trimmed on routed wires at the slow corner's capacitance. The
 # speed grade's early leaves spread from 0.18 to 0.10 ns ahead of a mean that
 # lies 0.106 ns under its latest flip-flop, so its leaves are trimmed from
-# 0.07 ns ahead; its chain already keeps the AXI clock in step.
+# 0.07 ns ahead; its chain already keeps the AXI clock in step. The trim reads
+# a stage's new net as bare pins until it is routed, and sg13g2_buf_1 stages
+# on four to eight flip-flops came out at 0.23 ns of slew at the slow corner,
+# so the smallest cell is left out.
 ifeq ($(NCM_REVISION),ncm_sinr_lp)
 export NCM_CLOCK_TRIM_CAP_SCALE = 1.12
 export NCM_CLOCK_LEAF_EARLY = 0.1
@@ -211,7 +214,7 @@ endif
 ifeq ($(NCM_REVISION),ncm_sinr_184)
 export NCM_CLOCK_LEAF_EARLY = 0.07
 endif
-export NCM_CLOCK_LEAF_SIZES = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export NCM_CLOCK_LEAF_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # Antennas
 # The stock repair after global routing keeps no margin; the hook repairs
