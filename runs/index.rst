@@ -446,8 +446,8 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - n/a
      - l06_clock_leaves.rst
    * - G04
-     - d7d63e0
-     - speed grade to GDS with early clock leaves trimmed on routed wires: clock report passes, ``clk`` skew 0.184 / 0.109 / 0.095 ns, typical clock slew 0.147 ns
+     - b22d40d
+     - speed grade to GDS with early clock leaves trimmed on routed wires: clock report passes, ``clk`` skew 0.184 / 0.109 / 0.095 ns, clock slew unchanged (0.108 ns typical)
      - n/a
      - n/a
      - n/a

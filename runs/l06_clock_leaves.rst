@@ -3,7 +3,9 @@ L06 and G04: early clock leaves on routed wires
 
 Runs L06 and G04 are ``make THREADS=5 lp-flow`` and ``make THREADS=5
 grade-flow`` with the change below, each followed by ``make lp-clock-report``
-or ``make grade-clock-report``. Before is the same flow at commit c346a29,
+or ``make grade-clock-report``. L06 ran at commit d7d63e0, and G04 at commit
+b22d40d, which builds a low-power layout whose DEF and netlist are byte-identical
+to L06's. Before is the same flow at commit c346a29,
 built again in this work. Each flow took about three minutes from the
 floorplan to GDS on five threads.
 
@@ -46,7 +48,7 @@ After detailed routing, ``flow/post_detail_route.tcl`` now trims early
 leaves before the AXI chain, where a revision sets ``NCM_CLOCK_LEAF_EARLY``
 (``ncm_trim_early_leaves`` in ``flow/clock_balance.tcl``). A leaf buffer
 whose earliest flip-flop lies more than that many ns before the clock's mean
-takes the size of ``sg13g2_buf_1`` to ``sg13g2_buf_8`` that brings its
+takes the size of ``sg13g2_buf_2`` to ``sg13g2_buf_8`` that brings its
 flip-flops' mean nearest the clock's mean. A leaf that is still early gets a
 buffer after it, sized the same way. No flip-flop may come to arrive after
 the clock's latest or see a slower edge than the clock's worst flip-flop.
@@ -58,7 +60,14 @@ ahead. Its trim then reads the clock report's own mean (2.839 ns), gives
 ``clkbuf_leaf_42_clk`` a ``sg13g2_buf_8`` after it, and the chain takes 14
 stages. The speed grade trims from 0.07 ns ahead on nominal wires, because
 its latest flip-flop lies only 0.106 ns over the mean. It trimmed 18 leaves,
-15 of them with an added stage. Its chain is unchanged.
+16 of them with an added stage. Its chain is unchanged.
+
+A first build of the grade also offered ``sg13g2_buf_1``, and four such
+stages on four to eight flip-flops each gave the same skew but a clock slew
+of 0.230 / 0.147 / 0.095 ns (slow / typical / fast), 3 ps inside the
+typical limit. The trim reads a stage's new net as bare pins until it is
+routed, so it took these edges for fast ones. The smallest cell is now left
+out, and the grade's slew stays as it was.
 
 Results
 -------
@@ -95,13 +104,13 @@ Clock report, each corner on its own extracted parasitics, without derates.
      - 0.851 to 0.940 ns
    * - speed grade ``clk`` flip-flop slew (typical limit 0.15 ns)
      - 0.165 / 0.108 / 0.071 ns
-     - 0.230 / 0.147 / 0.095 ns
+     - 0.165 / 0.108 / 0.071 ns
 
 Both clock reports pass at all three corners. Lines of the slow corner::
 
    clock: clk      flops    17566   2.762   2.839   2.924   0.161   0.086
    clock: clk minus axi_clk mean insertion at the flip-flops: -0.002
-   clock: clk      flops    18327   2.261   2.339   2.445   0.184   0.230
+   clock: clk      flops    18327   2.261   2.339   2.445   0.184   0.165
 
 The speed grade rebuilt at c346a29 gave 0.287 ns at the slow corner, not
 G03's 0.347 ns. The flow's code for the grade did not change between the
@@ -117,10 +126,9 @@ and a worst hold slack of +0.103 ns at the fast corner::
 Open and not run
 ----------------
 
-* The speed grade's clock slew at the typical corner rose to 0.147 ns
-  against the limit of 0.15. The trim sees an added stage's output net as
-  bare pins until it is routed, so its slew bound is optimistic: four stages
-  of ``sg13g2_buf_1`` on four to eight flip-flops give the slowest edges.
+* The trim's slew bound reads an added stage's output net as bare pins, so
+  it stays optimistic for the stages that it builds.
+* Where no stage size meets the bounds, the stage keeps the smallest size.
 * The low-power revision's AXI clock now lies 0.067 ns behind the core
   clock at the fast corner, where it was 0.019 ns.
 * The trims are made on the routed layout, so the tree stage's own estimate

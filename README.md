@@ -255,7 +255,7 @@ about 10 GB.
   slow and typical corners (0.347 and 0.257 ns against 0.2, run G03). Since
   run G04 (runs/l06_clock_leaves.rst) early clock leaves are trimmed on the
   routed wires, and the report passes at all corners (0.184 / 0.109 / 0.095
-  ns), with the typical clock slew at 0.147 ns against 0.15. Its worst logic path keeps +0.071 ns, where
+  ns). Its worst logic path keeps +0.071 ns, where
   G01 had +0.308 ns, for a cause not yet traced. Its whole sign-off,
   energy, IR, scan, reset and equivalence tests, placement estimates and
   views have not run, nor has the five-revision `make signoff`. CI does not run its flow apart from
