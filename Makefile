@@ -284,7 +284,7 @@ check-floorplan: $(DEFS)/3_place.def
 ifneq ($(REVISION),$(M1_REVISION))
 spares-test: $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(DEFS)/4_cts.def
 	tests/spares/run.sh $(DEFS)/3_place.def $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(REVISION_BUILD)/spares \
-		$(DEFS)/4_cts.def
+		$(DEFS)/4_cts.def $(REVISION)
 endif
 
 $(DEFS)/4_cts.def: $(RESULTS)/4_cts.odb flow/write_def.tcl

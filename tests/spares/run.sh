@@ -11,6 +11,7 @@ final_def=${2:-$results/6_final.def}
 netlist=${3:-$results/6_final.v}
 work=${4:-$root/build/ncm_sinr/spares}
 spares_def=${5:-$placed_def}
+revision=${6:-ncm_sinr}
 models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 faults="python3 $root/tests/spares/faults.py"
 passed=0
@@ -58,7 +59,7 @@ spares() {
 }
 
 # Checks on the layout as built
-expect floorplan pass "every flop: .* spare flops" floorplan "$placed_def" ncm_sinr
+expect floorplan pass "every flop: .* spare flops" floorplan "$placed_def" "$revision"
 expect scan pass "spare flip-flops left off the chains" scan "$netlist" "$work/scan"
 expect spares pass "^check_spares: .* 0 failed" spares "$final_def"
 
@@ -69,13 +70,13 @@ if [ -s "$work/scan/chains.txt" ]; then
 else
   echo "spares test: no chain list from the scan trace"
 fi
-expect floorplan_flop_off fail "FAIL  every flop: 1 scan flops on no chain" floorplan "$work/flop_off.def" ncm_sinr
+expect floorplan_flop_off fail "FAIL  every flop: 1 scan flops on no chain" floorplan "$work/flop_off.def" "$revision"
 expect scan_flop_off fail "1 scan flip-flops lie on no chain" scan "$work/flop_off.v" "$work/scan_flop_off"
 
 # Utilization against the other revision's band, and with cells removed
 expect base_band fail "FAIL  utilization: .* for base" floorplan "$placed_def" base
 echo "spares test: removed $($faults thin_def "$placed_def" "$work/thinned.def" 20) standard cells in $work/thinned.def"
-expect thinned fail "FAIL  utilization" floorplan "$work/thinned.def" ncm_sinr
+expect thinned fail "FAIL  utilization" floorplan "$work/thinned.def" "$revision"
 
 # Spares moved, removed, used or untied
 echo "spares test: moved $($faults move_spare "$final_def" "$work/spare_moved.def") by a site"
