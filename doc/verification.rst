@@ -1128,7 +1128,10 @@ base revision and 6 in the speed grade, for reads and writes.
        with data 0. The AXI reset lasts 4, 5 or 6 cycles, in both
        ``axi_clk`` phases. ``ARM`` must read 7 and ``THRESHOLD`` 384
        afterwards, and no request may reach the core on an edge without a
-       handshake.
+       handshake. First, a master that breaks the protocol withdraws
+       ``ARVALID`` after ``ARREADY`` rose and presents a write instead: no
+       request may come from the read, and the write must then complete
+       alone.
    * - ``sweep``
      - Reads, then writes, stream back to back with REs, and ``rst_n``
        falls at each of 16 ``clk`` offsets from an address handshake, in
@@ -1143,7 +1146,10 @@ base revision and 6 in the speed grade, for reads and writes.
 RTL with planted faults, each of which must fail: one or three hold stages
 in the core's reset instead of four, ``re_ready`` reset by the core's own
 reset, readies raised or SLVERR given from the core's own reset instead of
-the early one, and ``ACCEPT`` passing a request without a handshake. It runs
+the early one, ``ACCEPT`` passing a request without a handshake, and a
+write taken on its valids alone without ``AWREADY`` (the sign-off's mutant
+of that term survived the top-level bench, since a master that keeps to the
+protocol drops its valids only in reset). It runs
 on the speed grade because its register responses take longest. In the
 base revision every register response is taken before the early reset
 could matter, so SLVERR from the core's own reset passes there. Continuous

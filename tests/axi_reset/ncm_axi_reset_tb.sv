@@ -372,8 +372,37 @@ module ncm_axi_reset_tb;
              is_write ? "write" : "read", low_cycles, errors);
   endtask
 
+  // A master that breaks the protocol withdraws ARVALID after the ready rose
+  // and presents a write instead. No request may reach the core from the read
+  // channel's ACCEPT cycle, and the write must then complete on its own.
+  task automatic read_withdrawn_for_write();
+    logic [1:0] response;
+    int latency;
+    int requests;
+
+    axi_write(THRESHOLD_ADDRESS, THRESHOLD_RESET, response, latency);
+    requests = address_handshakes;
+    araddr = ARM_ADDRESS;
+    arvalid = 1'b1;
+    do begin
+      @(posedge axi_clk);
+      #(DRIVE_DELAY);
+    end while (arready !== 1'b1);
+    arvalid = 1'b0;
+    axi_write(THRESHOLD_ADDRESS, 32'h0000_0100, response, latency);
+    axi_step(4);
+    if (address_handshakes != requests + 1) begin
+      report_error($sformatf("%0d handshakes for one write after a withdrawn read",
+                             address_handshakes - requests));
+    end
+    check_register("THRESHOLD after a withdrawn read and a write", THRESHOLD_ADDRESS, 32'h0000_0100);
+    axi_write(THRESHOLD_ADDRESS, THRESHOLD_RESET, response, latency);
+    $display("axi-reset: read withdrawn after its ready rose, then a write: %0d errors so far", errors);
+  endtask
+
   task automatic test_handshake();
     $display("axi-reset: AXI reset between the slave's ready and the handshake");
+    read_withdrawn_for_write();
     for (int phase = 0; phase < 2; phase++) begin
       for (int low_cycles = 4; low_cycles <= 6; low_cycles++) begin
         axi_reset_before_handshake(1'b1, low_cycles);

@@ -24,6 +24,7 @@ faults=(
   "slverr_on_core_reset|sweep|ncm_axil.sv|          if (!core_reset_early_n) begin\n            s_axi_bvalid <= request_write;|          if (!core_reset_n) begin\n            s_axi_bvalid <= request_write;"
   "readies_on_core_reset|sweep|ncm_axil.sv|          if (core_reset_early_n && s_axi_awvalid && s_axi_wvalid) begin|          if (core_reset_n && s_axi_awvalid && s_axi_wvalid) begin"
   "accept_without_handshake|handshake|ncm_axil.sv|          if (!write_taken && !read_taken) begin|          if (1'b0) begin"
+  "write_taken_without_ready|handshake|ncm_axil.sv|  assign write_taken    = s_axi_awready && s_axi_awvalid && s_axi_wvalid;|  assign write_taken    = s_axi_awvalid && s_axi_wvalid;"
 )
 
 for entry in "${faults[@]}"; do
