@@ -411,6 +411,13 @@ has 8 and 18, and 95 and 102 keep their numbers. None of the four files
 differs between the revisions, and ``make final-mutant-tests`` gives the
 results above on the final revision's sources.
 
+The repairs of release 1.3 added mutants to the draw, so its release run
+(runs/r13_release_1_3.rst) numbers the same places 8, 18, 96 and 103 in the
+base revision (96 and 103 are the mutants that the proofs call 95 and 102),
+and leaves one more survivor, 90, the ``AWREADY`` term of the AXI slave's
+``write_taken``, which the port reset tests now catch (Port reset tests).
+The final, metal and low-power revisions leave the same five.
+
 On the metal revision (``signoff/ncm_sinr_m1.toml``, after ``make
 m1-sources``) the check draws mutant 15 in the clamp, bit 2 of a constant in
 its output select (``ncm_averager_clamp.sv`` line 23), which ``+test=workload``
