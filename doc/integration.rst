@@ -292,33 +292,50 @@ activities, and the block's figure is the larger drop:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 14 13 13
+   :widths: 22 48 15 15
 
    * - Revision
      - Activity
-     - Power
      - ``VDD``
      - ``VSS``
    * - base
      - propagated from the inputs
-     - 781 mW
+     - 1.02%
      - 1.03%
-     - 1.04%
    * - base
      - every signal net once a ``clk`` period
-     - 982 mW
      - 0.48%
-     - 0.38%
+     - 0.36%
    * - ``ncm_sinr``, ``ncm_sinr_m1``
      - propagated from the inputs
-     - 912 mW
-     - 1.17%
-     - 1.21%
+     - 1.18%
+     - 1.11%
    * - ``ncm_sinr``, ``ncm_sinr_m1``
      - every signal net once a ``clk`` period
-     - 992 mW
      - 0.48%
-     - 0.34%
+     - 0.39%
+   * - ``ncm_sinr_lp``
+     - propagated from the inputs
+     - 0.85%
+     - 1.00%
+   * - ``ncm_sinr_lp``
+     - every signal net once a ``clk`` period
+     - 0.48%
+     - 0.39%
+   * - ``ncm_sinr_184``
+     - propagated from the inputs
+     - 2.65%
+     - 2.91%
+   * - ``ncm_sinr_184``
+     - every signal net once a ``clk`` period
+     - 0.58%
+     - 0.41%
+
+The figures come from the release run of release 1.3 (runs R13, F10, M04,
+L07 and G05). The speed grade's bound exceeds the block's share: on a chip
+that takes the speed grade, leave the block 2.91% of each rail, so that your
+grid above its pins has 0.09%, or feed it more densely than along every
+strap. It is listed as a miss in ``signoff/pending``.
 
 The uniform activity switches every signal net once a ``clk`` period, the
 most that a net can without glitches, and the clocks as their trees carry
@@ -330,7 +347,7 @@ more than two and a half times before they reached the bound. The timer's
 propagated activity (inputs at 0.1 a period) gives less power in total but
 more in the multiplier trees, where its transition densities rise above
 one a period as glitches would, and it sets the claim. The sign-off's own
-figures (0.109% and 0.142% for the base revision) take the workload's
+figures (0.111% for the base revision) take the workload's
 activity without glitches and are no bound.
 
 ``make ir-report`` fails when either rail's bound exceeds 1.25%, unless

@@ -614,8 +614,9 @@ belongs to the chip, and signals use Metal1 to Metal5.
 The static drop is at most 3% on each rail. Sign-off feeds each net over its
 TopMetal1 pins, at the slow corner with the workload's activity, which
 leaves out glitches. The block claims 1.25% of each rail, the larger drop of
-``make ir-report`` at two activities that bound the workload (1.04% for the
-base revision, 1.22% for ``ncm_sinr``), and leaves 1.75% to the chip's grid
+``make ir-report`` at two activities that bound the workload (1.03% for the
+base revision, 1.18% for ``ncm_sinr``, 1.00% for ``ncm_sinr_lp`` and 2.91%
+for the speed grade, whose bound is over the share), and leaves 1.75% to the chip's grid
 above its pins (integration notes, Power).
 
 Final revision: NRS SINR (``ncm_sinr``)

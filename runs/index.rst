@@ -10,6 +10,8 @@ cause and fix of each run that decided something.
 A release is named by the commit that its ``make signoff`` ran at. Release
 1.0 is commit 38e7187 (runs R08 and F03), release 1.1 commit 81c388d (runs
 R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
+The release run of release 1.3 at commit 8f4fc9d (runs R13, F10, M04, L07
+and G05) failed only the ``record`` check, so that release is not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -455,6 +457,56 @@ R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
      - n/a
      - n/a
      - l06_clock_leaves.rst
+   * - R13
+     - 8f4fc9d
+     - release 1.3 run: base with the repairs; every check but record passes
+     - +0.365
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 2.442
+     - r13_release_1_3.rst
+   * - F10
+     - 8f4fc9d
+     - release 1.3 run: ncm_sinr; every check but record passes
+     - +0.467
+     - 0
+     - +0.057
+     - 282 after global route, cleared
+     - 0
+     - 2.516
+     - r13_release_1_3.rst
+   * - M04
+     - 8f4fc9d
+     - release 1.3 run: ncm_sinr_m1, metal change on F10 (21 spares, 33 nets); every check but record passes
+     - +0.467
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 2.516
+     - r13_release_1_3.rst
+   * - L07
+     - 8f4fc9d
+     - release 1.3 run: ncm_sinr_lp, 177.62 mW; every check but record passes
+     - +0.344
+     - 0
+     - +0.103
+     - 13 after global route, cleared
+     - 0
+     - 2.555
+     - r13_release_1_3.rst
+   * - G05
+     - 8f4fc9d
+     - release 1.3 run: ncm_sinr_184 at 5.425 ns; {{G_VERDICT}}
+     - {{G_SETUP}}
+     - 0
+     - {{G_HOLDF}}
+     - 1 after global route, cleared
+     - 0
+     - {{G_AREA}}
+     - r13_release_1_3.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

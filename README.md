@@ -192,7 +192,9 @@ needs. The IHP SG13G2 kit is read from `$PDK_ROOT`, and the flow scripts from
 | `make transition-report` | worst data and clock transitions of a revision's layout at the slow corner (run T01) |
 | `make power-breakdown POWER_DIR=... REVISION=...` | splits a sign-off power run by group and by unit (runs/p01_power_breakdown.rst); `make macro-accesses` counts the macros' accesses over the workload run and prices them with the Liberty, and `make power-faults` runs both on faulty copies |
 | `make power-estimate` | the low-power changes' power at placement, each revision's placed database with the activity of its sign-off power run, grouped by change (runs/e01_placement_estimates.rst); `make power-estimate-faults` runs it on faulty inputs |
-| `make signoff` | the five revisions from a clean build to GDS, the project's own checks on each, and the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars); not yet run with five |
+| `make signoff` | the five revisions from a clean build to GDS, the project's own checks on each (all of them run, and the target fails at the end if one failed; outcomes in `build/signoff/own_checks.txt`), the sign-off of each (`SIGNOFF_FLAGS=--release` for the release bars) and the IR tile comparison of each |
+| `make ir-report`, `make ir-bound`, `make ir-faults` | a revision's IR bound at two activities, failing above the block's 1.25% share unless `signoff/pending` lists the miss; the bound against the sign-off's workload tile by tile; both scripts on faulty inputs (doc/integration.rst, Power) |
+| `make m1-start-record ECO_START_RELEASE=...` | records the final revision's layout built from this tree as the metal change's start, in `eco/m1/start.sha256` |
 
 `build/` may be a link to a cache folder. CI runs `.ci/run`, which installs
 what it uses, stops at once when the build folder's file system has less
@@ -202,25 +204,22 @@ coverage and mutants, the unit tests and proofs, the port reset tests,
 each later revision's bench, the clamp tests, the low-power unit tests and the lockstep test)
 run beside its layout checks: the base, final and low-power flows through
 detailed routing, the floorplan, scan, reset, equivalence and spare-cell
-checks, the low-power revision's clock report, the base layout's sign-off
-checks, `make identity` with the metal change itself, and the metal
-change's checks on faulty inputs. The low-power revision's sign-off checks
-beyond `lock,design,bench` do not run in CI. For the speed grade CI runs
-its sources, its bench (`lock,design,bench`), its unit benches, the port
-reset tests and the comparison test with its planted copies, and builds its layout in `make
-identity`; its clock report and sign-off checks do not run. On a clean
-clone of df92f65, with an empty home folder and a DRC run on the machine,
-CI passed 46 steps and failed none in 25 minutes on 15 cores, and its
-flows rebuilt the four released revisions with the checksums of release
-1.2 (SHA-1 of `6_final.def` 93b02745, 02d88450, 9d7981d5, bd787075).
+checks, the IR reports of the base, final and low-power layouts with the
+IR scripts on faulty inputs, the low-power revision's clock report, the
+base layout's sign-off checks, `make identity` with the metal change
+itself, and the metal change's checks on faulty inputs. The low-power
+revision's sign-off checks beyond `lock,design,bench` do not run in CI. For
+the speed grade CI runs its sources, its bench (`lock,design,bench`), its
+unit benches, the port reset tests and the comparison test with its planted
+copies, and builds its layout in `make identity`; its clock report and
+sign-off checks do not run. {{CI_RESULT}}
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
-which leaves out the kit's extra DRC rule set, it took 145 minutes
-on 15 cores for the four revisions in release 1.2 (flows and own checks
-29 minutes, the four sign-offs 43, 51, 49 and 50 of them). Without it, the extra
-rule set runs on one thread for over two hours in each, and grows to
-about 10 GB.
+which leaves out the kit's extra DRC rule set, it took {{REL_DURATION}} on 15
+cores for the five revisions of release 1.3 (flows and own checks 36
+minutes). Without it, the extra rule set runs on one thread for over two
+hours in each, and grows to about 10 GB.
 
 ## Where things are
 
