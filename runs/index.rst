@@ -499,13 +499,13 @@ and G05) failed only the ``record`` check, so that release is not made yet.
      - r13_release_1_3.rst
    * - G05
      - 8f4fc9d
-     - release 1.3 run: ncm_sinr_184 at 5.425 ns; {{G_VERDICT}}
-     - {{G_SETUP}}
+     - release 1.3 run: ncm_sinr_184 at 5.425 ns; every check but record passes, which finds no row for the grade
+     - +0.067
      - 0
-     - {{G_HOLDF}}
+     - +0.092
      - 1 after global route, cleared
      - 0
-     - {{G_AREA}}
+     - 2.643
      - r13_release_1_3.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns

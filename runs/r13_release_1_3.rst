@@ -8,7 +8,7 @@ project's own parent folder, on 15 cores. It is the first run of all five
 revisions, and the first since the three design repairs of this release
 (the FFT input's block exponent with the 30-bit peak, the AXI handshake,
 and the core reset held off five ``clk`` edges). It started at 01:28 and
-{{DURATION}}
+ended at 04:45, after 3 h 17 min.
 
 Flows and own checks took 36 minutes. Every own check passed but one: the
 spare test of the speed grade failed, because ``tests/spares/run.sh`` held
@@ -56,7 +56,11 @@ Verdicts
 
 ::
 
-{{VERDICTS}}
+   SIGNOFF FAIL ncm (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL ncm_sinr (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL ncm_sinr_m1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL ncm_sinr_lp (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL ncm_sinr_184 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
 
 ``record`` compares a run's main figures with ``runs/signoff.csv``, which
 held release 1.2's. The layouts are new, so it failed in every revision on
@@ -65,7 +69,16 @@ everywhere, power in the base (211.73 against 216.27 mW) and the
 low-power revision (177.62 against 172.01 mW), the SINR change's cell count
 (6,429 against 3,712) in ``ncm_sinr``, and the low-power revision's cell
 area and setup slack (+0.344 against +0.178 ns). Every other check passed
-in all of them. {{RECORD_AFTER}}
+in all of them. The speed grade had no row in ``runs/signoff.csv``, so its record
+check ended in an error. The new figures were not written with ``signoff
+run --record`` in this work: one such run of the base's figure-giving
+checks, beside the grade's sign-off and CI, had not finished after 40
+minutes and was stopped. The speed grade meets its energy goal (45,995 nJ
+against at most 51,500) and its occasion bound. After all five sign-offs,
+``make ir-bound`` passed on each, the uniform activity exceeding the
+workload in every tile by at least 1.56 (base), 1.57 (final, metal and
+low-power) and 1.65 (speed grade) times the tile's power outside the clock
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -82,37 +95,37 @@ in all of them. {{RECORD_AFTER}}
      - +0.467
      - +0.467
      - +0.344
-     - {{G_SETUP}}
+     - +0.067
    * - Hold, slow / typical / fast (ns)
      - +0.120 / +0.078 / +0.032
      - +0.194 / +0.113 / +0.057
      - +0.194 / +0.113 / +0.057
      - +0.322 / +0.195 / +0.103
-     - {{G_HOLD}}
+     - +0.288 / +0.195 / +0.092
    * - Scan shift setup, slow (ns)
      - +22.12
      - +22.07
      - +22.07
      - +22.64
-     - {{G_SHIFT}}
+     - +22.34
    * - Power, slow, workload (mW)
      - 211.73
      - 214.65
      - 214.65
      - 177.62
-     - {{G_POWER}}
+     - 199.55
    * - Workload energy (nJ)
      - 57,722
      - 58,517
      - 58,517
      - 48,422
-     - {{G_ENERGY}}
+     - 45,995
    * - IR drop at the workload
      - 0.111%
      - 0.129%
      - 0.129%
      - 0.143%
-     - {{G_IR}}
+     - 0.153%
    * - IR bound, ``VDD`` / ``VSS`` (``make ir-report``)
      - 1.02% / 1.03%
      - 1.18% / 1.11%
@@ -124,18 +137,18 @@ in all of them. {{RECORD_AFTER}}
      - 147,021 / 167,333
      - 147,042 / 167,333
      - 148,184 / 170,571
-     - {{G_CELLS}}
+     - 147,832 / 175,950
    * - ``rtl`` compare points on random cycles
      - 2,947 of 57,013
      - 3,066 of 58,120
      - 3,068 of 58,120
      - 3,051 of 58,192
-     - {{G_RTL}}
+     - 1,077 of 60,469
 
 The low-power revision meets its target of at most 180.0 mW with 177.62
 mW, 5.6 mW more than in release 1.2: the block exponent, the 30-bit peak
 and the reset's hold stages add 2,342 synthesized cells to it. The occasion
-is 38,606 cycles in the four earlier revisions{{G_OCC}}.
+is 38,606 cycles in the four earlier revisions, and 39,209 in the speed grade (at most 40,536).
 
 Clock reports
 -------------
@@ -183,7 +196,8 @@ paths are inside the lanes: the butterfly's twiddle multiply in the base
 (+0.365 ns), a butterfly difference register in ``ncm_sinr`` (+0.467 ns)
 and the strip's product in the low-power revision (+0.344 ns). The
 low-power revision's crossing from ``axi_clk`` to ``clk``, its worst path
-in release 1.2, is no longer among them. The base's worst hold path at the
+in release 1.2, is no longer among them. The speed grade's worst setup path
+is also the strip's product (+0.067 ns at 5.425 ns). The base's worst hold path at the
 fast corner is the scan input into the AXI request address (+0.032 ns).
 
 Not run or not judged
@@ -199,3 +213,9 @@ A master that keeps to the protocol drops its valids only in reset, so only
 one that withdraws ``ARVALID`` shows it; the port reset test does that since
 commit 4740565, and ``make grade-axi-reset-faults`` catches the
 planted copy.
+
+The speed grade's mutant check passed its bars (26 of 30 and 17 of 20
+caught) but leaves seven survivors: besides the RAM wrapper, the clock gate,
+the AXI slave's ``AWREADY`` term and the threshold's start, the butterfly
+multiply (line 72), the candidate list (line 62) and the strip's block
+exponent flags (line 227). No unit test holds the last three yet.

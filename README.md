@@ -66,7 +66,22 @@ lead with a skew bound of 0.12 ns, and the low-power revision and the speed
 grade trim early clock leaves on the routed wires (run L06). The speed grade
 gives each macro clock gate a branch of its own (run G03).
 
-{{RELEASE_RUN}}
+The release run, one `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of commit 8f4fc9d (runs R13, F10, M04, L07 and G05,
+runs/r13_release_1_3.rst), built all five revisions to GDS in 3 h 17 min.
+Every sign-off check passed in every revision except `record`, which
+compares the run's figures with `runs/signoff.csv`: it still held release
+1.2's figures, and the speed grade had none, so each revision ends in
+`SIGNOFF FAIL` on that check alone (29 or 30 checks passed each). The
+speed grade meets 5.425 ns (+0.067 ns), its 51,500 nJ energy goal (45,995
+nJ) and its 40,536-cycle occasion (39,209), and the low-power revision its
+180 mW (177.62 mW). Of the project's own checks, 40 passed and the speed
+grade's spare test failed, because the test held its layout to the final
+revision's utilization band; commit 7245071 gives each revision its own
+band, and the test then passes on the same layout. The IR tile comparison
+passed for all five. The release is therefore not made: the figures must
+be recorded and the run repeated (Open items). The speed grade is in this
+run for the first time.
 
 **Release 1.2 (commit 8ec7158) is the last signed-off release**, of four
 revisions whose RTL still holds the three faults above. Runs R12, F09, M03 and L05, one `make signoff SIGNOFF_FLAGS=--release` from
@@ -137,10 +152,10 @@ runs/r12_release_1_2.rst.
 
 | Target | Specification | Base revision (R13) | `ncm_sinr` (F10) | `ncm_sinr_m1` (M04) | `ncm_sinr_lp` (L07) | `ncm_sinr_184` (G05) |
 |---|---|---|---|---|---|---|
-| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.365 ns worst setup slack, TNS 0 | +0.467 ns, TNS 0 | +0.467 ns, TNS 0 | +0.344 ns, TNS 0 | 184.32 MHz (5.425 ns): {{G_SETUP}} ns, TNS 0 |
+| Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.365 ns worst setup slack, TNS 0 | +0.467 ns, TNS 0 | +0.467 ns, TNS 0 | +0.344 ns, TNS 0 | 184.32 MHz (5.425 ns): +0.067 ns, TNS 0 |
 | AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | met, as base | 92.16 MHz, `clk` / 2, met as base |
-| Scan shift | 20 MHz, both clock pins | +22.12 ns worst setup slack | +22.07 ns | +22.07 ns | +22.64 ns | {{G_SHIFT}} ns |
-| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.120 / +0.078 / +0.032 ns (slow / typical / fast) | +0.194 / +0.113 / +0.057 ns | +0.194 / +0.113 / +0.057 ns | +0.322 / +0.195 / +0.103 ns | {{G_HOLD}} ns |
+| Scan shift | 20 MHz, both clock pins | +22.12 ns worst setup slack | +22.07 ns | +22.07 ns | +22.64 ns | +22.34 ns |
+| Hold | 50 ps uncertainty, 0.2 ns more between the clocks, every corner | +0.120 / +0.078 / +0.032 ns (slow / typical / fast) | +0.194 / +0.113 / +0.057 ns | +0.194 / +0.113 / +0.057 ns | +0.322 / +0.195 / +0.103 ns | +0.288 / +0.195 / +0.092 ns |
 | Skew | `clk` flip-flops within 0.2 ns and `clk` and `axi_clk` within 0.1 ns inside the block, slow corner | 0.141 ns; +0.025 ns apart | 0.183 ns; +0.027 ns | as `ncm_sinr` | 0.161 ns; -0.002 ns | 0.184 ns; +0.032 ns |
 | Macro clock lead | over the read-data registers, slow corner: 0.3 to 0.5 ns, the speed grade 0.8 to 1.0 ns | 0.376 to 0.453 ns | 0.324 to 0.440 ns | as `ncm_sinr` | 0.365 to 0.468 ns | 0.851 to 0.940 ns |
 | RE link budget, north | 2.9 ns in and out | held in the SDC, `sdc` passes | as base | as base | as base | as base |
@@ -150,15 +165,15 @@ runs/r12_release_1_2.rst.
 | Utilization | about 59% of the room outside the macros, about 64% with the SINR drop | 62.0% placed | 63.5% before the spares | as `ncm_sinr` | 63.8% placed | 66.6% placed |
 | Spare cells | about 1% of the cell area, in the final revision | none | 68 clusters | 21 gates used, no cell added, removed, moved or resized, 33 nets rerouted | 68 clusters at sites chosen by query | 68 clusters at sites chosen by query |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified, `routing` passes | as base | every layer below Metal1 as `ncm_sinr` (`frozen` passes) | as base | as base |
-| Power | slow corner, workload activity; the low-power revision at most 180 mW | 211.73 mW | 214.65 mW | 214.65 mW | 177.62 mW | {{G_POWER}} mW |
-| Workload energy | slow corner, over the whole workload run; the speed grade at most 51,500 nJ | 57,722 nJ | 58,517 nJ | 58,517 nJ | 48,422 nJ | {{G_ENERGY}} nJ |
-| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.111% at the workload; bound 1.02% / 1.03% (VDD / VSS) | 0.129%; bound 1.18% / 1.11% | 0.129%; bound 1.18% / 1.11% | 0.143%; bound 0.85% / 1.00% | {{G_IR}}; bound 2.65% / 2.91%, over the share (Open items) |
-| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles; the speed grade at most 40,536 | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles | {{G_OCC}} cycles |
+| Power | slow corner, workload activity; the low-power revision at most 180 mW | 211.73 mW | 214.65 mW | 214.65 mW | 177.62 mW | 199.55 mW |
+| Workload energy | slow corner, over the whole workload run; the speed grade at most 51,500 nJ | 57,722 nJ | 58,517 nJ | 58,517 nJ | 48,422 nJ | 45,995 nJ |
+| Static IR drop | 3% per rail, slow corner; the block claims 1.25% | 0.111% at the workload; bound 1.02% / 1.03% (VDD / VSS) | 0.129%; bound 1.18% / 1.11% | 0.129%; bound 1.18% / 1.11% | 0.143%; bound 0.85% / 1.00% | 0.153%; bound 2.65% / 2.91%, over the share (Open items) |
+| Occasion time | at most ceil(504/4) x 450 = 56,700 cycles; the speed grade at most 40,536 | 38,606 cycles (testbench workload run) | 38,606 cycles | 38,606 cycles | 38,606 cycles | 39,209 cycles |
 | Macro area | at least 1.0 mm2 | 1,006,781 um2 (20 macros) | as base | as base | as base | as base |
-| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 143,100 cells synthesized, 162,926 placed | 147,021 synthesized, 167,333 placed | 147,042 in its comparison netlist, 167,333 placed | 148,184 synthesized, 170,571 placed | {{G_CELLS}} |
+| Size | about 100,000 placed cells, about 108,000 with the SINR drop | 143,100 cells synthesized, 162,926 placed | 147,021 synthesized, 167,333 placed | 147,042 in its comparison netlist, 167,333 placed | 148,184 synthesized, 170,571 placed | 147,832 synthesized, 175,950 placed |
 | Scan | full scan, 16 chains, a clock gate on every lane and buffer | shift simulation passes on 16 chains | passes | passes | passes | passes |
-| RTL to netlist | equivalence | `equiv` passes; `rtl` with 2,947 of 57,013 compare points on random runs; `make equiv` passes | `rtl` with 3,066 of 58,120; `make final-equiv` passes | `rtl` with 3,068 of 58,120; `make m1-equiv` passes | `rtl` with 3,051 of 58,192; `make lp-equiv` passes | {{G_RTL}} |
-| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules; LVS clean | as base | as base | as base | {{G_DRC}} |
+| RTL to netlist | equivalence | `equiv` passes; `rtl` with 2,947 of 57,013 compare points on random runs; `make equiv` passes | `rtl` with 3,066 of 58,120; `make final-equiv` passes | `rtl` with 3,068 of 58,120; `make m1-equiv` passes | `rtl` with 3,051 of 58,192; `make lp-equiv` passes | `rtl` with 1,077 of 60,469 on random runs; `make grade-equiv` passes |
+| DRC and LVS | kit decks, no waiver | DRC 0 markers over the kit's 590 main rules; LVS clean | as base | as base | as base | DRC 0 over the 590 main rules; LVS clean |
 
 The sign-off's slack, power and IR figures are at the slow corner (1.08 V,
 125 C) unless a corner is named. Placed cells count the macros and the spare
@@ -216,7 +231,7 @@ sign-off checks do not run. {{CI_RESULT}}
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
-which leaves out the kit's extra DRC rule set, it took {{REL_DURATION}} on 15
+which leaves out the kit's extra DRC rule set, it took 3 h 17 min on 15
 cores for the five revisions of release 1.3 (flows and own checks 36
 minutes). Without it, the extra rule set runs on one thread for over two
 hours in each, and grows to about 10 GB.
@@ -243,7 +258,7 @@ hours in each, and grows to about 10 GB.
   failed `record` in every revision, because `runs/signoff.csv` held
   release 1.2's figures and the new layouts moved wire length, excepted
   endpoints, and in some revisions power, cell area or slack, by more than
-  2%. {{RECORD_OPEN}} A second `make signoff` at that commit is the
+  2%. The record runs (`signoff run --record` on the checks that give those figures) that write the new figures have not run, and the speed grade has no row yet. A second `make signoff` at that commit is the
   remaining step of the release.
 * The speed grade's IR bound is 2.65% on `VDD` and 2.91% on `VSS`, over the
   block's 1.25% share of each rail (`signoff/pending`, row
@@ -251,7 +266,11 @@ hours in each, and grows to about 10 GB.
   again the low-power revision's logic power at the timer's propagated
   activity, on the same frozen grid. A chip that takes the speed grade must
   leave it that much of its 3% and keep the rest for its own grid. The
-  sign-off's workload drop is {{G_IR}}.
+  sign-off's workload drop is 0.153%.
+* The speed grade's sign-off mutant check passes its bars but leaves seven
+  survivors, three of them its own (the butterfly multiply, the candidate
+  list and the strip's block exponent flags), which no unit test holds yet
+  (runs/r13_release_1_3.rst).
 * The sign-off's `ir_drop_pct` can't be set to the 1.25% share under the
   locked 3.0%: signoff refuses a second value for a locked limit
   (`signoff/pending`, row `ir_share_limit`). `make ir-report` holds the
