@@ -17,8 +17,8 @@ carries 68 clusters of spare cells. The metal revision, `ncm_sinr_m1`,
 clamps that SINR to -23 to +40 dB (doc/interface.rst, Metal revision), made
 in metal alone from 21 of those spare gates. The low-power revision,
 `ncm_sinr_lp`, does what the metal revision does with its registers and
-macro data pins gated, at 172.0 mW against a target of 180 mW (doc/plan.rst,
-Low-power revision). The speed grade, `ncm_sinr_184`, does what the
+macro data pins gated, at 177.6 mW against a target of 180 mW in the
+release 1.3 run (doc/plan.rst, Low-power revision). The speed grade, `ncm_sinr_184`, does what the
 low-power revision does at 184.32 MHz (doc/plan.rst, Speed grade).
 
 ![Routed layout of ncm_sinr_lp of release 1.2: four rows of SRAMs with two logic bands between them](runs/ncm_sinr_lp_routed.png)
@@ -60,8 +60,8 @@ with identity 503 and eleven further rules (doc/interface.rst).
 
 Every revision was laid out again on the frozen floorplan. The metal
 revision's change runs again on the new final layout, which is its recorded
-start (`eco/m1/start.sha256`, `make m1-start-record`); it takes the same 21
-spare gates. The base, final and metal revisions ask 0.42 ns of macro clock
+start (`eco/m1/start.sha256`, `make m1-start-record`); it takes 21 spare
+gates and reroutes 33 nets, as before. The base, final and metal revisions ask 0.42 ns of macro clock
 lead with a skew bound of 0.12 ns, and the low-power revision and the speed
 grade trim early clock leaves on the routed wires (run L06). The speed grade
 gives each macro clock gate a branch of its own (run G03).
@@ -81,7 +81,10 @@ revision's utilization band; commit 7245071 gives each revision its own
 band, and the test then passes on the same layout. The IR tile comparison
 passed for all five. The release is therefore not made: the figures must
 be recorded and the run repeated (Open items). The speed grade is in this
-run for the first time.
+run for the first time. The commits after 8f4fc9d change tests, documents,
+run records and `signoff/pending` only, and no layout: the spare test's
+band (7245071) and a port reset test for a master that withdraws
+`ARVALID` (4740565), which catches the AXI slave's surviving mutant.
 
 **Release 1.2 (commit 8ec7158) is the last signed-off release**, of four
 revisions whose RTL still holds the three faults above. Runs R12, F09, M03 and L05, one `make signoff SIGNOFF_FLAGS=--release` from
