@@ -230,7 +230,12 @@ revision's sign-off checks beyond `lock,design,bench` do not run in CI. For
 the speed grade CI runs its sources, its bench (`lock,design,bench`), its
 unit benches, the port reset tests and the comparison test with its planted
 copies, and builds its layout in `make identity`; its clock report and
-sign-off checks do not run. {{CI_RESULT}}
+sign-off checks do not run. On a clean clone of 867a48e, with
+an empty home folder, CI passed 55 steps and failed none in 37 minutes on
+15 cores, and its flows rebuilt the layouts of the release run (the metal
+change's start check passed on its own build of the final revision). The
+commits after 867a48e change only README.md, run records and
+`signoff/pending`.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
