@@ -289,7 +289,8 @@ second stage, and the core's own reset falls five ``clk`` edges after it,
 from a hold chain, and rises one edge after it. The slave sees the second
 stage fall at its next ``axi_clk`` edge, one or two ``clk`` edges later,
 stops raising readies and answers the transfer in hand with SLVERR on that
-edge, and the answer is taken before the core enters reset.
+edge, and a master that takes the answer at once does so before the core
+enters reset.
 
 ``test_mode`` bypasses both synchronizers, so that the tester drives every
 reset during scan shift. In mode ``shift`` both clock pins carry the 20 MHz

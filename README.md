@@ -45,9 +45,10 @@ each with a test that failed before the repair:
   only a transfer whose handshake happened (`make axi-handshake-test`).
 * The AXI port could take a transfer while the core was in reset. The
   core now enters reset five `clk` edges after its synchronizer, while the
-  AXI side and `re_ready` read the synchronizer's own output, so no handshake
-  on any channel falls inside the core reset (`make core-reset-sweep`, 64
-  resets at every `clk` offset; doc/interface.rst, Resets).
+  AXI side and `re_ready` read the synchronizer's own output, so no address
+  handshake falls inside the core reset, nor a response that the master
+  takes at once (`make core-reset-sweep`, 64 resets at every `clk` offset;
+  doc/interface.rst, Resets).
 
 `make ir-report` now fails when a revision's IR bound exceeds the block's
 claimed 1.25% of each rail, unless `signoff/pending` lists the miss, and
