@@ -675,9 +675,11 @@ the one that the table holds at the end.
 Size and room
 ~~~~~~~~~~~~~
 
-The change is planned at about 8,000 cells. It measures 3,712 cells, 144,304
-against the base's 140,592, both counted by sign-off on the synthesized
-netlists of runs R08 and F03 (+1.7% of the area). The synthesis log counts
+The change is planned at about 8,000 cells. It measures 3,921 cells, 147,021
+against the base's 143,100, both counted by sign-off on the synthesized
+netlists of runs F10 and R13 (release 1.3); it measured 3,712 on release
+1.0's netlists, 144,304 against 140,592 (runs F03 and R08, +1.7% of the
+area). The synthesis log counts
 cells another way (144,235 and 140,612), so these figures are not mixed with
 it. By that log the two energy units take about 2,090 cells, the second ``D``
 code about 230, and the adders, accumulator and code about 1,100. The change

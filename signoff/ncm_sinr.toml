@@ -25,10 +25,11 @@ keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the outline, pins, macro placement and power grid are frozen at the base revision's sign-off"
 
 # The SINR change was planned at about 8,000 cells. Both counts come from
-# sign-off: 140,592 is the base revision's synth_cells in run R08.
+# sign-off: 143,100 is the base revision's synth_cells in run R13, which
+# holds the same repairs of release 1.3 as this revision.
 [[goal]]
 figure = "sinr_change_cells"
-value = "synth_cells - 140592"
+value = "synth_cells - 143100"
 max = 8000
 
 [[mode]]
