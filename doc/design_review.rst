@@ -174,7 +174,8 @@ listed.
      - Global placement holds the column below the wings by a partial
        blockage that is lifted before detailed placement; the floorplan
        check holds the column no denser than the wings in both revisions.
-       The change came out at 3,712 cells (sign-off's count).
+       The change came out at 3,712 cells at release 1.0 and 3,921 at release
+       1.3 (sign-off's count).
      - runs R06 and F01, ``check-floorplan`` and ``final-check-floorplan``
    * - S2
      - Both parts of an NRS word at -32768 give ``h_i`` = +65536 and
