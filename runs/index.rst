@@ -10,8 +10,9 @@ cause and fix of each run that decided something.
 A release is named by the commit that its ``make signoff`` ran at. Release
 1.0 is commit 38e7187 (runs R08 and F03), release 1.1 commit 81c388d (runs
 R11, F07 and M02), release 1.2 commit 8ec7158 (runs R12, F09, M03 and L05).
-The release run of release 1.3 at commit 8f4fc9d (runs R13, F10, M04, L07
-and G05) failed only the ``record`` check, so that release is not made yet.
+Release 1.3 is commit 2c5533c (runs R14, F11, M05, L08 and G06), on the
+layouts of runs R13, F10, M04, L07 and G05, whose release run at 8f4fc9d
+failed only the ``record`` check.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +508,56 @@ and G05) failed only the ``record`` check, so that release is not made yet.
      - 0
      - 2.643
      - r13_release_1_3.rst
+   * - R14
+     - 2c5533c
+     - release 1.3: base, SIGNOFF PASS; layout of R13
+     - +0.365
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 2.442
+     - r14_release_1_3.rst
+   * - F11
+     - 2c5533c
+     - release 1.3: ncm_sinr, SIGNOFF PASS; layout of F10
+     - +0.467
+     - 0
+     - +0.057
+     - 282 after global route, cleared
+     - 0
+     - 2.516
+     - r14_release_1_3.rst
+   * - M05
+     - 2c5533c
+     - release 1.3: ncm_sinr_m1, SIGNOFF PASS; layout of M04
+     - +0.467
+     - 0
+     - +0.057
+     - n/a
+     - 0
+     - 2.516
+     - r14_release_1_3.rst
+   * - L08
+     - 2c5533c
+     - release 1.3: ncm_sinr_lp, 177.62 mW, SIGNOFF PASS; layout of L07
+     - +0.344
+     - 0
+     - +0.103
+     - 13 after global route, cleared
+     - 0
+     - 2.555
+     - r14_release_1_3.rst
+   * - G06
+     - 2c5533c
+     - release 1.3: ncm_sinr_184 at 5.425 ns, SIGNOFF PASS; layout of G05
+     - +0.067
+     - 0
+     - +0.092
+     - 1 after global route, cleared
+     - 0
+     - 2.643
+     - r14_release_1_3.rst
 
 Placed timing (slow corner, scan flip-flops, clock gates, 5% OCV and 0.2 ns
 uncertainty, ideal clocks): worst setup slack +0.27 ns in R02, +0.37 ns in

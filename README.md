@@ -25,9 +25,22 @@ low-power revision does at 184.32 MHz (doc/plan.rst, Speed grade).
 
 ## Status
 
-**Release 1.3 repairs every revision and is not signed off yet.** Three
-design faults of the base RTL, and so of all five revisions, are repaired,
-each with a test that failed before the repair:
+**Release 1.3 is commit 2c5533c, signed off in all five revisions.** One
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of that commit
+(runs R14, F11, M05, L08 and G06, runs/r14_release_1_3.rst) built the five
+revisions to GDS in 3 h 15 min on 15 cores, passed all 41 of the project's
+own checks and the IR tile comparison of each revision, and ended in
+`SIGNOFF PASS` for `ncm` (30 checks), `ncm_sinr` (31), `ncm_sinr_m1`
+(31), `ncm_sinr_lp` (31) and `ncm_sinr_184` (31) against the
+release bars. Its layouts are those of the first release run at 8f4fc9d
+(runs R13, F10, M04, L07 and G05, runs/r13_release_1_3.rst), with the same
+checksums, and `runs/signoff.csv` holds their figures, written by the
+sign-off's own record runs on those layouts. The speed grade signs off
+with two items of the project's own open: its IR bound is over the block's
+share, and three of its mutant survivors have no unit test (Open items).
+
+Release 1.3 repairs three design faults of the base RTL, and so of all five
+revisions, each with a test that failed before the repair:
 
 * A lone cell whose NSSS REs are near full scale was missed: the FFT input
   clipped the coherent subcarrier sums above an RE amplitude of about
@@ -50,7 +63,7 @@ each with a test that failed before the repair:
   takes at once (`make core-reset-sweep`, 64 resets at every `clk` offset;
   doc/interface.rst, Resets).
 
-`make ir-report` now fails when a revision's IR bound exceeds the block's
+`make ir-report` fails when a revision's IR bound exceeds the block's
 claimed 1.25% of each rail, unless `signoff/pending` lists the miss, and
 `make signoff` compares each bound with its sign-off workload tile by tile
 (`make ir-bound`). The speed grade's bound, 2.65% and 2.91%, is listed as a
@@ -59,89 +72,30 @@ the locked limit (`signoff/pending`, row `ir_share_limit`). The interface
 specification states the NRSRP accuracy as a statistic, the occasion length
 with identity 503 and eleven further rules (doc/interface.rst).
 
-Every revision was laid out again on the frozen floorplan. The metal
-revision's change runs again on the new final layout, which is its recorded
-start (`eco/m1/start.sha256`, `make m1-start-record`); it takes 21 spare
-gates and reroutes 33 nets, as before. The base, final and metal revisions ask 0.42 ns of macro clock
-lead with a skew bound of 0.12 ns, and the low-power revision and the speed
+Every revision is laid out on the frozen floorplan. The metal revision's
+change starts from this release's final layout, recorded in
+`eco/m1/start.sha256` (`make m1-start-record`); it takes 21 spare gates and
+reroutes 33 nets. The base, final and metal revisions ask 0.42 ns of macro
+clock lead with a skew bound of 0.12 ns, and the low-power revision and the speed
 grade trim early clock leaves on the routed wires (run L06). The speed grade
 gives each macro clock gate a branch of its own (run G03).
 
-The release run, one `make signoff SIGNOFF_FLAGS=--release` from a clean
-clone of commit 8f4fc9d (runs R13, F10, M04, L07 and G05,
-runs/r13_release_1_3.rst), built all five revisions to GDS in 3 h 17 min.
-Every sign-off check passed in every revision except `record`, which
-compares the run's figures with `runs/signoff.csv`: it still held release
-1.2's figures, and the speed grade had none, so each revision ends in
-`SIGNOFF FAIL` on that check alone (29 or 30 checks passed each). The
-speed grade meets 5.425 ns (+0.067 ns), its 51,500 nJ energy goal (45,995
-nJ) and its 40,536-cycle occasion (39,209), and the low-power revision its
-180 mW (177.62 mW). Of the project's own checks, 40 passed and the speed
-grade's spare test failed, because the test held its layout to the final
-revision's utilization band; commit 7245071 gives each revision its own
-band, and the test then passes on the same layout. The IR tile comparison
-passed for all five. The release is therefore not made: the figures must
-be recorded and the run repeated (Open items). The speed grade is in this
-run for the first time. The commits after 8f4fc9d change tests, documents,
-run records and `signoff/pending` only, and no layout: the spare test's
-band (7245071) and a port reset test for a master that withdraws
-`ARVALID` (4740565), which catches the AXI slave's surviving mutant.
+Release 1.2 (commit 8ec7158, runs R12, F09, M03 and L05,
+runs/r12_release_1_2.rst) is the previous release: four revisions, without
+the speed grade, whose RTL holds the three faults above. Release 1.1 is
+commit 81c388d (runs R11, F07 and M02), and release 1.0 commit 38e7187
+(runs R08 and F03). A release is always named by the commit that its `make
+signoff` ran at.
 
-**Release 1.2 (commit 8ec7158) is the last signed-off release**, of four
-revisions whose RTL still holds the three faults above. Runs R12, F09, M03 and L05, one `make signoff SIGNOFF_FLAGS=--release` from
-a clean clone of that commit, built the four revisions to GDS, passed the
-project's own checks (scan shift, four-state reset, equivalence, IR and
-clock reports and hand-off views on each, the floorplan check on all but
-the metal revision, the spare-cell check on the final, metal and
-low-power revisions, the metal change's start and front-end XOR, and
-identity), and ended in `SIGNOFF PASS` for `ncm` (29 checks), `ncm_sinr`
-(30), `ncm_sinr_m1` (30) and `ncm_sinr_lp` (30) against the release bars
-(runs/r12_release_1_2.rst). The clone stood outside the folder that holds
-the specification's locked files, so the `lock` check had nothing to
-compare there; run on the same files in the project's own folder, it
-passed for all four. The base, final and metal revisions rebuilt with
-release 1.1's checksums, and their figures are 1.1's.
+`signoff/pending` lists no sign-off check. It lists four open items of the
+project's own: the kit's extra DRC rule set on release 1.3's layouts, the
+sign-off's refusal to tighten its IR limit to the block's share (a `tool:`
+row), the speed grade's IR bound over that share, and the speed grade's
+mutant survivors without a unit test (see Open items).
 
-Release 1.1 is commit 81c388d (runs R11, F07 and M02), and release 1.0
-commit 38e7187 (runs R08 and F03). A release is always named by the commit
-that its `make signoff` ran at.
-
-Release 1.2 adds
-
-* the low-power revision, at 172.01 mW against the metal revision's 211.47
-  mW over the same 272,617 ns workload run (46,893 nJ against 57,651 nJ),
-  with the same 38,606-cycle occasion. Its RTL patch runs beside the metal
-  revision's in a lockstep test, its spare clusters sit at sites chosen by
-  query (0.009 ns of setup against a build without them, run L03), and
-  its macros' clock lead and routed repair were set for its gated
-  read-data registers and weak drivers (run L04). Its changes were
-  estimated at placement after the run (run E01);
-* the metal change's guards: a start that must be release 1.1's final
-  layout, an XOR of the front-end layers, and antenna, slack, clock and
-  spare-cell checks that fail, each seen failing on a faulty input
-  (doc/verification.rst, Metal change checks);
-* clock reports on each corner's own parasitics (run C01), hand-off views
-  named after their revision with a release record of their SHA-256 (run
-  V01, `runs/release_views.txt`), the extraction rule comparison (run X01)
-  and the power breakdown of the metal revision (run P01);
-* CI that runs the function checks beside the layout checks, with the new
-  revision's and the metal change's checks (see Using the repository).
-
-`signoff/pending` lists two open items of the project's own: the kit's
-extra DRC rule set on `ncm_sinr`'s layout and the speed grade's sign-off
-(see Open items).
-
-The commits after 8ec7158 add run records, the low-power revision's clock
-report to CI, the placement estimate (`make power-estimate`, run E01) and
-the mutant unit check's place for the low-power wrapper. None of them
-changes a layout or a sign-off input (the CI runs below), except commit
-d7d63e0, which trims the low-power revision's and the speed grade's clock
-leaves and AXI chain on the routed wires (runs L06 and G04). The
-low-power layout that it builds differs from release 1.2's.
-
-The RTL of the base revision is frozen (commit 4e5037d), and so are its
-outline, pins, macro placement and power grid, and its 1.0 layout, which
-rebuilds byte for byte. The final revision's RTL and testbench changes are
+The outline, pins, macro placement and power grid of the base revision
+are frozen (commit 4e5037d), and its RTL changes only by the repairs of
+release 1.3, which every revision carries. The final revision's RTL and testbench changes are
 patches in `eco/`, and it is placed and routed again on the base
 floorplan. The metal revision's changes are patches in `eco/m1/` on top of
 those, and its layout is made by a scripted change on the final revision's
@@ -149,12 +103,14 @@ routed layout (`make m1-flow`).
 
 ## Targets and results
 
-Every figure below comes from runs R13, F10, M04, L07 and G05, the release
-run of commit 8f4fc9d (runs/r13_release_1_3.rst), on the layouts with the
-repairs of release 1.3. The sign-off's figures of release 1.2 are in
-runs/r12_release_1_2.rst.
+Every figure below comes from runs R14, F11, M05, L08 and G06, the release
+run of release 1.3 at commit 2c5533c (runs/r14_release_1_3.rst). On the same
+layouts, their sign-off reports, clock reports and IR bounds give the same
+figures as runs R13, F10, M04, L07 and G05 (runs/r13_release_1_3.rst),
+whose worst-path excerpts are committed. The sign-off's figures of
+release 1.2 are in runs/r12_release_1_2.rst.
 
-| Target | Specification | Base revision (R13) | `ncm_sinr` (F10) | `ncm_sinr_m1` (M04) | `ncm_sinr_lp` (L07) | `ncm_sinr_184` (G05) |
+| Target | Specification | Base revision (R14) | `ncm_sinr` (F11) | `ncm_sinr_m1` (M05) | `ncm_sinr_lp` (L08) | `ncm_sinr_184` (G06) |
 |---|---|---|---|---|---|---|
 | Core clock `clk` | 153.6 MHz (6.510 ns), slow corner, 5% OCV, 0.2 ns uncertainty | +0.365 ns worst setup slack, TNS 0 | +0.467 ns, TNS 0 | +0.467 ns, TNS 0 | +0.344 ns, TNS 0 | 184.32 MHz (5.425 ns): +0.067 ns, TNS 0 |
 | AXI clock `axi_clk` | 76.8 MHz, `clk` / 2, timed together with `clk` | met with 0.2 ns of skew between the pins held in the SDC | met, as base | met, as base | met, as base | 92.16 MHz, `clk` / 2, met as base |
@@ -231,18 +187,18 @@ revision's sign-off checks beyond `lock,design,bench` do not run in CI. For
 the speed grade CI runs its sources, its bench (`lock,design,bench`), its
 unit benches, the port reset tests and the comparison test with its planted
 copies, and builds its layout in `make identity`; its clock report and
-sign-off checks do not run. On a clean clone of 867a48e, with
-an empty home folder, CI passed 55 steps and failed none in 37 minutes on
-15 cores, and its flows rebuilt the layouts of the release run (the metal
-change's start check passed on its own build of the final revision). The
-commits after 867a48e change only README.md, run records and
-`signoff/pending`.
+sign-off checks do not run. On a clean clone of 2c5533c, the
+release's commit, with an empty home folder, CI passed 55 steps and failed
+none in 41 minutes on 15 cores, beside the release run's flows, and its
+flows rebuilt the layouts of the release run (the metal change's start
+check passed on its own build of the final revision). The commits after
+2c5533c change only README.md, run records and `signoff/pending`.
 
 `make signoff` runs the sign-offs four threads each and at most two at a
 time, since each needs up to about 17 GB. With `SIGNOFF_FLAGS=--release`,
-which leaves out the kit's extra DRC rule set, it took 3 h 17 min on 15
-cores for the five revisions of release 1.3 (flows and own checks 36
-minutes). Without it, the extra rule set runs on one thread for over two
+which leaves out the kit's extra DRC rule set, it took 3 h 15 min on 15
+cores for the five revisions of release 1.3 at 2c5533c (flows and own
+checks 44 minutes, with CI beside them). Without it, the extra rule set runs on one thread for over two
 hours in each, and grows to about 10 GB.
 
 ## Where things are
@@ -263,12 +219,6 @@ hours in each, and grows to about 10 GB.
 
 ## Open items
 
-* Release 1.3 is not signed off. Its release run (runs/r13_release_1_3.rst)
-  failed `record` in every revision, because `runs/signoff.csv` held
-  release 1.2's figures and the new layouts moved wire length, excepted
-  endpoints, and in some revisions power, cell area or slack, by more than
-  2%. The record runs (`signoff run --record` on the checks that give those figures) that write the new figures have not run, and the speed grade has no row yet. A second `make signoff` at that commit is the
-  remaining step of the release.
 * The speed grade's IR bound is 2.65% on `VDD` and 2.91% on `VSS`, over the
   block's 1.25% share of each rail (`signoff/pending`, row
   `ncm_sinr_184_ir_share`). Its carry-save multiplier trees draw about half
@@ -276,12 +226,14 @@ hours in each, and grows to about 10 GB.
   activity, on the same frozen grid. A chip that takes the speed grade must
   leave it that much of its 3% and keep the rest for its own grid. The
   sign-off's workload drop is 0.153%.
-* The speed grade's sign-off mutant check passes its bars but leaves seven
-  survivors, three of them its own (the butterfly multiply, the candidate
-  list and the strip's block exponent flags), which no unit test holds yet
-  (runs/r13_release_1_3.rst).
+* The speed grade's sign-off mutant check passes its bars (26 of 30 and 17
+  of 20 caught) but leaves seven survivors, three of them its own (the
+  butterfly multiply, the candidate list and the strip's block exponent
+  flags), which no unit test holds yet (`signoff/pending`, row
+  `ncm_sinr_184_mutants`; runs/r14_release_1_3.rst).
 * The sign-off's `ir_drop_pct` can't be set to the 1.25% share under the
-  locked 3.0%: signoff refuses a second value for a locked limit
+  locked 3.0%: signoff (1.6d, tried again for this release) refuses a
+  second value for a locked limit
   (`signoff/pending`, row `ir_share_limit`). `make ir-report` holds the
   share in its place.
 * The interface changed for the integrator in three places: `CAND_PEAK`
